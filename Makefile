@@ -42,7 +42,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth plan floorplan place dplace cts grt route final gds signoff signoff-own signoff-timing views early check check-bad flops flops-bad eq timing picture ci ci-flow ci-checks signoff-function clean FORCE
+.PHONY: all synth plan floorplan place dplace cts grt route eco final gds signoff signoff-own signoff-timing views early check check-bad flops flops-bad eq timing picture ci ci-flow ci-checks signoff-function clean FORCE
 all: place
 
 # SYNTHESIS
@@ -112,7 +112,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.in
 
 grt: $(RESULTS)/5_1_grt.odb
 
-$(STAMPS)/route.in: $(RESULTS)/5_1_grt.odb flow/config.mk FORCE
+$(STAMPS)/route.in: $(RESULTS)/5_1_grt.odb flow/config.mk flow/pre_detail_route.tcl FORCE
 	$(stamp)
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.in
@@ -120,18 +120,30 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.in
 
 route: $(RESULTS)/5_route.odb
 
+# ECO
+# Repairs the last hold and setup misses on the extracted routed block, and writes the database that
+# the final views come from.
+$(STAMPS)/eco.in: $(RESULTS)/5_route.odb $(SDC) flow/config.mk flow/eco.tcl tools/eco_repair.tcl FORCE
+	$(stamp)
+
+$(RESULTS)/6_1_fill.odb: $(STAMPS)/eco.in
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+
+eco: $(RESULTS)/6_1_fill.odb
+
 # FINAL VIEWS
-# The final step writes the database, the DEF for sign-off and the netlist without fill cells.
-$(STAMPS)/final.in: $(RESULTS)/5_route.odb flow/config.mk FORCE
+# The final step writes the database, the DEF for sign-off and the netlist without fill cells, with the diodes.
+$(STAMPS)/final.in: $(RESULTS)/6_1_fill.odb flow/config.mk flow/post_final_report.tcl FORCE
 	$(stamp)
 
 $(RESULTS)/6_final.def: $(STAMPS)/final.in
-	$(ORFS) do-finish
+	$(ORFS) do-6_final.sdc do-6_report
+
+final: $(RESULTS)/6_final.def
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(ORFS) do-gds
 
-final: $(RESULTS)/6_final.def
 gds: $(RESULTS)/6_final.gds
 
 # SIGN-OFF

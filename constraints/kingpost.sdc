@@ -91,6 +91,13 @@ if {$mode in {func flow}} {
     # covers the paths through the test-mode bypass, which test_mode holds off but which the case analysis
     # leaves timed where the bypass is built of gates.
     set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
+}
+if {$mode eq "func"} {
     # rst_n is asynchronous to clk: removal at the synchronizer is not a timing check.
     set_false_path -hold -from [get_ports rst_n]
+}
+if {$mode eq "flow"} {
+    # In shift mode the tester drives rst_n from the clock edge, so the layout's mode pads its hold as shift
+    # mode times it.
+    set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 }

@@ -218,6 +218,19 @@ Power is measured at the typical corner on the final netlist with extracted para
 three runs: full load (four cells, three stages, slots at the air rate), partial load (two cells, two stages) and idle
 (configured, no slot). The through-bus instances are left out of every figure.
 
+Decoupling
+~~~~~~~~~~
+
+The specification bounds only the static drop, so we hold the dynamic droop of one cycle at full load to 7% of VDD,
+84 mV, which keeps static and dynamic drop together within 10%. At 19.7 mW, 1.2 V and 115 MHz the block draws
+19.7 mW / (1.2 V x 115 MHz) = 143 pC a cycle, so the block's own capacitance must be at least 143 pC / 84 mV = 1.7 nF.
+The routed wires carry 369 pF and the cell inputs about 250 pF, of which about 119 pF (143 pC / 1.2 V) switches in a
+cycle, so roughly 0.5 nF stands still and decouples. Decap cells supply the other 1.2 nF. At 35.5 fF for a
+``sg13g2_decap_8`` (12.7 um2, typical corner, 1.2 V, from the kit's device models) that takes about 430,000 um2, close
+to half the 928,000 um2 of free row space, and leaves the rest for the ECO stage and later metal changes. The decap
+cells are placed before detailed routing, where the grid analysis finds the most drop, because the kit's deck finds
+M1.b faults when they are dropped in as fill after routing. Their leakage at the typical corner is about 27 uW.
+
 Lane count
 ----------
 
@@ -243,6 +256,36 @@ RTL freeze
 The RTL is frozen at commit 9436bd0, whose RTL the routed layout and the whole sign-off run were made from. From then on
 an RTL change needs a reason from a report, a review or a failing test, named in its commit, and the outline above
 stays fixed.
+
+ECO stage and hold margin
+-------------------------
+
+After detailed routing, an ECO stage extracts the routed block, pads hold at the fast corner and mends setup at the
+slow corner on those parasitics, routes the changed nets again, repairs their antennas and extracts once more. Its hold
+margin, ``ECO_HOLD_MARGIN`` in the flow's settings, is what the block must keep at sign-off for what integration can
+take away from it, plus what the ECO's own timing reads better than the sign-off's.
+
+==============================================================  ======  ==============================================
+Allowance                                                       ps      Reason
+==============================================================  ======  ==============================================
+Flat timing at the top level                                    10      The top's TopMetal2 wires over the block couple
+                                                                        to its TopMetal1 wires, and a flat extraction
+                                                                        of the die sees more neighbours than ours
+Tree variation across the die beyond the 5% derate              15      About 5% more on the 0.3 ns to 0.45 ns of
+                                                                        clock path that a launch and capture register
+                                                                        do not share at the fast corner
+Clock edge at the ``clk`` port                                  5       The top drives ``clk`` with its own buffer
+Kept at sign-off                                                30
+ECO timing against sign-off timing                              30      Sign-off times the fast corner with 0.88 times
+                                                                        the extracted capacitance and the ECO with the
+                                                                        nominal rules; on the first trial the worst
+                                                                        hold read 22 ps better in the ECO
+==============================================================  ======  ==============================================
+
+``ECO_HOLD_MARGIN`` is therefore 0.06 ns, and the block should keep at least 0.03 ns of hold slack at the fast corner in
+sign-off. Setup keeps the sign-off's own margins (0.26 ns of uncertainty and the 5% derate), so ``ECO_SETUP_MARGIN``
+is 0. The layout's constraint mode pads the hold of ``rst_n`` as shift mode times it, since the ECO works in that one
+mode and the reset input is a timed input only in shift mode.
 
 Sign-off
 --------

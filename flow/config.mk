@@ -55,7 +55,25 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTE
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export PRE_DETAIL_ROUTE_TCL = $(KP_ROOT)/flow/pre_detail_route.tcl
+
+# DECAP
+# Half the free row space: 1,200 pF in decap_8 cells of 35.5 fF each (typical corner, 1.2 V).
+export DECAP_TARGET_PF = 1200
+export DECAP_CELLS_PF = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0177
 
 # FILL
-# Decap cells break rule M1.b, so the rows are filled with plain fill cells.
+# Decap cells placed as fill break rule M1.b, so fill is plain; the decap cells come before routing.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ECO ON THE ROUTED BLOCK
+# Runs as the hook of the stock flow's fill step, which reads the routed database and writes the one
+# that the final views come from. The hold margin is derived in the plan.
+export POST_DENSITY_FILL_TCL = $(KP_ROOT)/flow/eco.tcl
+export ECO_HOLD_MARGIN = 0.06
+export ECO_SETUP_MARGIN = 0.0
+export ECO_FILL_CELLS = $(FILL_CELLS)
+export ECO_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+
+# FINAL VIEWS
+export POST_FINAL_REPORT_TCL = $(KP_ROOT)/flow/post_final_report.tcl

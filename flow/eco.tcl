@@ -1,0 +1,52 @@
+# CONSTRAINTS ON THE ROUTED BLOCK
+set ::clock_tree_built 1
+read_sdc $::env(KINGPOST_SDC)
+set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
+
+# REPORT
+# The worst setup slack over both corners is the slow corner's, and the worst hold the fast one's.
+proc eco_report {label} {
+    set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+    set area 0
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+            continue
+        }
+        incr cells
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    puts "ECO $label: cells $cells, area [format %.0f [expr {$area / double($microns * $microns)}]] um2"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -max -digits 3
+    report_tns -min -digits 3
+}
+
+# PARASITICS BEFORE
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_eco_before.spef
+read_spef $::env(RESULTS_DIR)/6_1_eco_before.spef
+eco_report before
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3
+report_checks -path_delay max -scenes slow -digits 3
+
+# REPAIR
+source $::env(ECO_REPAIR_TCL)
+
+# FILL
+# The repair lays fill cells again around what it changed; any gap that it left is filled here.
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+
+# PARASITICS AFTER
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_eco_after.spef
+read_spef $::env(RESULTS_DIR)/6_1_eco_after.spef
+eco_report after
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3
+check_antennas
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
