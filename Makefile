@@ -148,10 +148,12 @@ gds: $(RESULTS)/6_final.gds
 
 # SIGN-OFF
 # One whole run at a time, on the final DEF and GDS; the timing run is the quick look between layouts.
-# The project's own checks run even when the command fails, and make fails if either did.
+# The project's own checks and the hand-off views run even when the command fails, and make fails if
+# any of them did.
 signoff: $(RESULTS)/6_final.gds
 	status=0; signoff run signoff/kingpost.toml --out build/signoff/full || status=$$?; \
-	$(MAKE) signoff-own || status=1; exit $$status
+	$(MAKE) signoff-own || status=1; \
+	$(MAKE) handoff handoff-check handoff-check-bad || status=1; exit $$status
 
 signoff-own:
 	$(MAKE) flops
@@ -229,6 +231,7 @@ runs/routed.png: FORCE
 include model/model.mk
 include tools/checks.mk
 include mk/own_checks.mk
+include mk/handoff.mk
 
 # SIGN-OFF OF THE FUNCTION
 # Each --only run gets a folder of its own, since a run empties its folder.

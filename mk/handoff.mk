@@ -1,0 +1,217 @@
+# HAND-OFF VIEWS
+# Included by the Makefile after mk/own_checks.mk, whose folder variables the defaults below take. The views
+# come from the routed layout and from the last whole sign-off run, which must have read the same layout.
+# The layout is named by its absolute path, so that make takes it as it stands and never rebuilds it
+# here. A layout that sign-off has not read fails the input test instead.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff-work
+HANDOFF_BAD ?= build/handoff-bad
+HANDOFF_RESULTS ?= $(or $(RESULTS),build/flow/results/ihp-sg13g2/kingpost/base)
+HANDOFF_SIGNOFF ?= build/signoff/full
+HANDOFF_POWER ?= $(or $(POWER_DIR),build/power)
+HANDOFF_THREADS ?= 4
+
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func shift
+HANDOFF_SOURCE_SDC := constraints/kingpost.sdc
+HANDOFF_REPORT := $(HANDOFF_SIGNOFF)/report.json
+HANDOFF_LAYOUT := $(abspath $(HANDOFF_RESULTS))
+HANDOFF_ODB := $(HANDOFF_LAYOUT)/6_final.odb
+HANDOFF_DEF := $(HANDOFF_LAYOUT)/6_final.def
+HANDOFF_GDS := $(HANDOFF_LAYOUT)/6_final.gds
+
+# The flow's and sign-off's cell views, so that the slacks compare with sign-off's. The memories' fast
+# view is at -55 C.
+HANDOFF_CELL_LIB := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
+HANDOFF_SRAM_LIB := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+handoff_libs = $(HANDOFF_CELL_LIB)/sg13g2_stdcell_$(1).lib \
+    $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(HANDOFF_SRAM_LIB)/$(sram)_$(subst m40C,m55C,$(1)).lib)
+
+HANDOFF_NETLIST := $(HANDOFF_DIR)/kingpost.v
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/kingpost_$(corner).spef)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/kingpost_$(mode).sdc)
+HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/kingpost_$(corner).lib)
+HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/kingpost_func_model.sdc
+HANDOFF_VIEWS := $(HANDOFF_DIR)/kingpost.gds $(HANDOFF_DIR)/kingpost.lef $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) \
+    $(HANDOFF_SDCS) $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/power.rst
+
+.PHONY: handoff handoff-check handoff-check-bad handoff-check-lef handoff-check-sdc handoff-check-liberty \
+    handoff-check-netlist handoff-lef-bad handoff-sdc-bad handoff-liberty-bad handoff-netlist-bad FORCE_HANDOFF
+
+handoff: $(HANDOFF_DIR)/MANIFEST.rst
+
+# SIGN-OFF RUN
+# The parasitics come from sign-off, so sign-off must have read this DEF and GDS.
+$(HANDOFF_WORK)/signoff.txt: $(HANDOFF_REPORT) $(HANDOFF_DEF) $(HANDOFF_GDS) scripts/handoff_manifest.py
+	@mkdir -p $(dir $@)
+	python3 scripts/handoff_manifest.py inputs --report $(HANDOFF_REPORT) --file $(HANDOFF_RESULTS)/6_final.def \
+	    --file $(HANDOFF_RESULTS)/6_final.gds > $@.tmp || (cat $@.tmp; false)
+	@mv $@.tmp $@
+
+# COPIES
+$(HANDOFF_DIR)/kingpost.gds: $(HANDOFF_GDS) $(HANDOFF_WORK)/signoff.txt
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_NETLIST): $(HANDOFF_LAYOUT)/6_final.v $(HANDOFF_WORK)/signoff.txt
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/kingpost_%.spef: $(HANDOFF_SIGNOFF)/parasitics/%.spef $(HANDOFF_WORK)/signoff.txt
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# LEF
+$(HANDOFF_DIR)/kingpost.lef: $(HANDOFF_ODB) flow/handoff_lef.tcl $(HANDOFF_WORK)/signoff.txt
+	@mkdir -p $(dir $@)
+	HANDOFF_ODB=$< HANDOFF_OUT=$@.tmp $(call run_pnr,-threads $(HANDOFF_THREADS) flow/handoff_lef.tcl) \
+	    > $(HANDOFF_WORK)/lef.log 2>&1 || (tail -20 $(HANDOFF_WORK)/lef.log; false)
+	@mv $@.tmp $@
+
+# SDC
+# Each mode is read on the routed netlist with the parasitics of all three corners, where the sign-off
+# helper finds the reference pin of the port budgets.
+handoff_corner_views = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs,$(corner))" \
+    HANDOFF_SPEF_$(corner)=$(HANDOFF_DIR)/kingpost_$(corner).spef)
+
+$(HANDOFF_DIR)/kingpost_%.sdc: $(HANDOFF_SOURCE_SDC) flow/handoff_sdc.tcl $(HANDOFF_NETLIST) $(HANDOFF_SPEFS)
+	$(handoff_corner_views) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	    HANDOFF_SDC=$(HANDOFF_SOURCE_SDC) HANDOFF_MODE=$* HANDOFF_OUT=$@.tmp \
+	    sta -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	    || (grep -v "^Warning" $(HANDOFF_WORK)/sdc_$*.log | tail -20; false)
+	@grep -E "^(reference pin|wrote)" $(HANDOFF_WORK)/sdc_$*.log
+	@mv $@.tmp $@
+
+# LIBERTY
+# The model is written from the functional constraints without the driving cell, which the timing model
+# would otherwise count into every arc, and in a session for each corner, since with several corners
+# loaded the fast model takes the slow delays.
+$(HANDOFF_MODEL_SDC): $(HANDOFF_DIR)/kingpost_func.sdc
+	@mkdir -p $(dir $@)
+	@grep -q "^set_driving_cell" $< || (echo "$<: no set_driving_cell to take out"; false)
+	grep -v "^set_driving_cell" $< > $@
+
+$(HANDOFF_DIR)/kingpost_%.lib: $(HANDOFF_MODEL_SDC) $(HANDOFF_DIR)/kingpost_%.spef $(HANDOFF_ODB) flow/handoff_liberty.tcl
+	HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/kingpost_$*.spef \
+	    HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_CORNER=$* HANDOFF_OUT=$@.tmp HANDOFF_PORTS=$(HANDOFF_WORK)/liberty_$*.ports \
+	    $(call run_pnr,-threads $(HANDOFF_THREADS) flow/handoff_liberty.tcl) > $(HANDOFF_WORK)/liberty_$*.log 2>&1 \
+	    || (grep -v "^Warning" $(HANDOFF_WORK)/liberty_$*.log | tail -20; false)
+	@mv $@.tmp $@
+
+# POWER
+# The report formats the figures of make power, which must have run on the hand-off netlist.
+$(HANDOFF_POWER)/power.json:
+	@echo "$@ is missing: run make power first"; false
+
+$(HANDOFF_DIR)/power.rst: $(HANDOFF_POWER)/power.json $(HANDOFF_NETLIST) scripts/handoff_power.py
+	@mkdir -p $(dir $@)
+	python3 scripts/handoff_power.py --power $< --power-netlist $(HANDOFF_POWER)/gate/kingpost.v \
+	    --netlist $(HANDOFF_NETLIST) --corner typ_1p20V_25C --out $@
+
+# MANIFEST
+# Written every time, so that it names the commit of this call.
+$(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE_HANDOFF
+	python3 scripts/handoff_manifest.py write --folder $(HANDOFF_DIR) --report $(HANDOFF_REPORT) \
+	    --results $(HANDOFF_RESULTS) --out $@
+
+FORCE_HANDOFF:
+
+# CHECKS
+# Every check runs, and the target fails if any did.
+handoff-check: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k handoff-check-lef handoff-check-sdc \
+	    handoff-check-liberty handoff-check-netlist
+
+handoff_lef_check = python3 scripts/handoff_lef_check.py --lef $(1) --def $(HANDOFF_DEF) --supply-layer TopMetal1 \
+    --obs-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --forbidden-layers TopMetal2 TopVia2
+
+handoff-check-lef: $(HANDOFF_DIR)/kingpost.lef
+	$(call handoff_lef_check,$<) | tee $(HANDOFF_WORK)/check_lef.txt
+
+# A fresh session reads each hand-off SDC alone, at one corner, with the hand-off netlist and SPEF.
+handoff_timing = HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+    HANDOFF_SPEF=$(HANDOFF_DIR)/kingpost_$(2).spef HANDOFF_SDC=$(1) \
+    sta -no_init -exit -threads 1 scripts/handoff_timing.tcl > $(3) 2>&1 || true
+handoff_sdc_check = python3 scripts/handoff_sdc_check.py --sdc $(1) --mode $(2) --report $(HANDOFF_REPORT) --session
+
+handoff-check-sdc: $(HANDOFF_SDCS) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) scripts/handoff_timing.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	    $(call handoff_timing,$(HANDOFF_DIR)/kingpost_$(mode).sdc,$(corner),$(HANDOFF_WORK)/timing_$(mode)_$(corner).log);))
+	(status=0; for mode in $(HANDOFF_MODES); do \
+	    $(call handoff_sdc_check,$(HANDOFF_DIR)/kingpost_$$mode.sdc,$$mode) \
+	        $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/timing_$${mode}_$(corner).log) || status=1; \
+	done; exit $$status) | tee $(HANDOFF_WORK)/check_sdc.txt
+
+handoff_liberty_check = python3 scripts/handoff_liberty_check.py --liberty $(1) --ports $(HANDOFF_WORK)/liberty_$(2).ports \
+    --sdc $(HANDOFF_MODEL_SDC) --corner $(2)
+
+handoff-check-liberty: $(HANDOFF_LIBERTY)
+	(status=0; for corner in $(HANDOFF_CORNERS); do \
+	    $(call handoff_liberty_check,$(HANDOFF_DIR)/kingpost_$$corner.lib,$$corner) || status=1; \
+	done; exit $$status) | tee $(HANDOFF_WORK)/check_liberty.txt
+
+handoff_netlist_check = python3 scripts/handoff_netlist_check.py --netlist $(1) --def $(HANDOFF_DEF) --diode-cell sg13g2_antennanp
+
+handoff-check-netlist: $(HANDOFF_NETLIST)
+	$(call handoff_netlist_check,$<) | tee $(HANDOFF_WORK)/check_netlist.txt
+
+# BAD INPUTS
+# Each is made from a good view by the edit that its comment states, and its target passes only when the
+# check fails with the expected message.
+handoff-check-bad: handoff-lef-bad handoff-sdc-bad handoff-liberty-bad handoff-netlist-bad
+	@echo "handoff-check-bad: every check fails on its bad input, as expected"
+
+# The clock port turned into an output, pin rst_n moved 1 um east, and an obstruction on TopMetal2.
+$(HANDOFF_BAD)/kingpost.lef: $(HANDOFF_DIR)/kingpost.lef
+	@mkdir -p $(dir $@)
+	sed -e '/^  PIN clk$$/,/^  END clk$$/ s/DIRECTION INPUT/DIRECTION OUTPUT/' \
+	    -e '/^  OBS$$/a\    LAYER TopMetal2 ;\n      RECT  0 0 100 100 ;' $< \
+	    | awk '/^  PIN rst_n$$/ {pin = 1} pin && /^ *RECT / && !moved {$$2 += 1; $$4 += 1; moved = 1} {print}' > $@
+
+handoff-lef-bad: $(HANDOFF_BAD)/kingpost.lef
+	$(call handoff_lef_check,$<) > $(HANDOFF_BAD)/lef.log || true
+	cat $(HANDOFF_BAD)/lef.log
+	@grep -q "^error: pin clk: direction OUTPUT in the LEF, INPUT in the DEF" $(HANDOFF_BAD)/lef.log
+	@grep -q "^error: pin rst_n: shapes differ from the DEF" $(HANDOFF_BAD)/lef.log
+	@grep -q "^error: 1 shapes on TopMetal2, which belongs to the top level" $(HANDOFF_BAD)/lef.log
+	@grep -q "^LEF CHECK FAIL" $(HANDOFF_BAD)/lef.log
+
+# The functional SDC with every -reference_pin taken out, so that the port budgets count from the clock
+# port instead of the tree, read at the slow corner.
+$(HANDOFF_BAD)/kingpost_func.sdc: $(HANDOFF_DIR)/kingpost_func.sdc
+	@mkdir -p $(dir $@)
+	sed -e 's/-reference_pin \[get_pins {[^}]*}\] //' $< > $@
+
+handoff-sdc-bad: $(HANDOFF_BAD)/kingpost_func.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEFS)
+	$(call handoff_timing,$<,slow_1p08V_125C,$(HANDOFF_BAD)/timing_func_slow_1p08V_125C.log)
+	$(call handoff_sdc_check,$<,func) slow_1p08V_125C=$(HANDOFF_BAD)/timing_func_slow_1p08V_125C.log \
+	    > $(HANDOFF_BAD)/sdc.log || true
+	cat $(HANDOFF_BAD)/sdc.log
+	@grep -q "port delay without -reference_pin" $(HANDOFF_BAD)/sdc.log
+	@grep -q "^error: func slow_1p08V_125C hold: .* against sign-off's" $(HANDOFF_BAD)/sdc.log
+	@grep -q "^SDC CHECK FAIL" $(HANDOFF_BAD)/sdc.log
+
+# The slow model checked against the fast session's port timing, which is what a fast view written with
+# every corner loaded looks like.
+handoff-liberty-bad: $(HANDOFF_LIBERTY)
+	@mkdir -p $(HANDOFF_BAD)
+	$(call handoff_liberty_check,$(HANDOFF_DIR)/kingpost_slow_1p08V_125C.lib,fast_1p32V_m40C) > $(HANDOFF_BAD)/liberty.log || true
+	cat $(HANDOFF_BAD)/liberty.log
+	@grep -q "^error: .* late rise: model .* ns, session .* ns" $(HANDOFF_BAD)/liberty.log
+	@grep -q "^error: .* setup rise: model .* ns, session .* ns" $(HANDOFF_BAD)/liberty.log
+	@grep -q "^error: .* more hold arcs differ by over 5 ps" $(HANDOFF_BAD)/liberty.log
+	@grep -q "^LIBERTY CHECK FAIL" $(HANDOFF_BAD)/liberty.log
+
+# The netlist less its first scan flop and its first antenna diode.
+$(HANDOFF_BAD)/kingpost.v: $(HANDOFF_NETLIST)
+	@mkdir -p $(dir $@)
+	awk '!flop && /^ *sg13g2_sdfrbpq_1 / {skip = "flop"; flop = 1} !diode && /^ *sg13g2_antennanp / {skip = "diode"; diode = 1} \
+	    skip {if (/\);/) skip = ""; next} {print}' $< > $@
+
+handoff-netlist-bad: $(HANDOFF_BAD)/kingpost.v
+	$(call handoff_netlist_check,$<) > $(HANDOFF_BAD)/netlist.log || true
+	cat $(HANDOFF_BAD)/netlist.log
+	@grep -q "^error: instances: the netlist has" $(HANDOFF_BAD)/netlist.log
+	@grep -q "^error: .* connected DEF components are not in the netlist (.*sg13g2_sdfrbpq_1" $(HANDOFF_BAD)/netlist.log
+	@grep -q "^NETLIST CHECK FAIL" $(HANDOFF_BAD)/netlist.log

@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+import argparse
+import filecmp
+import json
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from power_ratios import IDLE_LIMIT, PARTIAL_LIMIT  # noqa: E402
+
+RUNS = (
+    ("full", "Full load", "four cells, three stages per slot (bench run ``workload``)"),
+    ("partial", "Partial load", "two cells, two stages per slot (bench run ``partial``)"),
+    ("idle", "Idle", "configured, no slot (bench run ``idle``)"),
+)
+LIMITS = {"idle": IDLE_LIMIT, "partial": PARTIAL_LIMIT}
+
+
+def table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(f"{cell:<{width}}" for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return lines + [rule]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the hand-off power report from the figures of make power.")
+    parser.add_argument("--power", required=True, help="power.json of make power")
+    parser.add_argument("--power-netlist", required=True, help="the netlist that make power simulated")
+    parser.add_argument("--netlist", required=True, help="the hand-off netlist")
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    if not filecmp.cmp(args.power_netlist, args.netlist, shallow=False):
+        raise SystemExit(f"{args.power} comes from {args.power_netlist}, which is not the hand-off netlist: "
+                         "run make power again")
+    data = json.loads(Path(args.power).read_text())
+    figures, ratios = data["figures"], data["ratios"]
+
+    rows = []
+    for key, label, contents in RUNS:
+        figure = figures[key]
+        rows.append([label, contents, f"{figure['cells']:.3f}", f"{figure['macros']:.3f}", f"{figure['total']:.3f}",
+                     f"{figure['thru']:.3f}", f"{100 * figure['annotated']:.1f}%"])
+
+    checks = []
+    missed = 0
+    for name, value in ratios.items():
+        limit = LIMITS[name.split()[0]]
+        met = value <= limit
+        missed += not met
+        checks.append([name, f"{100 * value:.1f}%", f"at most {100 * limit:.0f}%", "met" if met else "missed"])
+    if len(checks) != 3:
+        raise SystemExit(f"{args.power}: {len(checks)} ratios, expected three")
+
+    title = "Kingpost-PIC power at both load points"
+    lines = [title, "=" * len(title), "",
+             f"The power of the routed block at the typical corner ({args.corner}), on the testbench's activity over",
+             "whole slots at the air rate, with the final netlist and its extracted parasitics in functional mode.",
+             "The memories are counted at their Liberty power. The through bus carries the detector's traffic, so",
+             "it is given apart and left out of every other column and of the ratios, as the specification's",
+             "targets ask.", ""]
+    lines += table(["Load point", "Contents", "Std cells mW", "Memories mW", "Total mW", "Through bus mW", "Annotated"],
+                   rows)
+    lines += ["", "The specification's targets compare the idle and partial-load runs with full load.", ""]
+    lines += table(["Ratio", "Measured", "Target", "Result"], checks)
+    lines += ["", "All three targets are met." if not missed else f"{missed} of the three targets are missed.", ""]
+    Path(args.out).write_text("\n".join(lines))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
