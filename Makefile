@@ -5,6 +5,7 @@ SHELL := /bin/bash
 KP_ROOT := $(abspath .)
 BUILD ?= build/flow
 THREADS ?= 8
+SIGNOFF_ARGS ?=
 STAGE ?= 3_3_place_gp
 
 export PDK_ROOT ?= /opt/pdk
@@ -151,7 +152,7 @@ gds: $(RESULTS)/6_final.gds
 # The project's own checks and the hand-off views run even when the command fails, and make fails if
 # any of them did.
 signoff: $(RESULTS)/6_final.gds
-	status=0; signoff run signoff/kingpost.toml --out build/signoff/full || status=$$?; \
+	status=0; signoff run signoff/kingpost.toml --out build/signoff/full $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) signoff-own || status=1; \
 	$(MAKE) handoff handoff-check handoff-check-bad || status=1; exit $$status
 
