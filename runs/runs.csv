@@ -12,3 +12,4 @@ route-seams-tree200,9436bd0,6_final (whole sign-off),1.125,0.000,0.011,0,0 route
 trial-hold-margin-0.15,9436bd0,6_final (sign-off timing only),0.725,0.000,0.028,0,0 router,1641836,2026-12-24-first-signoff.rst
 route-seams-tree200-bench,9436bd0,6_final (whole sign-off; SIGNOFF PASS),1.125,0.000,0.011,0,0 router; 0 sign-off; 0 kit markers,1634900,2026-12-24-first-signoff.rst
 freeze-signoff,9436bd0,6_final (whole sign-off; SIGNOFF PASS at 5227587),1.125,0.000,0.011,0,0 router; 0 sign-off,1634900,2026-12-24-freeze-signoff.rst
+ir-feed-study,9436bd0,6_final at 5227587 (power and ir only; six feed cases),1.125,0.000,0.011,0,0 router; 0 sign-off,1634900,2026-12-24-ir-feed-study.rst
