@@ -251,6 +251,7 @@ ci:
 
 ci-checks:
 	$(MAKE) sim-checks
+	$(MAKE) gating-check gating-check-bad
 
 ci-flow:
 	$(MAKE) synth

@@ -28,7 +28,8 @@ Run                            What it covers
 ``seeding``                    Slots A, B and C of DR-5
 ``tapstall``                   ``tap_tready`` low for 80,000 cycles, both packets and ``smp_tready`` (DR-6)
 ``reset``                      4-cycle reset at chip 400 with both streams running, a transfer in the first cycle
-                               after release, resets inside packets, and a reset in test mode (DR-7, RV-3)
+                               after release, resets inside packets, a reset halfway through a correlation
+                               phase, and a reset in test mode (DR-7, RV-3)
 ``errors``                     Malformed packets, unpaired decisions, short and long slots, and packets sent under
                                the lock (RV-1)
 =============================  ==============================================================================
@@ -38,28 +39,95 @@ An assertion in the RTL holds both chips of every word to the replica read-path 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The runs together cover 99.6% of the RTL's lines and 99.2% of its branches. The mutant check caught 26 of 30 mutants
-over all modules (86.7%, three more proved equivalent) and 16 of 20 in control logic (80.0%). These survived, and we
-list them as weaknesses of the bench:
+The runs together cover 99.6% of the RTL's lines and 99.2% of its branches. The mutant check caught 26 of 30
+mutants over all modules (86.7%, three more proved equivalent) and 16 of 20 in control logic (80.0%). We traced each
+of the eight survivors to its effect. None of them changes what the ports show, so no bench run can catch one. Two
+change only power, and the clock-gating check below catches both. The other six are equivalent at the ports for the
+reasons below. The number is the mutant's row in the check's ``mutants.csv``.
 
-=========================================================  ===========================================================
-Survivor                                                   Why the ports do not show it
-=========================================================  ===========================================================
-``!slot1_processing`` stuck at 1 in the slot-1 write       The writer never writes the buffer being processed, so the
-enable (``kingpost.sv``)                                   guard is redundant
-``read_done`` stuck at 1 in ``capture_slot0``'s enable     The capture register reloads the memory's held output word
-(``kp_repsum.sv``)
-A lane clock gate's test enable stuck at 1                 The gate stays open; every register behind it still loads
-(``kp_clock_gate.sv``)                                     only on its own enable, so only power changes
-``tmem_parser`` stuck at 1 in the tap memory enable        The memory is enabled with neither read nor write; only
-(``kingpost.sv``)                                          power changes
-``u_norm.norm_index[2]`` inverted, ``replica_valid``       Control mutants in the normalizer's sequencing that we have
-inverted in the word count, ``in_second`` inverted         not yet traced to an output; each needs a closer look and a
-(``kp_norm.sv``)                                           directed case if one exists
-``u_chipgen.s2_valid`` without its reset                   The RTL simulation starts that register at 0, so a missing
-(``kp_chipgen.sv``)                                        reset does not show; gate simulation from a random start
-                                                           would, but mutants are run on the RTL
-=========================================================  ===========================================================
+======  ======================================================  ===================================================
+Number  Survivor                                                What it is
+======  ======================================================  ===================================================
+1       ``!slot1_processing`` stuck at 1 in the slot-1 write    Redundant guard
+        enable (``kingpost.sv``)
+4       ``read_done`` stuck at 1 in ``capture_slot0``'s enable  Redundant guard
+        (``kp_repsum.sv``)
+10      Test enable of the chip generator's clock gate stuck    Power only, caught by ``gating-check``
+        at 1 (``kp_clock_gate.sv``)
+32      ``tmem_parser`` stuck at 1 in the tap memory enable     Power only, caught by ``gating-check``
+        (``kingpost.sv``)
+90      ``u_norm.norm_index[2]`` inverted (``kp_norm.sv``)      Equivalent: the lanes are normalized in another
+                                                                order
+93      ``replica_valid`` inverted in the clear of              Equivalent: the count is cleared a cycle later
+        ``word_count`` (``kp_norm.sv``)
+95      ``u_chipgen.s2_valid`` without its reset                Equivalent: a zero chip after a reset in a phase
+        (``kp_chipgen.sv``)
+96      ``in_second`` inverted as the enable of                 Equivalent: the sign is taken a cycle earlier
+        ``half_negative`` (``kp_norm.sv``)
+======  ======================================================  ===================================================
+
+- **1, slot-1 write guard.** The sample writer raises ``buf_wr_en[b]`` only in the cycle after it accepted a sample
+  for buffer b, which it does only while that buffer is free or filling. A slot starts only on a waiting buffer, at
+  least a cycle after its last write, and the buffer stays in processing until the edge at which the sequencer leaves
+  processing. ``slot1_processing`` and ``buf_wr_en[1]`` are therefore never high together, and the guard never acts.
+- **4, capture enable of slot buffer 0.** The sequencer reads a word only on even chips, so two reads are at least
+  two cycles apart, and buffer 0 is not written while it is processed. In the cycle after ``read_done`` the macro
+  still shows the captured word, and the extra load takes the same word again. At other times the register is loaded
+  again before the transport stage uses it.
+- **10, chip generator gate.** The check names the net by its alias ``g_lane[0].u_lane.u_gate.test_enable``, which is
+  ``scan_en``, but the pin is the test enable of ``u_chipgen_gate``. The sequencer keeps that gate open for five
+  cycles after the last request, which drains the five stages, and every data register of the unit loads only with
+  its valid. With the gate always open the valids stay 0 between phases, so only power changes.
+- **32, tap memory enable.** The memory now reads the tap writer's address in every cycle that nothing else uses it.
+  The tap writer takes read data only in the cycle after a granted read, and the normalizer only after its own load
+  reads, and a blank load replaces that word with zero. Only power changes.
+- **90, normalizer index.** The mutant inverts the register's output, so the held value also flips bit 2 in every
+  cycle. In the first cycle of each part the index is the true one with bit 2 inverted, and in the second cycle it is
+  the true one. The lane result and its tap number are both taken in the first cycle and the end test in the second,
+  so a pass still has 16 parts, but the lanes come in the order 2, 3, 0, 1, 6, 7, 4, 5, each with its own tap number.
+  The same tap words reach the same addresses in the same cycles, only in another order within the pass. Nothing reads
+  those addresses before the pass is complete: the sequencer leaves DRAIN for a tap-file load or for the tap packet
+  only with the normalizer idle, the last stage writes set 0 only after the previous packet has left, and the parser
+  writes only outside the lock. This holds at 8 lanes, where every pass has eight lanes.
+- **93, clear of the word count.** The mutant clears the count in the cycle after the first chip of a convolution,
+  while that chip's start flag is still held, instead of with the chip. Chip 0 is even and writes nothing, and a
+  convolution chip takes at least two cycles at every lane count from 4 to 8, so no chip comes in between. The count
+  is 0 when chip 1 is written, as before.
+- **95, reset of the stage-2 valid.** A reset while a chip is in stage 2 leaves ``s2_valid`` high, and the unit clock
+  stops with the reset. When the next phase opens the gate, a stale item runs through stages 3 and 4 and pulses
+  ``chip_valid``. The reset has cleared its payload, so it is a zero chip, and it loads 0 into ``chip_i`` and
+  ``chip_q``, which already hold 0, before the first chip of the phase arrives. ``chip_valid`` drives only the
+  read-path assertion in ``kingpost.sv``, which the mutant check leaves out. That assertion does fail on this mutant
+  in the simulator in four states, in the ``reset`` run, once after power-up, where the register starts unknown, and
+  once after the reset halfway through a correlation phase, which the run now has and where this register is 1.
+- **96, sign of a part.** ``half_negative`` is used only while ``half_valid`` is high. Parts come every other cycle,
+  so ``in_value`` holds one part's result from its load until the load of the next. The design takes the sign at the
+  end of the part's ``in_second`` cycle and the mutant, for the last time before its use, at the end of the
+  ``in_valid`` cycle before it. Both see the same result.
+
+To test these readings we applied each survivor by hand to a copy of the RTL and simulated it, driving the ports,
+beside the unchanged design in all eleven runs and in the ``random`` run with 20 more seeds (3 to 22). Every run
+passed and no port differed in any cycle. Over the eleven runs the internal differences were these:
+
+======  ===================================================  ===============================================
+Number  Difference inside the block                          Where a later stage takes the value
+======  ===================================================  ===============================================
+1       None, the guard never acted                          None
+4       ``capture_slot0`` in 8 cycles                        Never in the transport stage
+10      739,659 more edges of the chip generator's clock     None
+32      Tap memory enable in 2,104,951 cycles                Never in the read data that a unit takes
+90      Tap memory pins in 1,598,609 cycles                  Never in the read data that a unit takes
+93      ``word_count`` in 381 cycles                         Never in a replica write
+95      ``s2_valid`` in 996 cycles, ``chip_valid`` in 1,     Never in ``chip_i`` or ``chip_q``
+        both after the reset in a phase
+96      ``half_negative`` in 6,408 cycles                    Never while ``half_valid`` is high
+======  ===================================================  ===============================================
+
+The reset halfway through a phase was added while tracing mutant 95, which no earlier reset reached, since every one
+of them came while the processing core was idle. The step is not there for mutant 95, which it cannot catch, but for
+the reset rule of the interface note: a slot in progress is abandoned, and the next slot runs from the state after
+reset. A copy of the RTL whose sequencer state register has no reset passes the earlier ``reset`` run and fails the
+present one, because after the reset it finishes the abandoned slot and sends a tap header ``a0000000``.
 
 The processing-time check was added after the mutant run found that a sequencer whose last chip was 991, not 863,
 passed every other check. Such a phase adds only zero terms to every sum, so the taps stay right and only the time
@@ -68,10 +136,10 @@ shows it. The bound is the one the interface note gives under Throughput.
 Own checks
 ----------
 
-Two short simulations of our own stand beside the sign-off command's checks. Both run in the simulator in four
+Three short simulations of our own stand beside the sign-off command's checks. They run in the simulator in four
 states, with every register unknown at the start, on the PDK's cell and memory models without their timing. The make
 targets and the tools that run them are given in *Tools*, Steps. Each check also has a target that runs it on a
-faulty copy of a netlist and passes only if the check fails there with the expected message.
+faulty copy of a netlist or of the RTL and passes only if the check fails there with the expected message.
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -131,6 +199,63 @@ tied low
 =======================================  =======================================  ====================================
 
 The second fault is one that only the simulation can see.
+
+Clock-gating check
+~~~~~~~~~~~~~~~~~~
+
+Two of the mutant survivors change only power: a unit clock that runs when it need not, and a memory enabled with no
+work. The bench may not look inside the block, so ``tb/kp_gating_tb.sv`` does it instead. It runs the RTL and counts
+the rising edges of the gated clock of each of the 13 unit gates (sequencer, chip generator, chip line, replica-sum
+pipeline, normalizer and the eight lanes), and it samples A_MEN of the eight memories at every clock edge.
+
+After a 4-cycle reset the testbench writes the configuration (cells 0 and 2 active, two stages), then sends a dropped
+run of three samples, one whole slot and its decision packet, and takes the tap packet. The through bus carries random
+words, with valid high in half of the cycles, from start to end. The check judges five windows.
+
+==========  ===================================================  ==================================================
+Window      Extent                                               Must hold
+==========  ===================================================  ==================================================
+idle        1,500 cycles, from 16 cycles after the               No unit clock edge, every A_MEN low
+            configuration packet
+samples     The 864 samples of the slot                          No unit clock edge, only the slot buffers enabled
+decisions   The decision packet up to its last word              No unit clock edge, only the slot buffers and the
+                                                                 decision memory enabled
+processing  From the last decision word to the last tap word     The replica memories of cells 1 and 3 never
+                                                                 enabled
+between     1,500 cycles, from 16 cycles after the last tap      As in idle
+            word
+==========  ===================================================  ==================================================
+
+In every window a memory must never be enabled without a read or a write. The 16 cycles before the quiet windows
+are a margin that the present design does not need: its last unit clock edge comes 35 cycles before the last tap
+word, and the check passes without the margin too. So that the probes are known to see something, every unit clock
+must run and every memory that the slot uses must be enabled during processing, and the packet must have its 33 words.
+
+``make gating-check`` passes in about a second:
+
+==========  ======  ================
+Window      Cycles  Unit clock edges
+==========  ======  ================
+idle        1,500   0
+samples     864     0
+decisions   88      0
+processing  14,032  163,150
+between     1,500   0
+==========  ======  ================
+
+``gating-check-bad`` applies each patch of ``tests/cases/`` to a copy of the RTL and requires the check to fail with
+the given message:
+
+==============================  ==========================================  ==================================
+Patch                           Fault                                       First message
+==============================  ==========================================  ==================================
+``gating_open_gate.patch``      Test enable of the chip generator's gate    ``GATING FAIL idle: clock of
+                                tied high (mutant 10)                       u_chipgen_gate ran on 1500 edges``
+``gating_tap_enable.patch``     Tap memory enabled in every cycle (mutant   ``GATING FAIL idle: A_MEN of
+                                32)                                         u_taps high in 1500 cycles``
+==============================  ==========================================  ==================================
+
+Both faults also fail the samples and decisions windows.
 
 Power ratios
 ~~~~~~~~~~~~
@@ -239,8 +364,9 @@ on its die, its core and its utilization of 34.57%.
 Targets
 ~~~~~~~
 
-The times are for ``make -j4`` from an empty ``build/power``. Each simulation runs on one thread, and the two
-netlist runs of the workload, about six minutes each, set the time of ``power``.
+The times are for ``make -j4`` from an empty ``build/power``. The own-checks times add the 2 s and 3 s of the gating
+targets, measured alone, to the 7 min 17 s and 42 s measured before those targets existed. Each simulation runs on one
+thread, and the two netlist runs of the workload, about six minutes each, set the time of ``power``.
 
 =====================  ================================================================  ==========
 Target                 What it runs                                                      Time
@@ -249,10 +375,13 @@ Target                 What it runs                                             
                        activity by pin, instance power and the ratios
 ``clock-tree``         The skew report at the slow, typical and fast corners             19 s
 ``utilization``        The floorplan view from the router's database and the check       2 s
-``own-checks``         All three                                                         7 min 17 s
-``own-checks-bad``     ``power-bad``, ``clock-tree-bad`` and ``utilization-bad``, once   42 s
-                       the power runs exist
+``gating-check``       The clock-gating check on the RTL                                 2 s
+``gating-check-bad``   The same check on the two faulty copies of the RTL                3 s
+``own-checks``         ``power``, ``clock-tree``, ``utilization`` and ``gating-check``    7 min 19 s
+``own-checks-bad``     ``power-bad``, ``clock-tree-bad``, ``utilization-bad`` and        45 s
+                       ``gating-check-bad``, once the power runs exist
 =====================  ================================================================  ==========
 
-The targets stand in ``mk/own_checks.mk`` and write only to ``build/power``. The simulation runs and the floorplan
+The targets stand in ``mk/own_checks.mk``. The gating targets write to ``build/gating`` and the others only to
+``build/power``. The simulation runs and the floorplan
 view are made by ``tools/power.mk``.

@@ -123,5 +123,41 @@ utilization-bad: tests/cases/utilization_bad.def $(UTILIZATION_PLAN) scripts/uti
 .PHONY: FORCE_OWN
 FORCE_OWN:
 
-own-checks: power clock-tree utilization
-own-checks-bad: power-bad clock-tree-bad utilization-bad
+own-checks: power clock-tree utilization gating-check
+own-checks-bad: power-bad clock-tree-bad utilization-bad gating-check-bad
+
+# CLOCK GATING
+# The simulator runs the RTL and looks inside the block: every unit clock must be still and every
+# memory disabled while the block is idle. Each bad input applies one fault that only power sees
+# to a copy of the RTL, and the check must fail with the given message.
+ifndef checks_run
+include tools/checks.mk
+endif
+
+GATING_DIR ?= build/gating
+GATING_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: gating-check gating-check-bad
+
+gating-check: $(GATING_RTL) tb/kp_gating_tb.sv
+	$(call checks_files,$(GATING_DIR)/rtl,$^)
+	$(call checks_run,$(GATING_DIR)/rtl,kp_gating_tb) || (grep -v -i warning $(GATING_DIR)/rtl/sim.log | tail -20; false)
+	@grep -q "^GATING PASS" $(GATING_DIR)/rtl/sim.log || (tail -20 $(GATING_DIR)/rtl/sim.log; echo "gating-check: no GATING PASS line"; false)
+	@grep "^gating:" $(GATING_DIR)/rtl/sim.log
+
+# Fault $(1) from tests/cases/gating_$(1).patch, which must fail with message $(2).
+define gating_bad
+	@rm -rf $(GATING_DIR)/bad_$(1)
+	@mkdir -p $(GATING_DIR)/bad_$(1)/rtl
+	cp $(GATING_RTL) $(GATING_DIR)/bad_$(1)/rtl/
+	patch -s -p1 -d $(GATING_DIR)/bad_$(1) < tests/cases/gating_$(1).patch
+	$(call checks_files,$(GATING_DIR)/bad_$(1),$(addprefix $(GATING_DIR)/bad_$(1)/,$(GATING_RTL)) tb/kp_gating_tb.sv)
+	@if $(call checks_run,$(GATING_DIR)/bad_$(1),kp_gating_tb); then echo "gating-check-bad: the check passed with $(1)"; false; fi
+	@grep -q "$(2)" $(GATING_DIR)/bad_$(1)/sim.log || (tail -20 $(GATING_DIR)/bad_$(1)/sim.log; echo "gating-check-bad: the failure is not '$(2)'"; false)
+	@grep -m 3 "GATING FAIL" $(GATING_DIR)/bad_$(1)/sim.log
+endef
+
+gating-check-bad: $(GATING_RTL) tb/kp_gating_tb.sv tests/cases/gating_open_gate.patch tests/cases/gating_tap_enable.patch
+	$(call gating_bad,open_gate,GATING FAIL idle: clock of u_chipgen_gate ran on)
+	$(call gating_bad,tap_enable,GATING FAIL idle: A_MEN of u_taps high in)
+	@echo "gating-check-bad: both faulty copies fail, as expected"
