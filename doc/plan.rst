@@ -224,9 +224,11 @@ Decoupling
 The specification bounds only the static drop, so we hold the dynamic droop of one cycle at full load to 7% of VDD,
 84 mV, which keeps static and dynamic drop together within 10%. At 19.7 mW, 1.2 V and 115 MHz the block draws
 19.7 mW / (1.2 V x 115 MHz) = 143 pC a cycle, so the block's own capacitance must be at least 143 pC / 84 mV = 1.7 nF.
-The routed wires carry 369 pF and the cell inputs about 250 pF, of which about 119 pF (143 pC / 1.2 V) switches in a
-cycle, so roughly 0.5 nF stands still and decouples. Decap cells supply the other 1.2 nF. At 35.5 fF for a
-``sg13g2_decap_8`` (12.7 um2, typical corner, 1.2 V, from the kit's device models) that takes about 430,000 um2, close
+The routed wires carry 360 pF at the typical corner and the cell inputs 206 pF, of which about 119 pF
+(143 pC / 1.2 V) switches in a cycle, so roughly 0.45 nF stands still and decouples. Decap cells supply the other
+1.2 nF. At 35.5 fF for a
+``sg13g2_decap_8`` (typical corner, 1.2 V, 17.9 fF for a ``sg13g2_decap_4``, measured on the kit's device
+models by ``scripts/decap_capacitance.sh``) that takes about 430,000 um2, close
 to half the 928,000 um2 of free row space, and leaves the rest for the ECO stage and later metal changes. The decap
 cells are placed before detailed routing, where the grid analysis finds the most drop, because the kit's deck finds
 M1.b faults when they are dropped in as fill after routing. Their leakage at the typical corner is about 27 uW.

@@ -58,9 +58,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_DETAIL_ROUTE_TCL = $(KP_ROOT)/flow/pre_detail_route.tcl
 
 # DECAP
-# Half the free row space: 1,200 pF in decap_8 cells of 35.5 fF each (typical corner, 1.2 V).
+# Half the free row space: 1,200 pF in decap_8 cells of 35.5 fF and decap_4 cells of 17.9 fF
+# (typical corner, 1.2 V, from scripts/decap_capacitance.sh).
 export DECAP_TARGET_PF = 1200
-export DECAP_CELLS_PF = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0177
+export DECAP_CELLS_PF = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
 
 # FILL
 # Decap cells placed as fill break rule M1.b, so fill is plain; the decap cells come before routing.
