@@ -45,8 +45,12 @@ def sha256(path):
 
 def commit():
     head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-    dirty = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout.strip()
-    return head + (" modified" if dirty else "")
+    status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
+                            check=True).stdout
+    changed = sorted(line[3:] for line in status.splitlines() if line.strip())
+    if not changed:
+        return head
+    return f"{head}, with these files modified in the work tree: {', '.join(changed)}"
 
 
 def check_inputs(args):
