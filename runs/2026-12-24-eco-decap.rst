@@ -18,9 +18,10 @@ as around any cell.
   [INFO DPL-0056] Placed 35485 decap cells. Total capacitance: 0.001200
   decap cells: 35485, area 432426 um2
 
-The final DEF of the rehearsal run holds 31,976 ``sg13g2_decap_8`` and 3,409 ``sg13g2_decap_4`` cells, 1,195 pF at
-35.5 fF and 17.9 fF each (``scripts/decap_capacitance.sh``), with about 27 uW of leakage at the typical corner from the
-Liberty values. The whole sign-off's DRC found no marker in the GDS with them, so the M1.b faults seen when decap cells
+Before the ECO stage the routed block holds 32,129 ``sg13g2_decap_8`` and 3,355 ``sg13g2_decap_4`` cells, 1,199 pF at
+35.5 fF and 17.9 fF each (``scripts/decap_capacitance.sh``). The ECO's repair makes room for its hold buffers by
+taking out 153 of the larger cells and putting in 54 of the smaller, so the final DEF of the rehearsal run holds
+31,976 and 3,409 of them, 1,195 pF, with about 27 uW of leakage at the typical corner from the Liberty values. The whole sign-off's DRC found no marker in the GDS with them, so the M1.b faults seen when decap cells
 were dropped in as fill after routing do not return when they are placed before it. Detailed routing ended with 0
 violations.
 

@@ -13,3 +13,7 @@ trial-hold-margin-0.15,9436bd0,6_final (sign-off timing only),0.725,0.000,0.028,
 route-seams-tree200-bench,9436bd0,6_final (whole sign-off; SIGNOFF PASS),1.125,0.000,0.011,0,0 router; 0 sign-off; 0 kit markers,1634900,2026-12-24-first-signoff.rst
 freeze-signoff,9436bd0,6_final (whole sign-off; SIGNOFF PASS at 5227587),1.125,0.000,0.011,0,0 router; 0 sign-off,1634900,2026-12-24-freeze-signoff.rst
 ir-feed-study,9436bd0,6_final at 5227587 (power and ir only; six feed cases),1.125,0.000,0.011,0,0 router; 0 sign-off,1634900,2026-12-24-ir-feed-study.rst
+trial-eco-fill-out,9436bd0,6_1_fill (decap; ECO round undone on DPL-0002),1.160 (router's),0.000,0.020 (router's),0,0 router,1634900,2026-12-24-eco-decap.rst
+trial-eco-margin-0.04,9436bd0,6_final (decap and ECO; sign-off layout and timing checks),1.115,0.000,0.036,0,0 router; 0 sign-off routing,1635635,2026-12-24-eco-decap.rst
+no-eco-75784bc,9436bd0,6_final without the ECO stage (sign-off timing),0.696,0.000,0.036,0,0 router,1634973,2026-12-24-eco-decap.rst
+rehearsal-75784bc,9436bd0,6_final (decap and ECO; whole sign-off; SIGNOFF PASS),0.698,0.000,0.093,0,0 router; 0 sign-off,1636878,2026-12-24-eco-decap.rst

@@ -1,0 +1,356 @@
+Kingpost-PIC integration notes
+==============================
+
+.. Every layout figure below is from the rehearsal run at commit 75784bc: make signoff from a clean clone, with
+   its layout in build/flow/results/ihp-sg13g2/kingpost/base, its sign-off run in build/signoff/full, its power
+   and clock-tree runs in build/power, its scan check in build/checks and its views in build/handoff.
+
+Kingpost-PIC is the parallel-interference-cancellation channel tracker of the TD-SCDMA terminal modem. It sits south of
+the joint detector. It takes the received slot on the sample stream from the west, and decisions and configuration from
+the north, and it returns refined channel taps to the north. It also carries the detector's 128-bit soft-bit bus from
+its north edge to its south edge, on to the channel decoder. The block is a flat hard macro named ``kingpost`` in IHP
+SG13G2, with one clock ``clk`` at 115 MHz, one reset ``rst_n`` and eight SRAM macros inside.
+
+These notes give what the top level needs to place, supply, clock, constrain and test the block. What is seen at the
+ports is specified in *Kingpost-PIC interface*, and the reasons for the sizes below are in *Kingpost-PIC
+implementation plan*. Unless a section says otherwise, the figures come from the rehearsal run at commit 75784bc, which
+rebuilt the layout from a clean checkout with ``make signoff`` and ended in SIGNOFF PASS. The project's own checks and
+the hand-off checks passed in the same run.
+
+Outline
+-------
+
+======================  ==============================================================================
+Item                    Value
+======================  ==============================================================================
+Die                     2023.20 x 1447.74 um (2.929 mm2), origin (0, 0) at the lower-left corner
+Core                    2007.84 x 1432.62 um at (7.68, 7.56), 4,183 sites by 379 rows of 3.78 um
+Layers used             Metal1 to TopMetal1, with their vias up to TopVia1
+Layers left to the top  TopMetal2 and TopVia2, over the whole die
+Halo                    None beyond the die
+Orientation             R0 (N)
+======================  ==============================================================================
+
+The die is the LEF's ``SIZE`` and the DEF's ``DIEAREA``, and the bounding box of the GDS is exactly the die, so the
+block needs no halo beyond it. The signal pins end on the die edge, so a neighbour keeps only the kit's spacing rules
+to that edge. Signals route on Metal2 to TopMetal1, and Metal1 carries the cells and the row rails. Sign-off's routing
+check found no wire on TopMetal2, and the hand-off LEF check no shape there.
+
+The block is designed for R0, with the detector to the north, and no other orientation has been checked. A mirror about
+the vertical axis would bring the sample pins to the east edge, away from the receive filter.
+
+Pins
+----
+
+The pins stand on all four edges. The north edge holds, from west to east, ``clk``, ``rst_n``, the decision stream, the
+through-bus inputs and the tap stream, all in the gap between the two north replica memories. The south edge holds the
+through-bus outputs below their inputs, the west edge the sample stream and the east edge the scan and test ports.
+North and south pins are Metal2 rectangles 0.20 um wide and 0.72 um deep at a pitch of 1.44 um (three Metal2 tracks).
+West and east pins are Metal3 rectangles 0.72 um deep and 0.20 um high at a pitch of 1.26 um (three Metal3 tracks).
+
+The table gives each port's edge and layer and the centre of its pins along that edge, in um from the die origin: x on
+the north and south edges, y on the west and east edges. ``Position`` is bit 0 (or the single pin) and ``Top bit`` the
+highest bit. The bits in between follow in order at the given pitch.
+
+.. The two tables of this section are the output of scripts/pin_map.py, the generator, on the final DEF of the
+   rehearsal run at commit 75784bc (build/flow/results/ihp-sg13g2/kingpost/base/6_final.def). Regenerate them
+   with python3 scripts/pin_map.py --def DEF rather than editing them.
+
+========================  ======  =====  =====  ======  =============  ============  ==========
+Port                      Dir     Width  Edge   Layer   Position (um)  Top bit (um)  Pitch (um)
+========================  ======  =====  =====  ======  =============  ============  ==========
+``clk``                   input   1      north  Metal2  866.40
+``rst_n``                 input   1      north  Metal2  867.84
+``dec_tdata[31:0]``       input   32     north  Metal2  869.28         913.92        1.44
+``dec_tvalid``            input   1      north  Metal2  915.36
+``dec_tlast``             input   1      north  Metal2  916.80
+``dec_tready``            output  1      north  Metal2  918.24
+``soft_in_data[127:0]``   input   128    north  Metal2  919.68         1102.56       1.44
+``soft_in_valid``         input   1      north  Metal2  1104.00
+``tap_tdata[31:0]``       output  32     north  Metal2  1105.44        1150.08       1.44
+``tap_tvalid``            output  1      north  Metal2  1151.52
+``tap_tlast``             output  1      north  Metal2  1152.96
+``tap_tready``            input   1      north  Metal2  1154.40
+``scan_en``               input   1      east   Metal3  1036.14
+``test_mode``             input   1      east   Metal3  1037.40
+``scan_in[7:0]``          input   8      east   Metal3  1038.66        1047.48       1.26
+``scan_out[7:0]``         output  8      east   Metal3  1048.74        1057.56       1.26
+``soft_out_data[127:0]``  output  128    south  Metal2  919.68         1102.56       1.44
+``soft_out_valid``        output  1      south  Metal2  1104.00
+``smp_tdata[23:0]``       input   24     west   Metal3  1066.80        1095.78       1.26
+``smp_tvalid``            input   1      west   Metal3  1097.04
+``smp_tlast``             input   1      west   Metal3  1098.30
+``smp_tready``            output  1      west   Metal3  1099.56
+========================  ======  =====  =====  ======  =============  ============  ==========
+
+The supply pins are the TopMetal1 straps, given by their x centres:
+
+=======  =========  ======  ===========  ==========  ==========  ==========  =========
+Net      Layer      Straps  Run          Width (um)  Pitch (um)  First (um)  Last (um)
+=======  =========  ======  ===========  ==========  ==========  ==========  =========
+``VDD``  TopMetal1  40      north-south  4.00        50.00       35.68       1985.68
+``VSS``  TopMetal1  40      north-south  4.00        50.00       27.68       1977.68
+=======  =========  ======  ===========  ==========  ==========  ==========  =========
+
+``python3 scripts/pin_map.py --def DEF --test`` checks the script itself: it must print the tables for the DEF and
+fail on a copy of it without its ``PINS`` section.
+
+Supply
+------
+
+The block's supply pins are its TopMetal1 straps, 40 for each net, 4 um wide, running north to south over the whole
+core from y = 7.34 um to y = 1440.40 um. Each net repeats every 50 um, and a VSS strap stands 8 um west of each VDD
+strap (``flow/pdn.tcl``: width 4 um, spacing 4 um, pitch 50 um, offset 20 um from the core's west edge). Below them
+the grid has Metal1 rails on every row, and Metal5 straps over each memory that tie its Metal4 supply stripes to
+TopMetal1.
+
+The top level joins the straps from TopMetal2, with straps that run east to west across the block and a TopVia2 stack
+wherever one of them crosses a TopMetal1 strap of its own net. Sign-off reads the drop with ideal feed points at those
+crossings. For sign-off we assumed TopMetal2 straps every 150 um for each net, VDD from y = 100 um and VSS from
+y = 175 um, which gives 9 x 40 = 360 feed points a net. With the power of the bench's full-load run (18.84 mW at the
+typical corner), sign-off found a static drop of 0.36 mV (0.030%) on VDD and 0.42 mV (0.035%) on VSS, against 3%
+(36 mV) for each rail.
+
+Sparser top-level straps feed the block at fewer points. The feed study (*Static drop against sparser top-level
+feeds*) ran sign-off's power and drop checks with sparser feeds on the layout of commit 5227587, which has the same
+grid and supply pins and drew 18.76 mW:
+
+=====================================  ===========  ========  ========
+Top-level TopMetal2 straps             Feed points  VDD (%)   VSS (%)
+                                       VDD / VSS
+=====================================  ===========  ========  ========
+Every 150 um a net                     360 / 360    0.029     0.033
+Every 300 um                           200 / 160    0.032     0.037
+Every 600 um                           120 / 80     0.046     0.052
+Every 1,200 um                         80 / 40      0.083     0.098
+One a net (VDD y = 100, VSS y = 1300)  40 / 40      0.202     0.148
+North and south edges only             80 / 80      0.098     0.108
+=====================================  ===========  ========  ========
+
+No pitch reached the 3% limit, so the block sets no largest pitch. One TopMetal2 strap for each net that crosses the
+whole block and meets every TopMetal1 strap of its net keeps each rail within 0.21% (2.4 mV). So does a pair of
+straps for each net along the north and south edges, laid over the ends of the TopMetal1 straps. Those ends stop
+7.34 um inside the die, so a ring outside the die does not reach them.
+
+Every feed point in these figures is ideal. The 3% applies to the whole path from the supply pads, and the drops of
+the top level and of the block add, so the top level's own grid may take up to 2.79% of it.
+
+Decoupling
+~~~~~~~~~~
+
+The block carries its own decap, sized in the plan (*Kingpost-PIC implementation plan*, Decoupling) to hold the droop
+of one cycle at full load to about 7% of VDD. The decap cells are placed before detailed routing, where the grid
+analysis finds the most drop. The final DEF holds 31,976 ``sg13g2_decap_8`` and 3,409 ``sg13g2_decap_4`` cells, which
+is 1.196 nF at 35.5 fF and 17.9 fF a cell (typical corner, 1.2 V) on 430,862 um2. By the plan's estimate the wires and
+the cell inputs that do not switch in a cycle add about 0.45 nF. The dynamic droop itself was not simulated, and the
+block's decap serves only the block.
+
+Clock
+-----
+
+``clk`` is the only clock. It runs at 115 MHz (8.695 ns) in functional mode and at up to 25 MHz (40 ns) in scan shift,
+through the same tree. The tree reaches 5,065 flops and the clock pins of the 8 memories. The pin loads the top
+level's clock net with 25.7 fF at the slow corner (26.1 fF at the fast corner), by the hand-off Liberty.
+
+The insertion delay below is the clock arrival at the registers, counted from the ``clk`` pin. The earliest and latest
+arrival come from the project's clock-tree report (``make clock-tree``) over every flop and memory clock pin, without
+the OCV derates. The mean is sign-off's mean arrival at the port registers (``clock_arrival_clk_func_CORNER_ns`` in
+the sign-off report), and the port budgets count from it. The last column is the clock-tree path of the hand-off
+Liberty model, for a rising edge at the pin with an ideal slew.
+
+======  =============  =========  ===========  =========  ========================
+Corner  Earliest (ns)  Mean (ns)  Latest (ns)  Skew (ns)  Liberty, min to max (ns)
+======  =============  =========  ===========  =========  ========================
+slow    1.587          1.787      1.898        0.311      1.497 to 1.836
+typ     1.010          1.120      1.217        0.207      0.939 to 1.159
+fast    0.675          0.740      0.813        0.138      0.627 to 0.771
+======  =============  =========  ===========  =========  ========================
+
+The arrivals are the same in shift mode. For balancing, the top level should take the block's clock pin as a sink with
+an insertion delay equal to the mean, so that the mean arrival in the block lines up with the clock of the top-level
+registers that face its ports. Every register on a port path lies within 0.163 ns of the mean at the slow corner
+(sign-off's ``port_skew_ns``). The tree was built at the slow corner, and the largest clock slew at a register is 56 ps
+at the typical corner, against a limit of 150 ps.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous at the pin. A two-flop synchronizer (``u_reset_sync``) samples it for both
+assertion and release. The internal reset asserts at the second rising edge of ``clk`` at which ``rst_n`` was sampled
+low and releases at the second rising edge at which it was sampled high, so every handshake output changes on a clock
+edge. The minimum reset length is 4 cycles of ``clk`` with the clock running (*Kingpost-PIC interface*, Reset). While
+the reset is asserted, every ``*_tready`` output, ``tap_tvalid`` and ``soft_out_valid`` are low.
+
+In test mode (``test_mode`` = 1) a multiplexer bypasses the synchronizer, and ``rst_n`` reaches every register's clear
+directly, so that the tester controls the reset. ``test_mode`` must therefore be 0 whenever the block works as a
+tracker.
+
+In functional mode the block's constraints bound every path from ``rst_n`` to one period and drop its hold check,
+since the pin is asynchronous:
+
+.. code-block:: tcl
+
+   set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+   set_false_path -hold -from [get_ports rst_n]
+
+Inside the block the longest such path runs from the pin to the first synchronizer stage. It takes 0.465 ns plus
+0.337 ns of setup at the slow corner, which leaves 7.89 ns of the bound. The top level must keep the same bound, from
+its own reset source through the wire to ``rst_n`` and on to the first synchronizer stage, with its own
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``. A Liberty arc always counts from a clock edge,
+so the hand-off Liberty cannot carry this bound, and its ``rst_n`` setup arc is the plain clock check. In shift mode
+``rst_n`` is an ordinary timed input with the shift budget, because the tester drives it from the clock edge.
+
+Scan and test
+-------------
+
+The block has full scan in 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. Every flop is a scan flop, and the
+memories are on no chain. ``scripts/scan_chains.py`` on the final netlist traces all 5,065 scan flops:
+
+======  ========  =========
+Chain   Length    Inverted
+======  ========  =========
+0       634       no
+1 to 7  633 each  no
+======  ========  =========
+
+The project's scan shift simulation (``make scan-shift`` on the final netlist) shifted a pattern through every chain at
+25 MHz and compared 257 or 258 bits of each, with no wrong bit.
+
+=================  ================  ==============  ==============
+Port               Functional mode   Shift           Capture
+=================  ================  ==============  ==============
+``test_mode``      0                 1               1
+``scan_en``        0                 1               0
+``rst_n``          functional reset  1               1
+``clk``            115 MHz           up to 25 MHz    up to 25 MHz
+``scan_in[7:0]``   no function       chain inputs    any
+``scan_out[7:0]``  no function       chain outputs   chain outputs
+=================  ================  ==============  ==============
+
+The top level must hold ``test_mode`` and ``scan_en`` at 0 in functional mode, where the block's constraints hold them
+by case analysis. Every clock gate takes its test enable from ``scan_en``, so every unit clock runs while the chains
+shift. In functional mode ``scan_in`` and ``scan_out`` keep a budget of a quarter of the period, so that the top level
+may leave them connected to its test logic. The memories' test ports are tied off inside the block, so the memories
+cannot be tested from the block's ports.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers, which the hand-off SDC names with
+``-reference_pin`` on every port delay. An input budget is the time after that clock edge by which the top level's
+data must have arrived at the pin. An output budget is the time that the top level needs from the pin to its capture
+edge, its setup included. Every minimum delay is 0 ns, so the top level must hold each input until that clock edge has
+passed.
+
+==========================  ===================================================  ==============  ==============
+Interface                   Ports                                                ``func`` (ns)   ``shift`` (ns)
+==========================  ===================================================  ==============  ==============
+Samples                     ``smp_tdata``, ``smp_tvalid``, ``smp_tlast`` in      4.8             10
+                            ``smp_tready`` out                                   4.8             10
+Decisions, configuration    ``dec_tdata``, ``dec_tvalid``, ``dec_tlast`` in      3.5             10
+                            ``dec_tready`` out                                   3.5             10
+Taps                        ``tap_tdata``, ``tap_tvalid``, ``tap_tlast`` out     3.5             10
+                            ``tap_tready`` in                                    3.5             10
+Through bus                 ``soft_in_data``, ``soft_in_valid`` in               3.9             10
+                            ``soft_out_data``, ``soft_out_valid`` out            3.9             10
+Scan                        ``scan_en``, ``scan_in`` in                          2.17375         10
+                            ``scan_out`` out                                     2.17375         10
+Test                        ``test_mode`` in                                     held at 0       10, held at 1
+Reset                       ``rst_n`` in                                         max delay       10
+                                                                                 8.695
+==========================  ===================================================  ==============  ==============
+
+The budgets assume that an ``sg13g2_buf_2`` drives each input and that each output drives 20 fF. A stronger driver or
+a smaller load only helps. The constraints also hold every net to a fanout of 8, with 0.26 ns of setup and 50 ps of
+hold uncertainty and 5% OCV derates on cells and wires. In ``func``, ``scan_en`` has a case analysis of 0 as well as
+its budget.
+
+Through bus
+-----------
+
+The through bus carries ``soft_in_data[127:0]`` and ``soft_in_valid`` from the north edge to ``soft_out_data[127:0]``
+and ``soft_out_valid`` on the south edge, through two register stages on ``clk``. ``soft_out_valid`` in cycle t equals
+``soft_in_valid`` in cycle t - 2, so the latency is exactly two cycles. Each stage loads data only with its valid, so
+``soft_out_data`` holds the last valid word while ``soft_out_valid`` is low. The reset clears both stages, and the bus
+otherwise runs independently of the tracker.
+
+The pins keep bit order and x position from north to south. Bit i of both buses is at x = 919.68 + 1.44 i um, and both
+valid pins are at x = 1104.00 um. The stages are placed in regions of a 200 um spine at the die centre, from x =
+911.52 um to x = 1111.68 um, stage 1 from y = 910.98 um to 1013.04 um and stage 2 from y = 434.70 um to 536.76 um. The
+top level has 3.9 ns on each side: from the detector's clock edge to a north pin, and from a south pin to the decoder's
+register.
+
+The hand-off power report gives the through bus apart, at 2.52 mW at the typical corner with the testbench's traffic,
+which stands in for the detector's.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` from the routed layout and from the whole sign-off run, and
+lists them with their checksums and the commit in ``MANIFEST.rst``. It first checks that the sign-off report names the
+final DEF and GDS with their present checksums, since the parasitics come from sign-off.
+
+============================  ==========================================  ==========================================
+File                          Contents                                    How it is made
+============================  ==========================================  ==========================================
+``kingpost.gds``              Layout, merged with cells and memories      Copy of the final GDS that sign-off read
+``kingpost.lef``              Abstract at the die size                    The router's abstract of the final
+                                                                          database, every used layer blocked
+``kingpost.v``                Routed netlist with the antenna diodes      Copy of the final netlist
+``kingpost_CORNER.spef``      Parasitics at each corner                   Copy of sign-off's own extraction
+``kingpost_func.sdc``,        Constraints of each mode, read alone        ``constraints/kingpost.sdc`` resolved,
+``kingpost_shift.sdc``                                                    with one reference pin
+``kingpost_CORNER.lib``       Timing model at each corner                 The router's timing model, from the
+                                                                          ``func`` constraints
+``power.rst``                 Power at full load, partial load and idle   Formatted from ``make power``
+``MANIFEST.rst``              The list, checksums and commit              ``scripts/handoff_manifest.py``
+============================  ==========================================  ==========================================
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the memories' fast view at -55 C.
+``make handoff-check`` checks each view against the layout or the sign-off run, and ``make handoff-check-bad`` gives
+each check a bad view that it must fail. ``make signoff`` runs both. In the rehearsal run:
+
+==========  ========================================================================  ==================================
+Check       What it compares                                                          Result
+==========  ========================================================================  ==================================
+Inputs      The final DEF and GDS against the checksums in the sign-off report        Pass
+LEF         Size, each pin's direction and shapes against the final DEF, supply       Pass, 375 signal pins and 40
+            pins on TopMetal1, obstructions on Metal1 to TopMetal1, nothing on        supply shapes a net
+            TopMetal2 or TopVia2
+SDC         Only SDC commands, no variables, a reason above each exception, one       Pass, within 1.2 ps in both
+            reference pin, and the worst setup and hold of a fresh session at each    modes
+            corner within 5 ps of sign-off's
+Liberty     Every port arc of the model against the port timing of the session        Pass, within 4.3 ps
+            that wrote it, within 5 ps
+Netlist     Instances and their cells against the final DEF's connected               Pass, 38,660 instances with
+            components                                                                2,009 antenna diodes
+Bad views   A LEF with an output clock pin, a moved pin and a TopMetal2 shape, an     Each fails with the expected
+            SDC without reference pins, the slow model against the fast session,      errors
+            and a netlist without a scan flop and a diode
+==========  ========================================================================  ==================================
+
+The reference pin of the hand-off SDC is ``u_dec_in.cfg_mid_code[477]$_DFFE_PN0P_/CLK``, the register clock pin nearest
+the mean arrival with all three corners loaded. Sign-off's worst slacks, which the SDC check compares with, are setup
++0.698 ns (slow) and hold +0.093 ns (fast) in ``func``, and setup +17.28 ns and hold +0.093 ns in ``shift``.
+
+What was not checked
+--------------------
+
+* The LEF blocks every layer from Metal1 to TopMetal1 over the whole die, over the pins too. A top-level router must
+  reach each pin from outside the die on the pin's own layer, and no top-level wire may cross the block below
+  TopMetal2. Pin access from the top level was not tried.
+* No Liberty arc can hold the ``rst_n`` max delay, so the top level must carry it in its own constraints (see
+  `Reset`_).
+* The Liberty model is written for ``func`` alone, and its delays hold no derate. Shift mode at the top level needs the
+  netlist, the SPEF and ``kingpost_shift.sdc``.
+* The hand-off SDC counts every budget from one reference pin at all three corners, where sign-off picks the pin
+  nearest the mean at each corner. The worst slacks of the two differ by up to 1.2 ps.
+* The memories' timing and power come from the kit's Liberty views, with the fast view at -55 C against the cells'
+  -40 C. The memories' test ports are tied off, so they cannot be tested from outside.
+* The static drop assumes ideal feed points where the top level's TopMetal2 straps cross the block's TopMetal1 straps,
+  and leaves out the top level's own drop. The feed study ran on the layout of commit 5227587, not on this one. The
+  dynamic droop was not simulated.
+* Of the hold slack at the fast corner (+0.093 ns), the plan keeps 30 ps for what the top level can take away
+  (*Kingpost-PIC implementation plan*, ECO stage and hold margin): coupling to the top level's TopMetal2 wires, tree
+  variation and the edge at the clock pin. A flat extraction with the top level was not run.
+* The block was checked in orientation R0 alone.
