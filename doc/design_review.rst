@@ -5,7 +5,9 @@ The plan was reviewed before design work by reading the requirements and the pla
 through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each fault below was shown with a failing case, and the plan was changed for each.
 A later reading of the plan added the faults RV-1 to RV-3. The last column names the test or run that covers the fix,
-and says where that test has not yet run.
+and says where that test has not yet run. Every bench run named below, and the whole sign-off, passed again in the release run
+(``runs/2026-12-24-release-1.0.rst``), on the layout with decap cells and the ECO stage. The early check of DR-2 runs
+in CI, which passed on the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -80,15 +82,17 @@ and says where that test has not yet run.
        leave no reserve.
      - Stage weighting and the residual share one cycle, and the depth is counted for the odd chip (7).
      - An assertion in the RTL on both chips of every word, in every bench run; the routed slow-corner setup of every
-       path, the merged stage included, has at least 1.125 ns of slack in the whole sign-off.
+       path, the merged stage included, has at least 1.125 ns of slack in the whole sign-off at the freeze, and
+       0.698 ns in the release run, whose worst path is a port path.
    * - DR-10
      - medium
      - With 90% of about 4,000 flops gated and the through bus counted among the gated, up to 400 flops run free, which
        puts idle at about 17% of full load.
      - At most 200 free-running flops outside ``kp_thru``, stream front ends loaded on ``tvalid``, a small idle
        sequencer, and the gated share reported with and without the through bus.
-     - ``scripts/count_gated_flops.py`` on the synthesized netlist in CI (98.8% gated, 57 free-running outside
-       ``kp_thru``); ``make own-checks`` on the routed netlist: idle 11.7% and partial 39.4% of full load.
+     - ``scripts/count_gated_flops.py`` on the synthesized netlist, in CI and in the release run (99.1% gated, 42
+       free-running outside ``kp_thru``); ``make own-checks`` on the routed netlist of the release run: idle 11.6%
+       and partial 39.4% of full load.
    * - RV-1
      - medium
      - Configuration or initial taps for slot N+1, sent while slot N runs, would change slot N between phases (a cell
@@ -111,5 +115,6 @@ and says where that test has not yet run.
        ``tap_tvalid`` at any time, inside the neighbours' setup window, and timing sign-off does not see it.
      - Both assertion and release go through the two-flop synchronizer. The paths from its output through the clear
        pins to the ports are timed.
-     - Bench run ``reset`` checks the two-cycle assertion; the whole sign-off's slack check (setup, hold, recovery,
-       removal) covers the paths from the synchronizer through the clears to the ports.
+     - Bench run ``reset`` checks the two-cycle assertion, and since release 1.0 also a reset in mid-phase; the whole
+       sign-off's slack check (setup, hold, recovery, removal) covers the paths from the synchronizer through the
+       clears to the ports.

@@ -1,7 +1,7 @@
 Kingpost-PIC integration notes
 ==============================
 
-.. Every layout figure below is from the rehearsal run at commit 75784bc: make signoff from a clean clone, with
+.. Every layout figure below is from the release run at commit aeffa8e: make signoff from a clean clone, with
    its layout in build/flow/results/ihp-sg13g2/kingpost/base, its sign-off run in build/signoff/full, its power
    and clock-tree runs in build/power, its scan check in build/checks and its views in build/handoff.
 
@@ -13,7 +13,7 @@ SG13G2, with one clock ``clk`` at 115 MHz, one reset ``rst_n`` and eight SRAM ma
 
 These notes give what the top level needs to place, supply, clock, constrain and test the block. What is seen at the
 ports is specified in *Kingpost-PIC interface*, and the reasons for the sizes below are in *Kingpost-PIC
-implementation plan*. Unless a section says otherwise, the figures come from the rehearsal run at commit 75784bc, which
+implementation plan*. Unless a section says otherwise, the figures come from the release run at commit aeffa8e, which
 rebuilt the layout from a clean checkout with ``make signoff`` and ended in SIGNOFF PASS. The project's own checks and
 the hand-off checks passed in the same run.
 
@@ -53,7 +53,7 @@ the north and south edges, y on the west and east edges. ``Position`` is bit 0 (
 highest bit. The bits in between follow in order at the given pitch.
 
 .. The two tables of this section are the output of scripts/pin_map.py, the generator, on the final DEF of the
-   rehearsal run at commit 75784bc (build/flow/results/ihp-sg13g2/kingpost/base/6_final.def). Regenerate them
+   release run at commit aeffa8e (build/flow/results/ihp-sg13g2/kingpost/base/6_final.def). Regenerate them
    with python3 scripts/pin_map.py --def DEF rather than editing them.
 
 ========================  ======  =====  =====  ======  =============  ============  ==========
@@ -140,8 +140,8 @@ Decoupling
 
 The block carries its own decap, sized in the plan (*Kingpost-PIC implementation plan*, Decoupling) to hold the droop
 of one cycle at full load to about 7% of VDD. The decap cells are placed before detailed routing, where the grid
-analysis finds the most drop. The final DEF holds 31,976 ``sg13g2_decap_8`` and 3,409 ``sg13g2_decap_4`` cells, which
-is 1.196 nF at 35.5 fF and 17.9 fF a cell (typical corner, 1.2 V) on 430,862 um2. By the plan's estimate the wires and
+analysis finds the most drop. The final DEF holds 31,957 ``sg13g2_decap_8`` and 3,409 ``sg13g2_decap_4`` cells, which
+is 1.194 nF at 35.5 fF and 17.9 fF a cell (typical corner, 1.2 V) on 430,621 um2. By the plan's estimate the wires and
 the cell inputs that do not switch in a cycle add about 0.45 nF. The dynamic droop itself was not simulated, and the
 block's decap serves only the block.
 
@@ -308,7 +308,7 @@ File                          Contents                                    How it
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the memories' fast view at -55 C.
 ``make handoff-check`` checks each view against the layout or the sign-off run, and ``make handoff-check-bad`` gives
-each check a bad view that it must fail. ``make signoff`` runs both. In the rehearsal run:
+each check a bad view that it must fail. ``make signoff`` runs both. In the release run:
 
 ==========  ========================================================================  ==================================
 Check       What it compares                                                          Result
