@@ -112,28 +112,28 @@ typical corner), sign-off found a static drop of 0.36 mV (0.030%) on VDD and 0.4
 (36 mV) for each rail.
 
 Sparser top-level straps feed the block at fewer points. The feed study (*Static drop against sparser top-level
-feeds*) ran sign-off's power and drop checks with sparser feeds on the layout of commit 5227587, which has the same
-grid and supply pins and drew 18.76 mW:
+feeds*) ran sign-off's power and drop checks with sparser feeds, first on the layout of commit 5227587 and then on the
+release layout, which has the same grid and supply pins. On the release layout, at 18.84 mW:
 
 =====================================  ===========  ========  ========
 Top-level TopMetal2 straps             Feed points  VDD (%)   VSS (%)
                                        VDD / VSS
 =====================================  ===========  ========  ========
-Every 150 um a net                     360 / 360    0.029     0.033
-Every 300 um                           200 / 160    0.032     0.037
-Every 600 um                           120 / 80     0.046     0.052
-Every 1,200 um                         80 / 40      0.083     0.098
-One a net (VDD y = 100, VSS y = 1300)  40 / 40      0.202     0.148
-North and south edges only             80 / 80      0.098     0.108
+Every 150 um a net                     360 / 360    0.030     0.035
+Every 300 um                           200 / 160    0.033     0.045
+Every 600 um                           120 / 80     0.048     0.062
+Every 1,200 um                         80 / 40      0.085     0.107
+One a net (VDD y = 100, VSS y = 1300)  40 / 40      0.211     0.144
+North and south edges only             80 / 80      0.101     0.105
 =====================================  ===========  ========  ========
 
 No pitch reached the 3% limit, so the block sets no largest pitch. One TopMetal2 strap for each net that crosses the
-whole block and meets every TopMetal1 strap of its net keeps each rail within 0.21% (2.4 mV). So does a pair of
+whole block and meets every TopMetal1 strap of its net keeps each rail within 0.22% (2.53 mV). So does a pair of
 straps for each net along the north and south edges, laid over the ends of the TopMetal1 straps. Those ends stop
 7.34 um inside the die, so a ring outside the die does not reach them.
 
 Every feed point in these figures is ideal. The 3% applies to the whole path from the supply pads, and the drops of
-the top level and of the block add, so the top level's own grid may take up to 2.79% of it.
+the top level and of the block add, so the top level's own grid may take up to 2.78% of it.
 
 Decoupling
 ~~~~~~~~~~
@@ -348,8 +348,7 @@ What was not checked
 * The memories' timing and power come from the kit's Liberty views, with the fast view at -55 C against the cells'
   -40 C. The memories' test ports are tied off, so they cannot be tested from outside.
 * The static drop assumes ideal feed points where the top level's TopMetal2 straps cross the block's TopMetal1 straps,
-  and leaves out the top level's own drop. The feed study ran on the layout of commit 5227587, not on this one. The
-  dynamic droop was not simulated.
+  and leaves out the top level's own drop. The dynamic droop was not simulated.
 * Of the hold slack at the fast corner (+0.093 ns), the plan keeps 30 ps for what the top level can take away
   (*Kingpost-PIC implementation plan*, ECO stage and hold margin): coupling to the top level's TopMetal2 wires, tree
   variation and the edge at the clock pin. A flat extraction with the top level was not run.

@@ -66,6 +66,28 @@ limit the block, as long as each net has at least one TopMetal2 strap across the
 strap of the net, or a ring along the north and south edges. Since the drops of the two levels add, the top level's own
 grid keeps at least 2.79% of the 3%.
 
+On the release layout
+---------------------
+
+After the release run we ran the six cases again, with ``make ir-study`` in the clean clone of commit aeffa8e, on its
+layout with the decap cells and the ECO stage (53 min, 6 to 9 min a case). The power check gave 18.84 mW each time.
+
+=========  ========  ======  ===================  ========  ======  ===================
+Case       VDD (mV)  VDD %   VDD worst (x, y um)  VSS (mV)  VSS %   VSS worst (x, y um)
+=========  ========  ======  ===================  ========  ======  ===================
+pitch150   0.360     0.030   998.9, 1334.5        0.419     0.035   1001.7, 1330.3
+pitch300   0.390     0.033   982.5, 910.5         0.542     0.045   1001.7, 1330.3
+pitch600   0.570     0.048   998.6, 910.5         0.742     0.062   1001.7, 1330.3
+pitch1200  1.020     0.085   998.6, 910.5         1.280     0.107   1001.7, 1330.3
+single     2.530     0.211   1002.3, 1334.2       1.730     0.144   1005.1, 430.6
+edges      1.210     0.101   998.6, 910.5         1.260     0.105   1005.0, 906.8
+=========  ========  ======  ===================  ========  ======  ===================
+
+The pitch150 case equals the release run's own drop check (0.36 and 0.419 mV). The figures rise by up to 0.06 mV
+against the freeze layout, and the worst points now include two of the ECO's hold buffers (``hold10803``,
+``hold10860``) in the spine near the north edge. The conclusion stands: one TopMetal2 strap a net, or the edge ring,
+keeps each rail within 0.22%.
+
 What the study assumes
 ----------------------
 

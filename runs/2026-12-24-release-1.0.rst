@@ -126,6 +126,7 @@ Nothing was open: ``signoff/pending`` does not exist, and the report's release f
 Not checked
 -----------
 
-The feed study of the static drop ran on the freeze layout, whose grid and supply pins are the same. The six surviving
+The feed study of the static drop was run again on the release layout after the release run (its record has the
+figures: at most 0.211%, with one strap a net). The six surviving
 mutants that change nothing at the ports are argued in ``doc/verification.rst``, not proved. Dynamic droop, pin access
 from the top level and a flat extraction with the top level were not run.

@@ -17,3 +17,5 @@ trial-eco-fill-out,9436bd0,6_1_fill (decap; ECO round undone on DPL-0002),1.160 
 trial-eco-margin-0.04,9436bd0,6_final (decap and ECO; sign-off layout and timing checks),1.115,0.000,0.036,0,0 router; 0 sign-off routing,1635635,2026-12-24-eco-decap.rst
 no-eco-75784bc,9436bd0,6_final without the ECO stage (sign-off timing),0.696,0.000,0.036,0,0 router,1634973,2026-12-24-eco-decap.rst
 rehearsal-75784bc,9436bd0,6_final (decap and ECO; whole sign-off; SIGNOFF PASS),0.698,0.000,0.093,0,0 router; 0 sign-off,1636878,2026-12-24-eco-decap.rst
+release-1.0,9436bd0,6_final at aeffa8e (whole sign-off and release bars; SIGNOFF PASS),0.698,0.000,0.093,0,0 router; 0 sign-off,1636878,2026-12-24-release-1.0.rst
+ir-feed-study-release,9436bd0,6_final at aeffa8e (power and ir only; six feed cases),0.698,0.000,0.093,0,0 router; 0 sign-off,1636878,2026-12-24-ir-feed-study.rst

@@ -43,7 +43,7 @@ parasitics, on the bench's activity over whole slots, with the through bus left 
 pins, so that netlist leaves them out; their leakage from the Liberty values, 27 uW, is added by hand in the idle
 row and moves the partial ratios by less than 0.1 point. The drop is measured with the
 top level's TopMetal2 straps every 150 um for each net; `runs/2026-12-24-ir-feed-study.rst` shows that even one strap a
-net keeps each rail within 0.21%. The SRAM timing and power come from the kit's Liberty views at three corners.
+net keeps each rail within 0.22% on the release layout. The SRAM timing and power come from the kit's Liberty views at three corners.
 
 Sign-off verdicts of the release run:
 
