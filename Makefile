@@ -234,6 +234,7 @@ include tools/checks.mk
 include mk/own_checks.mk
 include mk/handoff.mk
 include mk/ir_study.mk
+include mk/formal.mk
 
 # SIGN-OFF OF THE FUNCTION
 # Each --only run gets a folder of its own, since a run empties its folder.

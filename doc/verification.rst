@@ -48,9 +48,9 @@ reasons below. The number is the mutant's row in the check's ``mutants.csv``.
 ======  ======================================================  ===================================================
 Number  Survivor                                                What it is
 ======  ======================================================  ===================================================
-1       ``!slot1_processing`` stuck at 1 in the slot-1 write    Redundant guard
+1       ``!slot1_processing`` stuck at 1 in the slot-1 write    Redundant guard, proved (``make formal``)
         enable (``kingpost.sv``)
-4       ``read_done`` stuck at 1 in ``capture_slot0``'s enable  Redundant guard
+4       ``read_done`` stuck at 1 in ``capture_slot0``'s enable  Redundant guard, proved (``make formal``)
         (``kp_repsum.sv``)
 10      Test enable of the chip generator's clock gate stuck    Power only, caught by ``gating-check``
         at 1 (``kp_clock_gate.sv``)
@@ -58,12 +58,12 @@ Number  Survivor                                                What it is
         (``kingpost.sv``)
 90      ``u_norm.norm_index[2]`` inverted (``kp_norm.sv``)      Equivalent: the lanes are normalized in another
                                                                 order
-93      ``replica_valid`` inverted in the clear of              Equivalent: the count is cleared a cycle later
-        ``word_count`` (``kp_norm.sv``)
-95      ``u_chipgen.s2_valid`` without its reset                Equivalent: a zero chip after a reset in a phase
-        (``kp_chipgen.sv``)
-96      ``in_second`` inverted as the enable of                 Equivalent: the sign is taken a cycle earlier
-        ``half_negative`` (``kp_norm.sv``)
+93      ``replica_valid`` inverted in the clear of              Equivalent: the count is cleared a cycle later;
+        ``word_count`` (``kp_norm.sv``)                         proved (``make formal``)
+95      ``u_chipgen.s2_valid`` without its reset                Equivalent: a zero chip after a reset in a phase;
+        (``kp_chipgen.sv``)                                     proved (``make formal``)
+96      ``in_second`` inverted as the enable of                 Equivalent: the sign is taken a cycle earlier;
+        ``half_negative`` (``kp_norm.sv``)                      argued, the proof undecided
 ======  ======================================================  ===================================================
 
 - **1, slot-1 write guard.** The sample writer raises ``buf_wr_en[b]`` only in the cycle after it accepted a sample
@@ -104,6 +104,12 @@ Number  Survivor                                                What it is
   so ``in_value`` holds one part's result from its load until the load of the next. The design takes the sign at the
   end of the part's ``in_second`` cycle and the mutant, for the last time before its use, at the end of the
   ``in_valid`` cycle before it. Both see the same result.
+
+Four of these readings are proved from reset with SymbiYosys, on the RTL as written with the memories replaced by
+a free model (``formal/README.rst``, ``make formal``, 3 min 52 s): the two guards (1 and 4) and the control mutants
+93 and 95, each with a second run on a bad input that fails. For 96 the prover (abc pdr) had not decided after 900 s,
+because the argument also needs a lemma that ties the sequencer's chip count to the normalizer's index, and 90 was
+not tried, since it needs the tap memory's contents. Those two stand on the argument and the simulations below.
 
 To test these readings we applied each survivor by hand to a copy of the RTL and simulated it, driving the ports,
 beside the unchanged design in all eleven runs and in the ``random`` run with 20 more seeds (3 to 22). Every run

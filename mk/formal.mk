@@ -1,0 +1,110 @@
+# PROPERTY PROOFS
+# Included by the Makefile; on its own (make -f mk/formal.mk formal) it reads the same sources.
+# Run it without -j, since each proof target starts up to three provers of its own.
+FORMAL_DIR := build/formal
+FORMAL_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FORMAL_COMMON := $(FORMAL_RTL_FILES) formal/stand_ins.sv formal/prepare.py design.json
+
+# rtl root, property files, defines, output
+formal_prepare = @mkdir -p $(dir $(4)) && echo "prepare $(4)" && FORMAL_RTL=$(1) FORMAL_PROPERTIES="$(2)" \
+    FORMAL_DEFINES="$(3)" FORMAL_OUT=$(4) yosys -q -l $(4:.il=.log) -y formal/prepare.py > /dev/null 2>&1 \
+    || (tail -n 20 $(4:.il=.log); false)
+
+.PHONY: formal formal-slot-guards formal-capture-guard formal-word-count formal-chipgen-reset formal-half-sign
+
+formal: formal-slot-guards formal-capture-guard formal-word-count formal-chipgen-reset
+
+# SLOT BUFFER WRITE GUARDS
+$(FORMAL_DIR)/slot_guards.il: $(FORMAL_COMMON) formal/slot_guards.sv
+	$(call formal_prepare,.,formal/slot_guards.sv,,$@)
+
+# A sequencer that leaves idle without a slot start takes buffer 0 while the writer fills it.
+$(FORMAL_DIR)/slot_guards_bad.il: $(FORMAL_COMMON) formal/slot_guards.sv
+	rm -rf $(FORMAL_DIR)/start_without_slot && mkdir -p $(FORMAL_DIR)/start_without_slot
+	cp -r rtl $(FORMAL_DIR)/start_without_slot/
+	sed -i 's/assign take = start_pending && (state == IDLE);/assign take = state == IDLE;/' \
+	    $(FORMAL_DIR)/start_without_slot/rtl/kp_seq.sv
+	test $$(diff rtl/kp_seq.sv $(FORMAL_DIR)/start_without_slot/rtl/kp_seq.sv | grep -c '^>') = 1
+	$(call formal_prepare,$(FORMAL_DIR)/start_without_slot,formal/slot_guards.sv,GUARDS_ONLY,$@)
+
+formal-slot-guards: $(FORMAL_DIR)/slot_guards.il $(FORMAL_DIR)/slot_guards_bad.il formal/slot_guards.sby
+	sby -f -j 3 --prefix $(FORMAL_DIR)/slot_guards formal/slot_guards.sby
+
+# CAPTURE ENABLE OF SLOT BUFFER 0
+$(FORMAL_DIR)/capture_guard.il: $(FORMAL_COMMON) formal/capture_guard.sv
+	$(call formal_prepare,.,formal/capture_guard.sv,,$@)
+
+# A use of the capture register is more than a slot of samples after reset. The sequencer of these
+# copies starts a correlation phase at once instead, so that a short run reaches it.
+FORMAL_SHORTCUT := $(FORMAL_DIR)/correlate_at_once
+$(FORMAL_SHORTCUT)/rtl/kp_seq.sv: $(FORMAL_RTL_FILES)
+	rm -rf $(FORMAL_SHORTCUT) && mkdir -p $(FORMAL_SHORTCUT)
+	cp -r rtl $(FORMAL_SHORTCUT)/
+	sed -i -e 's/assign take = start_pending && (state == IDLE);/assign take = state == IDLE;/' \
+	    -e "s/state <= (cfg_mask == '0) ? EMPTY : LOAD;/state <= LOAD;/" \
+	    -e 's/state <= RUN_CONV;/state <= RUN_CORR;/' $@
+	test $$(diff rtl/kp_seq.sv $@ | grep -c '^>') = 3
+
+# With macro outputs that hold between reads the shortcut still proves, and with outputs that
+# change in every cycle it fails.
+$(FORMAL_DIR)/capture_guard_shortcut.il: $(FORMAL_COMMON) formal/capture_guard.sv $(FORMAL_SHORTCUT)/rtl/kp_seq.sv
+	$(call formal_prepare,$(FORMAL_SHORTCUT),formal/capture_guard.sv,,$@)
+
+$(FORMAL_DIR)/capture_guard_bad.il: $(FORMAL_COMMON) formal/capture_guard.sv $(FORMAL_SHORTCUT)/rtl/kp_seq.sv
+	$(call formal_prepare,$(FORMAL_SHORTCUT),formal/capture_guard.sv,FREE_MEMORY_OUTPUT,$@)
+
+formal-capture-guard: $(FORMAL_DIR)/capture_guard.il $(FORMAL_DIR)/capture_guard_shortcut.il \
+    $(FORMAL_DIR)/capture_guard_bad.il formal/capture_guard.sby
+	sby -f -j 3 --prefix $(FORMAL_DIR)/capture_guard formal/capture_guard.sby
+
+# CLEAR OF THE REPLICA WORD COUNT
+$(FORMAL_DIR)/word_count.il: $(FORMAL_COMMON) formal/word_count.sv
+	$(call formal_prepare,.,formal/word_count.sv,,$@)
+
+# The first replica write comes a slot of samples after reset. The sequencer of this copy starts a
+# convolution phase at once instead, and the check's own count also steps on even chips.
+FORMAL_CONVOLVE := $(FORMAL_DIR)/convolve_at_once
+$(FORMAL_CONVOLVE)/rtl/kp_seq.sv: $(FORMAL_RTL_FILES)
+	rm -rf $(FORMAL_CONVOLVE) && mkdir -p $(FORMAL_CONVOLVE)
+	cp -r rtl $(FORMAL_CONVOLVE)/
+	sed -i -e 's/assign take = start_pending && (state == IDLE);/assign take = state == IDLE;/' \
+	    -e "s/state <= (cfg_mask == '0) ? EMPTY : LOAD;/state <= LOAD;/" $@
+	test $$(diff rtl/kp_seq.sv $@ | grep -c '^>') = 2
+
+$(FORMAL_DIR)/word_count_bad.il: $(FORMAL_COMMON) formal/word_count.sv $(FORMAL_CONVOLVE)/rtl/kp_seq.sv
+	$(call formal_prepare,$(FORMAL_CONVOLVE),formal/word_count.sv,COUNT_EVERY_CHIP,$@)
+
+formal-word-count: $(FORMAL_DIR)/word_count.il $(FORMAL_DIR)/word_count_bad.il formal/word_count.sby
+	sby -f -j 2 --prefix $(FORMAL_DIR)/word_count formal/word_count.sby
+
+# RESET OF THE CHIP GENERATOR'S STAGE-2 VALID
+# The copy is renamed so that it can sit beside the unit. The bad copy also keeps the stage-2 payload
+# over a reset, so that the stale item is not a zero chip.
+chipgen_copy = @mkdir -p $(dir $(2)) && perl -0pe 's/module kp_chipgen \(/module kp_chipgen_no_reset (/; \
+    s/always_ff \@\(posedge clk or negedge rst_n\) begin\n        if \(!rst_n\) begin\n            s2_valid <= 1.b0;\n        end else begin\n            s2_valid <= s1_valid;\n        end\n    end/always_ff \@(posedge clk) begin\n        s2_valid <= s1_valid;\n    end/; \
+    $(1)' rtl/kp_chipgen.sv > $(2) && test $$(diff rtl/kp_chipgen.sv $(2) | grep -c '^>') = $(3)
+
+FORMAL_PAYLOAD_KEPT := s/always_ff \@\(posedge clk or negedge rst_n\) begin\n        if \(!rst_n\) begin\n            s2_cell <= .0;.*?end else if \(s1_valid\) begin/always_ff \@(posedge clk) begin\n        if (s1_valid) begin/s
+
+$(FORMAL_DIR)/chipgen_copy/kp_chipgen_no_reset.sv: rtl/kp_chipgen.sv
+	$(call chipgen_copy,,$@,3)
+
+$(FORMAL_DIR)/chipgen_copy_bad/kp_chipgen_no_reset.sv: rtl/kp_chipgen.sv
+	$(call chipgen_copy,$(FORMAL_PAYLOAD_KEPT),$@,5)
+
+$(FORMAL_DIR)/chipgen_reset.il: $(FORMAL_COMMON) formal/chipgen_reset.sv $(FORMAL_DIR)/chipgen_copy/kp_chipgen_no_reset.sv
+	$(call formal_prepare,.,$(FORMAL_DIR)/chipgen_copy/kp_chipgen_no_reset.sv formal/chipgen_reset.sv,,$@)
+
+$(FORMAL_DIR)/chipgen_reset_bad.il: $(FORMAL_COMMON) formal/chipgen_reset.sv $(FORMAL_DIR)/chipgen_copy_bad/kp_chipgen_no_reset.sv
+	$(call formal_prepare,.,$(FORMAL_DIR)/chipgen_copy_bad/kp_chipgen_no_reset.sv formal/chipgen_reset.sv,,$@)
+
+formal-chipgen-reset: $(FORMAL_DIR)/chipgen_reset.il $(FORMAL_DIR)/chipgen_reset_bad.il formal/chipgen_reset.sby
+	sby -f -j 2 --prefix $(FORMAL_DIR)/chipgen_reset formal/chipgen_reset.sby
+
+# SIGN OF A NORMALIZER PART
+# Not part of formal: the proof ends in a time-out.
+$(FORMAL_DIR)/half_sign.il: $(FORMAL_COMMON) formal/half_sign.sv
+	$(call formal_prepare,.,formal/half_sign.sv,,$@)
+
+formal-half-sign: $(FORMAL_DIR)/half_sign.il formal/half_sign.sby
+	sby -f -d $(FORMAL_DIR)/half_sign formal/half_sign.sby

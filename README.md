@@ -71,8 +71,10 @@ view against the layout and the sign-off run, and `make handoff-check-bad` shows
 
 ## What is open
 
-- The six mutants that survive are argued, not proved, to change nothing at the ports (`doc/verification.rst`); the
-  two power-only ones are caught by the clock-gating check.
+- Eight mutants survive the bench, none of which changes what the ports show (`doc/verification.rst`). The two
+  power-only ones are caught by the clock-gating check, and four more are proved harmless from reset (`make formal`).
+  Of the last two, one proof was undecided after 900 s and the other was not tried; both rest on a written argument
+  and simulation.
 - The worst setup path, from `smp_tlast` into `u_smp_in.dropping`, has two small cells placed 480 um from the
   register; it meets its budget with 0.70 ns to spare (`runs/2026-12-24-eco-decap.rst`).
 - The LEF obstructs Metal1 to TopMetal1 over the whole die, pins included, and a Liberty arc cannot carry the
@@ -105,6 +107,7 @@ Yosys, KLayout, ngspice and the IHP SG13G2 kit (`$PDK_ROOT`). `build/` is the on
 | `make signoff` | Rebuilds to GDS, runs the whole sign-off, the own checks and the hand-off views with their checks |
 | `make handoff` | The hand-off views alone, from a layout that the last whole sign-off read |
 | `make ir-study` | The static drop with sparser top-level feeds |
+| `make formal` | The property proofs behind four of the surviving mutants (about 4 minutes, outside CI and `make signoff`) |
 | `make cases` | Regenerates the test vectors in `tests/cases/` from the model |
 
 A release is `make signoff` from a clean checkout followed by `signoff run signoff/kingpost.toml --release`.
