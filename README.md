@@ -16,7 +16,8 @@ Nothing stands in `signoff/pending`.
 ## Targets and results
 
 Figures are from the release run at commit aeffa8e. Later commits change only documents, run records, the pin-map
-generator of the integration notes and the manifest writer, which was run again on the release views. They come from the whole
+generator of the integration notes and the manifest writer (run again on the release views), and add the property
+proofs of `make formal`, which the release run did not use. The figures come from the whole
 sign-off run (verdict below), the bench runs inside it, and `make signoff-own` for the targets that the command does
 not measure. `runs/signoff.csv` holds the recorded sign-off figures.
 
