@@ -10,7 +10,8 @@ define run_synthesis
 endef
 
 # Place and route: the stock flow's steps on the router's binary.
-ORFS_TOOL_VARS := OPENROAD_EXE=$(PNR_TOOL) PNR_TOOL=laypnr ECO_REPAIR_TCL=$(KP_ROOT)/tools/eco_repair.tcl
+ORFS_TOOL_VARS := OPENROAD_EXE=$(PNR_TOOL) PNR_TOOL=laypnr ECO_REPAIR_TCL=$(KP_ROOT)/tools/eco_repair.tcl \
+    ECO_CLOCK_TCL=$(KP_ROOT)/tools/eco_clock_slew.tcl
 
 # A Tcl script in the router's shell.
 define run_pnr
