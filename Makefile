@@ -101,7 +101,7 @@ dplace: $(RESULTS)/3_place.odb
 
 # CLOCK TREE
 $(STAMPS)/cts.in: $(RESULTS)/3_place.odb $(SDC) flow/config.mk flow/post_cts.tcl flow/memory_clocks.tcl \
-                  flow/clock_slew_repair.tcl FORCE
+                  flow/clock_slew_repair.tcl flow/clock_slew_lib.tcl FORCE
 	$(stamp)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.in
@@ -129,7 +129,8 @@ route: $(RESULTS)/5_route.odb
 # ECO
 # Repairs the last hold and setup misses on the extracted routed block, and writes the database that
 # the final views come from.
-$(STAMPS)/eco.in: $(RESULTS)/5_route.odb $(SDC) flow/config.mk flow/eco.tcl tools/eco_repair.tcl FORCE
+$(STAMPS)/eco.in: $(RESULTS)/5_route.odb $(SDC) flow/config.mk flow/eco.tcl tools/eco_repair.tcl \
+                 tools/eco_clock_slew.tcl flow/clock_slew_lib.tcl FORCE
 	$(stamp)
 
 $(RESULTS)/6_1_fill.odb: $(STAMPS)/eco.in

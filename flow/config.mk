@@ -80,6 +80,10 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export POST_DENSITY_FILL_TCL = $(KP_ROOT)/flow/eco.tcl
 export ECO_HOLD_MARGIN = 0.06
 export ECO_SETUP_MARGIN = 0.0
+# Clock slew aim on the extracted routed block: the constraints' 0.15 ns clock-path limit divided by
+# 1.12, the factor by which sign-off's slow corner scales the nominal extraction's capacitance (slew
+# grows at most in proportion to it on these wire-loaded nets).
+export ECO_CLOCK_SLEW_AIM = 0.133
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 

@@ -32,8 +32,18 @@ eco_report before
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3
 report_checks -path_delay max -scenes slow -digits 3
 
+# CLOCK SLEW
+# Tree cells that leave a clock pin over the aim on the extracted block are made larger, before the
+# timing repair, so that the repair sees the final tree.
+source $::env(ECO_CLOCK_TCL)
+
 # REPAIR
 source $::env(ECO_REPAIR_TCL)
+
+# CLOCK SLEW AFTER THE REPAIR
+# Only reported: the clock-slew check (make clock-slew) judges the final layout at every corner.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+clock_slew_round_report $::env(ECO_CLOCK_SLEW_AIM)
 
 # FILL
 # The repair lays fill cells again around what it changed; any gap that it left is filled here.
