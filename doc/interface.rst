@@ -104,7 +104,8 @@ Address            Register          Fields of the value
 0x10 + 16c         ``MID``           [4:0] midamble gain a; [15:8] active midamble shifts (bit k for shift k)
 0x11 + 16c + i     ``CODE0..7``      [15:0] bits 16i to 16i+15 of the 128-bit basic midamble code, i = 0 to 7
 0x19 + 16c         ``SCRAMBLE``      [15:0] scrambling code, bit q for chip q of a symbol
-0x1A + 16c         ``NORM``          [15:0] normalizer gain G; [20:16] normalizer shift N
+0x1A + 16c         ``NORM``          [15:0] normalizer gain G; [20:16] normalizer shift N (a gain that clips a
+                                     final tap raises SAT in the tap header)
 0x1B + 16c + i     ``GAIN0..3``      [15:0] gains of codes 4i to 4i+3, four bits each, code 4i in [3:0]
 =================  ================  =======================================================================
 
@@ -216,7 +217,8 @@ replica is written between them.
 Note that the normalizer gain sets the tap scale. With a chip energy E_c, the sum of \|x_c[n]\|^2 over the slot, a
 gain G_c of 64 x 2^N_c / E_c, rounded to the nearest integer, gives taps in the scale of the table above. The model
 computes G_c and N_c so for every slot that it writes, rounding halves up, with the largest N_c for which G_c is below
-65,536, and writes G_c = N_c = 0 for a cell whose chips are all zero.
+65,536, and writes G_c = N_c = 0 for a cell whose chips are all zero. The cases that test SAT (see `Tap stream`_) are
+the exception, since they choose G_c and N_c to place a tap at or beyond the edge of the range.
 
 Seeds and final taps
 ~~~~~~~~~~~~~~~~~~~~
@@ -236,15 +238,22 @@ no active cell.
 ==============  ===========================================================================
 Word            Bits
 ==============  ===========================================================================
-Header          [31:28] 0xA; [27:24] active-cell mask A; [21:20] stage count (1 to 3);
+Header          [31:28] 0xA; [27:24] active-cell mask A; [22] SAT; [21:20] stage count (1 to 3);
                 [15:0] slot number; other bits 0
 Tap word        [31:30] cell c; [29:26] tap k; [25:24] 0; [23:12] I of h_c[k]; [11:0] Q of h_c[k]
 ==============  ===========================================================================
 
-The slot number counts the slots started since reset, from 0, modulo 2^16. Under back pressure a packet waits word by
-word. The last stage of a slot does not start until the previous slot's packet has been sent to its last word, so a
-stall of the tap stream delays the next slot and loses nothing. A longer stall keeps the next slot's buffer busy and
-reaches ``smp_tready`` once both buffers are busy.
+The slot number counts the slots started since reset, from 0, modulo 2^16.
+
+SAT tells firmware that a normalizer gain is too large. It is 1 when, in the last stage of the slot, saturation changed
+the I or the Q part of at least one final tap of an active cell, that is, when rnd(C_c[k] G_c, N_c) lay outside -2048
+to 2047 for some active cell c and tap k. Because the range is not symmetric, a part that rounds to -2048 leaves SAT at
+0 while one that rounds to 2048 sets it. Clipping in earlier stages does not count, and a slot with no active cell
+sends SAT = 0. The taps are the same with or without the flag. Release 1.1 sends 0 in bit 22.
+
+Under back pressure a packet waits word by word. The last stage of a slot does not start until the previous slot's
+packet has been sent to its last word, so a stall of the tap stream delays the next slot and loses nothing. A longer
+stall keeps the next slot's buffer busy and reaches ``smp_tready`` once both buffers are busy.
 
 Through bus
 -----------
@@ -263,9 +272,9 @@ of ``clk`` with the clock running.
 
 While the internal reset is asserted, ``smp_tready``, ``dec_tready``, ``tap_tvalid``, ``tap_tlast`` and ``soft_out_valid``
 are low, and ``tap_tdata`` and ``soft_out_data`` are 0. The reset clears the configuration registers, the load flags and
-the latest final taps of every cell, both slot buffers, the slot number and both through-bus stages. A slot in progress
-is abandoned. A tap packet that is cut off ends without ``tap_tlast``. Words that moved in the two cycles between the
-fall of ``rst_n`` and the internal reset are lost with it.
+the latest final taps of every cell, both slot buffers, the slot number, the SAT flag and both through-bus stages. A
+slot in progress is abandoned. A tap packet that is cut off ends without ``tap_tlast``. Words that moved in the two
+cycles between the fall of ``rst_n`` and the internal reset are lost with it.
 
 From the first rising edge after release, the ports work as in normal operation. The sample writer discards samples up
 to and including the first ``smp_tlast`` (see `Sample stream`_). A decision packet that begins before the first complete
@@ -293,6 +302,8 @@ Decision packet with two complete slots waiting       Paired with the older slot
 Slot completes while the other buffer is busy         ``smp_tready`` low until that buffer is free; no sample is lost
 Tap stream stalled when the next slot's last stage    That stage waits for the last word of the previous packet
 is due
+Tap header waiting while the next slot's first        The header keeps the SAT of its own slot, whatever the next slot's
+phases run                                            earlier stages clip
 Malformed packet (wrong length or unknown type)       Consumed up to ``dec_tlast``; see each packet type
 Initial taps for a cell that is inactive              Stored; they seed the cell's next active slot
 Memory read and write in one cycle                    Never on one address: the schedule and the lock keep every
