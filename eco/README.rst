@@ -1,0 +1,41 @@
+ECO patches
+===========
+
+Release 1.2 adds the SAT bit to the tap packet header (*Kingpost-PIC interface*, Tap stream) as a metal-only ECO on
+the routed database of release 1.1. The frozen RTL, model, testbench and vectors stay as they are, and the patches
+here are applied to a copy of the repository with ``patch -p1`` from its root.
+
+``bench.patch`` holds the model, testbench and vector side of the change:
+
+- the model sets SAT from the last stage's normalizer, and its unit tests cover the range edges, the stages and
+  the slots without an active cell
+- the generator writes seven saturation cases (``tests/cases/README.rst``, Saturation cases) and checks that each slot
+  clips in the stages that its case plans, and ``fullscale`` now expects SAT = 1 in its first header
+- the testbench checks SAT in every header against the model and adds the run ``saturation`` to ``design.json``
+
+``bench.patch`` was made with ``git diff`` in a copy of the frozen tree holding these changes, after
+``git add -N tests/cases`` so that the new case folders are in it.
+
+Saturation run
+--------------
+
+The run plays seven parts in turn, each from its own power-up, and each part also runs alone as ``+test=PART``.
+
+=============  ===========================================================================================
+Part           What it covers
+=============  ===========================================================================================
+``satlast``    Clipping in the last stage only, of two and of three stages (SAT = 1), then no clipping
+``satearly``   Clipping in stage 1 of two, and in stages 1 and 2 of three, with the last stage in range (SAT = 0)
+``satparts``   I alone and Q alone, each clipped high and low, on taps 0, 5, 10 and 15, and one clipping cell
+               of two, first and last
+``satbounds``  A largest part of exactly 2047 and -2048 (SAT = 0), and of 2048 and -2049 (SAT = 1)
+``satstall``   Three-stage slots clipping in every stage and in none, in turn, each header waiting
+``satempty``   A slot with no active cell after each of two clipping slots, each header waiting
+``satreset``   Reset in the middle of a clipping slot's packet, and while its header waits, each followed by a
+               slot with no active cell
+=============  ===========================================================================================
+
+Under back pressure a header waits while the next slot runs the phases before its last stage, and its SAT must not
+change meanwhile. In ``satstall`` and ``satempty`` the testbench therefore holds ``tap_tready`` low at every header
+but the last until the next slot has started and run those phases (five of them in ``satstall``). The part fails
+unless the next header then follows within two phases, which shows that those phases ran during the wait.
