@@ -147,7 +147,9 @@ foreach {check delay} {recovery max removal min} {
 
 # INSERTION DELAY
 # Read at the clear pins without the OCV derates, for the release edge of the reset (rising there).
+# A pin's arrival property does not bring the timing up to date, so a path search does it first.
 unset_timing_derate
+find_timing_paths -through $root -path_delay max
 set root_arrival [get_property $root arrival_max_rise]
 if {![known $root_arrival]} {
     puts "error: no arrival at [get_full_name $root]"
