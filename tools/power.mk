@@ -3,7 +3,8 @@
 POWER_DIR ?= build/power
 POWER_RESULTS ?= build/flow/results/ihp-sg13g2/kingpost/base
 POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-POWER_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+POWER_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+POWER_BENCH ?= tb/kingpost_tb.sv
 POWER_MODELS := -nospecify \
     -v $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     -v $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -17,7 +18,7 @@ POWER_MODELS := -nospecify \
 power_sim = poppy sim -f $(1) --top kingpost_tb --seed 1 --threads 1 --build-threads 1
 
 # Window of whole slots, from the RTL run; the gate-level runs must print the same one.
-$(POWER_DIR)/rtl/%.log: $(POWER_RTL) tb/kingpost_tb.sv
+$(POWER_DIR)/rtl/%.log: $(POWER_RTL) $(POWER_BENCH)
 	@mkdir -p $(dir $@)
 	@printf '%s\n' $(POWER_MODELS) $(abspath $^) > $(dir $@)$*.f
 	$(call power_sim,$(dir $@)$*.f) +test=$* > $@.tmp 2>&1 || (tail -20 $@.tmp; false)
@@ -29,7 +30,7 @@ $(POWER_DIR)/gate/kingpost.v: $(POWER_RESULTS)/6_final.v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(POWER_DIR)/gate/gate.f: $(POWER_DIR)/gate/kingpost.v tb/kingpost_tb.sv
+$(POWER_DIR)/gate/gate.f: $(POWER_DIR)/gate/kingpost.v $(POWER_BENCH)
 	@printf '%s\n' $(POWER_MODELS) $(abspath $^) > $@
 
 # Activity counts from a time to the end of the run: one run from the window's start, one from its

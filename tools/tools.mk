@@ -22,3 +22,12 @@ endef
 define run_equivalence
 	tools/equivalence.sh $(1) $(2) $(3)
 endef
+
+# Synthesis of a functional ECO's new logic $(1) (module $(2)) into $(3), onto the cells $(4) alone,
+# which are the kinds that the spare groups hold.
+SYNTH_CELLS = $(shell sed -n 's/^ *cell *( *"\{0,1\}\(sg13g2_[A-Za-z0-9_]*\)"\{0,1\} *).*/\1/p' $(STD_LIB))
+define run_spare_mapping
+	$(SYNTH_TOOL) --top $(2) --lib $(STD_LIB) $(addprefix --dont-use ,$(filter-out $(4),$(SYNTH_CELLS))) \
+	    -o $(3) $(1) > $(3).log 2>&1 || (tail -20 $(3).log; false)
+	grep -E "FLOW-040|PROOF-001" $(3).log
+endef
