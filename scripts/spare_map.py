@@ -25,14 +25,35 @@ def read_sizes(paths):
     return sizes
 
 
-def read_spares(path):
+def read_used(path):
+    """Spares that an ECO took: spare name, name now, use (tab-separated)."""
+    used = {}
+    for line in Path(path).read_text().splitlines():
+        if line.strip():
+            spare, now, use = line.split("\t")
+            if not SPARE.match(spare):
+                raise Failure(f"{path}: {spare} is no spare cell")
+            used[now] = (spare, use)
+    if not used:
+        raise Failure(f"{path}: no spares listed")
+    return used
+
+
+def read_spares(path, used=None):
+    used = used or {}
     text = Path(path).read_text()
     units = re.search(r"^\s*UNITS DISTANCE MICRONS (\d+)", text, re.M)
     section = re.search(r"^\s*COMPONENTS \d+ ;(.*?)^\s*END COMPONENTS", text, re.S | re.M)
     if not units or not section:
         raise Failure(f"{path}: no UNITS or COMPONENTS section")
     spares = []
+    found = set()
     for name, master, rest in re.findall(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section.group(1), re.S | re.M):
+        now = name.replace("\\", "")
+        use = None
+        if now in used:
+            found.add(now)
+            name, use = used[now]
         match = SPARE.match(name)
         if not match:
             continue
@@ -40,7 +61,11 @@ def read_spares(path):
         if not place:
             raise Failure(f"{name} is not placed")
         spares.append({"group": f"spare_{match.group(1)}_{match.group(2)}", "cell": match.group(3),
-                       "master": master, "x": int(place.group(1)), "y": int(place.group(2))})
+                       "master": master, "x": int(place.group(1)), "y": int(place.group(2)),
+                       "name": name, "now": now, "use": use})
+    missing = sorted(set(used) - found)
+    if missing:
+        raise Failure(f"{path}: the listed spares {missing[:3]} are not in it")
     if not spares:
         raise Failure(f"{path}: no spare cells")
     return int(units.group(1)), spares
@@ -106,6 +131,12 @@ def render(units, spares, sizes):
     lines += [""] + table(["Group", "Centre x (um)", "Centre y (um)", "Extent (um)", "Flop at (um)"],
                           [entry[2] for entry in placed])
     summary = (f"{len(groups)} groups, {len(spares)} cells, {group_area * len(groups):.0f} um2")
+    taken = sorted((spare for spare in spares if spare["use"]), key=lambda spare: spare["name"])
+    if taken:
+        lines += [""] + table(["Spare", "Master", "At (um)", "Name now", "Use"], [
+            [f"``{spare['name']}``", f"``{spare['master']}``", f"{spare['x'] / units:.2f}, {spare['y'] / units:.2f}",
+             f"``{spare['now']}``", spare["use"]] for spare in taken])
+        summary += f", {len(taken)} taken by the ECO"
     return "\n".join(lines), summary
 
 
@@ -141,13 +172,15 @@ def main():
     parser = argparse.ArgumentParser(description="Spare cell tables of a DEF, as reStructuredText.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--used", help="spares that an ECO took: spare, name now and use, tab-separated")
     parser.add_argument("--test", action="store_true", help="check the script on this DEF and on a copy without a flop")
     args = parser.parse_args()
 
     if args.test:
         return self_test(args.def_file, args.lef)
     try:
-        text, summary = render(*read_spares(args.def_file), read_sizes(args.lef))
+        used = read_used(args.used) if args.used else None
+        text, summary = render(*read_spares(args.def_file, used), read_sizes(args.lef))
     except (Failure, OSError, ValueError) as error:
         print(f"error: {error}")
         print("SPARE MAP FAIL")
