@@ -154,13 +154,15 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 gds: $(RESULTS)/6_final.gds
 
 # SIGN-OFF
-# One whole run at a time, on the final DEF and GDS; the timing run is the quick look between layouts.
+# One whole run at a time, on the final DEF and GDS, then the ECO's (mk/eco.mk); the timing run is the
+# quick look between layouts.
 # The project's own checks and the hand-off views run even when the command fails, and make fails if
 # any of them did.
 signoff: $(RESULTS)/6_final.gds
 	status=0; signoff run signoff/kingpost.toml --out build/signoff/full $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) -j4 signoff-own || status=1; \
-	$(MAKE) handoff handoff-check handoff-check-bad || status=1; exit $$status
+	$(MAKE) handoff handoff-check handoff-check-bad || status=1; \
+	$(MAKE) eco-release || status=1; exit $$status
 
 signoff-own:
 	$(MAKE) flops
@@ -267,6 +269,7 @@ include mk/own_checks.mk
 include mk/handoff.mk
 include mk/ir_study.mk
 include mk/formal.mk
+include mk/eco.mk
 
 # SIGN-OFF OF THE FUNCTION
 # Each --only run gets a folder of its own, since a run empties its folder.
@@ -279,6 +282,7 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) cases-check
 	$(MAKE) signoff-function
+	$(MAKE) eco-function
 	$(MAKE) ci-flow
 	$(MAKE) ci-checks
 
