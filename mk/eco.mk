@@ -124,6 +124,7 @@ eco-own: $(ECO_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory $(ECO_OWN_VARS) clock-slew
 	$(MAKE) --no-print-directory -j4 $(ECO_OWN_VARS) power
 	$(MAKE) --no-print-directory eco-spare-map
+	$(MAKE) --no-print-directory eco-paths
 
 # HAND-OFF VIEWS OF THE ECO LAYOUT
 eco-handoff: $(ECO_RESULTS)/6_final.gds
@@ -153,3 +154,25 @@ eco-release: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco-own || status=1; \
 	$(MAKE) eco-handoff || status=1; exit $$status
+
+# Slack of the paths that end at the changed registers, at each corner in functional mode, with the
+# ECO sign-off's extraction (for the run record; sign-off judges every path).
+ECO_ENDS := u_tap_out.saturated$$_DFFE_PN0P_/D u_tap_out.tap_tdata[22]$$_DFFE_PN0P_/D
+ECO_PATH_SPEF_slow := slow_1p08V_125C
+ECO_PATH_SPEF_typ := typ_1p20V_25C
+ECO_PATH_SPEF_fast := fast_1p32V_m40C
+
+.PHONY: eco-paths
+eco-paths: $(ECO_RESULTS)/6_final.def scripts/eco_paths.tcl
+	@mkdir -p $(ECO_DIR)
+	rm -f $(ECO_DIR)/paths.txt
+	for corner in slow typ fast; do \
+	    case $$corner in slow) libs="$(CLOCK_LIBS_slow)"; spef=$(ECO_PATH_SPEF_slow);; \
+	        typ) libs="$(CLOCK_LIBS_typ)"; spef=$(ECO_PATH_SPEF_typ);; fast) libs="$(CLOCK_LIBS_fast)"; spef=$(ECO_PATH_SPEF_fast);; esac; \
+	    KINGPOST_MODE=func ECO_CORNER=$$corner ECO_LIBS="$$libs" ECO_NETLIST=$(ECO_RESULTS)/6_final.v ECO_SDC=$(SDC) \
+	        ECO_SPEF=$(ECO_SIGNOFF)/parasitics/$$spef.spef ECO_ENDS='$(ECO_ENDS)' sta -no_init -exit scripts/eco_paths.tcl \
+	        > $(ECO_DIR)/paths_$$corner.log 2>&1 || { grep -v "^Warning" $(ECO_DIR)/paths_$$corner.log | tail -5; exit 1; }; \
+	    grep -E "^$$corner func (max|min):" $(ECO_DIR)/paths_$$corner.log >> $(ECO_DIR)/paths.txt; \
+	done
+	@test $$(grep -c . $(ECO_DIR)/paths.txt) -eq 12 || (echo "eco-paths: expected 12 paths"; false)
+	cat $(ECO_DIR)/paths.txt
