@@ -118,3 +118,101 @@ in CI, which passed on the release commit.
      - Bench run ``reset`` checks the two-cycle assertion, and since release 1.0 also a reset in mid-phase; the whole
        sign-off's slack check (setup, hold, recovery, removal) covers the paths from the synchronizer through the
        clears to the ports.
+
+Saturation flag ECO
+-------------------
+
+The ECO's plan (*Saturation flag ECO*) was reviewed in the same way, by reading the requirements, the interface note
+and the plan alone. The faults EC-1 to EC-12 below were shown with a failing case or a missing figure, and the plan,
+the tests or the method were changed where the last column says so. The runs named are those of the release 1.2
+run (``runs/2026-12-24-release-1.2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - EC-1
+     - medium
+     - The plan reused "the clip conditions" without saying whether they are strict. A tap part of exactly 2047 or
+       -2048 is not clipped, and an inclusive condition would set SAT for it.
+     - The plan names the strict conditions, above 2047 and below -2048, which are those that select ``12'h7FF``
+       and ``12'h800``.
+     - Bench part ``satbounds``: 2047 and -2048 give SAT = 0, 2048 and -2049 give SAT = 1.
+   * - EC-2
+     - medium
+     - "Two range conditions" would cover only one part if I and Q were saturated in parallel: a tap whose Q part
+       alone clips would give SAT = 0.
+     - The plan states that one shift and saturate stage takes the I part and then the Q part, so one ``clip``
+       covers both.
+     - Bench part ``satparts``: I alone and Q alone, each clipped high and low.
+   * - EC-3
+     - medium
+     - A reset test in the middle of a tap packet finds the flag already cleared by ``start``, so a flag flop whose
+       reset pin stayed on its tie would pass it.
+     - None in the bench: the reset between a last-stage clip and ``start`` is not tested.
+     - The ECO sign-off's ``equiv`` compares every register's reset (its ``resets`` item), which a tied reset pin
+       fails. Bench part ``satreset`` covers reset during a saturated packet and while its header waits.
+   * - EC-4
+     - medium
+     - No stage count was named for the tests; with one stage an "earlier stage only" test is impossible, and a stage
+       count of 0 acts as 1.
+     - Tests at two and three stages, with earlier-stage clipping at both.
+     - Bench parts ``satlast`` and ``satearly`` (two and three stages). Stage counts 0 and 1 are not tested for SAT.
+   * - EC-5
+     - medium
+     - The flag is a plain flop off the scan chains, against full scan. In capture it is not observed or controlled.
+     - None: the spare flop of release 1.1 has no scan input. A scan stage from the group's spare multiplexer would
+       bring it onto a chain and was not made. The plan and the records list the flag as the one register without
+       scan.
+     - Scan shift on the ECO layout: 5,065 of 5,065 scan flops on 8 chains, 1 register without scan.
+   * - EC-6
+     - medium
+     - Freeing the truth-table rows that no sampled state reached can give the wrong value for a reachable but rare
+       combination of the cut nets.
+     - Every cut and cover is proved by SAT over all register states, and a counterexample joins the next round.
+       The first cut of the flag failed its proof this way and the second passed.
+     - ``make eco-cone-bad`` (one round only must fail); the ECO sign-off's ``equiv``.
+   * - EC-7
+     - medium
+     - The timing budget gave no slack at the range nets, at ``start`` or at header bit 22, and no derivation of its
+       figure.
+     - Far existing nets are tapped by a spare buffer by their driver, so their old loads keep their timing. The
+       slacks of the new paths at every corner are measured on the ECO layout.
+     - ECO sign-off ``slack`` and ``electrical``; the run record gives the new paths at each corner.
+   * - EC-8
+     - medium
+     - The flag's clock leaf was chosen by distance alone, with no figure for the skew it adds or for hold on the
+       short paths into the flag.
+     - The leaf is the nearest with fewer than eight sinks; sign-off judges setup and hold in both modes at every
+       corner, and the clock-slew check runs on the ECO layout.
+     - ECO sign-off ``slack``; ``make eco-own`` clock slew.
+   * - EC-9
+     - medium
+     - No spare inventory was given against the mapped gates, and a greedy choice could run out of a kind.
+     - The plan gives the group and the spares taken (20 of 1,264).
+     - The spare map of the ECO layout (``make eco-spare-map``).
+   * - EC-10
+     - medium
+     - The frozen table is checked against the database that make rebuilds, which could differ from the release 1.1
+       layout if the flow did not repeat exactly.
+     - The release 1.2 run rebuilds release 1.1 from a clean clone, and its GDS and DEF are compared with those of
+       the release 1.1 run by checksum.
+     - The release 1.2 record.
+   * - EC-11
+     - medium
+     - The goals did not catch a master swap, and the own checks on the ECO layout and antennas on the new wires were
+       not named.
+     - A goal of no cell resized; the own checks run on the ECO layout; the router's antenna check and sign-off's
+       ``antenna`` judge the new wires, which may only change layers.
+     - ECO sign-off ``goals``, ``frozen`` and ``antenna``; ``make eco-own``.
+   * - EC-12
+     - low
+     - The plan said the flag is set by ``clip`` where it meant ``tap_clip``, and did not say that the interface note
+       gains the bit.
+     - Both corrected.
+     - None needed.
