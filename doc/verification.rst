@@ -139,6 +139,38 @@ The processing-time check was added after the mutant run found that a sequencer 
 passed every other check. Such a phase adds only zero terms to every sum, so the taps stay right and only the time
 shows it. The bound is the one the interface note gives under Throughput.
 
+Saturation flag (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The saturation flag's bench, model and vectors are ``eco/bench.patch``, written from the interface note apart from the
+RTL patch. The patched model sets SAT from the last stage's normalizer, and the patched bench checks bit 22 of every
+header against it. The one new run, ``saturation``, plays seven parts in turn, each from its own power-up, since the
+sign-off allows the bench twelve runs (``eco/README.rst`` lists the parts). Each part also runs alone as
+``+test=PART``. The patched bench reads the patched copy's vectors, which ``+cases`` names, because the sign-off runs
+it from the repository's root.
+
+=============  ===============================================  =========================  =======================
+Part           What it covers                                   Patched RTL                Release 1.1 RTL
+=============  ===============================================  =========================  =======================
+``satlast``    Clipping in the last stage only, two and three   pass                       fails, 2 headers
+               stages (SAT = 1), then none
+``satearly``   Clipping in earlier stages only (SAT = 0)        pass                       passes (expects only 0)
+``satparts``   I alone, Q alone, high and low, taps 0 to 15,    pass                       fails, 6 headers
+               one cell of two
+``satbounds``  2047 and -2048 (0), 2048 and -2049 (1)           pass                       fails, 2 headers
+``satstall``   A saturated header held while the next slot      pass                       fails, 2 headers
+               runs its first phases, and the reverse
+``satempty``   A slot with no active cell after a saturated     pass                       fails, 2 headers
+               one, headers held
+``satreset``   Reset in a saturated packet and while its        pass                       fails, 2 headers
+               header waits
+=============  ===============================================  =========================  =======================
+
+Of the existing runs only ``fullscale`` changes: its first slot clips in every stage, so its first header now
+expects SAT = 1. ``satearly`` cannot fail on release 1.1's RTL; with bit 22 of its expected headers flipped it fails
+at every header. No test resets the block between a last-stage clip and the packet's start (review EC-3); the ECO
+sign-off's equivalence check holds the flag's reset instead.
+
 Own checks
 ----------
 
