@@ -2,16 +2,16 @@ name,figure,value
 kingpost,bench_slot_cycles,62196
 kingpost,bench_window_end_ns,2.70599e+06
 kingpost,bench_window_start_ns,681232
-kingpost,cell_area_um2,637286
+kingpost,cell_area_um2,668663
 kingpost,core_area_um2,2.87647e+06
 kingpost,die_area_um2,2.92907e+06
 kingpost,excepted_endpoints,4
 kingpost,exceptions,5
-kingpost,hold_slack_ns,0.093209
+kingpost,hold_slack_ns,0.092581
 kingpost,max_delays_ns,8.695
 kingpost,period_ns,8.695
-kingpost,power_mw,18.839
-kingpost,setup_slack_ns,0.697825
+kingpost,power_mw,18.2001
+kingpost,setup_slack_ns,1.09675
 kingpost,synth_cells,28250
 kingpost,timed_endpoints,38377
-kingpost,wire_length_um,2.4699e+06
+kingpost,wire_length_um,2.60138e+06
