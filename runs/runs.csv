@@ -24,3 +24,6 @@ pin-access-trial,9436bd0,6_final at aeffa8e (hand-off LEF cut and top-level pin-
 clock-slew-21ca82c,9436bd0,6_final (slack electrical clocks routing antenna only; make clock-slew passes),1.104,0.000,0.079,8 tracks on 7 edges after global route (release 1.0: 12),0 router; sign-off DRC not run,1661234,2026-12-24-clock-slew.rst
 spares-d5f1c2a,9436bd0,6_final with 79 spare groups (sign-off subset: logic timing and layout),1.124,0.000,0.092,0,0 router,1659645,2026-12-24-spare-cells.rst
 integration-64e238b,9436bd0,6_final at 64e238b (parasitics corners slack electrical; clock-slew check fails: 8 pins over 0.150 ns),1.097,0.000,0.089,not judged,0 router; DRC not run,1668051,2026-12-24-release-1.1-integration.rst
+eco-slew-0.142,9436bd0,6_final with the ECO stage's clock-slew round at 0.142 ns (parasitics corners slack electrical; clock-slew check fails: 2 pins at 0.153 ns),1.097,0.000,0.093,not judged,0 router; DRC not run,1668254,2026-12-24-release-1.1.rst
+eco-slew-0.133,9436bd0,6_final with the ECO stage's clock-slew round at 0.133 ns (parasitics corners slack electrical; clock-slew check passes at 0.145 ns),1.097,0.000,0.093,not judged,0 router; DRC not run,1668254,2026-12-24-release-1.1.rst
+release-1.1-14dacf8,9436bd0,6_final (make signoff: SIGNOFF PASS; hand-off Liberty check fails at slow; --release SIGNOFF PASS),1.097,0.000,0.093,0,0 router; 0 sign-off,1668254,2026-12-24-release-1.1.rst
