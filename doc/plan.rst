@@ -204,6 +204,12 @@ which the 50 ps hold uncertainty covers. The timing tools do not report a violat
 0.06 ns limit on the release 1.0 layout, whose register clock pins reach 0.089 ns at slow), so ``make signoff`` reads
 the slew at every pin of the clock tree on the final layout at each corner and mode and fails on any pin over 0.15 ns.
 
+The tree builder aims only at the register clock pins, so the tree is resized twice. After the tree is built, a cell
+that leaves a clock pin of the tree above 0.13 ns in the placement estimate is made one size larger. The estimate reads
+up to 27% below the routed extraction, so the ECO stage repeats the round on its own extraction of the routed block,
+aiming at 0.133 ns. Sign-off's slow corner scales the nominal extraction's capacitance by 1.12, and the slew of these
+wire-loaded nets grows at most in proportion, so 0.150 / 1.12 = 0.133 ns keeps the slow corner within the limit.
+
 Floorplan
 ---------
 

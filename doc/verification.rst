@@ -421,17 +421,17 @@ pin that the walk does not reach, on a clock net that the extraction does not co
 clock pin, and on constraints without the limit. ``make clock-slew`` runs it at the slow, typical and fast corners in
 ``func`` and ``shift``, six runs of about 15 s.
 
-On the final layout of commit 21ca82c (run record *Clock slew on every pin of the tree*) every run passes, and both
-modes give the same figures. The network holds 9,606 pins: the port, 2,266 inputs and 2,266 outputs of tree cells
-and clock gates, 5,065 flop and 8 memory clock pins.
+On the release 1.1 layout (run record *Release 1.1*) every run passes, and both modes give the same figures. The
+tree is resized twice: after it is built, on the placement estimate, and in the ECO stage on the extracted routed
+block, aiming at 0.133 ns (the limit over the slow corner's capacitance factor of 1.12).
 
-======  ===================================  ===========  ===========  ==============  ======
-Corner  Worst pin                            Slew (ns)    Flops (ns)   Memories (ns)   Result
-======  ===================================  ===========  ===========  ==============  ======
-slow    ``clkbuf_leaf_0__00644_/A``          0.138        0.054        0.059           pass
-typ     ``clkbuf_leaf_0__00644_/A``          0.091        0.036        0.037           pass
-fast    ``clkbuf_4_0_0_clk/A``               0.063        0.025        0.024           pass
-======  ===================================  ===========  ===========  ==============  ======
+======  ===================================  ===========  ======
+Corner  Worst pin                            Slew (ns)    Result
+======  ===================================  ===========  ======
+slow    ``clkbuf_leaf_0__00879_/A``          0.145        pass
+typ     ``clkbuf_4_2_0__00463_/A``           0.097        pass
+fast    ``clkbuf_4_0__f__00463_/A``          0.084        pass
+======  ===================================  ===========  ======
 
 The release 1.0 tree fails at slow, with 35 pins over the limit and the worst at 0.201 ns, all inside the tree.
 ``clock-slew-bad`` runs the slow corner in ``func`` on three bad inputs, and each must fail with its message:
