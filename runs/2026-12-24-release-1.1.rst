@@ -149,8 +149,9 @@ The Liberty check failed at the slow corner, and ``make signoff`` with it. Three
 7.0 ps later than the timing of the session that wrote it, against the check's 5 ps. Both ports are driven by an
 ``sg13g2_buf_1`` through a port net of about 14 fF (the model's first load point is 0.0143 pF), and both run from the
 reset synchronizer through the reset tree, which is new in this release. The model's arc is a table of the output
-load, whose first point lumps that net; the session times the same net with its extracted resistance. We did not
-prove that this is the cause, and made no attempt at a fix in this release. The miss stands in ``signoff/pending``.
+load, whose first point lumps that net; the session times the same net with its extracted resistance. A model written
+after taking every derate off gives the same 3.9763 ns, so the derates are not the cause. We did not prove that the
+lumped load is, and made no attempt at a fix in this release. The miss stands in ``signoff/pending``.
 The model errs late, which is pessimistic for setup at the top level and harmless for hold, whose early arcs pass.
 
 Since ``make`` stopped at the failed check, the bad inputs did not run in the release run. ``make
