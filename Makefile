@@ -161,7 +161,7 @@ gds: $(RESULTS)/6_final.gds
 signoff: $(RESULTS)/6_final.gds
 	status=0; signoff run signoff/kingpost.toml --out build/signoff/full $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) -j4 signoff-own || status=1; \
-	$(MAKE) handoff handoff-check handoff-check-bad || status=1; \
+	$(MAKE) -k handoff handoff-check handoff-check-bad || status=1; \
 	$(MAKE) eco-release || status=1; exit $$status
 
 signoff-own:

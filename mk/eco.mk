@@ -130,7 +130,7 @@ eco-own: $(ECO_RESULTS)/6_final.def
 eco-handoff: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff-work \
 	    HANDOFF_BAD=$(ECO_DIR)/handoff-bad HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_SIGNOFF=$(ECO_SIGNOFF) \
-	    HANDOFF_POWER=$(ECO_DIR)/power handoff handoff-check handoff-check-bad
+	    HANDOFF_POWER=$(ECO_DIR)/power -k handoff handoff-check handoff-check-bad
 
 # The cone search must not pass a cut that its proof has not closed: with a single round, the first
 # cut of the flag (taken from the sampled states alone) fails its proof, and the search must fail.
