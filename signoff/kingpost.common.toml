@@ -38,7 +38,6 @@ reason = "rst_n is asynchronous at the port; two flops synchronize both its asse
 
 # POWER
 [power]
-workload = "test=workload"
 # Feed points, written by scripts/feed_points.py from the final DEF: the top level's TopMetal2 straps run
 # east to west every 150 um for each net (VDD from y = 100 um, VSS from y = 175 um) and meet every
 # TopMetal1 strap of the same net.

@@ -9,3 +9,7 @@ build = "build/flow"
 synth = "$build/synth/kingpost.v"
 def = "$build/results/ihp-sg13g2/kingpost/base/6_final.def"
 gds = "$build/results/ihp-sg13g2/kingpost/base/6_final.gds"
+
+# The bench run whose activity gives power.
+[power]
+workload = "test=workload"

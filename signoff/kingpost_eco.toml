@@ -12,6 +12,10 @@ synth = "$build/eco/synth/kingpost.v"
 def = "$build/results/ihp-sg13g2/kingpost/eco/6_final.def"
 gds = "$build/results/ihp-sg13g2/kingpost/eco/6_final.gds"
 
+# The patched bench's runs carry the copy's vectors (+cases), which the run's name holds.
+[power]
+workload = "test=workload,cases=cases"
+
 # METAL-ONLY CHANGE
 [frozen]
 start = "$build/results/ihp-sg13g2/kingpost/base/6_final.def"
