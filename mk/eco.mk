@@ -21,13 +21,16 @@ ECO_SPARE_KINDS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13
 
 # PATCHED COPY
 # The tracked files as they stand in the checkout, then each patch; a patch that does not apply fails.
-$(ECO_DIR)/src.stamp: $(ECO_PATCHES) $(shell git ls-files 2>/dev/null | grep -v '^eco/') FORCE
+# The run records stay out: the committed pictures are make targets of their own.
+ECO_COPIED = $(shell git ls-files 2>/dev/null | grep -v -e '^eco/' -e '^runs/')
+
+$(ECO_DIR)/src.stamp: $(ECO_PATCHES) $(ECO_COPIED) FORCE
 	$(stamp)
 
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	git ls-files -z | grep -zv '^eco/' | xargs -0 cp --parents -t $(ECO_SRC)
+	cp --parents -t $(ECO_SRC) $(ECO_COPIED)
 	for patch in $(ECO_PATCHES); do patch -p1 --forward --batch -d $(ECO_SRC) < $$patch; done
 
 eco-src: $(ECO_SRC)/design.json
