@@ -64,13 +64,14 @@ cone is proved. On release 1.1's netlist the first cut of the flag took two of t
 it on every sampled state, and its proof failed; the second round added the sign and the other range net and was
 proved.
 
-======================  ===========================================================================================
-Register                Cut nets
-======================  ===========================================================================================
-``u_tap_out.saturated`` The two parts of ``last_stage`` (stage against the slot's stage count), the ``start``
-                        condition, the sum's sign, the normalizer's two range nets, ``u_norm.sum_valid`` and the flag
-``tap_tdata[22]``       Its old data input, the ``start`` condition and the flag
-======================  ===========================================================================================
+=========================  ========================================================================================
+Register                   Cut nets
+=========================  ========================================================================================
+``u_tap_out.saturated``    The two parts of ``last_stage`` (stage against the slot's stage count), the ``start``
+                           condition, the sum's sign, the normalizer's two range nets, ``u_norm.sum_valid`` and
+                           the flag
+``tap_tdata[22]``          Its old data input, the ``start`` condition and the flag
+=========================  ========================================================================================
 
 The covers are mapped by synthesis onto the spare cells' kinds alone (``inv_1``, ``nand2_1``, ``nor2_1``,
 ``a21oi_1``, ``a22oi_1``, ``mux2_1``, ``buf_2`` and ``buf_4``), which gives ten gates. The ECO's sign-off proves

@@ -17,6 +17,38 @@ implementation plan*. Unless a section says otherwise, the figures come from the
 rebuilt the layout from a clean checkout with ``make signoff`` and ended in SIGNOFF PASS. The project's own checks and
 the hand-off checks passed in the same run.
 
+Releases 1.1 and 1.2
+--------------------
+
+The outline, pins, supply pins, clock, reset and scan ports are the same in all three releases, and so is every view's
+format. What changes for the top level:
+
+- Release 1.1 (commit 14dacf8, run record *Release 1.1*) keeps the RTL and rebuilds the layout with transition limits
+  (0.87 ns data, 0.15 ns clock path), the stream front ends beside their pins, a designed reset tree and 79 groups of
+  spare cells (the tables under Spare cells). Its LEF opens every pin, and the pin-access trial below passes on it.
+- Release 1.2 (run record *Release 1.2*) is a metal-only ECO on release 1.1's layout: the tap header's bit 22 (SAT)
+  reports that the normalizer clipped a final tap (*Kingpost-PIC interface*, Tap stream). No cell moved, so the LEF
+  is release 1.1's, and the views are written again from the ECO's layout.
+
+================================  =====================  =====================  =====================
+Figure                            Release 1.0            Release 1.1            Release 1.2
+================================  =====================  =====================  =====================
+Setup, slow / typ / fast (ns)     +0.698 / +1.893 /      +1.097 / +2.120 /      +1.096 / +2.119 /
+                                  +2.571                 +2.614                 +2.614
+Hold, slow / typ / fast (ns)      +0.260 / +0.157 /      +0.279 / +0.179 /      +0.279 / +0.179 /
+                                  +0.093                 +0.093                 +0.093
+Clock latency at slow (ns)        1.587 to 1.898         1.652 to 1.971         not measured
+Worst clock-tree pin slew, slow   0.201 ns               0.145 ns               0.148 ns
+Port skew (ns)                    0.163                  0.106                  0.362 (the flag)
+Power, full load (mW)             18.84                  18.20                  18.21
+Static drop, worst rail           0.035%                 0.022%                 0.022%
+================================  =====================  =====================  =====================
+
+In release 1.1 and 1.2 the hand-off Liberty check misses its 5 ps bar at the slow corner on three output arcs of
+``smp_tready`` and ``dec_tready`` (up to 7.0 ps, the model the later), which run from the reset synchronizer through
+the reset tree and an output ``sg13g2_buf_1`` with about 14 fF on the port net. Every other arc is within the bar, and
+the typical and fast models are within 2.5 ps.
+
 Outline
 -------
 
@@ -291,10 +323,10 @@ enough logic (*Kingpost-PIC implementation plan*, Spare cells). Each group holds
 four tie cells hold every input of the group low. The outputs are open. The spare flops have their clock tied low and
 their reset asserted, so they are on no clock net and no scan chain and hold 0. They are not among the 5,065 flops
 that the tree and the chains reach. The spares have no port, and the top level needs nothing from them. The tables
-come from the final DEF of a build at commit d5f1c2a, not from the release run.
+come from the final DEF of the release 1.1 run at commit 14dacf8.
 
 .. The two tables of this section are the output of scripts/spare_map.py, the generator, on the final DEF of the
-   build at commit d5f1c2a (build/flow/results/ihp-sg13g2/kingpost/base/6_final.def). Regenerate
+   release 1.1 run at commit 14dacf8 (build/flow/results/ihp-sg13g2/kingpost/base/6_final.def). Regenerate
    them with python3 scripts/spare_map.py --def DEF --lef CELLS.lef rather than editing them.
 
 ======================================  ==================  ==========  ============  ==================
@@ -313,93 +345,119 @@ Cells                                   Master              In a group  In the b
 Group                                                       16          1264          183.3
 ======================================  ==================  ==========  ============  ==================
 
-A spare is named ``spare_CC_LL_CELL`` after its tile, column ``CC`` from the west and line ``LL`` from the south, and
-the tie nets of a group are ``spare_CC_LL_low0`` to ``spare_CC_LL_low3``. The map gives the centre and extent of
-each group's cells after legalization and the place of its flop, from north to south and west to east.
-
 ===============  =============  =============  ===========  ================
 Group            Centre x (um)  Centre y (um)  Extent (um)  Flop at (um)
 ===============  =============  =============  ===========  ================
-``spare_05_08``  884.9          1341.9         37.9 x 15.1  877.44, 1334.34
-``spare_06_08``  1013.8         1343.8         38.4 x 11.3  994.56, 1338.12
-``spare_07_08``  1137.4         1340.0         36.0 x 18.9  1119.36, 1330.56
-``spare_00_07``  96.2           1154.8         32.2 x 11.3  85.44, 1149.12
-``spare_01_07``  258.7          1154.8         29.8 x 11.3  249.12, 1149.12
-``spare_02_07``  405.4          1154.8         25.4 x 11.3  392.64, 1149.12
-``spare_03_07``  559.9          1152.9         30.2 x 15.1  547.68, 1145.34
-``spare_04_07``  705.6          1152.9         28.8 x 15.1  691.20, 1145.34
-``spare_05_07``  861.1          1169.9         28.8 x 11.3  846.72, 1164.24
-``spare_06_07``  1009.4         1171.8         28.8 x 7.6   997.44, 1168.02
-``spare_07_07``  1149.1         1168.0         33.6 x 15.1  1132.32, 1164.24
-``spare_08_07``  1307.3         1151.0         31.2 x 11.3  1301.76, 1145.34
-``spare_09_07``  1459.4         1152.9         21.6 x 15.1  1448.64, 1145.34
-``spare_10_07``  1614.5         1152.9         32.2 x 15.1  1601.28, 1149.12
-``spare_11_07``  1765.0         1152.9         38.4 x 15.1  1748.64, 1145.34
-``spare_12_07``  1924.6         1154.8         34.1 x 11.3  1907.52, 1149.12
-``spare_00_06``  92.4           1028.2         31.2 x 7.6   79.20, 1024.38
-``spare_01_06``  264.5          1028.2         40.3 x 7.6   244.32, 1024.38
-``spare_02_06``  405.1          1030.0         25.9 x 11.3  392.16, 1024.38
-``spare_03_06``  556.1          1030.0         26.4 x 11.3  542.88, 1024.38
-``spare_04_06``  709.9          1028.2         37.4 x 15.1  693.12, 1024.38
-``spare_05_06``  863.0          1026.3         38.4 x 11.3  845.76, 1020.60
-``spare_06_06``  1013.5         1024.4         33.1 x 15.1  997.44, 1016.82
-``spare_07_06``  1154.9         1024.4         22.1 x 15.1  1144.32, 1020.60
-``spare_08_06``  1307.3         1024.4         30.2 x 22.7  1299.36, 1016.82
-``spare_09_06``  1458.5         1024.4         33.1 x 7.6   1442.88, 1020.60
-``spare_10_06``  1606.6         1022.5         28.8 x 18.9  1592.16, 1013.04
-``spare_11_06``  1764.7         1024.4         26.4 x 15.1  1752.48, 1016.82
-``spare_12_06``  1921.4         1026.3         36.5 x 11.3  1908.00, 1020.60
-``spare_05_05``  883.9          871.3          39.8 x 11.3  872.64, 865.62
-``spare_06_05``  1013.5         875.1          37.9 x 11.3  996.96, 869.40
-``spare_07_05``  1157.3         875.1          32.6 x 11.3  1140.96, 869.40
-``spare_08_05``  1311.4         873.2          35.5 x 15.1  1293.60, 869.40
-``spare_09_05``  1463.0         871.3          40.3 x 18.9  1442.88, 861.84
-``spare_10_05``  1597.7         905.3          23.5 x 18.9  1587.36, 895.86
-``spare_11_05``  1759.0         918.5          29.3 x 15.1  1745.28, 914.76
-``spare_12_05``  1919.8         920.4          31.2 x 11.3  1904.16, 914.76
-``spare_05_04``  882.2          722.0          30.7 x 15.1  868.32, 714.42
-``spare_06_04``  1006.3         723.9          39.8 x 11.3  986.40, 718.20
-``spare_07_04``  1159.0         722.0          30.2 x 15.1  1143.84, 714.42
-``spare_08_04``  1306.3         720.1          23.5 x 11.3  1294.56, 714.42
-``spare_09_04``  1454.6         722.0          42.7 x 15.1  1438.08, 718.20
-``spare_05_03``  878.9          574.6          25.9 x 15.1  868.80, 567.00
-``spare_06_03``  1006.6         570.8          25.9 x 15.1  1003.68, 563.22
-``spare_07_03``  1158.2         578.3          29.8 x 15.1  1143.36, 570.78
-``spare_08_03``  1310.6         576.5          36.0 x 11.3  1292.64, 570.78
-``spare_09_03``  1464.5         574.6          32.6 x 15.1  1456.32, 567.00
-``spare_10_03``  1604.6         546.2          42.2 x 11.3  1583.52, 540.54
-``spare_11_03``  1757.8         529.2          35.5 x 15.1  1756.32, 521.64
-``spare_12_03``  1925.5         531.1          34.1 x 11.3  1908.48, 525.42
-``spare_00_02``  94.8           417.7          31.2 x 11.3  80.16, 412.02
-``spare_01_02``  261.6          415.8          31.7 x 7.6   247.68, 412.02
-``spare_02_02``  411.8          417.7          38.4 x 11.3  392.64, 412.02
-``spare_03_02``  560.9          417.7          36.0 x 18.9  542.88, 408.24
-``spare_04_02``  708.5          417.7          34.6 x 11.3  691.20, 412.02
-``spare_05_02``  865.7          427.1          36.0 x 15.1  850.08, 423.36
-``spare_06_02``  1003.4         423.4          35.0 x 7.6   985.92, 423.36
-``spare_07_02``  1157.3         423.4          33.6 x 15.1  1140.48, 415.80
-``spare_08_02``  1306.1         425.2          23.0 x 11.3  1295.04, 419.58
-``spare_09_02``  1455.4         425.2          20.2 x 11.3  1445.28, 419.58
-``spare_10_02``  1608.5         425.2          27.8 x 18.9  1594.56, 415.80
-``spare_11_02``  1761.8         425.2          37.0 x 11.3  1743.36, 419.58
-``spare_12_02``  1922.9         425.2          35.5 x 11.3  1905.12, 419.58
-``spare_00_01``  91.2           296.7          24.0 x 11.3  82.08, 291.06
-``spare_01_01``  258.0          294.8          28.3 x 7.6   243.84, 291.06
-``spare_02_01``  406.1          294.8          30.7 x 15.1  390.72, 291.06
-``spare_03_01``  562.1          294.8          34.6 x 15.1  544.80, 291.06
-``spare_04_01``  706.1          296.7          33.6 x 18.9  689.28, 291.06
-``spare_05_01``  853.0          279.7          40.3 x 15.1  832.80, 275.94
-``spare_06_01``  1004.6         274.1          36.5 x 18.9  986.40, 264.60
-``spare_07_01``  1159.2         281.6          39.4 x 18.9  1142.40, 272.16
-``spare_08_01``  1307.5         292.9          32.6 x 18.9  1305.60, 283.50
-``spare_09_01``  1455.4         294.8          31.7 x 22.7  1441.92, 287.28
-``spare_10_01``  1607.0         291.1          25.9 x 15.1  1595.04, 287.28
-``spare_11_01``  1759.9         296.7          34.1 x 11.3  1745.76, 291.06
-``spare_12_01``  1920.5         294.8          41.3 x 7.6   1899.84, 294.84
-``spare_05_00``  879.4          104.0          29.8 x 11.3  864.96, 98.28
-``spare_06_00``  1009.9         104.0          30.7 x 11.3  998.40, 98.28
-``spare_07_00``  1139.3         102.1          36.0 x 15.1  1127.04, 98.28
+``spare_05_08``  886.3          1300.3         56.2 x 15.1  863.52, 1296.54
+``spare_06_08``  1015.9         1343.8         40.8 x 11.3  995.52, 1338.12
+``spare_07_08``  1135.0         1343.8         37.0 x 11.3  1116.48, 1338.12
+``spare_00_07``  95.3           1152.9         30.2 x 15.1  82.56, 1145.34
+``spare_01_07``  262.8          1152.9         33.1 x 15.1  246.24, 1145.34
+``spare_02_07``  407.8          1152.9         39.8 x 15.1  387.84, 1149.12
+``spare_03_07``  562.1          1152.9         34.6 x 15.1  551.04, 1145.34
+``spare_04_07``  709.4          1154.8         29.8 x 11.3  700.80, 1149.12
+``spare_05_07``  862.3          1168.0         34.1 x 15.1  849.60, 1164.24
+``spare_06_07``  1008.7         1169.9         29.3 x 11.3  994.08, 1164.24
+``spare_07_07``  1153.9         1169.9         25.9 x 11.3  1145.76, 1164.24
+``spare_08_07``  1307.5         1152.9         27.8 x 15.1  1307.52, 1152.90
+``spare_09_07``  1459.7         1152.9         37.4 x 15.1  1459.68, 1145.34
+``spare_10_07``  1607.3         1152.9         34.1 x 15.1  1599.36, 1145.34
+``spare_11_07``  1763.0         1152.9         28.8 x 15.1  1748.64, 1145.34
+``spare_12_07``  1921.0         1154.8         27.8 x 11.3  1907.04, 1149.12
+``spare_00_06``  91.9           1028.2         33.1 x 7.6   75.36, 1024.38
+``spare_01_06``  263.5          1030.0         35.5 x 11.3  246.72, 1024.38
+``spare_02_06``  406.3          1030.0         26.4 x 11.3  393.12, 1024.38
+``spare_03_06``  560.6          1028.2         33.6 x 15.1  548.16, 1020.60
+``spare_04_06``  704.4          1028.2         31.2 x 15.1  688.80, 1024.38
+``spare_05_06``  854.4          1024.4         28.8 x 15.1  840.00, 1020.60
+``spare_06_06``  1000.6         1026.3         42.7 x 18.9  1000.80, 1020.60
+``spare_07_06``  1162.1         1024.4         37.4 x 15.1  1163.04, 1016.82
+``spare_08_06``  1308.2         1026.3         34.1 x 11.3  1291.20, 1020.60
+``spare_09_06``  1460.9         1024.4         31.2 x 15.1  1446.72, 1016.82
+``spare_10_06``  1609.2         1026.3         32.2 x 11.3  1596.48, 1020.60
+``spare_11_06``  1766.2         1024.4         34.1 x 15.1  1754.40, 1016.82
+``spare_12_06``  1926.0         1026.3         41.8 x 11.3  1905.12, 1020.60
+``spare_05_05``  882.2          875.1          37.4 x 11.3  863.52, 869.40
+``spare_06_05``  1013.5         873.2          36.0 x 15.1  995.52, 869.40
+``spare_07_05``  1159.0         875.1          32.2 x 11.3  1142.88, 869.40
+``spare_08_05``  1309.9         873.2          32.6 x 7.6   1295.52, 869.40
+``spare_09_05``  1456.6         873.2          31.2 x 15.1  1440.96, 869.40
+``spare_10_05``  1602.5         903.4          37.9 x 7.6   1583.52, 899.64
+``spare_11_05``  1759.4         916.6          30.2 x 18.9  1753.44, 907.20
+``spare_12_05``  1920.5         918.5          22.1 x 15.1  1915.20, 910.98
+``spare_05_04``  886.6          723.9          35.5 x 11.3  868.80, 718.20
+``spare_06_04``  1012.1         723.9          34.1 x 11.3  995.04, 718.20
+``spare_07_04``  1158.5         723.9          22.6 x 11.3  1150.08, 718.20
+``spare_08_04``  1307.8         722.0          45.6 x 15.1  1284.96, 714.42
+``spare_09_04``  1456.8         723.9          27.8 x 11.3  1442.88, 718.20
+``spare_05_03``  881.8          576.5          30.7 x 11.3  869.76, 570.78
+``spare_06_03``  1011.1         578.3          37.0 x 15.1  992.64, 570.78
+``spare_07_03``  1157.5         572.7          35.0 x 18.9  1146.24, 563.22
+``spare_08_03``  1304.9         570.8          28.3 x 15.1  1290.72, 563.22
+``spare_09_03``  1461.4         574.6          32.2 x 15.1  1445.28, 567.00
+``spare_10_03``  1602.0         538.6          36.0 x 18.9  1605.60, 529.20
+``spare_11_03``  1758.7         531.1          29.8 x 11.3  1750.56, 525.42
+``spare_12_03``  1920.2         531.1          30.2 x 11.3  1905.12, 525.42
+``spare_00_02``  94.6           417.7          28.8 x 11.3  86.40, 412.02
+``spare_01_02``  263.0          417.7          35.5 x 11.3  246.24, 412.02
+``spare_02_02``  408.0          417.7          37.4 x 11.3  389.28, 412.02
+``spare_03_02``  559.0          415.8          32.2 x 7.6   542.88, 412.02
+``spare_04_02``  708.7          417.7          25.4 x 18.9  696.00, 408.24
+``spare_05_02``  861.6          425.2          35.5 x 11.3  843.84, 419.58
+``spare_06_02``  1004.9         423.4          33.1 x 15.1  988.32, 419.58
+``spare_07_02``  1158.7         423.4          27.8 x 15.1  1153.92, 415.80
+``spare_08_02``  1309.9         423.4          25.9 x 15.1  1296.96, 415.80
+``spare_09_02``  1457.0         423.4          19.7 x 15.1  1447.20, 415.80
+``spare_10_02``  1609.4         427.1          25.9 x 15.1  1596.48, 419.58
+``spare_11_02``  1760.4         425.2          37.0 x 11.3  1748.16, 419.58
+``spare_12_02``  1926.0         423.4          39.8 x 7.6   1906.08, 419.58
+``spare_00_01``  94.1           292.9          28.8 x 11.3  83.04, 291.06
+``spare_01_01``  259.9          296.7          34.1 x 11.3  247.20, 291.06
+``spare_02_01``  409.0          294.8          42.2 x 7.6   387.84, 294.84
+``spare_03_01``  559.7          294.8          35.5 x 7.6   541.92, 291.06
+``spare_04_01``  709.4          294.8          34.6 x 7.6   692.16, 291.06
+``spare_05_01``  860.6          277.8          34.6 x 11.3  858.24, 275.94
+``spare_06_01``  1007.3         268.4          25.4 x 15.1  1005.60, 260.82
+``spare_07_01``  1153.9         279.7          28.8 x 15.1  1139.52, 272.16
+``spare_08_01``  1313.8         292.9          33.6 x 18.9  1302.72, 283.50
+``spare_09_01``  1457.3         296.7          36.5 x 11.3  1440.96, 291.06
+``spare_10_01``  1605.4         296.7          25.4 x 11.3  1592.64, 291.06
+``spare_11_01``  1754.9         296.7          26.9 x 11.3  1748.16, 291.06
+``spare_12_01``  1926.0         294.8          34.1 x 7.6   1908.96, 291.06
+``spare_05_00``  880.6          104.0          38.9 x 11.3  865.92, 102.06
+``spare_06_00``  1013.0         102.1          31.2 x 15.1  1001.28, 94.50
+``spare_07_00``  1132.6         104.0          29.3 x 11.3  1117.92, 98.28
 ===============  =============  =============  ===========  ================
+
+Release 1.2 takes 20 of these spares for the saturation flag (*Saturation flag ECO*), listed below from the ECO
+layout of the release 1.2 run (``scripts/spare_map.py --used``, with the list that the ECO script writes). The flop
+of ``spare_07_07`` now holds the flag under the register's name, on a clock leaf and a reset leaf, and is on no scan
+chain. The other 1,244 spares stay as they were.
+
+=========================  ==================  ================  ===================================  ============================
+Spare                      Master              At (um)           Name now                             Use
+=========================  ==================  ================  ===================================  ============================
+``spare_05_06_buffer0``    ``sg13g2_buf_2``    858.24, 1028.16   ``spare_05_06_buffer0``              tap of _01189_
+``spare_05_07_buffer0``    ``sg13g2_buf_2``    861.60, 1171.80   ``spare_05_07_buffer0``              tap of _01179_
+``spare_06_06_buffer0``    ``sg13g2_buf_2``    1019.52, 1024.38  ``spare_06_06_buffer0``              tap of _01178_
+``spare_06_06_nor0``       ``sg13g2_nor2_1``   1015.68, 1024.38  ``spare_06_06_nor0``                 gate _15_ of the new logic
+``spare_07_06_buffer0``    ``sg13g2_buf_2``    1158.72, 1024.38  ``spare_07_06_buffer0``              tap of u_norm.sum_valid
+``spare_07_06_inverter0``  ``sg13g2_inv_1``    1164.48, 1020.60  ``spare_07_06_inverter0``            gate _14_ of the new logic
+``spare_07_06_nor1``       ``sg13g2_nor2_1``   1150.56, 1020.60  ``spare_07_06_nor1``                 gate _16_ of the new logic
+``spare_07_07_aoi21``      ``sg13g2_a21oi_1``  1149.60, 1168.02  ``spare_07_07_aoi21``                gate _17_ of the new logic
+``spare_07_07_buffer0``    ``sg13g2_buf_2``    1145.76, 1171.80  ``spare_07_07_buffer0``              tap of _16491_
+``spare_07_07_flop``       ``sg13g2_dfrbp_1``  1145.76, 1164.24  ``u_tap_out.saturated$_DFFE_PN0P_``  register u_tap_out.saturated
+``spare_07_07_inverter1``  ``sg13g2_inv_1``    1152.00, 1168.02  ``spare_07_07_inverter1``            gate _11_ of the new logic
+``spare_07_07_nor1``       ``sg13g2_nor2_1``   1154.88, 1168.02  ``spare_07_07_nor1``                 gate _18_ of the new logic
+``spare_07_08_aoi21``      ``sg13g2_a21oi_1``  1129.44, 1341.90  ``spare_07_08_aoi21``                gate _09_ of the new logic
+``spare_07_08_buffer0``    ``sg13g2_buf_2``    1143.84, 1341.90  ``spare_07_08_buffer0``              tap of net5676
+``spare_07_08_inverter1``  ``sg13g2_inv_1``    1133.76, 1338.12  ``spare_07_08_inverter1``            gate _10_ of the new logic
+``spare_08_05_buffer0``    ``sg13g2_buf_2``    1305.60, 873.18   ``spare_08_05_buffer0``              tap of _16893_
+``spare_08_06_aoi21``      ``sg13g2_a21oi_1``  1298.40, 1024.38  ``spare_08_06_aoi21``                gate _13_ of the new logic
+``spare_08_06_buffer0``    ``sg13g2_buf_2``    1317.60, 1020.60  ``spare_08_06_buffer0``              tap of _16540_
+``spare_08_06_inverter1``  ``sg13g2_inv_1``    1309.44, 1020.60  ``spare_08_06_inverter1``            gate _12_ of the new logic
+``spare_09_06_buffer0``    ``sg13g2_buf_2``    1452.00, 1024.38  ``spare_09_06_buffer0``              tap of _16848_
+=========================  ==================  ================  ===================================  ============================
 
 ``python3 scripts/spare_map.py --def DEF --lef CELLS.lef --test`` checks the script itself: it must print the tables
 for the DEF and fail on a copy of it without one spare flop.

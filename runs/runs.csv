@@ -27,3 +27,6 @@ integration-64e238b,9436bd0,6_final at 64e238b (parasitics corners slack electri
 eco-slew-0.142,9436bd0,6_final with the ECO stage's clock-slew round at 0.142 ns (parasitics corners slack electrical; clock-slew check fails: 2 pins at 0.153 ns),1.097,0.000,0.093,not judged,0 router; DRC not run,1668254,2026-12-24-release-1.1.rst
 eco-slew-0.133,9436bd0,6_final with the ECO stage's clock-slew round at 0.133 ns (parasitics corners slack electrical; clock-slew check passes at 0.145 ns),1.097,0.000,0.093,not judged,0 router; DRC not run,1668254,2026-12-24-release-1.1.rst
 release-1.1-14dacf8,9436bd0,6_final (make signoff: SIGNOFF PASS; hand-off Liberty check fails at slow; --release SIGNOFF PASS),1.097,0.000,0.093,0,0 router; 0 sign-off,1668254,2026-12-24-release-1.1.rst
+eco-untapped,9436bd0 with eco/rtl.patch,6_final of the ECO variant (new loads on existing nets without taps; electrical fails: 6 pins to 0.908 ns on _16848_),1.097,0.000,0.093,0,0 router,1668254,2026-12-24-release-1.2.rst
+eco-sampled-cut,9436bd0 with eco/rtl.patch,6_final of the ECO variant (cut from sampled states alone; equiv fails on u_tap_out.saturated),1.097,0.000,0.093,0,0 router,1668254,2026-12-24-release-1.2.rst
+release-1.2-b0e6149,9436bd0 with eco/rtl.patch,6_final of the ECO variant (make signoff: power and ir could not run; --release at 553d18b SIGNOFF PASS),1.096,0.000,0.093,0,0 router; 0 sign-off,1668254,2026-12-24-release-1.2.rst

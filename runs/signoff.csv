@@ -15,3 +15,19 @@ kingpost,setup_slack_ns,1.09675
 kingpost,synth_cells,28250
 kingpost,timed_endpoints,38377
 kingpost,wire_length_um,2.60138e+06
+kingpost_eco,bench_slot_cycles,62196
+kingpost_eco,bench_window_end_ns,2.70599e+06
+kingpost_eco,bench_window_start_ns,681232
+kingpost_eco,cell_area_um2,668663
+kingpost_eco,core_area_um2,2.87647e+06
+kingpost_eco,die_area_um2,2.92907e+06
+kingpost_eco,excepted_endpoints,4
+kingpost_eco,exceptions,5
+kingpost_eco,hold_slack_ns,0.092515
+kingpost_eco,max_delays_ns,8.695
+kingpost_eco,period_ns,8.695
+kingpost_eco,power_mw,18.2083
+kingpost_eco,setup_slack_ns,1.09645
+kingpost_eco,synth_cells,28294
+kingpost_eco,timed_endpoints,38381
+kingpost_eco,wire_length_um,2.60505e+06

@@ -7,62 +7,67 @@ SRAM macros, and it carries the detector's 128-bit soft-bit bus through two regi
 
 ![Routed layout](runs/routed.png)
 
-This is **release 1.0**, and the block is **signed off** at that release. At commit aeffa8e, `make signoff` from a
-clean checkout rebuilt the layout to GDS with its ECO stage, ran the whole sign-off (SIGNOFF PASS), the project's own
-checks and the hand-off views with their checks, all passing, and `signoff run signoff/kingpost.toml --release` then
-passed with nothing open (`runs/2026-12-24-release-1.0.rst`). The RTL has been frozen since commit 9436bd0, and the
-outline with it.
+This is **release 1.2**, a metal-only ECO on release 1.1 that adds a saturation flag (bit 22, SAT) to the tap packet
+header (`doc/eco.rst`). A clean-checkout `make signoff` at commit b0e6149 rebuilt release 1.1 and the ECO to GDS and ran both sign-offs, and
+after a fix of the ECO configuration's power workload (553d18b), `signoff run signoff/kingpost_eco.toml --release`
+passed (SIGNOFF PASS, 31 checks). The change takes 20 of the 1,264 spare cells and no cell changes its master or
+place; equivalence proves it against the patched RTL (`runs/2026-12-24-release-1.2.rst`). **It is not fully
+closed**: `make signoff` fails on the hand-off Liberty check (below, What is open), and the flag is off the scan
+chains.
 
-**Release 1.1 is in progress and not signed off.** The current commit holds its changes: transition limits in the
-constraints (0.87 ns data, 0.15 ns clock path), the stream front ends placed beside their pins, a designed reset tree,
-79 groups of spare cells, a hand-off LEF with pin openings and a top-level pin-access trial, and the own clock-slew
-check. The flow builds to GDS from it, with setup +1.097 ns and hold +0.089 ns in a partial sign-off, but
-`make signoff` fails at the clock-slew check: 8 clock-tree pins read up to 0.159 ns at the slow corner against
-0.150 ns. That miss stands in `signoff/pending`, and `runs/2026-12-24-release-1.1-integration.rst` gives the figures,
-the attempts and what was not run. Until release 1.1 passes, the figures below are those of release 1.0.
+Release 1.1 (commit 14dacf8) rebuilt the layout on the frozen RTL with transition limits, the stream front ends beside
+their pins, a designed reset tree, 79 groups of spare cells and a hand-off LEF that opens its pins. Its `make signoff`
+from a clean checkout passed the whole sign-off (SIGNOFF PASS), every own check and four of the five hand-off view
+checks, and `signoff run signoff/kingpost.toml --release` then passed (SIGNOFF PASS) (`runs/2026-12-24-release-1.1.rst`). The
+hand-off Liberty check missed its 5 ps bar at the slow corner by up to 2 ps on three output arcs, so `make signoff`
+exited with an error; that miss stands in `signoff/pending`. Release 1.0 (commit aeffa8e) was signed off before it.
+The RTL of releases 1.0 and 1.1 has been frozen since commit 9436bd0, and the outline with it.
 
 ## Targets and results
 
-Figures are from the release 1.0 run at commit aeffa8e; that release does not have the limits, regions, trees and
-spares of release 1.1. The figures come from the whole sign-off run (verdict below), the bench runs inside it, and
+Figures are from the release 1.2 run: the ECO's whole sign-off at b0e6149, with power and drop run again at 553d18b, and the ECO's own checks (`runs/2026-12-24-release-1.2.rst`). Release 1.1's figures are in its record and in `doc/integration.rst`. The figures come from the whole sign-off run (verdict below), the bench runs inside it, and
 `make signoff-own` for the targets that the command does not measure. `runs/signoff.csv` holds the recorded sign-off
 figures.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, functional mode | 8.695 ns (115 MHz) | setup WNS +0.698 ns slow, +1.893 typical, +2.571 fast; TNS 0 | whole sign-off, `slack` |
-| Hold, every corner, 5% OCV | >= 0 | +0.260 ns slow, +0.157 typical, +0.093 fast | whole sign-off, `slack` |
-| Scan shift mode | 40 ns (25 MHz) | setup +17.28 ns, hold as in functional mode | whole sign-off, `slack` |
-| Port budgets and skew at port registers | as locked | pass; port skew 0.163 ns | whole sign-off, `sdc`, `clocks` |
+| Clock, functional mode | 8.695 ns (115 MHz) | setup WNS +1.096 ns slow, +2.119 typical, +2.614 fast; TNS 0 | whole sign-off, `slack` |
+| Hold, every corner, 5% OCV | >= 0 | +0.279 ns slow, +0.179 typical, +0.093 fast | whole sign-off, `slack` |
+| Scan shift mode | 40 ns (25 MHz) | setup +17.46 ns, hold as in functional mode | whole sign-off, `slack` |
+| Port budgets and skew at port registers | as locked | pass; port skew 0.073 ns in functional mode, 0.362 ns in shift mode (the flag's clock pin; limit 1.2 ns) | whole sign-off, `sdc`, `clocks` |
 | Slot time, full load | <= 77,600 cycles | 62,196 cycles | bench `workload`, `FIGURE slot_cycles` |
-| Cells | about 31,000 (the specification's estimate) | 28,250 after synthesis at 8 lanes, the top of the 4 to 8 lane range (27,099 without buffers and ties); the limits allow synthesis up to 1.5 x 62,000 | whole sign-off, `size` |
-| Static IR drop, each rail | <= 3% | 0.030% (0.36 mV) on VDD, 0.035% (0.42 mV) on VSS | whole sign-off, `ir` |
-| Idle standard-cell power | <= 15% of full load | 11.6% (2.135 of 18.335 mW); 11.8% with the decap cells' leakage added | `make power` |
-| Partial load, total / standard cells | <= 45% of full load | 39.4% / 41.4% | `make power` |
-| Flops behind clock gates | >= 90% | On the synthesized netlist, 5,021 of all 5,065 flops are gated (99.13%), and 42 of the 4,807 outside the through bus run free | `make flops` |
-| Starting utilization, outline | 54%, 1.4:1 | 54.05%, core 2007.84 x 1432.62 um (1.40:1), die 2023.20 x 1447.74 um (die-area goal met) | `make utilization`, `goals` |
+| Cells | about 31,000 (the specification's estimate) | 28,294 after synthesis of the patched RTL at 8 lanes (release 1.1: 28,250); the limits allow synthesis up to 1.5 x 62,000 | whole sign-off, `size` |
+| Static IR drop, each rail | <= 3% | 0.022% (0.26 mV), the worst rail | whole sign-off, `ir` |
+| Idle standard-cell power | <= 15% of full load | 9.7% | `make eco-own` (power) |
+| Partial load, total / standard cells | <= 45% of full load | 38.0% / 39.9% | `make eco-own` (power) |
+| Flops behind clock gates | >= 90% | On the ECO's final netlist, 5,021 of all 5,066 flops are gated (99.11%), and 43 of the 4,808 outside the through bus run free, the flag among them | `make eco-own` |
+| Starting utilization, outline | 54%, 1.4:1 | 54.05%, core 2007.84 x 1432.62 um (1.40:1), die 2023.20 x 1447.74 um (die-area goal met); 58.0% at the end | `make utilization`, `goals` |
 | Routing layers | Metal1 to TopMetal1 | 0 um on TopMetal2 | whole sign-off, `routing` |
 | DRC, LVS, antennas | none | 0 DRC markers, LVS clean, 0 antenna faults | whole sign-off, `drc`, `lvs`, `antenna` |
-| Coverage | >= 90% lines and branches | 99.6% lines, 99.2% branches | whole sign-off, `coverage` |
-| Mutants | 85% all, 70% control | 86.7% all, 80.0% control | whole sign-off, `mutants` |
+| Coverage | >= 90% lines and branches | 99.8% lines, 99.4% branches | whole sign-off, `coverage` |
+| Mutants | 85% all, 70% control | 90.0% all, 80.0% control | whole sign-off, `mutants` |
 
 The power figures are at the typical corner on the final netlist (with the antenna diodes) and its extracted
 parasitics, on the bench's activity over whole slots, with the through bus left out. The decap cells have no signal
-pins, so that netlist leaves them out; their leakage from the Liberty values, 27 uW, is added by hand in the idle
-row and moves the partial ratios by less than 0.1 point. The drop is measured with the
-top level's TopMetal2 straps every 150 um for each net; `runs/2026-12-24-ir-feed-study.rst` shows that even one strap a
-net keeps each rail within 0.22% on the release layout. The SRAM timing and power come from the kit's Liberty views at three corners.
+pins, so that netlist leaves them out; at release 1.0 their Liberty leakage (27 uW) moved the idle ratio by 0.2 point.
+The drop is measured with the top level's TopMetal2 straps every 150 um for each net; `runs/2026-12-24-ir-feed-study.rst`
+shows that even one strap a net keeps each rail within 0.22% on the release 1.0 layout, whose grid is unchanged. The
+SRAM timing and power come from the kit's Liberty views at three corners.
 
-Sign-off verdicts of the release run:
+Sign-off verdicts of the release runs:
 
 ```
-make signoff:                SIGNOFF PASS kingpost: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-signoff run --release:       SIGNOFF PASS kingpost: 30 passed; not applicable: frozen, rebuilt, levels, faults
+release 1.1, make signoff (b0e6149):   SIGNOFF PASS kingpost: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+ECO, make signoff (b0e6149):           SIGNOFF FAIL kingpost_eco: 28 passed; failed: power, ir (the workload's name)
+ECO, --only power,ir (553d18b):        PASS power, PASS ir
+ECO, signoff run --release (553d18b):  SIGNOFF PASS kingpost_eco: 31 passed; not applicable: rebuilt, levels, faults
+release 1.1, --release (14dacf8):      SIGNOFF PASS kingpost: 30 passed; not applicable: frozen, rebuilt, levels, faults
 ```
 
 ## Hand-off views
 
-`make handoff` writes every view from the signed-off database into `build/handoff/`, with a manifest
+`make handoff` writes every view of release 1.1's database into `build/handoff/`, and `make eco-handoff` those of the
+ECO's (release 1.2) into `build/flow/eco/handoff/`, each with a manifest
 (`MANIFEST.rst`) that gives each file's corner or mode and the commit that built it. `make handoff-check` checks each
 view against the layout and the sign-off run, and `make handoff-check-bad` shows that each check fails on a bad input.
 `make signoff` runs all three. `doc/integration.rst` tells chip integration how to use them.
@@ -72,23 +77,26 @@ view against the layout and the sign-off run, and `make handoff-check-bad` shows
 | GDS | `kingpost.gds` | the whole sign-off's `drc` and `lvs` |
 | LEF | `kingpost.lef` | size, pins, layers and supply pins against the final DEF |
 | Liberty | `kingpost_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib`, functional mode | port arcs against the same session's port timing |
-| Netlist | `kingpost.v`, with the 2,009 antenna diodes | instances and diodes against the DEF |
+| Netlist | `kingpost.v`, with the 2,005 antenna diodes | instances and diodes against the DEF |
 | SPEF | `kingpost_CORNER.spef`, the sign-off's own extraction | read back with the SDC |
 | SDC | `kingpost_func.sdc`, `kingpost_shift.sdc` | worst setup and hold in each mode and corner against the sign-off's |
 | Power | `power.rst`: full load, partial load and idle | formatted from `make power` |
 
 ## What is open
 
-- Release 1.1: the clock-path slew limit is missed at the slow corner by 9 ps on 8 pins behind the tree's leaf and
-  gate cells (`signoff/pending`), so its whole sign-off, DRC, LVS, power, IR, the hand-off views and the release run
-  were not made on the new layout.
+- The hand-off Liberty check misses its 5 ps bar at the slow corner on three output arcs of `smp_tready` and
+  `dec_tready` (up to 7.0 ps, the model the later), in release 1.1 and, on the same cells, in release 1.2
+  (`signoff/pending`). Both ports are driven by an `sg13g2_buf_1` through a port net of about 14 fF; the cause is not
+  proved, and no fix was tried. `make signoff` fails on it.
+- The saturation flag of release 1.2 sits on a plain spare flop, off the scan chains, so the flag and its ten gates
+  are not observed in scan test (review EC-5). No bench test resets the block between a last-stage clip and the
+  packet's start (EC-3); the ECO sign-off's equivalence check holds the flag's reset.
 - Eight mutants survive the bench, none of which changes what the ports show (`doc/verification.rst`). The two
   power-only ones are caught by the clock-gating check, and four more are proved harmless from reset (`make formal`).
   Of the last two, one proof was undecided after 900 s and the other was not tried; both rest on a written argument
   and simulation.
 - A Liberty arc cannot carry the reset's length bound: the top level keeps the hand-off SDC's `set_max_delay` on
-  `rst_n` (`doc/integration.rst`). The LEF of release 1.0 obstructs its own pins; the LEF of the current commit opens
-  them, and its pin-access trial passes on the release 1.0 layout (`runs/2026-12-24-pin-access.rst`).
+  `rst_n` (`doc/integration.rst`). The pin-access trial routes the LEF at R0 only, without a top-level DRC.
 - The decap cells are sized from a droop budget of our own; dynamic droop is not simulated.
 
 ## Documents
@@ -96,6 +104,7 @@ view against the layout and the sign-off run, and `make handoff-check-bad` shows
 | Document | Contents |
 |---|---|
 | `doc/plan.rst` | The implementation plan: processing, slot budget, memories, read path, clocks, floorplan, power, decoupling, the ECO stage's margin |
+| `doc/eco.rst` | The saturation flag's ECO: the change, its ordering argument, the cone search, the spares, the sign-off configuration |
 | `doc/interface.rst` | Everything seen at the ports: packets, registers, arithmetic, reset, where requests meet |
 | `doc/integration.rst` | Notes for chip integration: outline, pins, supply, clock, reset, scan, budgets, the hand-off views |
 | `doc/design_review.rst` | The review findings, their fixes and the test or run that covers each |
@@ -111,15 +120,17 @@ Yosys, KLayout, ngspice and the IHP SG13G2 kit (`$PDK_ROOT`). `build/` is the on
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, vectors, the sign-off function checks (lock, design, bench, coverage, mutants), the flow through global placement with its checks and the equivalence proof, and the own simulation and clock-gating checks |
+| `make ci` | The test command: model tests, vectors, the sign-off function checks (lock, design, bench, coverage, mutants), the patched copy's model tests, vectors and bench (`make eco-function`), the flow through global placement with its checks and the equivalence proof, and the own simulation and clock-gating checks |
 | `make place` | Synthesis, floorplan and placement |
 | `make gds` | The whole flow: routing, the ECO stage, the final views and the GDS |
-| `make signoff` | Rebuilds to GDS, runs the whole sign-off, the own checks and the hand-off views with their checks |
+| `make signoff` | Rebuilds release 1.1 to GDS and runs its whole sign-off, own checks and hand-off views with their checks; then makes the ECO (`make eco-release`) and does the same for it |
+| `make eco-gds` | The ECO alone: patched copy, its synthesis, the proved cones, the spare mapping and the ECO layout |
 | `make handoff` | The hand-off views alone, from a layout that the last whole sign-off read |
 | `make ir-study` | The static drop with sparser top-level feeds |
 | `make clock-slew` | The slew at every pin of the clock tree on the final layout, at each corner and mode |
 | `make formal` | The property proofs behind four of the surviving mutants (about 4 minutes, outside CI and `make signoff`) |
 | `make cases` | Regenerates the test vectors in `tests/cases/` from the model |
 
-A release is `make signoff` from a clean checkout followed by `signoff run signoff/kingpost.toml --release`.
+A release is `make signoff` from a clean checkout followed by `signoff run signoff/kingpost_eco.toml --release` (for
+release 1.1, `signoff/kingpost.toml`).
 CI runs `.ci/run`, which calls `make ci`.
