@@ -43,7 +43,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth plan floorplan place dplace cts grt route eco final gds signoff signoff-own signoff-timing views early check check-bad check-spares-bad flops flops-bad eq timing picture ci ci-flow ci-checks signoff-function clean FORCE
+.PHONY: all synth plan floorplan place dplace cts grt route eco final gds signoff signoff-own signoff-timing views early check check-bad check-spares-bad port-buffers-check flops flops-bad eq timing picture ci ci-flow ci-checks signoff-function clean FORCE
 all: place
 
 # SYNTHESIS
@@ -83,7 +83,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # PLACEMENT
 $(STAMPS)/place.in: $(RESULTS)/2_floorplan.odb $(SDC) flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl \
-                    flow/spare_cells.tcl FORCE
+                    flow/port_buffers.tcl flow/spare_cells.tcl FORCE
 	$(stamp)
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.in
@@ -204,6 +204,12 @@ check-bad: $(VIEWS)/2_floorplan.def $(VIEWS)/$(STAGE).def
 	grep -q "region front_samples does not stand on the west core edge" $(BUILD)/front-end-bad.log
 	grep -q "FLOORPLAN CHECK FAIL" $(BUILD)/front-end-bad.log
 	@echo "check-bad: the floorplan check fails on a sample front end moved off its edge, as expected"
+
+# Port nets of a routed layout: every cell on a port's net within reach of its pin. The release layouts
+# fail it, since their port buffers stand by their loads; a trial with KP_PORT_BUFFERS=1 passes it. It
+# reads the layout as it stands and never rebuilds it.
+port-buffers-check:
+	python3 scripts/port_buffers_check.py --def $(RESULTS)/6_final.def --lef $(STD_LEF) $(addprefix --lef ,$(MACRO_LEFS))
 
 # The bad copy of the placed view loses the spares of two tile lines, clocks one spare flop and
 # moves one spare onto a memory.
