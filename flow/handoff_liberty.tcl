@@ -2,8 +2,13 @@
 foreach lib $::env(HANDOFF_LIBS) {
     read_liberty $lib
 }
-read_db $::env(HANDOFF_ODB)
-read_spef $::env(HANDOFF_SPEF)
+if {[info exists ::env(HANDOFF_VERILOG)]} {
+    read_verilog $::env(HANDOFF_VERILOG)
+    link_design $::env(HANDOFF_TOP)
+} else {
+    read_db $::env(HANDOFF_ODB)
+    read_spef $::env(HANDOFF_SPEF)
+}
 read_sdc $::env(HANDOFF_SDC)
 
 # MODEL

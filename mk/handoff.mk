@@ -37,7 +37,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/kingpost.gds $(HANDOFF_DIR)/kingpost.lef $(HANDO
 
 .PHONY: handoff handoff-check handoff-check-bad handoff-check-lef handoff-check-pin-access handoff-check-sdc \
     handoff-check-liberty handoff-check-netlist handoff-lef-bad handoff-pin-access-bad handoff-sdc-bad \
-    handoff-liberty-bad handoff-netlist-bad FORCE_HANDOFF
+    handoff-liberty-bad handoff-netlist-bad handoff-liberty-toy FORCE_HANDOFF
 
 handoff: $(HANDOFF_DIR)/MANIFEST.rst
 
@@ -265,3 +265,21 @@ handoff-netlist-bad: $(HANDOFF_BAD)/kingpost.v
 	@grep -q "^error: instances: the netlist has" $(HANDOFF_BAD)/netlist.log
 	@grep -q "^error: .* connected DEF components are not in the netlist (.*sg13g2_sdfrbpq_1" $(HANDOFF_BAD)/netlist.log
 	@grep -q "^NETLIST CHECK FAIL" $(HANDOFF_BAD)/netlist.log
+
+# TIMING-MODEL STUDY
+# The model writer on a netlist of three registered outputs, without parasitics, at the slow corner, compared
+# arc by arc with its session at a tenth of a picosecond. The late clock-to-output arcs come out later than the
+# session and the early ones equal it, which is the same pattern as the block's models.
+HANDOFF_TOY := tests/cases/timing_model
+handoff-liberty-toy: $(HANDOFF_TOY)/toy.v $(HANDOFF_TOY)/toy.sdc flow/handoff_liberty.tcl scripts/handoff_liberty_check.py
+	@mkdir -p $(HANDOFF_BAD)
+	HANDOFF_LIBS=$(HANDOFF_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib HANDOFF_VERILOG=$(HANDOFF_TOY)/toy.v \
+	    HANDOFF_TOP=toy HANDOFF_SDC=$(HANDOFF_TOY)/toy.sdc HANDOFF_CORNER=slow_1p08V_125C \
+	    HANDOFF_OUT=$(HANDOFF_BAD)/toy.lib HANDOFF_PORTS=$(HANDOFF_BAD)/toy.ports \
+	    $(call run_pnr,-threads 1 flow/handoff_liberty.tcl) > $(HANDOFF_BAD)/toy_model.log 2>&1 \
+	    || (grep -v "^Warning" $(HANDOFF_BAD)/toy_model.log | tail -20; false)
+	python3 scripts/handoff_liberty_check.py --liberty $(HANDOFF_BAD)/toy.lib --ports $(HANDOFF_BAD)/toy.ports \
+	    --sdc $(HANDOFF_TOY)/toy.sdc --corner slow_1p08V_125C --tolerance 0.0001 > $(HANDOFF_BAD)/toy_check.log || true
+	cat $(HANDOFF_BAD)/toy_check.log
+	@grep -q "^error: q[123] late rise: model .* ns, session .* ns, +" $(HANDOFF_BAD)/toy_check.log
+	@if grep -q "^error: .* early " $(HANDOFF_BAD)/toy_check.log; then echo "the early arcs differ too"; false; fi
