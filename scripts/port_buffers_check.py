@@ -66,6 +66,7 @@ def main():
     errors = []
     worst = (0.0, "")
     checked = 0
+    far_ports = set()
     skipped = {}
     if not layout["pins"]:
         errors.append("the DEF has no pins")
@@ -101,6 +102,7 @@ def main():
             if distance > worst[0]:
                 worst = (distance, f"{name} to {cell}")
             if distance > args.reach:
+                far_ports.add(name)
                 errors.append(f"{name}: {cell} ({component['master']}) stands {distance:.1f} um from the pin, "
                               f"over {args.reach:g} um")
 
@@ -109,7 +111,8 @@ def main():
         groups.setdefault(reason, []).append(name)
     for reason, names in groups.items():
         print(f"exempt: {len(names)} ports ({names[0]}{' ...' if len(names) > 1 else ''}): {reason}")
-    print(f"{checked} ports checked, farthest cell {worst[0]:.1f} um ({worst[1]}), reach {args.reach:g} um")
+    print(f"{checked} ports checked, {len(far_ports)} with a cell beyond {args.reach:g} um, "
+          f"farthest cell {worst[0]:.1f} um ({worst[1]})")
     for error in errors[:20]:
         print(f"error: {error}")
     if len(errors) > 20:
