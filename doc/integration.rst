@@ -45,9 +45,15 @@ Static drop, worst rail           0.035%                 0.022%                 
 ================================  =====================  =====================  =====================
 
 In release 1.1 and 1.2 the hand-off Liberty check misses its 5 ps bar at the slow corner on three output arcs of
-``smp_tready`` and ``dec_tready`` (up to 7.0 ps, the model the later), which run from the reset synchronizer through
-the reset tree and an output ``sg13g2_buf_1`` with about 14 fF on the port net. Every other arc is within the bar, and
-the typical and fast models are within 2.5 ps.
+``smp_tready`` and ``dec_tready`` (up to 7.0 ps, the model the later). Every late output arc of the slow model is 0.4
+to 7 ps later than the block's own timing, because of the way the timing-model writer forms its late arcs, so these
+arcs are pessimistic for setup at the top level. The early arcs, which the top level's hold checks use, and the setup
+and hold arcs of the inputs agree with the block's timing within 1 ps. The typical and fast models are within
+2.5 ps everywhere.
+
+The port buffers of both releases stand by their loads rather than at their pins: the median input port net runs
+about 370 um into the block, and the ready outputs' nets 114 and 186 um. A trial that places them at their pins is
+kept for a later release (``KP_PORT_BUFFERS=1``).
 
 Outline
 -------

@@ -20,7 +20,8 @@ their pins, a designed reset tree, 79 groups of spare cells and a hand-off LEF t
 from a clean checkout passed the whole sign-off (SIGNOFF PASS), every own check and four of the five hand-off view
 checks, and `signoff run signoff/kingpost.toml --release` then passed (SIGNOFF PASS) (`runs/2026-12-24-release-1.1.rst`). The
 hand-off Liberty check missed its 5 ps bar at the slow corner by up to 2 ps on three output arcs, so `make signoff`
-exited with an error; that miss stands in `signoff/pending`. Release 1.0 (commit aeffa8e) was signed off before it.
+exited with an error; that miss stands in `signoff/pending` with its cause in the timing-model writer
+(`runs/2026-12-24-liberty-model.rst`). Release 1.0 (commit aeffa8e) was signed off before it.
 The RTL of releases 1.0 and 1.1 has been frozen since commit 9436bd0, and the outline with it.
 
 ## Targets and results
@@ -86,8 +87,12 @@ view against the layout and the sign-off run, and `make handoff-check-bad` shows
 
 - The hand-off Liberty check misses its 5 ps bar at the slow corner on three output arcs of `smp_tready` and
   `dec_tready` (up to 7.0 ps, the model the later), in release 1.1 and, on the same cells, in release 1.2
-  (`signoff/pending`). Both ports are driven by an `sg13g2_buf_1` through a port net of about 14 fF; the cause is not
-  proved, and no fix was tried. `make signoff` fails on it.
+  (`signoff/pending`), and `make signoff` fails on it. Every late output arc of the model is later than the timing
+  session that wrote it, while the early and hold arcs agree within 0.01 ps, and a three-register netlist without
+  parasitics shows the same (`make handoff-liberty-toy`), so the offset comes from the timing-model writer. Three fixes
+  missed: port buffers placed at their pins (still 7.3 ps), other sizes of the output buffer (4.7 to 7.3 ps) and a
+  model written without derates and output load (`runs/2026-12-24-liberty-model.rst`). The late arcs are pessimistic
+  for setup at the top level by at most 7.3 ps.
 - The saturation flag of release 1.2 sits on a plain spare flop, off the scan chains, so the flag and its ten gates
   are not observed in scan test (review EC-5). No bench test resets the block between a last-stage clip and the
   packet's start (EC-3); the ECO sign-off's equivalence check holds the flag's reset.
