@@ -166,10 +166,11 @@ run (``runs/2026-12-24-release-1.2.rst``).
    * - EC-5
      - medium
      - The flag is a plain flop off the scan chains, against full scan. In capture it is not observed or controlled.
-     - None: the spare flop of release 1.1 has no scan input. A scan stage from the group's spare multiplexer would
-       bring it onto a chain and was not made. The plan and the records list the flag as the one register without
-       scan.
-     - Scan shift on the ECO layout: 5,065 of 5,065 scan flops on 8 chains, 1 register without scan.
+     - A spare multiplexer in front of the flag, selected by ``scan_en``, makes it a stage of chain 0, ahead of a
+       flop on a free-running leaf so that the new link keeps its hold margin. The chain tracer counts such a stage
+       (plan, Scan stage).
+     - Scan shift on the ECO layout: 5,066 stages on 8 chains (5,065 scan flops and the flag), no register without
+       scan. ``make eco-scan-bad`` ties the select low, and the tracer and the shift both fail.
    * - EC-6
      - medium
      - Freeing the truth-table rows that no sampled state reached can give the wrong value for a reachable but rare

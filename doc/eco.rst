@@ -93,17 +93,31 @@ fill step's hook of a flow variant of its own, on a copy of release 1.1's final 
   reset pin the nearest leaf of the reset tree, each with fewer than eight sinks. It takes the synthesized register's
   name, so that equivalence pairs the two.
 - Header bit 22's register keeps its place. Its data pin moves from the old net to the new gate's output.
+- The spare flop has no scan input, so the spare multiplexer nearest it becomes its scan stage (next section).
 - Every cell is locked, and only the nets whose pins changed are routed again (incremental global route, then
   detailed route).
 
-On release 1.1 the change takes 20 spares: the flop, 10 gates and 9 tap buffers, which leaves 1,244 (the spare map
-in the ECO's run record). Setup and hold on the new paths are judged by sign-off at every corner and mode. Where a
-path missed, the fix would be a spare buffer or a spare of the same kind nearer its loads.
+On release 1.1 the change takes 21 spares: the flop, 10 gates, 9 tap buffers and the scan multiplexer, which leaves
+1,243 (the spare map in the ECO's run record). Setup and hold on the new paths are judged by sign-off at every corner
+and mode. Where a path missed, the fix would be a spare buffer or a spare of the same kind nearer its loads.
 
-The flag is not on a scan chain. The spare flop has no scan input, and the chains stay as they are, so the flag and its
-ten gates are not observed in scan test, and the block has one register without scan beside the chains' 5,065. A
-scan stage made of the group's spare multiplexer in front of the flop would bring it onto a chain, and was not made.
 The flag runs on the free-running clock, so the block has one more register outside a clock gate.
+
+Scan stage
+----------
+
+The block has full scan, so the flag joins a chain. A spare ``mux2_1`` in front of the flop's D, selected by
+``scan_en``, loads the flag from a chain flop A in shift mode and from the new logic otherwise, and the flag's Q
+drives the scan input of A's successor B. The chain grows by one stage and keeps its scan ports.
+
+- A and B are the nearest chain link whose second flop hangs on a free-running leaf. The flag's free-running leaf
+  arrives about 0.1 ns before the gated leaves at the fast corner in shift mode, so a B behind a clock gate would
+  capture late and cut the hold margin of the new link. A may be on any leaf, since it launches after the flag's clock.
+- The select joins the nearest net of the scan-enable tree that has fewer than eight sinks.
+- Equivalence holds ``scan_en`` at 0, where the multiplexer passes the new logic, so it proves the flag as before.
+- The chain tracer (``scripts/scan_chains.py``) counts a plain register behind a multiplexer whose select comes from
+  ``scan_en`` as a stage, and the scan shift runs through it. With the select tied low the tracer finds the chain
+  broken and the shift gives wrong bits (``make eco-scan-bad``).
 
 Timing budget
 -------------

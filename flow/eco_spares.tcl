@@ -338,6 +338,106 @@ foreach entry $eco_cells {
     puts "eco: $name ($master) on [$inst getName] at [eco_centre $inst]"
 }
 
+# SCAN STAGE
+# The spare flop has no scan input, so a spare multiplexer in front of its D takes it into the chain
+# link A to B nearest to it: in shift mode the flop loads A's Q and hands its own Q to B's scan input.
+# The flop hangs on a free-running clock leaf, which at the fast corner arrives about 0.1 ns before the
+# gated leaves, so B must be on a free-running leaf too, or the new link loses its hold margin. A may
+# be on any leaf, since it launches later than the flop captures.
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set scan_stages {}
+foreach register $eco_registers {
+    set flop [dict get $chosen "reg:$register"]
+    set place [eco_centre $flop]
+    set prefix "eco_[eco_safe $register]"
+
+    set best ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set link [[$inst findITerm SCD] getNet]
+        if {$link eq "NULL" || ![string match $::env(ECO_CLOCK_LEAVES) [[[$inst findITerm CLK] getNet] getName]]} {
+            continue
+        }
+        set previous [eco_driver $link]
+        if {$previous eq "" || ![string match sg13g2_sdf* [[$previous getMaster] getName]]} {
+            continue
+        }
+        set distance [expr {[eco_distance [eco_centre $inst] $place] + [eco_distance [eco_centre $previous] $place]}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no chain link with its second flop on a free-running clock leaf"
+    }
+    set link [[$best findITerm SCD] getNet]
+    set previous [eco_driver $link]
+
+    # The nearest net of the scan-enable tree with room for one more load.
+    set mux [eco_take free sg13g2_mux2_1 $place]
+    set enable ""
+    set enable_distance 0
+    set seen {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm SCE] getNet]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set driver [eco_driver $net]
+        if {$driver eq "" || [llength [$net getITerms]] > 8} {
+            continue
+        }
+        set distance [eco_distance [eco_centre $driver] [eco_centre $mux]]
+        if {$enable eq "" || $distance < $enable_distance} {
+            set enable $net
+            set enable_distance $distance
+        }
+    }
+    if {$enable eq ""} {
+        error "eco: no scan-enable net with room for the scan multiplexer"
+    }
+
+    set data [[$flop findITerm D] getNet]
+    $flop setDoNotTouch 0
+    $mux setDoNotTouch 0
+    $best setDoNotTouch 0
+    eco_reconnect [$mux findITerm A0] $data
+    eco_reconnect [$mux findITerm A1] $link
+    eco_reconnect [$mux findITerm S] $enable
+    eco_reconnect [$mux findITerm X] [eco_new_net $block ${prefix}_scan_d]
+    eco_reconnect [$flop findITerm D] [eco_new_net $block ${prefix}_scan_d]
+    eco_reconnect [$best findITerm SCD] [[$flop findITerm Q] getNet]
+    $flop setDoNotTouch 1
+    $mux setDoNotTouch 1
+    lappend uses [list [$mux getName] [$mux getName] "scan multiplexer of register $register"]
+    lappend scan_stages [list [$flop getName] [$mux getName] [$previous getName] [$best getName]]
+    puts "eco: register $register scanned by [$mux getName] at [eco_centre $mux] between [$previous getName] and\
+        [$best getName], scan enable [$enable getName]"
+}
+
+# The scan stages, for the path report: register, multiplexer, chain flop before, chain flop after.
+set scan_file [open $::env(RESULTS_DIR)/eco_scan.txt w]
+foreach stage $scan_stages {
+    puts $scan_file [join $stage "\t"]
+}
+close $scan_file
+
 # The spares taken, for the spare map: spare, name now, use.
 set used_file [open $::env(RESULTS_DIR)/eco_spares.txt w]
 foreach use $uses {

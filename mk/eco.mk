@@ -123,11 +123,27 @@ eco-spare-map: $(ECO_RESULTS)/6_final.def scripts/spare_map.py
 
 eco-own: $(ECO_RESULTS)/6_final.def
 	python3 scripts/count_gated_flops.py --netlist $(ECO_RESULTS)/6_final.v --liberty $(STD_LIB)
-	$(MAKE) --no-print-directory $(ECO_OWN_VARS) xprop-view scan-shift
+	$(MAKE) --no-print-directory $(ECO_OWN_VARS) xprop-view scan-shift eco-scan-bad
 	$(MAKE) --no-print-directory $(ECO_OWN_VARS) clock-slew
 	$(MAKE) --no-print-directory -j4 $(ECO_OWN_VARS) power
 	$(MAKE) --no-print-directory eco-spare-map
 	$(MAKE) --no-print-directory eco-paths
+
+# The flag's scan multiplexer with its select tied low: the tracer finds its chain broken at the flop
+# before it, and the chain shifted with the good lengths gives wrong bits.
+ECO_SCAN_RUN = $(ECO_DIR)/checks/scan_6_final
+ECO_SCAN_BAD = $(ECO_DIR)/checks/scan_bad_mux
+.PHONY: eco-scan-bad
+eco-scan-bad: scripts/netlist_fault.py scripts/scan_chains.py
+	@mkdir -p $(ECO_SCAN_BAD)
+	python3 scripts/netlist_fault.py --netlist $(ECO_SCAN_RUN)/kingpost.v --out $(ECO_SCAN_BAD)/kingpost.v \
+	    cut-mux --register 'u_tap_out.saturated$$_DFFE_PN0P_'
+	@if python3 scripts/scan_chains.py --netlist $(ECO_SCAN_BAD)/kingpost.v --chains $(CHECKS_CHAINS) \
+	    > $(ECO_SCAN_BAD)/trace.log; then echo "the tracer passed the chains without the scan multiplexer"; false; fi
+	grep -E "^error:" $(ECO_SCAN_BAD)/trace.log
+	@grep -q "^error: chain [0-9] breaks after " $(ECO_SCAN_BAD)/trace.log
+	$(call checks_fail,$(ECO_SCAN_BAD),kp_scan_tb,$(ECO_SCAN_BAD)/kingpost.v tb/kp_scan_tb.sv,SCAN FAIL chain [0-9] cycle,$(ECO_SCAN_RUN)/chains.f)
+	@echo "eco-scan-bad: the netlist without the flag's scan stage fails, as expected"
 
 # HAND-OFF VIEWS OF THE ECO LAYOUT
 eco-handoff: $(ECO_RESULTS)/6_final.gds
@@ -158,24 +174,33 @@ eco-release: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) eco-own || status=1; \
 	$(MAKE) eco-handoff || status=1; exit $$status
 
-# Slack of the paths that end at the changed registers, at each corner in functional mode, with the
-# ECO sign-off's extraction (for the run record; sign-off judges every path).
+# Slack of the paths that end at the changed registers, at each corner in functional mode, and of the
+# flag's scan links in shift mode, with the ECO sign-off's extraction and cell views (for the run record;
+# sign-off judges every path).
 ECO_ENDS := u_tap_out.saturated$$_DFFE_PN0P_/D u_tap_out.tap_tdata[22]$$_DFFE_PN0P_/D
+ECO_SCAN_NEXT = $(shell cut -f4 $(ECO_RESULTS)/eco_scan.txt 2>/dev/null | tr -d '\\')
+ECO_SCAN_ENDS = u_tap_out.saturated$$_DFFE_PN0P_/D $(addsuffix /SCD,$(ECO_SCAN_NEXT))
 ECO_PATH_SPEF_slow := slow_1p08V_125C
 ECO_PATH_SPEF_typ := typ_1p20V_25C
 ECO_PATH_SPEF_fast := fast_1p32V_m40C
 
 .PHONY: eco-paths
 eco-paths: $(ECO_RESULTS)/6_final.def scripts/eco_paths.tcl
+	@test -s $(ECO_RESULTS)/eco_scan.txt || (echo "eco-paths: the ECO layout names no scan stage"; false)
 	@mkdir -p $(ECO_DIR)
 	rm -f $(ECO_DIR)/paths.txt
 	for corner in slow typ fast; do \
-	    case $$corner in slow) libs="$(CLOCK_LIBS_slow)"; spef=$(ECO_PATH_SPEF_slow);; \
-	        typ) libs="$(CLOCK_LIBS_typ)"; spef=$(ECO_PATH_SPEF_typ);; fast) libs="$(CLOCK_LIBS_fast)"; spef=$(ECO_PATH_SPEF_fast);; esac; \
+	    case $$corner in slow) libs="$(call handoff_libs,slow_1p08V_125C)"; spef=$(ECO_PATH_SPEF_slow);; \
+	        typ) libs="$(call handoff_libs,typ_1p20V_25C)"; spef=$(ECO_PATH_SPEF_typ);; \
+	        fast) libs="$(call handoff_libs,fast_1p32V_m40C)"; spef=$(ECO_PATH_SPEF_fast);; esac; \
 	    KINGPOST_MODE=func ECO_CORNER=$$corner ECO_LIBS="$$libs" ECO_NETLIST=$(ECO_RESULTS)/6_final.v ECO_SDC=$(SDC) \
 	        ECO_SPEF=$(ECO_SIGNOFF)/parasitics/$$spef.spef ECO_ENDS='$(ECO_ENDS)' sta -no_init -exit scripts/eco_paths.tcl \
 	        > $(ECO_DIR)/paths_$$corner.log 2>&1 || { grep -v "^Warning" $(ECO_DIR)/paths_$$corner.log | tail -5; exit 1; }; \
 	    grep -E "^$$corner func (max|min):" $(ECO_DIR)/paths_$$corner.log >> $(ECO_DIR)/paths.txt; \
+	    KINGPOST_MODE=shift ECO_CORNER=$$corner ECO_LIBS="$$libs" ECO_NETLIST=$(ECO_RESULTS)/6_final.v ECO_SDC=$(SDC) \
+	        ECO_SPEF=$(ECO_SIGNOFF)/parasitics/$$spef.spef ECO_ENDS='$(ECO_SCAN_ENDS)' sta -no_init -exit scripts/eco_paths.tcl \
+	        > $(ECO_DIR)/paths_$${corner}_shift.log 2>&1 || { grep -v "^Warning" $(ECO_DIR)/paths_$${corner}_shift.log | tail -5; exit 1; }; \
+	    grep -E "^$$corner shift (max|min):" $(ECO_DIR)/paths_$${corner}_shift.log >> $(ECO_DIR)/paths.txt; \
 	done
-	@test $$(grep -c . $(ECO_DIR)/paths.txt) -eq 12 || (echo "eco-paths: expected 12 paths"; false)
+	@test $$(grep -c . $(ECO_DIR)/paths.txt) -eq 24 || (echo "eco-paths: expected 24 paths"; false)
 	cat $(ECO_DIR)/paths.txt

@@ -55,6 +55,8 @@ def main():
     cut.add_argument("--chain", type=int, required=True)
     cut.add_argument("--position", type=int, required=True)
     cut.add_argument("--pin", choices=("SCD", "SCE"), required=True)
+    select = faults.add_parser("cut-mux", help="tie low the select of the scan multiplexer in front of a register")
+    select.add_argument("--register", required=True)
     args = parser.parse_args()
 
     try:
@@ -73,6 +75,18 @@ def main():
             edits.append((start_second, end_second, net_first))
             print(f"fault: scan inputs of {first.name} and {second.name} swapped "
                   f"(chain {args.chain}, positions {args.positions[0]} and {args.positions[1]})")
+        elif args.fault == "cut-mux":
+            register = next((inst for inst in netlist.instances if inst.name.lstrip("\\") == args.register), None)
+            if register is None:
+                raise ChainError(f"no register {args.register}")
+            data = netlist.resolve(register.net("D"))
+            muxes = [inst for inst in netlist.instances
+                     if "S" in inst.pins and inst.net("X") and netlist.resolve(inst.net("X")) == data]
+            if len(muxes) != 1:
+                raise ChainError(f"{len(muxes)} multiplexers drive the D of {args.register}")
+            _, start, end = muxes[0].pins["S"]
+            edits.append((start, end, "1'b0"))
+            print(f"fault: S of {muxes[0].name} (in front of {args.register}) tied low")
         else:
             flop = chain_flop(netlist, args.chains, args.chain, args.position)
             _, start, end = flop.pins[args.pin]

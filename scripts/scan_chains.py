@@ -9,6 +9,7 @@ PASS_CELLS = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 INVERT_CELLS = re.compile(r"sg13g2_inv_\d+$")
 SCAN_CELLS = re.compile(r"sg13g2_sdf\w+$")
 PLAIN_REGISTERS = re.compile(r"sg13g2_(dfrbp|dllr|dfbb)\w*$")
+MUX_CELLS = re.compile(r"sg13g2_mux2_\d+$")
 SPARE = re.compile(r"spare_\d+_\d+_\w+$")
 
 INSTANCE = re.compile(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
@@ -104,6 +105,41 @@ def trace(netlist, chains):
 
     ports = {netlist.resolve(f"scan_out[{i}]"): i for i in range(chains)}
 
+    # The port that drives a net through buffers and inverters, with the parity on the way.
+    drivers = {}
+    for inst in netlist.instances:
+        for pin in ("X", "Y"):
+            net = inst.net(pin)
+            if net:
+                drivers[netlist.resolve(net)] = inst
+
+    def source(net):
+        net = netlist.resolve(net)
+        parity = 0
+        for _ in range(64):
+            inst = drivers.get(net)
+            if inst is None:
+                return net, parity
+            if PASS_CELLS.match(inst.cell):
+                net = netlist.resolve(inst.net("A"))
+            elif INVERT_CELLS.match(inst.cell):
+                net = netlist.resolve(inst.net("A"))
+                parity ^= 1
+            else:
+                return None, parity
+        return None, parity
+
+    # A plain register behind a multiplexer whose select is the scan enable, which passes its A1 input
+    # in shift mode, is a scan stage too.
+    enable = netlist.resolve("scan_en")
+
+    def mux_stage(inst):
+        if source(inst.net("S") or "") != (enable, 0):
+            return None
+        stages = [load for load, pin in loads[netlist.resolve(inst.net("X") or "")]
+                  if pin == "D" and PLAIN_REGISTERS.match(load.cell)]
+        return stages[0] if len(stages) == 1 else None
+
     # Scan inputs and ports reached from a net through buffers and inverters.
     def reach(net):
         found = []
@@ -119,6 +155,8 @@ def trace(netlist, chains):
             for inst, pin in loads[current]:
                 if pin == "SCD" and inst.name in scan_flops:
                     found.append(("flop", inst, parity))
+                elif pin == "A1" and MUX_CELLS.match(inst.cell) and mux_stage(inst):
+                    found.append(("flop", mux_stage(inst), parity))
                 elif pin == "A" and PASS_CELLS.match(inst.cell):
                     frontier.append((netlist.resolve(inst.net("X")), parity))
                 elif pin == "A" and INVERT_CELLS.match(inst.cell):
@@ -169,7 +207,8 @@ def trace(netlist, chains):
         errors.append(f"{len(spare_scan)} spare cells are scan flops, for example {', '.join(spare_scan[:3])}")
     registers = [inst for inst in netlist.instances if PLAIN_REGISTERS.match(inst.cell)]
     spares = sum(1 for inst in registers if SPARE.match(inst.name.lstrip("\\")))
-    return result, errors, len(scan_flops), (len(registers) - spares, spares)
+    muxed = sum(1 for inst in registers if inst.name in on_chain)
+    return result, errors, len(scan_flops), (len(registers) - spares - muxed, spares, muxed)
 
 
 def main():
@@ -182,15 +221,15 @@ def main():
 
     try:
         netlist = Netlist(args.netlist)
-        result, errors, flop_count, (plain, spares) = trace(netlist, args.chains)
+        result, errors, flop_count, (plain, spares, muxed) = trace(netlist, args.chains)
     except (ChainError, OSError) as error:
         print(f"SCAN CHAINS FAIL: {error}")
         return 1
 
     for entry in result:
         print(f"chain {entry['chain']}: {entry['length']} flops" + (", inverted" if entry["inverted"] else ""))
-    print(f"{sum(e['length'] for e in result)} of {flop_count} scan flops on {args.chains} chains, "
-          f"{plain} registers without scan, {spares} spare flops")
+    print(f"{sum(e['length'] for e in result)} stages on {args.chains} chains ({flop_count} scan flops, {muxed} "
+          f"behind a scan multiplexer), {plain} registers without scan, {spares} spare flops")
     for error in errors:
         print(f"error: {error}")
     if errors:
