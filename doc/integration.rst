@@ -28,7 +28,8 @@ format. What changes for the top level:
   spare cells (the tables under Spare cells). Its LEF opens every pin, and the pin-access trial below passes on it.
 - Release 1.2 (run record *Release 1.2*) is a metal-only ECO on release 1.1's layout: the tap header's bit 22 (SAT)
   reports that the normalizer clipped a final tap (*Kingpost-PIC interface*, Tap stream). No cell moved, so the LEF
-  is release 1.1's, and the views are written again from the ECO's layout.
+  is release 1.1's, and the views are written again from the ECO's layout. The flag is a stage of scan chain 0,
+  which grows from 634 to 635 stages, so the top level's scan patterns need the new length.
 
 ================================  =====================  =====================  =====================
 Figure                            Release 1.0            Release 1.1            Release 1.2
@@ -241,15 +242,16 @@ so the hand-off Liberty cannot carry this bound, and its ``rst_n`` setup arc is 
 Scan and test
 -------------
 
-The block has full scan in 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. Every flop is a scan flop, and the
-memories are on no chain. ``scripts/scan_chains.py`` on the final netlist traces all 5,065 scan flops:
+The block has full scan in 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. Every flop is on a chain, and the
+memories are on none. ``scripts/scan_chains.py`` on the final netlist traces all 5,065 scan flops of release
+1.1, and in release 1.2 the saturation flag too, a plain flop behind a scan multiplexer selected by ``scan_en``:
 
-======  ========  =========
-Chain   Length    Inverted
-======  ========  =========
-0       634       no
-1 to 7  633 each  no
-======  ========  =========
+======  ==================  ==================  =========
+Chain   Length, 1.1         Length, 1.2         Inverted
+======  ==================  ==================  =========
+0       634                 635                 no
+1 to 7  633 each            633 each            no
+======  ==================  ==================  =========
 
 The project's scan shift simulation (``make scan-shift`` on the final netlist) shifted a pattern through every chain at
 25 MHz and compared 257 or 258 bits of each, with no wrong bit.
