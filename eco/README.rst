@@ -9,8 +9,9 @@ here are applied to a copy of the repository with ``patch -p1`` from its root.
 
 - the model sets SAT from the last stage's normalizer, and its unit tests cover the range edges, the stages and
   the slots without an active cell
-- the generator writes seven saturation cases (``tests/cases/README.rst``, Saturation cases) and checks that each slot
-  clips in the stages that its case plans, and ``fullscale`` now expects SAT = 1 in its first header
+- the generator writes nine saturation cases (``tests/cases/README.rst``, Saturation cases), the last two in
+  ``tests/cases/saturation/``, and checks that each slot clips in the stages that its case plans, and ``fullscale``
+  now expects SAT = 1 in its first header
 - the testbench checks SAT in every header against the model and adds the run ``saturation`` to ``design.json``
 
 ``bench.patch`` was made with ``git diff`` in a copy of the frozen tree holding these changes, after
@@ -19,7 +20,7 @@ here are applied to a copy of the repository with ``patch -p1`` from its root.
 Saturation run
 --------------
 
-The run plays seven parts in turn, each from its own power-up, and each part also runs alone as ``+test=PART``.
+The run plays nine parts in turn, each from its own power-up, and each part also runs alone as ``+test=PART``.
 
 =============  ===========================================================================================
 Part           What it covers
@@ -33,9 +34,21 @@ Part           What it covers
 ``satempty``   A slot with no active cell after each of two clipping slots, each header waiting
 ``satreset``   Reset in the middle of a clipping slot's packet, and while its header waits, each followed by a
                slot with no active cell
+``satstages``  Stage counts 0 and 1, each with a last-stage clip (SAT = 1) and without one (SAT = 0), and at
+               each count a slot whose only clip is Q at -2049
+``satabort``   Reset after a slot's last stage has clipped and before its header is offered, halfway through
+               its last phase and 6 cycles before the header is due, each followed by a slot with no active
+               cell and a lone cell without clipping (SAT = 0)
 =============  ===========================================================================================
 
 Under back pressure a header waits while the next slot runs the phases before its last stage, and its SAT must not
 change meanwhile. In ``satstall`` and ``satempty`` the testbench therefore holds ``tap_tready`` low at every header
 but the last until the next slot has started and run those phases (five of them in ``satstall``). The part fails
 unless the next header then follows within two phases, which shows that those phases ran during the wait.
+
+A reset between the clip and the header cannot be timed from the ports alone, so ``satabort`` first plays its case
+through and measures the cycles from the end of each slot's decision packet to its header. It then plays the case
+twice more from reset and cuts each play with a second reset, timed from those figures by the margins in the table.
+The part fails unless the header of the cut slot was not yet offered when the internal reset asserted. The slot after
+each cut has no active cell, so it runs no last stage, and its header shows SAT = 0 only if the reset cleared what
+the cut slot had collected.
