@@ -154,15 +154,17 @@ run (``runs/2026-12-24-release-1.2.rst``).
      - medium
      - A reset test in the middle of a tap packet finds the flag already cleared by ``start``, so a flag flop whose
        reset pin stayed on its tie would pass it.
-     - None in the bench: the reset between a last-stage clip and ``start`` is not tested.
-     - The ECO sign-off's ``equiv`` compares every register's reset (its ``resets`` item), which a tied reset pin
-       fails. Bench part ``satreset`` covers reset during a saturated packet and while its header waits.
+     - Bench part ``satabort``: a reset after a last-stage clip and before its header, then slots that must send
+       SAT = 0.
+     - ``satabort`` fails on a copy of the patched RTL whose flag has no reset, where ``satreset`` passes. The ECO
+       sign-off's ``equiv`` also compares every register's reset (its ``resets`` item).
    * - EC-4
      - medium
      - No stage count was named for the tests; with one stage an "earlier stage only" test is impossible, and a stage
        count of 0 acts as 1.
-     - Tests at two and three stages, with earlier-stage clipping at both.
-     - Bench parts ``satlast`` and ``satearly`` (two and three stages). Stage counts 0 and 1 are not tested for SAT.
+     - Tests at every stage count, with earlier-stage clipping at two and three stages.
+     - Bench parts ``satlast`` and ``satearly`` (two and three stages), and ``satstages`` (stage counts 0 and 1, with
+       and without a last-stage clip).
    * - EC-5
      - medium
      - The flag is a plain flop off the scan chains, against full scan. In capture it is not observed or controlled.

@@ -145,8 +145,9 @@ views are written again from the ECO layout and checked (``make eco-handoff``).
 Tests
 -----
 
-The patched bench adds one run, ``saturation``, which plays seven parts in turn (``eco/README.rst``): saturation in the
+The patched bench adds one run, ``saturation``, which plays nine parts in turn (``eco/README.rst``): saturation in the
 last stage only, in earlier stages only, I only and Q only with positive and negative clipping, the range edges 2047,
 -2048, 2048 and -2049, a saturated slot's header held under back pressure while the next slot runs and the reverse, a
-slot with no active cell after a saturated one, and reset in the middle of a saturated packet and while its header
-waits. Every part that expects SAT = 1 fails on release 1.1's RTL.
+slot with no active cell after a saturated one, reset in the middle of a saturated packet and while its header
+waits, stage counts 0 and 1, and reset between a last-stage clip and its header. Every part that expects SAT = 1 fails
+on release 1.1's RTL.

@@ -144,7 +144,7 @@ Saturation flag (release 1.2)
 
 The saturation flag's bench, model and vectors are ``eco/bench.patch``, written from the interface note apart from the
 RTL patch. The patched model sets SAT from the last stage's normalizer, and the patched bench checks bit 22 of every
-header against it. The one new run, ``saturation``, plays seven parts in turn, each from its own power-up, since the
+header against it. The one new run, ``saturation``, plays nine parts in turn, each from its own power-up, since the
 sign-off allows the bench twelve runs (``eco/README.rst`` lists the parts). Each part also runs alone as
 ``+test=PART``. The patched bench reads the patched copy's vectors, which ``+cases`` names, because the sign-off runs
 it from the repository's root.
@@ -164,12 +164,18 @@ Part           What it covers                                   Patched RTL     
                one, headers held
 ``satreset``   Reset in a saturated packet and while its        pass                       fails, 2 headers
                header waits
+``satstages``  Stage counts 0 and 1, with and without a         pass                       fails, 3 headers
+               last-stage clip, Q alone at -2049
+``satabort``   Reset between a last-stage clip and its          pass                       fails, 3 headers
+               header, then slots that must send SAT = 0
 =============  ===============================================  =========================  =======================
 
 Of the existing runs only ``fullscale`` changes: its first slot clips in every stage, so its first header now
 expects SAT = 1. ``satearly`` cannot fail on release 1.1's RTL; with bit 22 of its expected headers flipped it fails
-at every header. No test resets the block between a last-stage clip and the packet's start (review EC-3); the ECO
-sign-off's equivalence check holds the flag's reset instead.
+at every header. ``satabort`` plays its case once to time each slot's header, then twice more with a reset after the
+last stage's clip and before the header, and fails if the cut slot's header left before the reset. On a copy of the
+patched RTL whose flag has no reset (made for the test and not kept), ``satabort`` fails at both headers after the
+cuts and every other part passes, ``satreset`` included, which is the gap that review item EC-3 named.
 
 Own checks
 ----------
