@@ -270,16 +270,16 @@ handoff-netlist-bad: $(HANDOFF_BAD)/kingpost.v
 # The model writer on a netlist of three registered outputs, without parasitics, at the slow corner, compared
 # arc by arc with its session at a tenth of a picosecond. The late clock-to-output arcs come out later than the
 # session and the early ones equal it, which is the same pattern as the block's models.
-HANDOFF_TOY := tests/cases/timing_model
-handoff-liberty-toy: $(HANDOFF_TOY)/toy.v $(HANDOFF_TOY)/toy.sdc flow/handoff_liberty.tcl scripts/handoff_liberty_check.py
+HANDOFF_TOY := tests/cases/timing_model_toy
+handoff-liberty-toy: $(HANDOFF_TOY).v $(HANDOFF_TOY).sdc flow/handoff_liberty.tcl scripts/handoff_liberty_check.py
 	@mkdir -p $(HANDOFF_BAD)
-	HANDOFF_LIBS=$(HANDOFF_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib HANDOFF_VERILOG=$(HANDOFF_TOY)/toy.v \
-	    HANDOFF_TOP=toy HANDOFF_SDC=$(HANDOFF_TOY)/toy.sdc HANDOFF_CORNER=slow_1p08V_125C \
+	HANDOFF_LIBS=$(HANDOFF_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib HANDOFF_VERILOG=$(HANDOFF_TOY).v \
+	    HANDOFF_TOP=toy HANDOFF_SDC=$(HANDOFF_TOY).sdc HANDOFF_CORNER=slow_1p08V_125C \
 	    HANDOFF_OUT=$(HANDOFF_BAD)/toy.lib HANDOFF_PORTS=$(HANDOFF_BAD)/toy.ports \
 	    $(call run_pnr,-threads 1 flow/handoff_liberty.tcl) > $(HANDOFF_BAD)/toy_model.log 2>&1 \
 	    || (grep -v "^Warning" $(HANDOFF_BAD)/toy_model.log | tail -20; false)
 	python3 scripts/handoff_liberty_check.py --liberty $(HANDOFF_BAD)/toy.lib --ports $(HANDOFF_BAD)/toy.ports \
-	    --sdc $(HANDOFF_TOY)/toy.sdc --corner slow_1p08V_125C --tolerance 0.0001 > $(HANDOFF_BAD)/toy_check.log || true
+	    --sdc $(HANDOFF_TOY).sdc --corner slow_1p08V_125C --tolerance 0.0001 > $(HANDOFF_BAD)/toy_check.log || true
 	cat $(HANDOFF_BAD)/toy_check.log
 	@grep -q "^error: q[123] late rise: model .* ns, session .* ns, +" $(HANDOFF_BAD)/toy_check.log
 	@if grep -q "^error: .* early " $(HANDOFF_BAD)/toy_check.log; then echo "the early arcs differ too"; false; fi
