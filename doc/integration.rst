@@ -52,6 +52,11 @@ arcs are pessimistic for setup at the top level. The early arcs, which the top l
 and hold arcs of the inputs agree with the block's timing within 1 ps. The typical and fast models are within
 2.5 ps everywhere.
 
+Every view is written with the cell views that the flow and the sign-off read, revision 0.1.3 of the kit's
+standard-cell Liberty. The kit installed beside it holds revision 0.1.4, whose cells are slower: on the flag's worst
+path in release 1.2 it gives 0.28 ns less setup slack at the slow corner. A top level timed with 0.1.4 should expect
+the block's paths to read slower than these views.
+
 The port buffers of both releases stand by their loads rather than at their pins: the median input port net runs
 about 370 um into the block, and the ready outputs' nets 114 and 186 um. A trial that places them at their pins is
 kept for a later release (``KP_PORT_BUFFERS=1``).
@@ -437,14 +442,14 @@ Group            Centre x (um)  Centre y (um)  Extent (um)  Flop at (um)
 ``spare_07_00``  1132.6         104.0          29.3 x 11.3  1117.92, 98.28
 ===============  =============  =============  ===========  ================
 
-Release 1.2 takes 20 of these spares for the saturation flag (*Saturation flag ECO*), listed below from the ECO
-layout of the release 1.2 run (``scripts/spare_map.py --used``, with the list that the ECO script writes). The flop
-of ``spare_07_07`` now holds the flag under the register's name, on a clock leaf and a reset leaf, and is on no scan
-chain. The other 1,244 spares stay as they were.
+Release 1.2 takes 21 of these spares for the saturation flag (*Saturation flag ECO*), listed below from the ECO
+layout of the run with the flag on a scan chain (``scripts/spare_map.py --used``, with the list that the ECO script
+writes). The flop of ``spare_07_07`` now holds the flag under the register's name, on a clock leaf and a reset leaf,
+and the multiplexer of the same group is its scan stage on chain 0. The other 1,243 spares stay as they were.
 
-=========================  ==================  ================  ===================================  ============================
+=========================  ==================  ================  ===================================  ================================================
 Spare                      Master              At (um)           Name now                             Use
-=========================  ==================  ================  ===================================  ============================
+=========================  ==================  ================  ===================================  ================================================
 ``spare_05_06_buffer0``    ``sg13g2_buf_2``    858.24, 1028.16   ``spare_05_06_buffer0``              tap of _01189_
 ``spare_05_07_buffer0``    ``sg13g2_buf_2``    861.60, 1171.80   ``spare_05_07_buffer0``              tap of _01179_
 ``spare_06_06_buffer0``    ``sg13g2_buf_2``    1019.52, 1024.38  ``spare_06_06_buffer0``              tap of _01178_
@@ -456,6 +461,7 @@ Spare                      Master              At (um)           Name now       
 ``spare_07_07_buffer0``    ``sg13g2_buf_2``    1145.76, 1171.80  ``spare_07_07_buffer0``              tap of _16491_
 ``spare_07_07_flop``       ``sg13g2_dfrbp_1``  1145.76, 1164.24  ``u_tap_out.saturated$_DFFE_PN0P_``  register u_tap_out.saturated
 ``spare_07_07_inverter1``  ``sg13g2_inv_1``    1152.00, 1168.02  ``spare_07_07_inverter1``            gate _11_ of the new logic
+``spare_07_07_mux``        ``sg13g2_mux2_1``   1140.96, 1171.80  ``spare_07_07_mux``                  scan multiplexer of register u_tap_out.saturated
 ``spare_07_07_nor1``       ``sg13g2_nor2_1``   1154.88, 1168.02  ``spare_07_07_nor1``                 gate _18_ of the new logic
 ``spare_07_08_aoi21``      ``sg13g2_a21oi_1``  1129.44, 1341.90  ``spare_07_08_aoi21``                gate _09_ of the new logic
 ``spare_07_08_buffer0``    ``sg13g2_buf_2``    1143.84, 1341.90  ``spare_07_08_buffer0``              tap of net5676
@@ -465,7 +471,7 @@ Spare                      Master              At (um)           Name now       
 ``spare_08_06_buffer0``    ``sg13g2_buf_2``    1317.60, 1020.60  ``spare_08_06_buffer0``              tap of _16540_
 ``spare_08_06_inverter1``  ``sg13g2_inv_1``    1309.44, 1020.60  ``spare_08_06_inverter1``            gate _12_ of the new logic
 ``spare_09_06_buffer0``    ``sg13g2_buf_2``    1452.00, 1024.38  ``spare_09_06_buffer0``              tap of _16848_
-=========================  ==================  ================  ===================================  ============================
+=========================  ==================  ================  ===================================  ================================================
 
 ``python3 scripts/spare_map.py --def DEF --lef CELLS.lef --test`` checks the script itself: it must print the tables
 for the DEF and fail on a copy of it without one spare flop.

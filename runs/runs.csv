@@ -31,3 +31,4 @@ eco-untapped,9436bd0 with eco/rtl.patch,6_final of the ECO variant (new loads on
 eco-sampled-cut,9436bd0 with eco/rtl.patch,6_final of the ECO variant (cut from sampled states alone; equiv fails on u_tap_out.saturated),1.097,0.000,0.093,0,0 router,1668254,2026-12-24-release-1.2.rst
 release-1.2-b0e6149,9436bd0 with eco/rtl.patch,6_final of the ECO variant (make signoff: power and ir could not run; --release at 553d18b SIGNOFF PASS),1.096,0.000,0.093,0,0 router; 0 sign-off,1668254,2026-12-24-release-1.2.rst
 trial-port-buffers,9436bd0,6_final with KP_PORT_BUFFERS=1 at 46c3cbf (partial sign-off: parasitics corners slack electrical clocks pass; hand-off Liberty slow 7.26 ps),1.058,0.000,0.047,18 tracks at global route (release 1.1: 21),0 router,1664304 (routed),2026-12-24-liberty-model.rst
+release-1.2-0e8d189,9436bd0 with eco/rtl.patch,6_final of the ECO variant with the flag on scan chain 0 (make signoff: both SIGNOFF PASS; hand-off Liberty check fails at slow; --release SIGNOFF PASS),1.096,0.000,0.093,0,0 router; 0 sign-off,1668254,2026-12-25-release-1.2-scan.rst

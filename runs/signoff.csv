@@ -30,4 +30,4 @@ kingpost_eco,power_mw,18.2083
 kingpost_eco,setup_slack_ns,1.09645
 kingpost_eco,synth_cells,28294
 kingpost_eco,timed_endpoints,38381
-kingpost_eco,wire_length_um,2.60505e+06
+kingpost_eco,wire_length_um,2.60518e+06

@@ -8,12 +8,13 @@ SRAM macros, and it carries the detector's 128-bit soft-bit bus through two regi
 ![Routed layout](runs/routed.png)
 
 This is **release 1.2**, a metal-only ECO on release 1.1 that adds a saturation flag (bit 22, SAT) to the tap packet
-header (`doc/eco.rst`). A clean-checkout `make signoff` at commit b0e6149 rebuilt release 1.1 and the ECO to GDS and ran both sign-offs, and
-after a fix of the ECO configuration's power workload (553d18b), `signoff run signoff/kingpost_eco.toml --release`
-passed (SIGNOFF PASS, 31 checks). The change takes 20 of the 1,264 spare cells and no cell changes its master or
-place; equivalence proves it against the patched RTL (`runs/2026-12-24-release-1.2.rst`). **It is not fully
-closed**: `make signoff` fails on the hand-off Liberty check (below, What is open), and the flag is off the scan
-chains.
+header and puts the flag on scan chain 0 (`doc/eco.rst`). A clean-checkout `make signoff` at commit 0e8d189 rebuilt
+release 1.1 and the ECO to GDS and ran both whole sign-offs (SIGNOFF PASS each), the own checks and the hand-off views,
+and `signoff run signoff/kingpost_eco.toml --release` then passed (SIGNOFF PASS, 31 checks). The change takes
+21 of the 1,264 spare cells and no cell changes its master or place; equivalence proves it against the patched RTL
+(`runs/2026-12-25-release-1.2-scan.rst`; the first release 1.2 build, without the scan stage, is in
+`runs/2026-12-24-release-1.2.rst`). **It is not fully closed**: `make signoff` fails on the hand-off Liberty check
+(below, What is open).
 
 Release 1.1 (commit 14dacf8) rebuilt the layout on the frozen RTL with transition limits, the stream front ends beside
 their pins, a designed reset tree, 79 groups of spare cells and a hand-off LEF that opens its pins. Its `make signoff`
@@ -26,7 +27,7 @@ The RTL of releases 1.0 and 1.1 has been frozen since commit 9436bd0, and the ou
 
 ## Targets and results
 
-Figures are from the release 1.2 run: the ECO's whole sign-off at b0e6149, with power and drop run again at 553d18b, and the ECO's own checks (`runs/2026-12-24-release-1.2.rst`). Release 1.1's figures are in its record and in `doc/integration.rst`. The figures come from the whole sign-off run (verdict below), the bench runs inside it, and
+Figures are from the release 1.2 run at 0e8d189: the ECO's whole sign-off and its own checks (`runs/2026-12-25-release-1.2-scan.rst`). Release 1.1's figures are in its record and in `doc/integration.rst`. The figures come from the whole sign-off run (verdict below), the bench runs inside it, and
 `make signoff-own` for the targets that the command does not measure. `runs/signoff.csv` holds the recorded sign-off
 figures.
 
@@ -35,6 +36,7 @@ figures.
 | Clock, functional mode | 8.695 ns (115 MHz) | setup WNS +1.096 ns slow, +2.119 typical, +2.614 fast; TNS 0 | whole sign-off, `slack` |
 | Hold, every corner, 5% OCV | >= 0 | +0.279 ns slow, +0.179 typical, +0.093 fast | whole sign-off, `slack` |
 | Scan shift mode | 40 ns (25 MHz) | setup +17.46 ns, hold as in functional mode | whole sign-off, `slack` |
+| Full scan | every flop on a chain | 5,066 stages on 8 chains (5,065 scan flops and the flag behind its scan multiplexer), shifted with 0 wrong bits | `make eco-own` (scan shift) |
 | Port budgets and skew at port registers | as locked | pass; port skew 0.073 ns in functional mode, 0.362 ns in shift mode (the flag's clock pin; limit 1.2 ns) | whole sign-off, `sdc`, `clocks` |
 | Slot time, full load | <= 77,600 cycles | 62,196 cycles | bench `workload`, `FIGURE slot_cycles` |
 | Cells | about 31,000 (the specification's estimate) | 28,294 after synthesis of the patched RTL at 8 lanes (release 1.1: 28,250); the limits allow synthesis up to 1.5 x 62,000 | whole sign-off, `size` |
@@ -58,10 +60,9 @@ SRAM timing and power come from the kit's Liberty views at three corners.
 Sign-off verdicts of the release runs:
 
 ```
-release 1.1, make signoff (b0e6149):   SIGNOFF PASS kingpost: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-ECO, make signoff (b0e6149):           SIGNOFF FAIL kingpost_eco: 28 passed; failed: power, ir (the workload's name)
-ECO, --only power,ir (553d18b):        PASS power, PASS ir
-ECO, signoff run --release (553d18b):  SIGNOFF PASS kingpost_eco: 31 passed; not applicable: rebuilt, levels, faults
+release 1.1, make signoff (0e8d189):   SIGNOFF PASS kingpost: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+ECO, make signoff (0e8d189):           SIGNOFF PASS kingpost_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+ECO, signoff run --release (0e8d189):  SIGNOFF PASS kingpost_eco: 31 passed; not applicable: rebuilt, levels, faults
 release 1.1, --release (14dacf8):      SIGNOFF PASS kingpost: 30 passed; not applicable: frozen, rebuilt, levels, faults
 ```
 
@@ -93,9 +94,13 @@ view against the layout and the sign-off run, and `make handoff-check-bad` shows
   missed: port buffers placed at their pins (still 7.3 ps), other sizes of the output buffer (4.7 to 7.3 ps) and a
   model written without derates and output load (`runs/2026-12-24-liberty-model.rst`). The late arcs are pessimistic
   for setup at the top level by at most 7.3 ps.
-- The saturation flag of release 1.2 sits on a plain spare flop, off the scan chains, so the flag and its ten gates
-  are not observed in scan test (review EC-5). No bench test resets the block between a last-stage clip and the
-  packet's start (EC-3); the ECO sign-off's equivalence check holds the flag's reset.
+- The project's own timing and power checks (clock tree, clock slew, reset tree, power ratios) read the kit's cell
+  views, revision 0.1.4, while the flow, the sign-off and the hand-off views read the flow's copies, revision 0.1.3.
+  The kit's views are the slower: on the flag's worst path they give 0.28 ns less setup slack at the slow corner, and
+  on the ECO layout the worst clock-tree slew at slow is 0.148 ns with them against 0.140 ns with the flow's. The own
+  checks were not moved to the sign-off's views.
+- The port buffers stand by their loads rather than at their pins (median input port net about 370 um). A trial that
+  places them at their pins (`KP_PORT_BUFFERS=1`, `runs/2026-12-24-liberty-model.rst`) is kept for a later release.
 - Eight mutants survive the bench, none of which changes what the ports show (`doc/verification.rst`). The two
   power-only ones are caught by the clock-gating check, and four more are proved harmless from reset (`make formal`).
   Of the last two, one proof was undecided after 900 s and the other was not tried; both rest on a written argument
