@@ -154,15 +154,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 gds: $(RESULTS)/6_final.gds
 
 # SIGN-OFF
-# One whole run at a time, on the final DEF and GDS, then the ECO's (mk/eco.mk); the timing run is the
-# quick look between layouts.
+# One whole run at a time, on the final DEF and GDS; the timing run is the quick look between layouts.
 # The project's own checks and the hand-off views run even when the command fails, and make fails if
 # any of them did.
 signoff: $(RESULTS)/6_final.gds
 	status=0; signoff run signoff/kingpost.toml --out build/signoff/full $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) -j4 signoff-own || status=1; \
-	$(MAKE) -k handoff handoff-check handoff-check-bad || status=1; \
-	$(MAKE) eco-release || status=1; exit $$status
+	$(MAKE) -k handoff handoff-check handoff-check-bad || status=1; exit $$status
 
 signoff-own:
 	$(MAKE) flops
@@ -288,7 +286,6 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) cases-check
 	$(MAKE) signoff-function
-	$(MAKE) eco-function
 	$(MAKE) ci-flow
 	$(MAKE) ci-checks
 

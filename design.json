@@ -52,7 +52,8 @@
       "+test=seeding",
       "+test=tapstall",
       "+test=reset",
-      "+test=errors"
+      "+test=errors",
+      "+test=saturation"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,21 +1,13 @@
 ECO patches
 ===========
 
-Release 1.2 adds the SAT bit to the tap packet header (*Kingpost-PIC interface*, Tap stream) as a metal-only ECO on
-the routed database of release 1.1. The frozen RTL, model, testbench and vectors stay as they are, and the patches
-here are applied to a copy of the repository with ``patch -p1`` from its root.
+A metal-only change puts its RTL, model, testbench and vector changes here as patches, which make applies with
+``patch -p1`` to a copy of the repository from its root (``mk/eco.mk``). The routed database and the scripts of the
+release stay as they are, so that make rebuilds it, and the change is wired onto its spare cells.
 
-``bench.patch`` holds the model, testbench and vector side of the change:
-
-- the model sets SAT from the last stage's normalizer, and its unit tests cover the range edges, the stages and
-  the slots without an active cell
-- the generator writes nine saturation cases (``tests/cases/README.rst``, Saturation cases), the last two in
-  ``tests/cases/saturation/``, and checks that each slot clips in the stages that its case plans, and ``fullscale``
-  now expects SAT = 1 in its first header
-- the testbench checks SAT in every header against the model and adds the run ``saturation`` to ``design.json``
-
-``bench.patch`` was made with ``git diff`` in a copy of the frozen tree holding these changes, after
-``git add -N tests/cases`` so that the new case folders are in it.
+Release 1.2 added the SAT bit to the tap packet header this way, on the routed database of release 1.1. Release 2.0
+takes that change into the sources, so there is no patch here now. Release 1.2's patches are in its commit (see the
+README). The saturation run below is part of the testbench since then.
 
 Saturation run
 --------------

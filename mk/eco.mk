@@ -5,7 +5,7 @@
 # kinds and wired onto spare cells in a flow variant of its own.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_PATCHES := $(wildcard eco/*.patch)
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/kingpost.v
 ECO_VARIANT := eco
@@ -28,6 +28,7 @@ $(ECO_DIR)/src.stamp: $(ECO_PATCHES) $(ECO_COPIED) FORCE
 	$(stamp)
 
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp
+	@test -n "$(ECO_PATCHES)" || (echo "no ECO patch in eco/"; false)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp --parents -t $(ECO_SRC) $(ECO_COPIED)

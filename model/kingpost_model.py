@@ -16,6 +16,7 @@ PACKET_CONFIG = 0x1
 PACKET_DECISIONS = 0x2
 PACKET_TAPS = 0x3
 TAP_HEADER_TYPE = 0xA
+TAP_HEADER_SAT = 22
 
 
 class UnplayableCase(Exception):
@@ -78,16 +79,17 @@ def packet_type(header):
     return (header >> 28) & 0xF
 
 
-def tap_header(mask, stages, number):
-    return (TAP_HEADER_TYPE << 28) | (mask << 24) | (stages << 20) | (number & 0xFFFF)
+def tap_header(mask, stages, number, saturated=False):
+    return ((TAP_HEADER_TYPE << 28) | (mask << 24) | (int(saturated) << TAP_HEADER_SAT) | (stages << 20)
+            | (number & 0xFFFF))
 
 
 def tap_word(cell, k, tap):
     return (cell << 30) | (k << 26) | pack_pair(tap)
 
 
-def tap_packet(mask, stages, number, final_taps):
-    words = [tap_header(mask, stages, number)]
+def tap_packet(mask, stages, number, final_taps, saturated=False):
+    words = [tap_header(mask, stages, number, saturated)]
     for cell in active_cells(mask):
         words += [tap_word(cell, k, final_taps[cell][k]) for k in range(TAPS)]
     return [(index == len(words) - 1, word) for index, word in enumerate(words)]
@@ -279,6 +281,12 @@ def normalize(sums, gain, shift):
     return [(sat12(rnd(c[0] * gain, shift)), sat12(rnd(c[1] * gain, shift))) for c in sums]
 
 
+def clips(sums, gain, shift):
+    """True when saturation changes the I or the Q part of any tap."""
+    parts = [rnd(value * gain, shift) for c in sums for value in c]
+    return any(sat12(part) != part for part in parts)
+
+
 def zero_taps():
     return [(0, 0)] * TAPS
 
@@ -294,6 +302,8 @@ class SlotRecord:
         self.stages = stages
         self.seeds = {}
         self.stage_taps = []
+        self.stage_clipped = []
+        self.saturated = False
         self.largest_sum = 0
         self.tap_words = []
 
@@ -318,16 +328,21 @@ def process_slot(registers, decision_words, samples, seeds, number):
     for stage in range(1, stages + 1):
         weight = stage_weight(registers, stage)
         total = replica_sum(replicas, cells)
+        clipped = False
         for cell in cells:
             residual_samples = residual(samples, total, replicas[cell], weight)
             sums = correlate(residual_samples, chips[cell])
             record.largest_sum = max([record.largest_sum] + [abs(v) for c in sums for v in c])
             taps[cell] = normalize(sums, setups[cell].norm_gain, setups[cell].norm_shift)
+            clipped = clipped or clips(sums, setups[cell].norm_gain, setups[cell].norm_shift)
         record.stage_taps.append(dict(taps))
+        record.stage_clipped.append(clipped)
         if stage < stages:
             replicas = {c: convolve(taps[c], chips[c]) for c in cells}
 
-    record.tap_words = tap_packet(mask, stages, number, taps)
+    # SAT reports the taps that leave the block, which are the last stage's
+    record.saturated = record.stage_clipped[-1]
+    record.tap_words = tap_packet(mask, stages, number, taps, record.saturated)
     return taps, record
 
 

@@ -185,6 +185,18 @@ def test_normalizer_by_hand():
     assert km.normalize([(5, -5)], 7, 0) == [(35, -35)]
 
 
+def test_clips_at_the_range_edges():
+    assert not km.clips([(2047, -2048)], 1, 0)
+    assert km.clips([(2048, 0)], 1, 0)
+    assert km.clips([(0, -2049)], 1, 0)
+    # rounding comes first: 4095 / 2 rounds to 2048, -4097 / 2 to -2049
+    assert not km.clips([(4093, -4096)], 1, 1)
+    assert km.clips([(4095, 0)], 1, 1)
+    assert km.clips([(0, -4097)], 1, 1)
+    assert km.clips([(0, 0)] * 15 + [(0, 1024)], 2, 0)
+    assert not km.clips([(0, 0)] * 15 + [(0, 1023)], 2, 0)
+
+
 def test_norm_register_rule():
     for energy in (1, 2, 1000, 123456, 1491488):
         gain, shift = st.norm_register(energy)
@@ -199,6 +211,7 @@ def test_norm_register_rule():
 def test_tap_header_and_word():
     assert km.tap_header(0xF, 3, 0x12345) == 0xAF302345
     assert km.tap_header(0x0, 1, 7) == 0xA0100007
+    assert km.tap_header(0x3, 2, 9, saturated=True) == 0xA3600009
     assert km.tap_word(3, 15, (-1, 2047)) == 0xFCFFF7FF
     assert km.tap_word(1, 2, (-2048, -2048)) == 0x48800800
 
@@ -297,7 +310,7 @@ def test_decision_packets_pair_with_the_oldest_waiting_slot():
                        decisions(9)])
     assert first != second
     assert both[:17] == first
-    assert both[17] == (False, km.tap_header(0x1, 1, 1))
+    assert both[17] == (False, km.tap_header(0x1, 1, 1, saturated=True))
     assert both[18:] == second[1:]
 
 
@@ -337,6 +350,77 @@ def test_seed_is_loaded_then_latest_final_taps():
     assert records[0].seeds[0] == km.zero_taps()
 
 
+# SATURATION FLAG
+
+def shared_pair_slot(stages, weights, seed0, seed1):
+    """Cells 0 and 1 with the same chips on a slot of zero samples, at twice the nominal gain.
+
+    Each cell's residual is then minus the other's weighted replica, so a stage gives
+    t0 = -2 w t1 and t1 = -2 w t0 at tap 0 from the seeds or the previous stage."""
+    rng = random.Random(11)
+    writes = st.slot_writes(0x3, stages, weights)
+    for cell in (0, 1):
+        writes += st.cell_writes(cell, 4, 0x0F, 0x1234567, 0x5A5A, [3] * 16)
+    words = st.random_decisions(rng)
+    chips = km.cell_chips(km.CellSetup(dict(writes), 0), words)
+    gain, shift = st.norm_register(km.chip_energy(chips))
+    writes += [(km.cell_register(c, km.OFFSET_NORM), st.norm_value(gain, shift - 1)) for c in (0, 1)]
+    seeds = {0: [(seed0, 0)] + [(0, 0)] * 15, 1: [(seed1, 0)] + [(0, 0)] * 15}
+    _, record = km.process_slot(dict(writes), words + words, [(0, 0)] * km.SLOT_CHIPS, seeds, 4)
+    return record
+
+
+def test_sat_follows_the_last_stage_only():
+    early = shared_pair_slot(2, (256, 0), 0, 1500)
+    assert early.stage_clipped == [True, False]
+    assert early.tap_words[0] == (False, km.tap_header(0x3, 2, 4, saturated=False))
+    late = shared_pair_slot(2, (256, 511), 0, 500)
+    assert late.stage_clipped == [False, True]
+    assert late.tap_words[0] == (False, km.tap_header(0x3, 2, 4, saturated=True))
+    assert late.tap_words[0][1] >> km.TAP_HEADER_SAT & 1
+    # the taps themselves are the saturated ones
+    assert 2047 in [v for last, word in late.tap_words[1:] for v in km.unpack_pair(word)]
+
+
+def test_sat_is_set_for_each_slot_alone():
+    def norm_config(gain, shift):
+        kind, words = one_cell_config()
+        value = st.norm_value(gain, shift)
+        extra = st.config_packet([(km.cell_register(0, km.OFFSET_NORM), value)])
+        return kind, words + st.stream(extra)
+
+    empty = ("dec", config((0x00, 0x20)))
+    steps = [DISCARD, slot_run(1), norm_config(65535, 0), decisions(9),
+             slot_run(2), empty, ("dec", [(True, km.PACKET_DECISIONS << 28)]),
+             slot_run(3), norm_config(1, 31), decisions(8)]
+    tap_stream, records = km.play(steps)
+    assert [r.saturated for r in records] == [True, False, False]
+    assert tap_stream[0] == (False, km.tap_header(0x1, 1, 0, saturated=True))
+    assert tap_stream[17] == (True, km.tap_header(0x0, 2, 1))
+    assert tap_stream[18] == (False, km.tap_header(0x1, 1, 2))
+
+
+def lone_cell_slot(stages, gain, shift):
+    rng = random.Random(12)
+    writes = st.slot_writes(0x1, stages, (0,)) + st.cell_writes(0, 4, 0x0F, 0x1234567, 0x5A5A, [3] * 16)
+    writes.append((km.cell_register(0, km.OFFSET_NORM), st.norm_value(gain, shift)))
+    words = st.random_decisions(rng)
+    samples = st.random_samples(rng, km.SLOT_CHIPS)
+    _, record = km.process_slot(dict(writes), words, samples, {0: km.zero_taps()}, 5)
+    return record
+
+
+def test_sat_with_stage_counts_0_and_1():
+    # a stage count of 0 acts as 1, so its one stage is the last one
+    for stages in (0, 1):
+        clipped = lone_cell_slot(stages, 65535, 0)
+        assert clipped.stage_clipped == [True]
+        assert clipped.tap_words[0] == (False, km.tap_header(0x1, 1, 5, saturated=True))
+        clear = lone_cell_slot(stages, 1, 31)
+        assert clear.stage_clipped == [False]
+        assert clear.tap_words[0] == (False, km.tap_header(0x1, 1, 5))
+
+
 # CASE FILES
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -371,12 +455,11 @@ def read_case(folder):
 
 
 def test_case_files_are_consistent():
-    names = sorted(os.listdir(CASES_DIR))
-    assert "full" in names and "errors" in names
-    for name in names:
-        folder = os.path.join(CASES_DIR, name)
-        if not os.path.isdir(folder):
-            continue
+    # the later saturation cases lie one level down, in saturation/
+    folders = sorted(root for root, _, files in os.walk(CASES_DIR) if "steps.hex" in files)
+    names = [os.path.relpath(folder, CASES_DIR) for folder in folders]
+    assert "full" in names and "errors" in names and "saturation/satstages" in names
+    for name, folder in zip(names, folders):
         steps, taps = read_case(folder)
         assert steps[0][0] == "smp" and 1 <= len(steps[0][1]) <= 20 and steps[0][1][-1][0]
         for kind, words in steps[1:]:
@@ -385,8 +468,9 @@ def test_case_files_are_consistent():
         position = 0
         while position < len(taps):
             header = taps[position][1]
-            assert header >> 28 == km.TAP_HEADER_TYPE and header & 0x00CF0000 == 0
+            assert header >> 28 == km.TAP_HEADER_TYPE and header & 0x008F0000 == 0
             length = 1 + km.TAPS * len(km.active_cells((header >> 24) & 0xF))
+            assert length > 1 or header >> km.TAP_HEADER_SAT & 1 == 0
             flags = [last for last, _ in taps[position:position + length]]
             assert flags == [False] * (length - 1) + [True]
             position += length

@@ -3,11 +3,13 @@ import math
 import os
 import sys
 
-from kingpost_model import (CELLS, OFFSET_GAIN, OFFSET_MID, SYMBOLS, active_cells, cell_chips,
-                            cell_register, play, register_bits)
-from stimulus import (Scenario, bent_decisions, cell_writes, channel_power, config_packet,
-                      decision_packet, estimate_error_db, initial_taps_packet, mean_chip_power,
-                      quantize_taps, random_channel, random_code_gains, random_samples,
+from kingpost_model import (CELLS, OFFSET_GAIN, OFFSET_MID, SYMBOLS, TAPS, active_cells,
+                            cell_chips, cell_register, chip_energy, correlate, play, register_bits,
+                            rnd)
+from stimulus import (NORM_SHIFT_LIMIT, Scenario, Slot, bent_decisions, cell_writes, channel_power,
+                      config_packet, decision_packet, estimate_error_db, initial_taps_packet,
+                      mean_chip_power, norm_register, quantize_taps, random_channel,
+                      random_code_gains, random_decisions, random_samples, received_slot,
                       slot_writes)
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -25,6 +27,8 @@ class Case:
         self.name = name
         self.scenario = scenario
         self.truth = []
+        self.clipping = None
+        self.folder = name
 
     @property
     def steps(self):
@@ -256,8 +260,209 @@ def case_errors():
     return case
 
 
+# SATURATION CASES
+# A case's `clipping` gives, for every slot, the stages in which the normalizer must clip, and main()
+# fails the case where the model clips elsewhere.
+
+PAIR_TAP = complex(480, 160)              # tap units, so that 2h stays in range and 5h clips
+PART_I = 0
+PART_Q = 1
+
+
+def one_tap_channel(k, value):
+    channel = [0j] * TAPS
+    channel[k] = value
+    return channel
+
+
+def norm_for_tap(value, target):
+    """Gain and shift, largest shift first, that take the sum `value` to `target` before saturation."""
+    for shift in range(NORM_SHIFT_LIMIT, -1, -1):
+        estimate = round(target * 2 ** shift / value)
+        for gain in (estimate - 1, estimate, estimate + 1):
+            if 0 < gain < 1 << 16 and rnd(value * gain, shift) == target:
+                return gain, shift
+    raise ValueError("no normalizer setting takes %d to %d" % (value, target))
+
+
+def direct_slot(scenario, plan):
+    """Cells on one-tap channels whose residual is the received slot itself.
+
+    That holds for a lone cell, and for several cells from zero seeds in one stage. plan maps a cell
+    to (k, channel tap, part, target), and the cell's normalizer takes that part of tap k to the
+    target; a target of None keeps the energy rule."""
+    rng = scenario.rng
+    words = {}
+    chips = {}
+    for cell in plan:
+        words[cell] = random_decisions(rng)
+        chips[cell] = cell_chips(scenario.cells[cell].setup(), words[cell])
+    contributions = [(one_tap_channel(k, value), chips[cell]) for cell, (k, value, _, _) in plan.items()]
+    samples = received_slot(rng, contributions, scenario.noise_rms)
+    norms = {}
+    for cell, (k, _, part, target) in plan.items():
+        if target is None:
+            norms[cell] = norm_register(chip_energy(chips[cell]))
+        else:
+            norms[cell] = norm_for_tap(correlate(samples, chips[cell])[k][part], target)
+    return Slot(samples, words, norms, {})
+
+
+def share_chips(scenario, source, cell):
+    setup = scenario.cells[source].setup()
+    scenario.cells[cell].writes = cell_writes(cell, setup.midamble_gain, setup.midamble_shifts,
+                                              setup.basic_code, setup.scramble, setup.code_gains)
+
+
+# Cells 0 and 1 share their chips, so each one's replica enters the other's residual in full. With
+# the channel tap h and unit gain, a stage gives t0 = h - w t1 and t1 = h - w t0 from the previous
+# stage's taps (or the seeds), which lets the seeds and weights choose the stages that clip.
+def pair_slot(scenario):
+    rng = scenario.rng
+    words = random_decisions(rng)
+    chips = cell_chips(scenario.cells[0].setup(), words)
+    samples = received_slot(rng, [(one_tap_channel(0, PAIR_TAP), chips)], scenario.noise_rms)
+    norm = norm_register(chip_energy(chips))
+    return Slot(samples, {0: words, 1: words}, {0: norm, 1: norm}, {})
+
+
+def seed_taps(scale):
+    return quantize_taps(one_tap_channel(0, scale * PAIR_TAP))
+
+
+def sat_group(scenario, slot, mask, stages, weights=(), loads=None, first=False):
+    writes = slot_writes(mask, stages, weights)
+    if first:
+        writes += scenario.all_writes()
+    writes += slot.norm_writes()
+    packets = [initial_taps_packet(c, taps) for c, taps in (loads or {}).items()]
+    scenario.decisions(config_packet(writes), *packets, decision_packet(slot.decision_words()))
+
+
+def sat_case(name, seed, folder=None):
+    case = Case(name, Scenario(seed, LEVELS, NOISE_RMS))
+    case.clipping = []
+    if folder:
+        case.folder = os.path.join(folder, name)
+    return case
+
+
+def pair_slots(case, plans):
+    scenario = case.scenario
+    share_chips(scenario, 0, 1)
+    for index, (weights, seeds, clipping) in enumerate(plans):
+        slot = pair_slot(scenario)
+        scenario.samples(slot.samples)
+        loads = {c: seed_taps(scale) for c, scale in enumerate(seeds)}
+        sat_group(scenario, slot, 0x3, len(weights), weights, loads, first=index == 0)
+        case.clipping.append(clipping)
+        case.truth.append({})
+
+
+def direct_slots(case, plans):
+    scenario = case.scenario
+    for plan, stages, clipping in plans:
+        if plan:
+            slot = direct_slot(scenario, plan)
+            loads = {c: seed_taps(0) for c in plan} if len(plan) > 1 else None
+        else:
+            slot = scenario.slot([])
+            loads = None
+        scenario.samples(slot.samples)
+        mask = sum(1 << c for c in plan)
+        sat_group(scenario, slot, mask, stages, loads=loads, first=not case.clipping)
+        case.clipping.append(clipping)
+        case.truth.append({})
+
+
+def case_satlast():
+    case = sat_case("satlast", 111)
+    pair_slots(case, [((256, 511), (3, 0), [False, True]),
+                      ((256, 384, 511), (0, -1), [False, False, True]),
+                      ((256, 0), (0, 0), [False, False])])
+    return case
+
+
+def case_satearly():
+    case = sat_case("satearly", 112)
+    pair_slots(case, [((256, 0), (0, -4), [True, False]),
+                      ((256, 511, 0), (0, -4), [True, True, False])])
+    return case
+
+
+def case_satparts():
+    case = sat_case("satparts", 113)
+    direct_slots(case, [({0: (0, complex(1000, 300), PART_I, 2400)}, 1, [True]),
+                        ({1: (5, complex(300, -1000), PART_Q, -2400)}, 2, [True, True]),
+                        ({2: (10, complex(-1000, 300), PART_I, -2400)}, 1, [True]),
+                        ({3: (15, complex(-300, 1000), PART_Q, 2400)}, 2, [True, True]),
+                        ({0: (7, complex(1000, -300), PART_I, 2400),
+                          3: (2, complex(700, 300), PART_I, None)}, 1, [True]),
+                        ({1: (12, complex(-700, 300), PART_I, None),
+                          2: (4, complex(300, -1000), PART_Q, -2400)}, 1, [True])])
+    return case
+
+
+def case_satbounds():
+    case = sat_case("satbounds", 114)
+    direct_slots(case, [({0: (3, complex(900, 200), PART_I, 2047)}, 1, [False]),
+                        ({1: (8, complex(200, 900), PART_Q, 2048)}, 1, [True]),
+                        ({2: (12, complex(200, -900), PART_Q, -2048)}, 1, [False]),
+                        ({3: (1, complex(-900, -200), PART_I, -2049)}, 1, [True])])
+    return case
+
+
+def case_satstall():
+    case = sat_case("satstall", 115)
+    direct_slots(case, [({0: (2, complex(1000, 300), PART_I, 2600)}, 3, [True] * 3),
+                        ({1: (9, complex(300, 1000), PART_Q, 1600)}, 3, [False] * 3),
+                        ({2: (14, complex(-1000, 300), PART_I, -2600)}, 3, [True] * 3),
+                        ({3: (6, complex(300, -1000), PART_Q, -1600)}, 3, [False] * 3)])
+    return case
+
+
+def case_satempty():
+    case = sat_case("satempty", 116)
+    direct_slots(case, [({0: (4, complex(1000, 300), PART_I, 2600)}, 2, [True] * 2),
+                        ({}, 1, [False]),
+                        ({3: (11, complex(300, -1000), PART_Q, -2600)}, 1, [True]),
+                        ({}, 2, [False] * 2)])
+    return case
+
+
+def case_satclear():
+    case = sat_case("satclear", 117)
+    direct_slots(case, [({}, 1, [False]),
+                        ({1: (3, complex(300, 1000), PART_Q, 1500)}, 2, [False] * 2)])
+    return case
+
+
+# The later saturation cases are written one level down, in saturation/.
+def case_satstages():
+    case = sat_case("satstages", 118, "saturation")
+    direct_slots(case, [({0: (3, complex(1000, 300), PART_I, 2400)}, 0, [True]),
+                        ({1: (8, complex(300, -1000), PART_Q, -2048)}, 0, [False]),
+                        ({2: (13, complex(300, -1000), PART_Q, -2049)}, 1, [True]),
+                        ({3: (6, complex(1000, -300), PART_I, 2047)}, 1, [False]),
+                        ({0: (10, complex(700, 300), PART_I, None),
+                          2: (1, complex(-300, -1000), PART_Q, -2049)}, 0, [True]),
+                        ({1: (5, complex(-700, 300), PART_I, None),
+                          3: (14, complex(300, 700), PART_Q, None)}, 1, [False])])
+    return case
+
+
+def case_satabort():
+    case = sat_case("satabort", 119, "saturation")
+    direct_slots(case, [({0: (2, complex(1000, 300), PART_I, 2400),
+                          1: (9, complex(-700, 300), PART_I, None)}, 1, [True]),
+                        ({3: (0, complex(300, 1000), PART_Q, 2400)}, 1, [True])])
+    return case
+
+
 CASES = [case_full, case_partial, case_idle, case_random, case_cells, case_first1, case_first2,
-         case_fullscale, case_seeding, case_errors]
+         case_fullscale, case_seeding, case_errors, case_satlast, case_satearly, case_satparts,
+         case_satbounds, case_satstall, case_satempty, case_satclear, case_satstages,
+         case_satabort]
 
 
 # FILES
@@ -340,6 +545,7 @@ def summary(case, tap_stream, records):
         case.name, len(case.steps), sample_count, decision_count, len(records), len(tap_stream))
     if records:
         line += "  largest |C| %d" % max(r.largest_sum for r in records)
+        line += "  SAT in %d" % sum(r.saturated for r in records)
     return line
 
 
@@ -363,8 +569,14 @@ def main():
             continue
         case = build()
         tap_stream, records = play(case.steps)
+        clipping = [record.stage_clipped for record in records]
+        if case.clipping is not None and clipping != case.clipping:
+            failures += 1
+            print("%-10s clips in other stages than planned: %s, planned %s" % (name, clipping,
+                                                                                 case.clipping))
+            continue
         files = case_files(case.steps, tap_stream)
-        folder = os.path.join(args.out, name)
+        folder = os.path.join(args.out, case.folder)
         if args.check:
             differing = differing_files(folder, files)
             if differing:

@@ -185,6 +185,8 @@ module kingpost #(
     logic [1:0]               load_cell;
     logic [1:0]               load_set;
     logic                     norm_busy;
+    logic                     norm_clip;
+    logic                     tap_clip;
 
     kp_seq #(
         .NUM_LANES(NUM_LANES)
@@ -234,7 +236,9 @@ module kingpost #(
         .load_zero(load_zero),
         .load_cell(load_cell),
         .load_set(load_set),
-        .norm_busy(norm_busy)
+        .norm_busy(norm_busy),
+        .norm_clip(norm_clip),
+        .tap_clip(tap_clip)
     );
 
     // CHIP GENERATOR
@@ -400,6 +404,7 @@ module kingpost #(
         .replica_addr(replica_addr),
         .replica_wdata(replica_wdata),
         .taps(taps),
+        .clip(norm_clip),
         .busy(norm_busy)
     );
 
@@ -419,6 +424,7 @@ module kingpost #(
         .start_mask(tap_mask),
         .start_stages(tap_stages),
         .start_slot(tap_slot),
+        .clip(tap_clip),
         .busy(tap_busy),
         .tmem_rd_req(tmem_rd_req),
         .tmem_rd_addr(tmem_rd_addr),

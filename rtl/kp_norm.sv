@@ -45,6 +45,7 @@ module kp_norm
     output logic [63:0]                       replica_wdata,
 
     output logic [TAPS*2*TAP_WIDTH-1:0]       taps,
+    output logic                              clip,           // a tap part leaves the 12-bit range
     output logic                              busy
 );
 
@@ -413,12 +414,18 @@ module kp_norm
     logic [TAP_WIDTH-1:0]         tap_value;
     logic [TAP_WIDTH-1:0]         tap_i_part;
 
+    logic                         clip_high;
+    logic                         clip_low;
+
     assign shifted = rounded_sum >>> norm_shift;
+    assign clip_high = shifted > FULL_WIDTH'(2047);
+    assign clip_low = shifted < -FULL_WIDTH'(2048);
+    assign clip = sum_valid && (clip_high || clip_low);
 
     always_comb begin
-        if (shifted > FULL_WIDTH'(2047)) begin
+        if (clip_high) begin
             tap_part = 12'h7FF;
-        end else if (shifted < -FULL_WIDTH'(2048)) begin
+        end else if (clip_low) begin
             tap_part = 12'h800;
         end else begin
             tap_part = shifted[TAP_WIDTH-1:0];

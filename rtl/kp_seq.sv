@@ -59,7 +59,9 @@ module kp_seq
     output logic                       load_zero,
     output logic [1:0]                 load_cell,
     output logic [1:0]                 load_set,
-    input  logic                       norm_busy
+    input  logic                       norm_busy,
+    input  logic                       norm_clip,
+    output logic                       tap_clip
 );
 
     localparam int PASSES = passes(NUM_LANES);
@@ -303,6 +305,7 @@ module kp_seq
     assign tap_mask = slot_mask;
     assign tap_stages = slot_stages;
     assign tap_slot = slot_number;
+    assign tap_clip = norm_clip && last_stage;
     assign processing = (state != IDLE) && (state != HOLD);
 
     // TAP-FILE LOAD

@@ -10,6 +10,7 @@ module kp_tap_out (
     input  logic [3:0]  start_mask,
     input  logic [1:0]  start_stages,
     input  logic [15:0] start_slot,
+    input  logic        clip,
     output logic        busy,
     output logic        tmem_rd_req,
     output logic [7:0]  tmem_rd_addr,
@@ -48,6 +49,21 @@ module kp_tap_out (
             mask <= '0;
         end else if (start) begin
             mask <= start_mask;
+        end
+    end
+
+    // SATURATION FLAG
+    // Collected from the last stage's taps, which all come before the packet starts; the header takes
+    // it and clears it at the start, so the next slot's taps cannot reach a header that is waiting.
+    logic saturated;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            saturated <= 1'b0;
+        end else if (start) begin
+            saturated <= 1'b0;
+        end else if (clip) begin
+            saturated <= 1'b1;
         end
     end
 
@@ -161,7 +177,7 @@ module kp_tap_out (
             tap_tdata <= '0;
             tap_tlast <= 1'b0;
         end else if (start) begin
-            tap_tdata <= {4'hA, start_mask, 2'b00, start_stages, 4'h0, start_slot};
+            tap_tdata <= {4'hA, start_mask, 1'b0, saturated, start_stages, 4'h0, start_slot};
             tap_tlast <= start_mask == 4'd0;
         end else if (fifo_pop) begin
             tap_tdata <= {out_cell, out_tap, 2'b00, fifo_data[fifo_read]};
