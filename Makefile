@@ -158,7 +158,7 @@ gds: $(RESULTS)/6_final.gds
 # The project's own checks and the hand-off views run even when the command fails, and make fails if
 # any of them did.
 signoff: $(RESULTS)/6_final.gds
-	status=0; signoff run signoff/kingpost.toml --out build/signoff/full $(SIGNOFF_ARGS) || status=$$?; \
+	status=0; signoff run signoff/kingpost_140.toml --out build/signoff/full $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) -j4 signoff-own || status=1; \
 	$(MAKE) -k handoff handoff-check handoff-check-bad || status=1; exit $$status
 
@@ -168,7 +168,7 @@ signoff-own:
 	$(MAKE) own-checks own-checks-bad
 
 signoff-timing: $(RESULTS)/6_final.gds
-	signoff run signoff/kingpost.toml --only slack,electrical,clocks --out build/signoff/timing
+	signoff run signoff/kingpost_140.toml --only slack,electrical,clocks --out build/signoff/timing
 
 # VIEWS
 $(VIEWS)/%.def $(VIEWS)/%.v: $(RESULTS)/%.odb flow/write_views.tcl
@@ -179,7 +179,7 @@ views: $(VIEWS)/2_floorplan.def $(VIEWS)/$(STAGE).def
 
 # CHECKS
 early: $(VIEWS)/$(STAGE).def
-	signoff run signoff/kingpost.toml --early $<
+	signoff run signoff/kingpost_140.toml --early $<
 
 check: $(VIEWS)/2_floorplan.def $(VIEWS)/$(STAGE).def
 	python3 scripts/check_floorplan.py --floorplan-def $(VIEWS)/2_floorplan.def --placed-def $(VIEWS)/$(STAGE).def \
@@ -278,7 +278,7 @@ include mk/eco.mk
 # SIGN-OFF OF THE FUNCTION
 # Each --only run gets a folder of its own, since a run empties its folder.
 signoff-function:
-	signoff run signoff/kingpost.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/kingpost_140.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # CI
 # The test command: model tests, vectors, the bench with mutants, the flow through placement and the own checks.

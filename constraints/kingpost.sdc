@@ -8,8 +8,12 @@ if {$mode ni {func shift flow}} {
 }
 
 # CLOCK
+# 140 MHz. KINGPOST_PERIOD times the same layout at another period, such as the 115 MHz grade's 8.695 ns.
 if {$mode in {func flow}} {
-    set period 8.695
+    set period 7.142
+    if {[info exists ::env(KINGPOST_PERIOD)]} {
+        set period $::env(KINGPOST_PERIOD)
+    }
 } else {
     set period 40.0
 }
@@ -47,8 +51,8 @@ set_max_fanout 8 [current_design]
 # TRANSITIONS
 # Derived in the plan from the period and the Liberty's characterized range. Timing tools do not
 # report the clock-path limit, so the clock-slew check of make signoff measures it on the layout.
-set_max_transition 0.87 [current_design]
-set_max_transition -data_path 0.87 [get_clocks clk]
+set_max_transition 0.71 [current_design]
+set_max_transition -data_path 0.71 [get_clocks clk]
 set_max_transition -clock_path 0.15 [get_clocks clk]
 
 # PORT BUDGETS

@@ -21,7 +21,7 @@ ir_study_table = python3 scripts/ir_study.py table --runs build/signoff --prefix
 ir-study-configs:
 	@mkdir -p $(IR_STUDY_DIR)
 	@$(foreach case,$(IR_CASES),(test -n "$(ir_feed_$(case))" || (echo "no ir_feed_$(case) for the case $(case)"; false)) &&) true
-	@$(foreach case,$(IR_CASES),python3 scripts/ir_study.py config --config signoff/kingpost.toml \
+	@$(foreach case,$(IR_CASES),python3 scripts/ir_study.py config --config signoff/kingpost_140.toml \
 	    --var build=$(IR_BUILD) --name $(case) --out $(IR_STUDY_DIR)/$(case).toml $(ir_feed_$(case)) &&) true
 
 # One case at a time. A case over the limit fails its sign-off run but still gives its figures,

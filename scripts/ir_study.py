@@ -105,7 +105,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
 
     config = commands.add_parser("config", help="write the sign-off configuration of one case")
-    config.add_argument("--config", default="signoff/kingpost.toml")
+    config.add_argument("--config", default="signoff/kingpost_140.toml")
     config.add_argument("--var", action="append", default=[], help="NAME=VALUE, as signoff's -D")
     config.add_argument("--name", required=True)
     config.add_argument("--out", required=True)

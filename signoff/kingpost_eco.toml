@@ -1,4 +1,4 @@
-include = ["signoff/kingpost.limits.toml", "signoff/kingpost.common.toml"]
+include = ["signoff/kingpost_140.limits.toml", "signoff/kingpost.common.toml"]
 # Written by make eco-design: the patched copy's RTL, bench and model.
 design = "$build/eco/design.json"
 

@@ -1,4 +1,4 @@
-include = ["signoff/kingpost.limits.toml", "signoff/kingpost.common.toml"]
+include = ["signoff/kingpost_140.limits.toml", "signoff/kingpost.common.toml"]
 design = "design.json"
 
 # A trial layout in another build folder: -D build=FOLDER
