@@ -166,6 +166,7 @@ signoff-own:
 	$(MAKE) flops
 	$(MAKE) sim-checks xprop-view CHECKS_STAGE=6_final
 	$(MAKE) own-checks own-checks-bad
+	$(MAKE) port-buffers-check
 
 signoff-timing: $(RESULTS)/6_final.gds
 	signoff run signoff/kingpost_140.toml --only slack,electrical,clocks --out build/signoff/timing
@@ -203,9 +204,8 @@ check-bad: $(VIEWS)/2_floorplan.def $(VIEWS)/$(STAGE).def
 	grep -q "FLOORPLAN CHECK FAIL" $(BUILD)/front-end-bad.log
 	@echo "check-bad: the floorplan check fails on a sample front end moved off its edge, as expected"
 
-# Port nets of a routed layout: every cell on a port's net within reach of its pin. The release layouts
-# fail it, since their port buffers stand by their loads; a trial with KP_PORT_BUFFERS=1 passes it. It
-# reads the layout as it stands and never rebuilds it.
+# Port nets of a routed layout: every cell on a port's net within reach of its pin. Release 1.x fails it,
+# since its port buffers stood by their loads. It reads the layout as it stands and never rebuilds it.
 port-buffers-check:
 	python3 scripts/port_buffers_check.py --def $(RESULTS)/6_final.def --lef $(STD_LEF) $(addprefix --lef ,$(MACRO_LEFS))
 

@@ -54,6 +54,9 @@ export CTS_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                   -repair_clock_nets -max_skew 0.15 -buf_list {$(CTS_CELLS)}
 export SKIP_CTS_REPAIR_TIMING = 1
+# Cloning made a copy of the reset synchronizer's second stage in a 140 MHz trial, which breaks the
+# synchronizer's structure (its first stage may feed only the second).
+export SKIP_GATE_CLONING = 1
 export POST_CTS_TCL = $(KP_ROOT)/flow/post_cts.tcl
 
 # GLOBAL ROUTE

@@ -42,6 +42,36 @@ proc reset_fanout {net} {
     list $buffers $sinks
 }
 
+# Combinational cells in front of the output ports, traced back from each port up to the registers.
+proc reset_port_cone {block} {
+    set cone [dict create]
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential] || [dict exists $cone [$inst getName]]} {
+                continue
+            }
+            dict set cone [$inst getName] 1
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+    }
+    return $cone
+}
+
 # Splits items {x y object} into count groups, each time cutting the longer side of the box in the
 # ratio of the groups on either side, so that no group holds more than the fanout.
 proc reset_groups {items count} {
@@ -130,6 +160,38 @@ foreach net $old_nets {
 }
 puts "reset tree: [llength $old_buffers] placement buffers taken out"
 
+# READY GATES
+# The ready outputs are the internal reset ANDed with a unit register, and must follow the synchronizer
+# within the sample interface's 2.08 ns. They take the multiplexer's output through a buffer of their own,
+# beside the multiplexer, which repair may buffer further, and stay off the tree and its 1.1 ns.
+set port_cone [reset_port_cone $block]
+set ready_gates {}
+set tree_sinks {}
+foreach iterm $sinks {
+    if {[dict exists $port_cone [[$iterm getInst] getName]]} {
+        lappend ready_gates $iterm
+    } else {
+        lappend tree_sinks $iterm
+    }
+}
+set sinks $tree_sinks
+if {[llength $ready_gates]} {
+    set ready_master [[ord::get_db] findMaster sg13g2_buf_4]
+    set ready_buffer [odb::dbInst_create $block $ready_master reset_ready_buffer]
+    set ready_net [odb::dbNet_create $block reset_ready]
+    foreach iterm $ready_gates {
+        $iterm disconnect
+        $iterm connect $ready_net
+    }
+    [$ready_buffer findITerm X] connect $ready_net
+    [$ready_buffer findITerm A] connect $root_net
+    lassign [reset_centre $mux] mux_x mux_y
+    set rows_now [lmap row [$block getRows] {set box [$row getBBox]; list [$box xMin] [$box yMin] [$box xMax]}]
+    $ready_buffer setLocation {*}[reset_row_point $rows_now [$ready_master getWidth] [$ready_master getHeight] $mux_x $mux_y]
+    $ready_buffer setPlacementStatus PLACED
+}
+puts "reset tree: [llength $ready_gates] ready gates off the tree: [join [lmap iterm $ready_gates {[$iterm getInst] getName}] { }]"
+
 # LEVELS
 set counts {}
 for {set count [llength $sinks]} {$count > $fanout} {set count [expr {($count + $fanout - 1) / $fanout}]} {
@@ -180,11 +242,14 @@ puts "reset tree: level 1, 1 x $upper_cell beside [$mux getName]"
 # Repair would otherwise buffer the net again as a chain of small cells. The tree is marked only
 # once it is wired, since a dont_touch cell can no longer be connected.
 lassign [reset_fanout $root_net] buffers tree_sinks
-if {[llength $tree_sinks] != [llength $sinks]} {
-    error "reset tree: [llength $tree_sinks] sinks behind the tree, [llength $sinks] before it"
+if {[llength $tree_sinks] != [llength $sinks] + [llength $ready_gates]} {
+    error "reset tree: [llength $tree_sinks] sinks behind the tree and the ready buffer, [llength $sinks] + [llength $ready_gates] before"
 }
 $root_net setDoNotTouch 1
 foreach inst $buffers {
+    if {[$inst getName] eq "reset_ready_buffer"} {
+        continue
+    }
     $inst setDoNotTouch 1
     [[$inst findITerm X] getNet] setDoNotTouch 1
 }

@@ -34,7 +34,8 @@ proc output_pin {cell} {
     get_pins -of_objects $cell -filter "direction == output"
 }
 
-# Input pins behind a pin, through buffers: {buffer depth} pairs and {sink depth} pairs.
+# Input pins behind a pin, through buffers: {buffer depth} pairs and {sink depth} pairs. The ready
+# outputs' buffer starts a branch of its own, which the search leaves to the caller.
 proc fanout_of {pin} {
     set buffers {}
     set sinks {}
@@ -44,7 +45,9 @@ proc fanout_of {pin} {
         lassign $item driver depth
         foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
             set cell [get_cells -of_objects $load]
-            if {[is_buffer $cell]} {
+            if {[get_full_name $cell] eq "reset_ready_buffer"} {
+                lappend ::ready_branch $cell
+            } elseif {[is_buffer $cell]} {
                 lappend buffers [list $cell [expr {$depth + 1}]]
                 lappend frontier [list [output_pin $cell] [expr {$depth + 1}]]
             } else {
@@ -79,8 +82,29 @@ if {[llength $muxes] != 1} {
     exit 1
 }
 set root [output_pin [lindex $muxes 0]]
+set ready_branch {}
 lassign [fanout_of $root] buffers sinks
 puts [format "%s: root %s, %d buffers, %d sinks" $label [get_full_name $root] [llength $buffers] [llength $sinks]]
+
+# READY BRANCH
+# The ready outputs' gates take the reset beside the tree, through one buffer at the root. None of its
+# loads may be a register's asynchronous pin, since those must lie behind the tree.
+set async_pins [dict create]
+foreach pin [all_registers -async_pins] {
+    dict set async_pins [get_full_name $pin] 1
+}
+if {[llength $ready_branch] > 1} {
+    fail "[llength $ready_branch] ready buffers at the root"
+}
+foreach cell $ready_branch {
+    lassign [fanout_of [output_pin $cell]] ready_buffers ready_sinks
+    puts "$label: ready branch [get_full_name $cell], [llength $ready_buffers] buffers, [llength $ready_sinks] gates: [join [lmap item $ready_sinks {get_full_name [lindex $item 0]}] { }]"
+    foreach item $ready_sinks {
+        if {[dict exists $async_pins [get_full_name [lindex $item 0]]]} {
+            fail "register pin [get_full_name [lindex $item 0]] on the ready branch"
+        }
+    }
+}
 
 # SHAPE
 set depths [dict create]
