@@ -329,15 +329,43 @@ proc port_cone {{block patterns direction}} {{
     return $found
 }}
 
-proc front_end_region {{block dbu region_name unit inputs outputs density}} {{
-    set cells [dict merge [port_cone $block $inputs forward] [port_cone $block $outputs backward]]
+proc front_end_cone {{block inputs outputs}} {{
+    dict merge [port_cone $block $inputs forward] [port_cone $block $outputs backward]
+}}
 
-    # Registers of other units and the clock gates that the cone meets stay with their own logic.
+# The reset synchronizer and its test-mode multiplexer, which takes the rst_n port as well.
+proc reset_synchronizer {{block}} {{
+    set cells {{}}
+    foreach inst [$block getInsts] {{
+        if {{[string match "u_reset_sync.*" [$inst getName]] && [[$inst getMaster] isSequential]}} {{
+            dict set cells [$inst getName] $inst
+        }}
+    }}
+    foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {{
+        set inst [$iterm getInst]
+        if {{![[$inst getMaster] isSequential]}} {{
+            dict set cells [$inst getName] $inst
+        }}
+    }}
+    if {{[dict size $cells] != 3}} {{
+        error "floorplan: the reset synchronizer has [dict size $cells] cells, not two flops and a multiplexer"
+    }}
+    return $cells
+}}
+
+proc front_end_region {{block dbu region_name unit inputs outputs density {{extra {{}}}}}} {{
+    set cells [dict merge [front_end_cone $block $inputs $outputs] $extra]
+
+    # Registers of other units and the clock gates that the cone meets stay with their own logic, and
+    # so do gates that another stream's cone meets too, which placement puts between the two.
     set members {{}}
     set area 0.0
     dict for {{name inst}} $cells {{
         set master [$inst getMaster]
-        if {{[$master isSequential] && ![string match "$unit.*" $name]}} {{
+        if {{![dict exists $extra $name] && [$master isSequential] && ![string match "$unit.*" $name]}} {{
+            continue
+        }}
+        if {{![dict exists $extra $name] && ![$master isSequential] && [dict exists $::front_end_shared $name]}} {{
             continue
         }}
         lappend members $inst
@@ -440,6 +468,22 @@ proc front_end_region {{block dbu region_name unit inputs outputs density}} {{
 }}
 
 set ::front_end_keepouts {{{keepouts}}}
+
+# Cells in more than one stream's cone.
+set seen {{}}
+set ::front_end_shared {{}}
+foreach {{inputs outputs}} {{{cones}}} {{
+    foreach name [dict keys [front_end_cone $block $inputs $outputs]] {{
+        if {{[dict exists $seen $name]}} {{
+            dict set ::front_end_shared $name 1
+        }}
+        dict set seen $name 1
+    }}
+}}
+puts "floorplan: [dict size $::front_end_shared] cells in more than one front end's cone, left to placement"
+
+# The sample interface keeps the least time inside the block, so its ready gate takes the synchronized
+# reset from a synchronizer in its own region. rst_n is asynchronous, so its wire to there costs nothing.
 {front_ends}
 """
 
@@ -488,8 +532,10 @@ def main():
         f"stage_region $block $dbu {r['name']} {r['pattern']} {r['exclude']} {{{' '.join(f'{v:g}' for v in r['box'])}}}"
         for r in regions)) + FRONT_END_TCL.format(site=SITE_WIDTH, row=ROW_HEIGHT, keepouts=" ".join(
         f"{{{p['x'] - HALO:g} {p['y'] - HALO:g} {p['x'] + p['width'] + HALO:g} {p['y'] + p['height'] + HALO:g}}}"
-        for p in places), front_ends="\n".join(
+        for p in places), cones=" ".join(f"{{{inputs}}} {{{outputs}}}" for _, _, inputs, outputs in FRONT_ENDS),
+        front_ends="\n".join(
         f"front_end_region $block $dbu front_{stream} {unit} {{{inputs}}} {{{outputs}}} {FRONT_END_DENSITY}"
+        + (" [reset_synchronizer $block]" if stream == "samples" else "")
         for stream, unit, inputs, outputs in FRONT_ENDS)))
     (out / "floorplan.json").write_text(json.dumps({
         "die": die, "core": core, "macros": places, "regions": regions, "halo": HALO,
