@@ -274,6 +274,7 @@ include mk/handoff.mk
 include mk/ir_study.mk
 include mk/formal.mk
 include mk/eco.mk
+include mk/paths.mk
 
 # SIGN-OFF OF THE FUNCTION
 # Each --only run gets a folder of its own, since a run empties its folder.
