@@ -169,7 +169,7 @@ proc describe {end_name end_kind side} {
         set end [get_pins $end_name]
     }
     sta::redirect_string_begin
-    report_checks -path_delay $side -to $end -format full -fields {input_pin} -digits 4
+    report_checks -path_delay $side -to $end -format full -fields {input_pin} -digits 6
     set text [sta::redirect_string_end]
 
     set best {}
