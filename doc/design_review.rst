@@ -219,3 +219,174 @@ run (``runs/2026-12-24-release-1.2.rst``).
        gains the bit.
      - Both corrected.
      - None needed.
+
+Release 2.0 at 140 MHz
+----------------------
+
+The plan of the 140 MHz grade (*Kingpost-PIC implementation plan*, release 2.0) was reviewed before the RTL of the
+two-cycle read landed, by one reader who had only the requirements, the 140 MHz limits and the plan. The findings R2-1
+to R2-24 are below with what was changed and the test or run that covers each. Runs named ``trial`` are the layout
+trials of ``runs/2026-12-25-140mhz-trials.rst``, and the release run is ``runs/2026-12-25-release-2.0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R2-1
+     - high
+     - The rule that no 512x64 macro is accessed in the cycle after a read was stated for the sequencer alone, but
+       the sample writer and the normalizer's replica writes also access the memories. A write into a slot buffer
+       in the cycle after its last read would change nothing in the behavioural model and could go unseen.
+     - The rules are RTL assertions at every 512x64 macro's pins, whatever drives them: a read at an edge leaves the
+       macro idle (no access at all) at the next, and a capture register loads only two edges after a read of its
+       own macro with the macro idle between. The datasheet's timing diagram keeps A_DOUT through write and idle
+       cycles; our rule is stricter and allows no access at all.
+     - Every bench run evaluates the assertions and passes. Each assertion fires on a broken copy of the RTL
+       (``doc/verification.rst``). A bench case with the writer released at a slot buffer's last read cannot be
+       added, since the bench is locked for this release; it is listed as a test still needed.
+   * - R2-2
+     - medium
+     - An exception that matched only part of its intended pins would pass the sign-off's check, which fails only a
+       name that matches nothing, and in shift mode the read needs no exception.
+     - The SDC counts the 384 macro outputs and 352 capture registers that it names and stops with an error on any
+       other count. The exception holds in the functional and layout modes only, and covers no 256x32 memory, no
+       memory input, no enable and nothing after the capture registers.
+     - The sign-off's ``exceptions`` and ``slack`` in the release run; the count fails on a bad name
+       (``doc/verification.rst``).
+   * - R2-3
+     - high
+     - The ECO stage works in one mode; if that mode held ``scan_en`` at 0, shift-mode hold would never be padded.
+     - None needed: the layout's own mode holds neither ``scan_en`` nor ``test_mode``, so the shift paths are
+       padded at the functional clock. The plan now says so.
+     - Sign-off ``slack`` in ``shift`` at every corner, release run.
+   * - R2-4
+     - high
+     - At 140 MHz a slot at the air rate lasts 94,500 cycles and the datapath is busy for about 44% of it, not 53%,
+       so the idle and partial ratios rise if they are measured on the 115 MHz slot rate of the bench.
+     - The power figures take the bench's activity per cycle at 7.142 ns and add the idle cycles that a 140 MHz slot
+       has beyond the bench's 77,625 (``doc/verification.rst``, power).
+     - ``make signoff-own``, power, release run.
+   * - R2-5
+     - high
+     - No static drop figure was given for 140 MHz, where the busy-period current is about twice the slot average.
+     - The sign-off's ``ir`` measures the drop at 140 MHz on the bench's activity. The grid and the TopMetal1 supply
+       straps are those of release 1.x, whose worst drop was 0.022% of 3%, so even twice the current keeps the
+       block far inside its share.
+     - Sign-off ``ir``, release run.
+   * - R2-6
+     - high
+     - ``smp_tready``'s 2.08 ns had no figure behind it; the synchronizer stood by ``rst_n`` at the north edge, about
+       1.3 mm from the sample pins.
+     - The synchronizer and its multiplexer stand in the sample front end's region, since ``rst_n`` is asynchronous
+       and its wire costs nothing, and the ready gates take its output beside the reset tree. A third synchronizer
+       stage was not taken, because the interface note and the bench fix the internal reset to the second sampling
+       edge.
+     - Trial C (sign-off extraction, slow): ``smp_tready`` +0.395 ns, from the writer's buffer select, not the
+       reset; release run ``slack``.
+   * - R2-7
+     - high
+     - Only the memory read was analysed at 7.142 ns.
+     - Release 1.2's layout was timed at 7.142 ns by class (``runs/2026-12-25-140mhz-start.rst``): 418 failing
+       endpoints, 352 of them the read. The rest were synthesized for 8.695 ns; the 140 MHz synthesis and layout
+       close them.
+     - Trial C's sign-off ``slack``: only the 352 capture registers miss at slow; release run.
+   * - R2-8
+     - medium
+     - The 256x32 margin used the datasheet and 0.15 ns of setup, where the Liberty and a scan flop's setup give
+       about 0.8 ns less.
+     - The margin is taken from placed timing.
+     - Trial D: 256x32 read to capture +0.278 ns at slow (flow extraction); release run ``slack``.
+   * - R2-9
+     - medium
+     - Capture registers away from the memory pins put up to a millimetre of wire on a memory output, beyond the
+       Liberty's load range and the 0.71 ns transition limit.
+     - Repair buffers the outputs to the transition and capacitance limits; the drawing no longer calls bands A and
+       B replica capture.
+     - Sign-off ``electrical``, release run.
+   * - R2-10
+     - low
+     - The transport register could be dropped to win back a reserve cycle, and nothing bounds ``REPLICA_DEPTH``.
+     - The transport register stays, since it carries the words to the die centre and zeroes the inactive cells. The
+       RTL asserts ``REPLICA_DEPTH <= 8``.
+     - Every bench run.
+   * - R2-11
+     - medium
+     - A lane's enable reaches tens of gates within the accumulator's cycle.
+     - None needed beyond timing.
+     - Trial D: lane paths +0.341 ns at slow; release run ``slack``.
+   * - R2-12
+     - medium
+     - Paths through a register's clear pin to a port are timed only if the timer enables those arcs.
+     - The ready outputs no longer pass a clear pin. The other outputs come from registers whose clear follows the
+       reset tree; the release run reports them with the clear arcs enabled.
+     - Release run record.
+   * - R2-13
+     - medium
+     - The tree-variation allowance took 5% of 0.3 ns where the plan's own range reaches 0.45 ns.
+     - 25 ps, 40 ps kept at sign-off, ``ECO_HOLD_MARGIN`` 0.07 ns, and a sign-off goal of at least 0.04 ns of hold.
+     - Sign-off ``goals``, release run.
+   * - R2-14
+     - medium
+     - The ECO stage repairs setup on the nominal extraction, which reads better than the sign-off's slow corner.
+     - ``ECO_SETUP_MARGIN`` is 0.1 ns, from the 0.09 ns measured between the two on trial C.
+     - Release run ``slack``.
+   * - R2-15
+     - low
+     - The floorplan's widths and heights were rounded (470 um between the north macros, 690 um for the bands).
+     - The plan gives 438.9 um (358.9 um after halos) and 663.5 um (about 250 um a band).
+     - None needed.
+   * - R2-16
+     - low
+     - The reset tree's figures counted the two ready gates as sinks and did not give the split rule.
+     - The plan gives 5,063 sinks, the ceil(N / 8) split and 633 leaves of 7 or 8 clears.
+     - ``make reset-tree`` in the release run.
+   * - R2-17
+     - medium
+     - The decoupling used the slot-average charge; a busy cycle draws more.
+     - The plan derives the decap from the busy-period power of the release run.
+     - Release run, power.
+   * - R2-18
+     - low
+     - The reset tests that the specification asks for were not named.
+     - None needed: the bench's ``reset`` run plays each reset alone and in mid-traffic, at the minimum length, with an
+       access in the first cycle after it, and the interface note gives the rules.
+     - Bench run ``reset``.
+   * - R2-19
+     - low
+     - Stale figures: 83,000 against 82,600 cycles, release 1.x's slot cycles and RTL freeze.
+     - Corrected; the plan says which figures are release 1.x's.
+     - None needed.
+   * - R2-20
+     - medium
+     - The plan had no clock-tree section for 140 MHz.
+     - A section gives the tree, the memory clock taps (the 512x64 clocks lead their input registers) and the checks
+       after the ECO stage.
+     - Sign-off ``clocks`` and ``slack``; ``make clock-slew``; release run.
+   * - R2-21
+     - low
+     - A spare ``sg13g2_inv_1`` cannot drive 300 um within the 0.71 ns transition limit, and a spare flop taken by an
+       ECO is not a scan flop.
+     - An ECO drives long spans with the spare buffers; the release 1.2 ECO put its flop behind a spare multiplexer on
+       a chain.
+     - The ECO's own ``electrical`` and scan shift, when an ECO is made.
+   * - R2-22
+     - low
+     - ``scan_en`` was missing from the port table.
+     - Added.
+     - None needed.
+   * - R2-23
+     - low
+     - The gated share with the through bus was close to 90%.
+     - None needed: the through bus's data stages load only on valid and are gated.
+     - ``make flops``: gated share, release run.
+   * - R2-24
+     - low
+     - The datasheet gives no minimum cycle time, and the BIST port was not argued.
+     - The BIST enable, clock and inputs are tied low in the wrapper, which the equivalence proof and the netlist show;
+       the macro has no cycle limit in its datasheet or Liberty beyond the 0.4 ns pulse width.
+     - Sign-off ``equiv``.

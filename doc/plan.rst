@@ -5,8 +5,11 @@ Kingpost-PIC is the channel tracker of our TD-SCDMA terminal modem. For every re
 16-tap channel estimates of the serving cell and up to three co-channel neighbours by parallel interference
 cancellation, over one to three stages, and sends the refined taps north. It also carries the detector's 128-bit
 soft-bit bus south to the channel decoder through two register stages. The block is flat, with one level named
-``kingpost``, one clock ``clk`` and one reset ``rst_n``, and is built in IHP SG13G2 at 115 MHz. It routes on Metal1 to
-TopMetal1.
+``kingpost``, one clock ``clk`` and one reset ``rst_n``, and is built in IHP SG13G2. It routes on Metal1 to TopMetal1.
+
+Release 2.0 is a 140 MHz grade (7.142 ns) of the block with release 1.2's function, in the outline and pin map of
+releases 1.0 to 1.2, which ran at 115 MHz (8.695 ns). Every bar of the 140 MHz limits is at least as tight as at
+115 MHz, so the 140 MHz layout also serves the 115 MHz grade. This note describes release 2.0.
 
 What is seen at the ports, the packet formats, the register map and the arithmetic are in the interface note
 (*Kingpost-PIC interface*). This note covers how the block is built and why its sizes are what they are.
@@ -24,11 +27,12 @@ passes or sub-cycles, so it takes 864 P cycles plus a short drain. At L = 8 that
 stages need 4 + 3 x 4 + 2 x 4 = 24 phases, which is 41,472 cycles, and we allow about 600 more for pipeline fills and
 memory traffic.
 
-The slot lasts 675 us, which is 77,625 cycles at 115 MHz. The budget is 77,600 cycles from the last sample of a slot to
+The slot lasts 675 us, which is 77,625 cycles at 115 MHz and 94,500 at 140 MHz. The budget is 77,600 cycles in both
+grades from the last sample of a slot to
 the last word of its tap packet. Processing cannot start before the decisions arrive, and the detector sends them at most
 20,000 cycles after the slot's last sample. At 8 lanes the slot therefore needs about 20,000 + 177 + 42,100 + 65 =
 62,300 cycles, where 177 words of decisions and 65 words of taps are the packet lengths at four cells. At 6 or 7 lanes
-P is 3 and the slot needs about 83,000 cycles, and at 4 or 5 lanes only two stages fit. The lane count is therefore 8
+P is 3 and the slot needs about 82,600 cycles, and at 4 or 5 lanes only two stages fit. The lane count is therefore 8
 unless the first synthesis shows a cell count far from the estimate (see `Lane count`_).
 
 Units
@@ -76,11 +80,47 @@ The tap memory address is {set, cell, tap}. Set 0 holds each cell's latest final
 stages 1 and 2, and set 3 the loaded taps. The BIST ports are tied off, the bit masks are tied high, and A_DLY is tied
 high as the macro's datasheet asks.
 
-The 512x64 macro's read is the binding timing class. Its clock-to-output at the slow corner is 6.42 to 6.73 ns, and with
-the 5% late derate (7.07 ns), 0.26 ns of setup uncertainty and about 0.15 ns of flop setup, about 1.2 ns of the
-8.695 ns period is left. Every data output is therefore captured by a register within a few tens of microns of its pins.
-The inputs need 0.85 ns (address) to 1.05 ns (bit mask) of hold at the slow corner, so they are driven from registers
+Two-cycle read
+~~~~~~~~~~~~~~
+
+The 512x64 macro's read cannot close in one cycle at 7.142 ns. Its clock-to-output at slow_1p08V_125C is 6.42 to
+6.73 ns over the Liberty's load and clock-slew range (the datasheet gives 6.48 ns). With the 5% late derate that is
+7.07 ns, and 0.26 ns of setup uncertainty and about 0.15 ns of flop setup bring it to 7.48 ns, 0.34 ns over the period
+before any wire.
+
+We therefore read the 512x64 macros over two cycles. The capture registers load on the second clock edge after the
+read edge, which is sound for two reasons.
+
+* The macro's output changes only on a read. The datasheet's timing diagram keeps A_DOUT through writes and idle
+  cycles, and the kit's behavioural model loads it only when A_MEN and A_REN are high.
+* No 512x64 macro is accessed in the cycle after it is read. A word holds two chips and the lanes take one chip a
+  cycle, so a memory is read at most every other cycle, and the sequencer neither reads nor writes a macro in the
+  cycle after a read.
+
+The capture registers load only on the second edge after their macro's read, so they never take the output in its
+first, changing cycle. Both rules are RTL assertions that every testbench run evaluates, and the second is also a
+property proof of the sequencer (``make formal``).
+
+With two cycles the read has 2 x 7.142 - 0.26 - 0.15 - 7.07 = 6.8 ns for the wire from the macro pins to the capture
+registers and for clock skew, so the capture registers need not stand at the macro pins. The constraints carry
+``set_multicycle_path 2 -setup`` and ``set_multicycle_path 1 -hold`` through exactly the six macros' A_DOUT pins to
+exactly the capture registers. The hold check stays at the read edge, where A_DOUT changes at the earliest 2.3 ns
+after the clock (fast corner), far beyond the hold need.
+
+A memory clock that leads the capture registers would have been the other way to close the read in one cycle. It
+needs about 0.4 ns of lead at slow, which comes out of the input side, whose address setup is up to 0.85 ns and whose
+address comes from the sequencer at the die centre. The lead would have to hold at every corner through a branch of
+the tree of its own, so it leaves the read with a few tenths of a nanosecond where the two-cycle read has 6.8 ns, and we
+did not take it.
+
+The datasheet gives a one-cycle data access and a minimum clock pulse width of 0.4 ns, and no minimum cycle time. At
+7.142 ns the clock is high and low for 3.57 ns each. The input side keeps one cycle, with setup up to 0.85 ns (address)
+at the slow corner and hold of 0.85 ns (address) to 1.05 ns (bit mask), so the macro inputs stay driven from registers
 in the core logic.
+
+The 256x32 macros (taps and decisions) read in one cycle. Their clock-to-output at the slow corner is 5.19 ns in the
+datasheet, about 5.5 ns with the derate, which leaves about 1.2 ns for wire and setup, so their capture registers stay
+at their pins.
 
 Replica read path
 -----------------
@@ -93,18 +133,20 @@ count the depth for the odd chip.
 Cycle  Stage                                            Place
 =====  ===============================================  =============================================
 0      Address register                                 Sequencer
-1      Memory read                                      Active slot buffer and the four replica memories
-2      Capture register, held two cycles                At each macro's pins
-3      Transport register, inactive cells zeroed        Replica-sum pipeline, at the die centre
-4      Four-replica sum, own-replica removal            Replica-sum pipeline
-5      Stage weighting, residual, rounding, saturation  Replica-sum pipeline
-6      Lane input register                              One copy in each lane
+1, 2   Memory read, two cycles                          Active slot buffer and the four replica memories
+3      Capture register, held two cycles                Replica-sum pipeline
+4      Transport register, inactive cells zeroed        Replica-sum pipeline, at the die centre
+5      Four-replica sum, own-replica removal            Replica-sum pipeline
+6      Stage weighting, residual, rounding, saturation  Replica-sum pipeline
+7      Lane input register                              One copy in each lane
 =====  ===============================================  =============================================
 
-The even chip reaches the lanes at cycle 6 and the odd one at 7, which leaves cycle 8 in reserve for the layout. The
-depth is one constant, ``REPLICA_DEPTH``, from which the chip generator's lag is derived, and an assertion in the RTL
-holds both chips of every word to it. Each lane's accumulator closes in one cycle with its operand isolation in that
-cycle. The lane enables come from one register for each lane, loaded a cycle ahead, so the sequencer drives L loads.
+The even chip reaches the lanes at cycle 7 and the odd one at 8, which is the limit, so release 2.0 keeps no cycle in
+reserve. Release 1.x read in one cycle and reached 6 and 7. The depth is one constant, ``REPLICA_DEPTH``, derived
+from the read's cycle count, from which the chip generator's lag is derived, and an assertion in the RTL holds both
+chips of every word to it. Each phase takes one cycle longer to drain, which adds about 24 cycles to a slot of four
+cells and three stages. Each lane's accumulator closes in one cycle with its operand isolation in that cycle. The lane
+enables come from one register for each lane, loaded a cycle ahead, so the sequencer drives L loads.
 
 Clocks, resets and modes
 ------------------------
@@ -112,7 +154,7 @@ Clocks, resets and modes
 =========  ===================  ====================================================
 Mode       ``clk``              Case analysis
 =========  ===================  ====================================================
-``func``   8.695 ns (115 MHz)   ``scan_en`` = 0, ``test_mode`` = 0
+``func``   7.142 ns (140 MHz)   ``scan_en`` = 0, ``test_mode`` = 0
 ``shift``  40 ns (25 MHz)       ``test_mode`` = 1; ``scan_en`` timed as an input
 =========  ===================  ====================================================
 
@@ -121,7 +163,8 @@ every corner, with 5% OCV. In ``shift``, ``scan_en`` is free, so its buffer tree
 pin is timed at 40 ns, and capture paths are timed too.
 
 ``rst_n`` is sampled by a two-flop synchronizer for both assertion and release, so every handshake output changes on a
-clock edge and the paths from the synchronizer through the flops' clear pins to the ports are timed like any other. The
+clock edge and the paths from the synchronizer through the flops' clear pins to the ports are timed like any other.
+The 115 MHz grade's timing is the same layout timed at 8.695 ns. The
 clock runs during reset, so synchronizing the assertion costs only two cycles. The minimum reset length of 4 cycles
 covers the two synchronizer stages with margin, and a single cycle of internal reset clears every register, since every
 register has an asynchronous clear. In test mode the synchronizer is bypassed so that the tester controls the reset.
@@ -130,24 +173,41 @@ Scan is full scan in 8 chains, stitched by placement. Every clock gate is ``sg13
 with its test enable on ``scan_en``. Gating has two levels: a gate for each unit and each lane, which the sequencer
 closes whenever that unit is idle, and register-bank gates that synthesis infers from the enables.
 
+Clock tree
+~~~~~~~~~~
+
+The tree builder clusters the sinks by 8, the Liberty fanout limit, within 200 um, and bounds the skew to 0.15 ns. In
+the first 140 MHz trials its insertion delay was about 1.6 to 1.8 ns at the slow corner. The port budgets count from
+the mean arrival at the registers, so the insertion delay itself costs the ports nothing. The tree is resized for the
+clock-path transition limit (Transition limits).
+
+The memories' clock pins are then moved onto the free tree. A 512x64 macro reads over two cycles, so its clock is set
+by its inputs: it leads the registers that drive its address, data and enables by 0.5 ns. The macro's input hold need
+at the slow corner (up to 1.38 ns in its Liberty, 0.64 ns at fast) then becomes setup, of which the inputs have most of
+a cycle, and hold repair pads no memory input. In release 1.x the memory clock was set by the capture registers, and
+the write address into a slot buffer had the closest hold of the layout (``u_smp_in.buf_wr_addr`` to
+``u_slot1.u_mem/A_ADDR``, +0.047 ns at fast with the port buffers at their pins). A 256x32 macro reads in one cycle,
+so its clock stays 0.05 ns ahead of its capture registers. The sign-off checks setup and hold at every corner after
+the ECO stage resizes clock cells, and ``make signoff`` measures the clock-path slew on the final layout.
+
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
 The internal reset starts at the test-mode bypass multiplexer behind the synchronizer and reaches 5,063 register
-clears and two gates. Left to repair, it became a chain of small buffers up to 22 deep. We therefore build it as a
+clears and the two gates in front of the ready outputs, which take it beside the tree (Ports and budgets). Left to repair, it became a chain of small buffers up to 22 deep. We therefore build it as a
 tree of its own after global placement, ahead of the placement repair:
 
-* The sinks are split by place into groups of at most 8, the Liberty fanout limit, each time cutting the longer side
-  of the group's box, and each group gets a buffer at its centre.
-* The buffers are grouped the same way, level by level, up to one root buffer beside the multiplexer. At 5,065 sinks
-  that gives five levels of 1, 2, 10, 80 and 634 buffers.
+* The sinks are split by place into ceil(N / 8) groups, 8 being the Liberty fanout limit, each time cutting the longer
+  side of the group's box in the ratio of the groups on either side, and each group gets a buffer at its centre.
+* The buffers are grouped the same way, level by level, up to one root buffer beside the multiplexer. At 5,063 sinks
+  that gives five levels of 1, 2, 10, 80 and 633 buffers, and the leaves drive 7 or 8 clears each.
 * The three levels from the root drive wires across the die and are ``sg13g2_buf_16``, the fourth ``sg13g2_buf_8`` and
   the leaves ``sg13g2_buf_4``.
 * Every buffer and net of the tree is dont_touch, so that the later repairs neither add buffers to it nor take them
   out. The synchronizer's flops and the multiplexer are left to the flow.
 
-The tree's insertion delay is about 1.0 to 1.2 ns at the slow corner, which leaves recovery more than 6 ns in
-``func``. Removal binds at the fast corner with about 0.5 ns. A check on the final netlist requires every sink to
+The tree's insertion delay is about 1.0 to 1.2 ns at the slow corner, which leaves recovery more than 4.5 ns in
+``func`` at 140 MHz. Removal binds at the fast corner with about 0.5 ns. A check on the final netlist requires every sink to
 lie behind the same number of buffers and no net of the tree to drive more than 8 loads.
 
 Ports and budgets
@@ -162,7 +222,7 @@ Decisions and configuration ``dec_*``                North   3.5 ns in and out
 Taps ``tap_*``                                       North   3.5 ns in and out
 Through bus in ``soft_in_*``                         North   3.9 ns
 Through bus out ``soft_out_*``                       South   3.9 ns
-Scan and test ``scan_*``, ``test_mode``              East    ``scan_in``, ``scan_out`` 2.17 ns (25%)
+Scan and test ``scan_*``, ``test_mode``              East    ``scan_in``, ``scan_out`` 1.79 ns (25%)
 ===================================================  ======  ========================================
 
 A budget applies to the handshake that runs against its interface too, so ``smp_tready`` has 4.8 ns of output delay and
@@ -170,9 +230,23 @@ A budget applies to the handshake that runs against its interface too, so ``smp_
 loads 20 fF. In ``shift`` every port has 10 ns in and out. Port delays count from the mean clock arrival at the
 registers.
 
-The through bus leaves 8.695 - 3.9 - 3.9 = 0.9 ns at each end for the wire from its pin to the first stage and from the
-second stage to its pin, after about 0.35 ns of uncertainty and derate, so its stages sit in the spine between the
-pins. Its middle segment, stage 1 to stage 2, has a whole period for about a third of the die height.
+The budgets stay in nanoseconds at 140 MHz, so the block's share of each port path shrinks by the 1.55 ns that the
+period loses. After 0.26 ns of uncertainty the sample interface keeps 7.142 - 4.8 - 0.26 = 2.08 ns inside the block,
+the decision and tap interfaces 3.38 ns and the through bus 2.98 ns at each end. The derate and the register's own
+clock-to-output or setup come out of that.
+
+Each handshake output is one AND gate of two registers. One is the unit's own state (``writer_blocked`` of the sample
+writer, the lock of the stream parser), loaded with its next value, and the other is the reset synchronizer's output.
+The testbench and the interface note fix the internal reset to the second edge that samples ``rst_n``, so the ready
+outputs must fall and rise in the same cycle as the internal reset. A register that held the reset condition a cycle
+ahead would have to take the synchronizer's first stage, which must feed only its second stage. The AND gate stands at
+the output pin, and the flow feeds it straight from the synchronizer's test-mode multiplexer, on a net of its own
+rather than through the reset tree, whose 1.0 to 1.2 ns of insertion at slow left ``smp_tready`` about 2.2 ns after the
+mean clock in release 1.x. So no port accepts a transfer while the logic behind it is in reset, and the sample
+interface's 2.08 ns holds the synchronizer's clock-to-output, one wire across the north-west of the die and the gate.
+
+The through bus's stages sit in the spine between its pins. Its middle segment, stage 1 to stage 2, has a whole period
+for about a third of the die height.
 
 Each stream's front end stands beside its pins. The floorplan script traces the port nets of the sample, decision
 and tap streams through combinational cells to the first registers (for the tap stream, back from the output pins to
@@ -192,11 +266,13 @@ Region               Unit             Edge      Cells   Registers
 Transition limits
 -----------------
 
-Data transitions are limited to 0.87 ns, a tenth of the period, and clock-path transitions to 0.15 ns, at every corner.
-The Liberty characterizes cells up to 2.507 ns, which is also its default limit, but its delay and constraint tables are
-coarse above 1.263 ns. At 0.87 ns every lookup stays below that point, and a scan flop's setup at slow_1p08V_125C grows
-from 0.32 ns for a sharp edge to about 0.55 ns, which the path still has. The release 1.0 layout had about 420 nets
-above 0.87 ns at the slow corner, up to 2.3 ns.
+Data transitions are limited to 0.71 ns, a tenth of the 7.142 ns period, and clock-path transitions to 0.15 ns, at
+every corner. The Liberty characterizes cells up to 2.507 ns, which is also its default limit, but its delay and
+constraint tables are coarse above 1.263 ns, and its setup tables step from 0.516 ns to 1.263 ns. At 0.71 ns every
+lookup stays below the coarse range, and a scan flop's setup at slow_1p08V_125C grows from 0.32 ns for a sharp edge to
+about 0.52 ns, against 0.55 ns at release 1.x's limit of 0.87 ns (a tenth of 8.695 ns). A tenth of the period keeps a
+slow edge's cost in setup and in the next stage's delay to a few per cent of the cycle. The release 1.0 layout had
+about 420 nets above 0.87 ns at the slow corner, up to 2.3 ns.
 
 A scan flop's clock-to-output at the slow corner grows by about 0.44 ns for each ns of clock slew between 0.1 and
 0.17 ns. The tree builder balances arrivals, not slews, so two leaves at 0.05 and 0.15 ns launch about 44 ps apart,
@@ -221,11 +297,11 @@ The floorplan generator computes the outline from the measured cell area until R
 .. code-block:: text
 
    north  R0 (pins down)             [clk dec soft_in tap]            R1 (pins down)
-          band A: replica capture,     | spine |   compute core: repsum, lanes,
-          sample writer                |       |   sequencer, chip generator, normalizer
+          band A: sample writer,       | spine |   compute core: repsum, lanes,
+          reset synchronizer           |       |   sequencer, chip generator, normalizer
    west   S0 (pins up)                 | thru  |                      TAPS (pins up)
    smp    S1 (pins down)               |  bus  |                      DECS (pins down)
-          band B: replica capture      |       |
+          band B                       |       |
    south  R2 (pins up)               [soft_out]                       R3 (pins up)
 
 * The replica memories take the four corners. R0 and R1 stand against the north edge with pins facing south, R2 and R3
@@ -245,12 +321,19 @@ At RTL freeze the synthesized netlist with scan flops has 555,163 um2 of standar
 um2 the outline is a core of 2007.84 x 1432.62 um (4,183 sites by 379 rows, 1.40:1) inside a die of 2023.20 x 1447.74 um,
 at 54.05% utilization. The floorplan generator keeps that outline from then on.
 
+Release 2.0 keeps this outline and release 1.1's pin map exactly, so that it drops into the place of release 1.x. The
+floorplan check compares every pin's name, side, layer and position, and the outline, with release 1.1's map, at the
+floorplan and again on the hand-off LEF. The macros keep their places. With the two-cycle read the capture registers
+no longer need to stand at the memory pins, and placement keeps them with the replica-sum pipeline's logic. Every port
+gets a buffer at its pin after global placement, which the stream front ends' regions take in, so that a port's own
+wire inside the block is a few microns and its budget is spent between the pin and the first or last register.
+
 Memories that stand back to back keep one row height (3.78 um) between them, since the kit's deck finds Metal2 and
 n-well spacing faults between two abutted macros.
 
-With the core about 2,010 um wide, the two north corner macros take 2 x 784 um, which leaves about 470 um between them
-for the spine and halos. In height, two corner rows of 191 um and the slot-buffer pair of 383 um leave about 690 um for
-bands A and B together, so each band has about 300 um of logic after the halos.
+With the core 2,007.84 um wide, the two north corner macros take 2 x 784.48 um, which leaves 438.9 um between them,
+358.9 um after their halos, for the spine. In height, two corner rows of 191.34 um and the slot-buffer pair of
+386.46 um leave 663.5 um for bands A and B together, so each band has about 250 um of logic after the halos.
 
 Power
 -----
@@ -278,16 +361,22 @@ Decoupling
 ~~~~~~~~~~
 
 The specification bounds only the static drop, so we hold the dynamic droop of one cycle at full load to 7% of VDD,
-84 mV, which keeps static and dynamic drop together within 10%. At 19.7 mW, 1.2 V and 115 MHz the block draws
-19.7 mW / (1.2 V x 115 MHz) = 143 pC a cycle, so the block's own capacitance must be at least 143 pC / 84 mV = 1.7 nF.
+84 mV, which keeps static and dynamic drop together within 10%. The charge that the block draws in a cycle is set by
+what switches in that cycle, not by the clock, so it is the same at 140 MHz as at 115 MHz. Release 1.0 drew 19.7 mW
+at 1.2 V and 115 MHz, which is 19.7 mW / (1.2 V x 115 MHz) = 143 pC a cycle, and at 140 MHz the same activity draws
+about 19.7 mW x 140 / 115 = 24 mW, again 143 pC a cycle (the leakage, under 1% of it, aside). The block's own
+capacitance must therefore still be at least 143 pC / 84 mV = 1.7 nF. A shorter cycle gives the supply network less
+time to refill the charge between edges, so the top level's grid must recharge the block's capacitance within 7.1 ns
+instead of 8.7 ns, which the integration notes say.
+
 The routed wires carry 360 pF at the typical corner and the cell inputs 206 pF, of which about 119 pF
 (143 pC / 1.2 V) switches in a cycle, so roughly 0.45 nF stands still and decouples. Decap cells supply the other
-1.2 nF. At 35.5 fF for a
-``sg13g2_decap_8`` (typical corner, 1.2 V, 17.9 fF for a ``sg13g2_decap_4``, measured on the kit's device
-models by ``scripts/decap_capacitance.sh``) that takes about 430,000 um2, close
-to half the 928,000 um2 of free row space, and leaves the rest for the ECO stage and later metal changes. The decap
-cells are placed before detailed routing, where the grid analysis finds the most drop, because the kit's deck finds
-M1.b faults when they are dropped in as fill after routing. Their leakage at the typical corner is about 27 uW.
+1.2 nF. At 35.5 fF for a ``sg13g2_decap_8`` (typical corner, 1.2 V, 17.9 fF for a ``sg13g2_decap_4``, measured on
+the kit's device models by ``scripts/decap_capacitance.sh``) that takes about 430,000 um2, close to half the
+928,000 um2 of free row space, and leaves the rest for the ECO stage and later metal changes. Release 2.0 keeps that
+amount. The decap cells are placed before detailed routing, where the grid analysis finds the most drop, because the
+kit's deck finds M1.b faults when they are dropped in as fill after routing. Their leakage at the typical corner is
+about 27 uW.
 
 Lane count
 ----------
@@ -302,7 +391,7 @@ Lanes  Cells     Slot budget at three stages
 5      22,403    missed (two stages fit)
 6      24,471    missed, about 82,600 cycles
 7      26,430    missed, about 82,600 cycles
-8      28,258    held, 62,196 cycles in the bench
+8      28,258    held, 62,196 cycles in the bench (release 1.x)
 =====  ========  ==================================
 
 ``NUM_LANES`` is therefore 8, the count nearest 31,000 and the only one that holds the budget. The runs are recorded in
@@ -311,9 +400,10 @@ Lanes  Cells     Slot budget at three stages
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9436bd0, whose RTL the routed layout and the whole sign-off run were made from. From then on
-an RTL change needs a reason from a report, a review or a failing test, named in its commit, and the outline above
-stays fixed.
+The RTL of releases 1.0 and 1.1 was frozen at commit 9436bd0, and release 1.2 changed it only by a metal ECO. Release
+2.0 changes the RTL for its clock: the saturation flag is in the sources, the 512x64 read takes two cycles and the
+sample writer's blocked state is a register. It is frozen again at the release 2.0 commit. From then on an RTL change
+needs a reason from a report, a review or a failing test, named in its commit, and the outline above stays fixed.
 
 ECO stage and hold margin
 -------------------------
@@ -329,21 +419,24 @@ Allowance                                                       ps      Reason
 Flat timing at the top level                                    10      The top's TopMetal2 wires over the block couple
                                                                         to its TopMetal1 wires, and a flat extraction
                                                                         of the die sees more neighbours than ours
-Tree variation across the die beyond the 5% derate              15      About 5% more on the 0.3 ns to 0.45 ns of
-                                                                        clock path that a launch and capture register
-                                                                        do not share at the fast corner
+Tree variation across the die beyond the 5% derate              25      About 5% more on up to 0.45 ns of clock path
+                                                                        that a launch and capture register do not
+                                                                        share at the fast corner, rounded up
 Clock edge at the ``clk`` port                                  5       The top drives ``clk`` with its own buffer
-Kept at sign-off                                                30
+Kept at sign-off                                                40
 ECO timing against sign-off timing                              30      Sign-off times the fast corner with 0.88 times
                                                                         the extracted capacitance and the ECO with the
                                                                         nominal rules; on the first trial the worst
                                                                         hold read 22 ps better in the ECO
 ==============================================================  ======  ==============================================
 
-``ECO_HOLD_MARGIN`` is therefore 0.06 ns, and the block should keep at least 0.03 ns of hold slack at the fast corner in
-sign-off. Setup keeps the sign-off's own margins (0.26 ns of uncertainty and the 5% derate), so ``ECO_SETUP_MARGIN``
-is 0. The layout's constraint mode pads the hold of ``rst_n`` as shift mode times it, since the ECO works in that one
-mode and the reset input is a timed input only in shift mode.
+``ECO_HOLD_MARGIN`` is therefore 0.07 ns, and the block should keep at least 0.04 ns of hold slack at the fast corner in
+sign-off. Setup keeps the sign-off's own margins (0.26 ns of uncertainty and the 5% derate). The sign-off's slow
+corner scales the extracted capacitance by 1.12, which the ECO's nominal extraction does not. In the first 140 MHz
+trial to GDS the path from ``dec_tdata`` to the sample writer read 0.09 ns better on the ECO's extraction than on
+the sign-off's, so ``ECO_SETUP_MARGIN`` is 0.1 ns. The layout's constraint mode holds neither ``scan_en`` nor
+``test_mode``, so the ECO pads the hold of the shift paths and of ``rst_n`` as shift mode times them, at the functional
+clock, and the sign-off checks hold in both modes.
 
 Spare cells
 -----------
