@@ -181,27 +181,53 @@ views: $(VIEWS)/2_floorplan.def $(VIEWS)/$(STAGE).def
 early: $(VIEWS)/$(STAGE).def
 	signoff run signoff/kingpost_140.toml --early $<
 
-check: $(VIEWS)/2_floorplan.def $(VIEWS)/$(STAGE).def
-	python3 scripts/check_floorplan.py --floorplan-def $(VIEWS)/2_floorplan.def --placed-def $(VIEWS)/$(STAGE).def \
-	    --plan $(PLAN_DIR)/floorplan.json --config flow/config.mk --lef $(TECH_LEF) --lef $(STD_LEF) $(addprefix --lef ,$(MACRO_LEFS))
+# Release 2.0 keeps release 1.1's outline and pins: the floorplan and placed views, and the hand-off LEF, are
+# held to release 1.1's pin map, exactly in database units.
+PIN_MAP := flow/pins_release_1.1.tsv
 
-# The bad floorplan turns one memory's pins away, puts a row in two halos and a pin in front of a memory.
-check-bad: $(VIEWS)/2_floorplan.def $(VIEWS)/$(STAGE).def
+check: $(VIEWS)/2_floorplan.def $(VIEWS)/$(STAGE).def $(PIN_MAP)
+	python3 scripts/check_floorplan.py --floorplan-def $(VIEWS)/2_floorplan.def --placed-def $(VIEWS)/$(STAGE).def \
+	    --plan $(PLAN_DIR)/floorplan.json --config flow/config.mk --lef $(TECH_LEF) --lef $(STD_LEF) $(addprefix --lef ,$(MACRO_LEFS)) \
+	    --pin-map $(PIN_MAP)
+
+# The map is written from release 1.1's hand-off LEF, which make handoff wrote in release 1.1's run; name that
+# copy, since build/handoff holds the views of the layout at hand.
+.PHONY: pin-map
+pin-map:
+	@test -n "$(PIN_MAP_LEF)" || (echo "pin-map: name release 1.1's hand-off LEF with PIN_MAP_LEF=FILE"; false)
+	python3 scripts/pin_map.py --lef $(PIN_MAP_LEF) --map $(PIN_MAP) --source "release 1.1's hand-off LEF kingpost.lef"
+
+# The bad floorplan turns one memory's pins away, puts a row in two halos and a pin in front of a memory,
+# on a smaller die than release 1.1's. The bad pins move rst_n east by one Metal2 track (0.48 um) and put
+# dec_tvalid on Metal4.
+check-bad: $(VIEWS)/2_floorplan.def $(VIEWS)/$(STAGE).def $(PIN_MAP)
 	python3 scripts/check_floorplan.py --floorplan-def tests/cases/floorplan_bad.def --placed-def tests/cases/floorplan_bad.def \
 	    --plan tests/cases/floorplan_bad.json --config flow/config.mk --lef $(TECH_LEF) --lef $(STD_LEF) \
-	    $(addprefix --lef ,$(MACRO_LEFS)) > $(BUILD)/check-bad.log || true
+	    $(addprefix --lef ,$(MACRO_LEFS)) --pin-map $(PIN_MAP) > $(BUILD)/check-bad.log || true
 	grep -q "u_rep2.u_mem pins face south, not north" $(BUILD)/check-bad.log
 	grep -q "enters the halo of u_rep2.u_mem" $(BUILD)/check-bad.log
 	grep -q "pin clk stands in front of u_rep0.u_mem" $(BUILD)/check-bad.log
+	grep -q "^fail: floorplan: die (0 0 1837440 1315440), .* has (0 0 2023200 1447740)" $(BUILD)/check-bad.log
 	grep -q "FLOORPLAN CHECK FAIL" $(BUILD)/check-bad.log
 	@echo "check-bad: the floorplan check fails on the bad floorplan, as expected"
 	sed -E 's/^( +- front_samples \( )([0-9]+)/\1500\2/' $(VIEWS)/$(STAGE).def > $(BUILD)/front_end_bad.def
 	python3 scripts/check_floorplan.py --floorplan-def $(VIEWS)/2_floorplan.def --placed-def $(BUILD)/front_end_bad.def \
 	    --plan $(PLAN_DIR)/floorplan.json --config flow/config.mk --lef $(TECH_LEF) --lef $(STD_LEF) \
-	    $(addprefix --lef ,$(MACRO_LEFS)) > $(BUILD)/front-end-bad.log || true
+	    $(addprefix --lef ,$(MACRO_LEFS)) --pin-map $(PIN_MAP) > $(BUILD)/front-end-bad.log || true
 	grep -q "region front_samples does not stand on the west core edge" $(BUILD)/front-end-bad.log
 	grep -q "FLOORPLAN CHECK FAIL" $(BUILD)/front-end-bad.log
 	@echo "check-bad: the floorplan check fails on a sample front end moved off its edge, as expected"
+	awk '/^PINS / {pins = 1} /^END PINS/ {pins = 0} pins && /^ +- rst_n / {moved = 1} moved && /FIXED/ {$$4 += 480; moved = 0} \
+	    pins && /^ +- dec_tvalid / {layer = 1} layer && /LAYER Metal2/ {sub(/Metal2/, "Metal4"); layer = 0} {print}' \
+	    $(VIEWS)/2_floorplan.def > $(BUILD)/pins_bad.def
+	python3 scripts/check_floorplan.py --floorplan-def $(BUILD)/pins_bad.def --placed-def $(VIEWS)/$(STAGE).def \
+	    --plan $(PLAN_DIR)/floorplan.json --config flow/config.mk --lef $(TECH_LEF) --lef $(STD_LEF) \
+	    $(addprefix --lef ,$(MACRO_LEFS)) --pin-map $(PIN_MAP) > $(BUILD)/pins-bad.log || true
+	grep -E "^fail:|FLOORPLAN CHECK" $(BUILD)/pins-bad.log
+	grep -q "^fail: floorplan: pin rst_n: moved to Metal2 (868220 1447020 868420 1447740), .* has Metal2 (867740 1447020 867940 1447740)" $(BUILD)/pins-bad.log
+	grep -q "^fail: floorplan: pin dec_tvalid: on Metal4, .* has it on Metal2" $(BUILD)/pins-bad.log
+	grep -q "^FLOORPLAN CHECK FAIL: 2 findings" $(BUILD)/pins-bad.log
+	@echo "check-bad: the floorplan check fails on a pin moved by one track and a pin on another layer, as expected"
 
 # Port nets of a routed layout: every cell on a port's net within reach of its pin. The release layouts
 # fail it, since their port buffers stand by their loads; a trial with KP_PORT_BUFFERS=1 passes it. It
@@ -216,7 +242,7 @@ check-spares-bad: $(VIEWS)/2_floorplan.def $(VIEWS)/$(STAGE).def scripts/spare_f
 	    --drop-lines 1 2 --clock spare_06_04 --move spare_06_05
 	python3 scripts/check_floorplan.py --floorplan-def $(VIEWS)/2_floorplan.def --placed-def $(BUILD)/spares_bad.def \
 	    --plan $(PLAN_DIR)/floorplan.json --config flow/config.mk --lef $(TECH_LEF) --lef $(STD_LEF) \
-	    $(addprefix --lef ,$(MACRO_LEFS)) > $(BUILD)/check-spares-bad.log || true
+	    $(addprefix --lef ,$(MACRO_LEFS)) --pin-map $(PIN_MAP) > $(BUILD)/check-spares-bad.log || true
 	grep -E "^(spares|fail):" $(BUILD)/check-spares-bad.log
 	grep -q "whole spare groups, fewer than one for each 150 um square" $(BUILD)/check-spares-bad.log
 	grep -q "spare flops within 300 um, fewer than 20 and 2" $(BUILD)/check-spares-bad.log

@@ -130,8 +130,11 @@ handoff-check: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k handoff-check-lef handoff-check-pin-access \
 	    handoff-check-sdc handoff-check-liberty handoff-check-netlist
 
+# The LEF keeps release 1.1's outline and pins (the Makefile's pin map).
+PIN_MAP ?= flow/pins_release_1.1.tsv
 handoff_lef_check = python3 scripts/handoff_lef_check.py --lef $(1) --def $(HANDOFF_DEF) --tech-lef $(TECH_LEF) \
-    --supply-layer TopMetal1 --obs-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --forbidden-layers TopMetal2 TopVia2
+    --supply-layer TopMetal1 --obs-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --forbidden-layers TopMetal2 TopVia2 \
+    --pin-map $(PIN_MAP)
 
 handoff-check-lef: $(HANDOFF_DIR)/kingpost.lef scripts/lef_tech.py
 	$(call handoff_lef_check,$<) | tee $(HANDOFF_WORK)/check_lef.txt
@@ -198,12 +201,15 @@ handoff-check-bad: handoff-lef-bad handoff-pin-access-bad handoff-sdc-bad handof
 	@echo "handoff-check-bad: every check fails on its bad input, as expected"
 
 # The clock port turned into an output, pin rst_n moved 1 um east, an obstruction on TopMetal2 and one
-# over pin smp_tready.
+# over pin smp_tready; against release 1.1's pins, dec_tlast moved east by one Metal2 track (0.48 um) and
+# tap_tready on Metal4.
 $(HANDOFF_BAD)/kingpost.lef: $(HANDOFF_DIR)/kingpost.lef
 	@mkdir -p $(dir $@)
 	sed -e '/^  PIN clk$$/,/^  END clk$$/ s/DIRECTION INPUT/DIRECTION OUTPUT/' \
+	    -e '/^  PIN tap_tready$$/,/^  END tap_tready$$/ s/^      LAYER Metal2 ;/      LAYER Metal4 ;/' \
 	    -e '/^  OBS$$/a\    LAYER TopMetal2 ;\n      RECT  0 0 100 100 ;' $< \
 	    | awk '/^  PIN rst_n$$/ {pin = 1} pin && /^ *RECT / && !moved {$$2 += 1; $$4 += 1; moved = 1} {print}' \
+	    | awk '/^  PIN dec_tlast$$/ {pin = 1} pin && /^ *RECT / && !moved {$$2 += 0.48; $$4 += 0.48; moved = 1} {print}' \
 	    | awk '/^  PIN smp_tready$$/ {pin = 1} pin && /^ *LAYER / {layer = $$2} pin && /^ *RECT / {shape = $$0; pin = 0} \
 	        {print} /^  OBS$$/ {print "    LAYER " layer " ;"; print shape}' > $@
 
@@ -214,6 +220,8 @@ handoff-lef-bad: $(HANDOFF_BAD)/kingpost.lef
 	@grep -q "^error: pin rst_n: shapes differ from the DEF" $(HANDOFF_BAD)/lef.log
 	@grep -q "^error: pin smp_tready: an obstruction on Metal3 within" $(HANDOFF_BAD)/lef.log
 	@grep -q "^error: 1 shapes on TopMetal2, which belongs to the top level" $(HANDOFF_BAD)/lef.log
+	@grep -q "^error: pin map: pin dec_tlast: moved to Metal2 (917180 1447020 917380 1447740), .* has Metal2 (916700 1447020 916900 1447740)" $(HANDOFF_BAD)/lef.log
+	@grep -q "^error: pin map: pin tap_tready: on Metal4, .* has it on Metal2" $(HANDOFF_BAD)/lef.log
 	@grep -q "^LEF CHECK FAIL" $(HANDOFF_BAD)/lef.log
 
 # The LEF as the router writes it, which is what release 1.0 handed off. The router reaches the edge pins

@@ -7,6 +7,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+import pin_map
+
 UTILIZATION_TOLERANCE = 0.005
 ASPECT_TOLERANCE = 0.01
 GRID_DBU = 5                      # manufacturing grid of 0.005 um at 1000 units an um
@@ -314,6 +316,13 @@ def check_pins(failures, layout, plan, macros, core):
         previous = x_in
 
 
+def check_pin_map(failures, paths, reference, label):
+    """The die and every pin shape exactly as the released block has them."""
+    for stage, path in paths:
+        for error in pin_map.compare_pins(reference, pin_map.read_def(path), label):
+            failures.check(False, f"{stage}: {error}")
+
+
 def check_regions(failures, layout, plan):
     """The through-bus stages: regions in the spine, and their registers inside them."""
     units = layout["units"]
@@ -571,6 +580,7 @@ def main():
     parser.add_argument("--plan", required=True, help="floorplan.json of the floorplan generator")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--pin-map", required=True, help="the released block's outline and pins")
     args = parser.parse_args()
 
     failures = Failures()
@@ -581,7 +591,8 @@ def main():
         config = read_config(args.config)
         floorplan = read_def(args.floorplan_def)
         placed = read_def(args.placed_def)
-    except (OSError, ValueError, AttributeError) as error:
+        reference = pin_map.read_map(args.pin_map)
+    except (OSError, ValueError, AttributeError, pin_map.Failure) as error:
         print(f"FLOORPLAN CHECK FAIL: cannot read the inputs: {error}")
         return 1
 
@@ -590,6 +601,8 @@ def main():
         macros = check_macros(failures, placed, plan, sizes, core)
         check_macros(failures, floorplan, plan, sizes, core)
         check_pins(failures, placed, plan, macros, core)
+        check_pin_map(failures, [("floorplan", args.floorplan_def), ("placed", args.placed_def)], reference,
+                      Path(args.pin_map).name)
         check_regions(failures, placed, plan)
         check_front_ends(failures, placed, plan, core)
         check_layers(failures, placed, config)
@@ -598,10 +611,16 @@ def main():
     except KeyError as error:
         print(f"FLOORPLAN CHECK FAIL: unknown cell or field {error}")
         return 1
+    except pin_map.Failure as error:
+        print(f"FLOORPLAN CHECK FAIL: cannot read the pins: {error}")
+        return 1
 
     units = floorplan["units"]
     print(f"core {(core[2] - core[0]) / units:.2f} x {(core[3] - core[1]) / units:.2f} um, "
           f"utilization at the floorplan {utilization:.4f}, {len(macros)} macros, scan chains {lengths}")
+    die = reference["die"]
+    print(f"pins: {len(reference['pins'])} pins and the die {die[2] / 1000:.2f} x {die[3] / 1000:.2f} um held to "
+          f"{Path(args.pin_map).name}")
     if spares:
         near, x, y = spares["worst"] or (0, 0, 0)
         print(f"spares: {spares['whole']} whole groups of {spares['groups']} (at least {spares['needed']}), "

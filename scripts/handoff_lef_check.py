@@ -5,6 +5,7 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+import pin_map
 from lef_tech import TechError, least_spacing, read_tech
 
 # DEF orientations as maps of a pin shape's offset from its placement point
@@ -162,6 +163,7 @@ def main():
     parser.add_argument("--obs-layers", nargs="+", required=True,
                         help="layers that must be obstructed over the die but for the pin openings")
     parser.add_argument("--forbidden-layers", nargs="+", required=True, help="layers that must hold no shape")
+    parser.add_argument("--pin-map", required=True, help="the released block's outline and pins, which the LEF keeps")
     args = parser.parse_args()
 
     errors = []
@@ -169,7 +171,8 @@ def main():
         design = read_def(args.def_file)
         macro = read_lef(args.lef, design["units"])
         tech = read_tech(args.tech_lef)
-    except (Failure, TechError, OSError, ValueError, IndexError, KeyError) as error:
+        reference = pin_map.read_map(args.pin_map)
+    except (Failure, TechError, pin_map.Failure, OSError, ValueError, IndexError, KeyError) as error:
         print(f"error: {error}")
         print("LEF CHECK FAIL")
         return 1
@@ -212,6 +215,16 @@ def main():
                 errors.append(f"supply pin {name} is not on {args.supply_layer} alone: {', '.join(wrong) or 'no shape'}")
         else:
             layers.update(shape[0] for shape in ours["shapes"])
+    # RELEASED PINS
+    label = Path(args.pin_map).name
+    abstract = {"units": units, "die": (0, 0) + macro["size"],
+                "pins": [dict(pin, name=name) for name, pin in macro["pins"].items()]}
+    try:
+        errors += [f"pin map: {error}" for error in pin_map.compare_pins(reference, abstract, label)]
+    except pin_map.Failure as error:
+        errors.append(f"pin map: {error}")
+    print(f"lef: {len(reference['pins'])} pins and the die held to {label}")
+
     supplies = {name: pin for name, pin in macro["pins"].items() if pin["use"] in ("POWER", "GROUND")}
     if not any(pin["use"] == "POWER" for pin in supplies.values()) or not any(
             pin["use"] == "GROUND" for pin in supplies.values()):

@@ -132,6 +132,7 @@ Yosys, KLayout, ngspice and the IHP SG13G2 kit (`$PDK_ROOT`). `build/` is the on
 |---|---|
 | `make ci` | The test command: model tests, vectors, the sign-off function checks (lock, design, bench, coverage, mutants), the patched copy's model tests, vectors and bench (`make eco-function`), the flow through global placement with its checks and the equivalence proof, and the own simulation and clock-gating checks |
 | `make place` | Synthesis, floorplan and placement |
+| `make pin-map PIN_MAP_LEF=FILE` | Writes `flow/pins_release_1.1.tsv`, release 1.1's outline and pins, from that release's hand-off LEF; the floorplan and hand-off LEF checks hold the layout to it |
 | `make gds` | The whole flow: routing, the ECO stage, the final views and the GDS |
 | `make signoff` | Rebuilds release 1.1 to GDS and runs its whole sign-off, own checks and hand-off views with their checks; then makes the ECO (`make eco-release`) and does the same for it |
 | `make eco-gds` | The ECO alone: patched copy, its synthesis, the proved cones, the spare mapping and the ECO layout |
