@@ -53,9 +53,10 @@ and hold arcs of the inputs agree with the block's timing within 1 ps. The typic
 2.5 ps everywhere.
 
 Every view is written with the cell views that the flow and the sign-off read, revision 0.1.3 of the kit's
-standard-cell Liberty. The kit installed beside it holds revision 0.1.4, whose cells are slower: on the flag's worst
-path in release 1.2 it gives 0.28 ns less setup slack at the slow corner. A top level timed with 0.1.4 should expect
-the block's paths to read slower than these views.
+standard-cell Liberty. The kit installed beside it holds revision 0.1.4, whose cells are slower: on release 1.2's
+layout the worst setup slack at the slow corner is +0.870 ns with it against sign-off's +1.096 ns, and on the flag's
+worst path it gives 0.28 ns less. A top level timed with 0.1.4 should expect the block's paths to read slower than
+these views. ``make kit-view-setup`` gives that margin for each release.
 
 The port buffers of both releases stand by their loads rather than at their pins: the median input port net runs
 about 370 um into the block, and the ready outputs' nets 114 and 186 um. A trial that places them at their pins is

@@ -301,6 +301,35 @@ Patch                           Fault                                       Firs
 
 Both faults also fail the samples and decisions windows.
 
+Cell views
+~~~~~~~~~~
+
+The power ratios and the clock tree, clock slew and reset tree checks read exactly the sign-off's cell views of each
+corner: the flow's copy of the standard-cell Liberty (revision 0.1.3) and the kit's memory views, whose fast corner
+is at -55 C. ``mk/cell_views.mk`` defines that set once (``signoff_libs``), and the hand-off views and the ECO path
+report read it too. The kit installed beside them holds revision 0.1.4 of the standard-cell Liberty, whose cells are
+slower. ``make kit-view-setup`` times the final netlist at the slow corner in ``func``, with the sign-off run's
+extraction and period, once with each set. The first session must repeat the sign-off's worst setup slack within
+5 ps, so that the second differs from it by the views alone, and the difference is the margin that the release
+record gives against the newer revision. ``kit-view-setup-bad`` gives it the typical corner's views in place of the
+sign-off's, and it must fail.
+
+On release 1.2's layout, with its sign-off run's extraction (8.695 ns):
+
+=========================================  ===========================  ===========================
+Figure                                     Kit's views (0.1.4)          Sign-off's views (0.1.3)
+=========================================  ===========================  ===========================
+Worst setup, slow, ``func``                +0.870 ns                    +1.096 ns (sign-off +1.096)
+Worst clock-tree pin slew, slow            0.148 ns                     0.140 ns
+Worst clock-tree pin slew, typ / fast      0.097 / 0.084 ns             0.090 / 0.075 ns
+Clock skew, slow / typ / fast              0.473 / 0.303 / 0.204 ns     0.446 / 0.282 / 0.189 ns
+Reset tree spread, slow                    0.196 ns                     0.198 ns
+Idle / partial total / partial cells       11.5% / 38.7% / 41.1%        11.5% / 38.7% / 41.1%
+Full load, total                           19.978 mW                    19.550 mW
+=========================================  ===========================  ===========================
+
+The power figures of both columns come from the same simulation runs, at the testbench's default clock of 8.695 ns.
+
 Power ratios
 ~~~~~~~~~~~~
 
@@ -494,6 +523,7 @@ Target                 What it runs                                             
 ``utilization``        The floorplan view from the router's database and the check       2 s
 ``gating-check``       The clock-gating check on the RTL                                 2 s
 ``gating-check-bad``   The same check on the two faulty copies of the RTL                3 s
+``kit-view-setup``     Worst setup at slow with the sign-off's and the kit's views       39 s
 ``own-checks``         ``power``, ``clock-tree``, ``clock-slew``, ``reset-tree``,        7 min 19 s
                        ``utilization`` and ``gating-check``
 ``own-checks-bad``     ``power-bad``, ``clock-tree-bad``, ``clock-slew-bad``,            45 s

@@ -191,9 +191,9 @@ eco-paths: $(ECO_RESULTS)/6_final.def scripts/eco_paths.tcl
 	@mkdir -p $(ECO_DIR)
 	rm -f $(ECO_DIR)/paths.txt
 	for corner in slow typ fast; do \
-	    case $$corner in slow) libs="$(call handoff_libs,slow_1p08V_125C)"; spef=$(ECO_PATH_SPEF_slow);; \
-	        typ) libs="$(call handoff_libs,typ_1p20V_25C)"; spef=$(ECO_PATH_SPEF_typ);; \
-	        fast) libs="$(call handoff_libs,fast_1p32V_m40C)"; spef=$(ECO_PATH_SPEF_fast);; esac; \
+	    case $$corner in slow) libs="$(call signoff_libs,slow_1p08V_125C)"; spef=$(ECO_PATH_SPEF_slow);; \
+	        typ) libs="$(call signoff_libs,typ_1p20V_25C)"; spef=$(ECO_PATH_SPEF_typ);; \
+	        fast) libs="$(call signoff_libs,fast_1p32V_m40C)"; spef=$(ECO_PATH_SPEF_fast);; esac; \
 	    KINGPOST_MODE=func ECO_CORNER=$$corner ECO_LIBS="$$libs" ECO_NETLIST=$(ECO_RESULTS)/6_final.v ECO_SDC=$(SDC) \
 	        ECO_SPEF=$(ECO_SIGNOFF)/parasitics/$$spef.spef ECO_ENDS='$(ECO_ENDS)' sta -no_init -exit scripts/eco_paths.tcl \
 	        > $(ECO_DIR)/paths_$$corner.log 2>&1 || { grep -v "^Warning" $(ECO_DIR)/paths_$$corner.log | tail -5; exit 1; }; \

@@ -20,12 +20,10 @@ HANDOFF_ODB := $(HANDOFF_LAYOUT)/6_final.odb
 HANDOFF_DEF := $(HANDOFF_LAYOUT)/6_final.def
 HANDOFF_GDS := $(HANDOFF_LAYOUT)/6_final.gds
 
-# The flow's and sign-off's cell views, so that the slacks compare with sign-off's. The memories' fast
-# view is at -55 C.
-HANDOFF_CELL_LIB := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
-HANDOFF_SRAM_LIB := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-handoff_libs = $(HANDOFF_CELL_LIB)/sg13g2_stdcell_$(1).lib \
-    $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(HANDOFF_SRAM_LIB)/$(sram)_$(subst m40C,m55C,$(1)).lib)
+# The sign-off's cell views (signoff_libs), so that the slacks compare with sign-off's.
+ifndef signoff_libs
+include mk/cell_views.mk
+endif
 
 HANDOFF_NETLIST := $(HANDOFF_DIR)/kingpost.v
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/kingpost_$(corner).spef)
@@ -79,7 +77,7 @@ $(HANDOFF_DIR)/kingpost.lef: $(HANDOFF_WORK)/kingpost_blocked.lef scripts/handof
 # SDC
 # Each mode is read on the routed netlist with the parasitics of all three corners, where the sign-off
 # helper finds the reference pin of the port budgets.
-handoff_corner_views = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs,$(corner))" \
+handoff_corner_views = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call signoff_libs,$(corner))" \
     HANDOFF_SPEF_$(corner)=$(HANDOFF_DIR)/kingpost_$(corner).spef)
 
 $(HANDOFF_DIR)/kingpost_%.sdc: $(HANDOFF_SOURCE_SDC) flow/handoff_sdc.tcl $(HANDOFF_NETLIST) $(HANDOFF_SPEFS)
@@ -100,7 +98,7 @@ $(HANDOFF_MODEL_SDC): $(HANDOFF_DIR)/kingpost_func.sdc
 	grep -v "^set_driving_cell" $< > $@
 
 $(HANDOFF_DIR)/kingpost_%.lib: $(HANDOFF_MODEL_SDC) $(HANDOFF_DIR)/kingpost_%.spef $(HANDOFF_ODB) flow/handoff_liberty.tcl
-	HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/kingpost_$*.spef \
+	HANDOFF_LIBS="$(call signoff_libs,$*)" HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/kingpost_$*.spef \
 	    HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_CORNER=$* HANDOFF_OUT=$@.tmp HANDOFF_PORTS=$(HANDOFF_WORK)/liberty_$*.ports \
 	    $(call run_pnr,-threads $(HANDOFF_THREADS) flow/handoff_liberty.tcl) > $(HANDOFF_WORK)/liberty_$*.log 2>&1 \
 	    || (grep -v "^Warning" $(HANDOFF_WORK)/liberty_$*.log | tail -20; false)
@@ -167,7 +165,7 @@ handoff-check-pin-access: $(HANDOFF_DIR)/kingpost.lef $(PIN_ACCESS_SCRIPTS)
 	$(call pin_access_check,$<,$(HANDOFF_WORK)/pin_access) | tee $(HANDOFF_WORK)/check_pin_access.txt
 
 # A fresh session reads each hand-off SDC alone, at one corner, with the hand-off netlist and SPEF.
-handoff_timing = HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+handoff_timing = HANDOFF_LIBS="$(call signoff_libs,$(2))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
     HANDOFF_SPEF=$(HANDOFF_DIR)/kingpost_$(2).spef HANDOFF_SDC=$(1) \
     sta -no_init -exit -threads 1 scripts/handoff_timing.tcl > $(3) 2>&1 || true
 handoff_sdc_check = python3 scripts/handoff_sdc_check.py --sdc $(1) --mode $(2) --report $(HANDOFF_REPORT) --session
@@ -281,7 +279,7 @@ handoff-netlist-bad: $(HANDOFF_BAD)/kingpost.v
 HANDOFF_TOY := tests/cases/timing_model_toy
 handoff-liberty-toy: $(HANDOFF_TOY).v $(HANDOFF_TOY).sdc flow/handoff_liberty.tcl scripts/handoff_liberty_check.py
 	@mkdir -p $(HANDOFF_BAD)
-	HANDOFF_LIBS=$(HANDOFF_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib HANDOFF_VERILOG=$(HANDOFF_TOY).v \
+	HANDOFF_LIBS=$(firstword $(call signoff_libs,slow_1p08V_125C)) HANDOFF_VERILOG=$(HANDOFF_TOY).v \
 	    HANDOFF_TOP=toy HANDOFF_SDC=$(HANDOFF_TOY).sdc HANDOFF_CORNER=slow_1p08V_125C \
 	    HANDOFF_OUT=$(HANDOFF_BAD)/toy.lib HANDOFF_PORTS=$(HANDOFF_BAD)/toy.ports \
 	    $(call run_pnr,-threads 1 flow/handoff_liberty.tcl) > $(HANDOFF_BAD)/toy_model.log 2>&1 \

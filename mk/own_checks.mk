@@ -6,11 +6,10 @@ POWER_DIR ?= build/power
 POWER_RESULTS ?= $(or $(RESULTS),build/flow/results/ihp-sg13g2/kingpost/base)
 
 include tools/power.mk
+include mk/cell_views.mk
 
 OWN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OWN_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-corner_libs = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
-    $(foreach sram,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lib/$(sram)_$(or $(2),$(1)).lib)
 OWN_TECH_LEF := $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 OWN_LEFS := $(OWN_TECH_LEF) $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
     $(foreach sram,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lef/$(sram).lef)
@@ -22,7 +21,7 @@ OWN_SDC := constraints/kingpost.sdc
         utilization-bad own-checks own-checks-bad
 
 # POWER RATIOS
-POWER_LIBS := $(call corner_libs,typ_1p20V_25C)
+POWER_LIBS := $(call signoff_libs,typ_1p20V_25C)
 POWER_NETLIST := $(POWER_DIR)/gate/kingpost.v
 POWER_SPEF := $(POWER_RESULTS)/6_final.spef
 POWER_RATIOS := python3 scripts/power_ratios.py
@@ -78,9 +77,9 @@ power-bad: $(addprefix $(POWER_DIR)/,workload.power.json partial.power.json idle
 # The skew bound comes from the memory read path at the slow corner (see the verification note).
 CLOCK_SKEW_BOUND := 0.5
 CLOCK_CORNERS := slow typ fast
-CLOCK_LIBS_slow := $(call corner_libs,slow_1p08V_125C)
-CLOCK_LIBS_typ := $(call corner_libs,typ_1p20V_25C)
-CLOCK_LIBS_fast := $(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+CLOCK_LIBS_slow := $(call signoff_libs,slow_1p08V_125C)
+CLOCK_LIBS_typ := $(call signoff_libs,typ_1p20V_25C)
+CLOCK_LIBS_fast := $(call signoff_libs,fast_1p32V_m40C)
 
 clock_report = KINGPOST_MODE=func CLOCK_LIBS="$(CLOCK_LIBS_$(1))" CLOCK_NETLIST=$(POWER_NETLIST) CLOCK_SDC=$(OWN_SDC) \
     CLOCK_SPEF=$(POWER_SPEF) CLOCK_CORNER=$(1) CLOCK_SKEW_BOUND=$(CLOCK_SKEW_BOUND) CLOCK_EDIT=$(2) \
@@ -202,11 +201,35 @@ utilization-bad: tests/cases/utilization_bad.def $(UTILIZATION_PLAN) scripts/uti
 	@grep -q "^UTILIZATION FAIL" $(POWER_DIR)/utilization_bad.log
 	@echo "utilization-bad: the check fails on the bad outline, as expected"
 
+# MARGIN TO THE KIT'S VIEWS
+# Worst setup at the slow corner in functional mode on the final netlist, with the sign-off run's extraction and
+# period, once with the sign-off's cell views and once with the kit's own (revision 0.1.4), for the release
+# record. The first session must repeat the sign-off's figure. The bad input takes the typical corner's views
+# for the sign-off's, which that comparison must catch.
+KIT_VIEW_RUN ?= $(patsubst %/,%,$(dir $(SLEW_PARASITICS)))
+KIT_VIEW_DIR ?= $(POWER_DIR)/kit-views
+kit_view_setup = python3 scripts/kit_view_setup.py --report $(KIT_VIEW_RUN)/report.json --netlist $(POWER_RESULTS)/6_final.v \
+    --sdc $(OWN_SDC) --spef $(SLEW_SPEF_slow) --script scripts/worst_setup.tcl --signoff-libs $(1) \
+    --kit-libs $(call kit_libs,slow_1p08V_125C) --out $(2)
+
+.PHONY: kit-view-setup kit-view-setup-bad
+kit-view-setup: scripts/kit_view_setup.py scripts/worst_setup.tcl
+	@mkdir -p $(KIT_VIEW_DIR)
+	$(call kit_view_setup,$(call signoff_libs,slow_1p08V_125C),$(KIT_VIEW_DIR)) | tee $(KIT_VIEW_DIR).txt
+
+kit-view-setup-bad: scripts/kit_view_setup.py scripts/worst_setup.tcl
+	@mkdir -p $(KIT_VIEW_DIR)-bad
+	$(call kit_view_setup,$(call signoff_libs,typ_1p20V_25C),$(KIT_VIEW_DIR)-bad) > $(KIT_VIEW_DIR)-bad.log || true
+	cat $(KIT_VIEW_DIR)-bad.log
+	@grep -q "^error: the session with the sign-off's views gives .* against sign-off's" $(KIT_VIEW_DIR)-bad.log
+	@grep -q "^KIT VIEW SETUP FAIL" $(KIT_VIEW_DIR)-bad.log
+	@echo "kit-view-setup-bad: the report fails on the typical corner's views, as expected"
+
 .PHONY: FORCE_OWN
 FORCE_OWN:
 
-own-checks: power clock-tree clock-slew reset-tree utilization gating-check
-own-checks-bad: power-bad clock-tree-bad clock-slew-bad reset-tree-bad utilization-bad gating-check-bad
+own-checks: power clock-tree clock-slew reset-tree utilization gating-check kit-view-setup
+own-checks-bad: power-bad clock-tree-bad clock-slew-bad reset-tree-bad utilization-bad gating-check-bad kit-view-setup-bad
 
 # CLOCK GATING
 # The simulator runs the RTL and looks inside the block: every unit clock must be still and every

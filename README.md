@@ -94,11 +94,10 @@ view against the layout and the sign-off run, and `make handoff-check-bad` shows
   missed: port buffers placed at their pins (still 7.3 ps), other sizes of the output buffer (4.7 to 7.3 ps) and a
   model written without derates and output load (`runs/2026-12-24-liberty-model.rst`). The late arcs are pessimistic
   for setup at the top level by at most 7.3 ps.
-- The project's own timing and power checks (clock tree, clock slew, reset tree, power ratios) read the kit's cell
-  views, revision 0.1.4, while the flow, the sign-off and the hand-off views read the flow's copies, revision 0.1.3.
-  The kit's views are the slower: on the flag's worst path they give 0.28 ns less setup slack at the slow corner, and
-  on the ECO layout the worst clock-tree slew at slow is 0.148 ns with them against 0.140 ns with the flow's. The own
-  checks were not moved to the sign-off's views.
+- The flow, the sign-off, the hand-off views and the project's own timing and power checks read the flow's copy of the
+  standard-cell Liberty, revision 0.1.3, while the kit beside it holds revision 0.1.4, whose cells are slower. On
+  release 1.2's layout the newer views give a worst setup slack of +0.870 ns at the slow corner against sign-off's
+  +1.096 ns (`make kit-view-setup`), so a top level timed with 0.1.4 should expect the block about 0.23 ns slower.
 - The port buffers stand by their loads rather than at their pins (median input port net about 370 um). A trial that
   places them at their pins (`KP_PORT_BUFFERS=1`, `runs/2026-12-24-liberty-model.rst`) is kept for a later release.
 - Eight mutants survive the bench, none of which changes what the ports show (`doc/verification.rst`). The two
