@@ -135,8 +135,20 @@ Sign-off
 ``signoff/kingpost_eco.toml`` includes the specification's limits unchanged and names the patched RTL, the patched
 bench and the patched RTL's netlist (``files.synth``), so that ``equiv`` proves the change. Its ``[frozen]`` table
 starts from release 1.1's final database and keeps the ports, pin shapes and order, outline, placement and base
-layers. The renamed spare flop is listed as an exception, with its reason. The goals are no cell moved or resized, and
-no cell added or removed but the renamed flop, which counts once as each.
+layers. The renamed spare flop is its one exception, by name, with its reason: the ECO script lists the spares that it
+took in ``eco_spares.txt``, and ``make eco-signoff`` passes the flop among them as ``-D eco_flop=NAME``. An ECO that
+took no flop or more than one stops there, since sign-off fails an exception that matches no change, and the
+configuration must then be changed to suit it. The goals are no cell moved or resized, and no cell added or removed
+but the renamed flop, which counts once as each.
+
+On release 1.2's layout the frozen check (``--only frozen``) passes with ``spare_07_07_flop``, the flop that the ECO
+took. With another spare flop's name, ``spare_07_06_flop``, it fails on both counts:
+
+.. code-block:: text
+
+   FAIL  frozen       5 of 7 items passed, 84 s
+           fail placement: 1 changes: spare_07_07_flop (removed)
+           fail listed: 1 frozen.except names that match no change: spare_07_06_flop
 
 The project's own checks run on the ECO layout too: power ratios with the patched bench, the gated-flop count, the scan
 shift and the four-state run, clock slew on the ECO's extraction, and the spare map (``make eco-own``). The hand-off

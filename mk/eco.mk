@@ -102,8 +102,16 @@ ECO_SPARE_LIST := $(ECO_RESULTS)/eco_spares.txt
 
 .PHONY: eco-signoff eco-own eco-handoff eco-spare-map
 
+# The frozen check excepts the one spare flop that the ECO took, by its name in the ECO script's list. Sign-off
+# fails an exception that matches no change, so an ECO that took no flop, or more than one, stops here until
+# the configuration's exception is changed to suit it.
+ECO_FLOP = $(shell awk -F '\t' '$$1 ~ /^spare_[0-9]+_[0-9]+_flop$$/ {print $$1}' $(ECO_SPARE_LIST))
+
 eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/design.json
-	signoff run signoff/kingpost_eco.toml --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS)
+	@test -s $(ECO_SPARE_LIST) || (echo "eco-signoff: $(ECO_SPARE_LIST) is missing or empty"; false)
+	@test $(words $(ECO_FLOP)) -eq 1 || (echo "eco-signoff: the ECO took $(words $(ECO_FLOP)) spare flops $(ECO_FLOP)," \
+	    "and signoff/kingpost_eco.toml excepts exactly one from the frozen check"; false)
+	signoff run signoff/kingpost_eco.toml --out $(ECO_SIGNOFF) -D eco_flop=$(ECO_FLOP) $(SIGNOFF_ARGS)
 
 # OWN CHECKS ON THE ECO LAYOUT
 # Power ratios with the patched RTL and bench, gated flops on the final netlist, scan shift and the

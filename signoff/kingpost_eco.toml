@@ -5,6 +5,9 @@ design = "$build/eco/design.json"
 # A trial layout in another build folder: -D build=FOLDER
 [vars]
 build = "build/flow"
+# The spare flop that the ECO took, from the ECO script's eco_spares.txt: make eco-signoff sets it with
+# -D eco_flop=NAME. Left empty, it matches no change and the frozen check fails.
+eco_flop = ""
 
 # The patched RTL's netlist, so that equiv proves the change.
 [files]
@@ -23,7 +26,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
 reason = "the change is wired onto release 1.1's spare cells, so every cell keeps its master and place and only metal and vias change"
 # The spare flop that holds the new flag takes the synthesized register's name, so that equivalence
 # pairs the two; it keeps its master and place, which base_layers holds.
-except = ["spare_*_flop"]
+except = ["$eco_flop"]
 
 # By name, the renamed spare flop counts once as added and once as removed; no other cell may.
 [[goal]]

@@ -142,5 +142,6 @@ Yosys, KLayout, ngspice and the IHP SG13G2 kit (`$PDK_ROOT`). `build/` is the on
 | `make cases` | Regenerates the test vectors in `tests/cases/` from the model |
 
 A release is `make signoff` from a clean checkout followed by `signoff run signoff/kingpost_eco.toml --release` (for
-release 1.1, `signoff/kingpost.toml`).
+release 1.1, `signoff/kingpost.toml`). An ECO's configuration now takes the spare flop that the ECO took by name, so
+its release run adds `-D eco_flop=NAME` with the flop that `eco_spares.txt` lists, as `make eco-signoff` does.
 CI runs `.ci/run`, which calls `make ci`.
