@@ -15,7 +15,8 @@ POWER_MODELS := -nospecify \
 # Make would drop the chain's inner files, which other targets read again.
 .PRECIOUS: $(POWER_DIR)/rtl/%.log $(POWER_DIR)/gate/%.start.saif $(POWER_DIR)/gate/%.end.saif
 
-power_sim = poppy sim -f $(1) --top kingpost_tb --seed 1 --threads 1 --build-threads 1
+# The testbench runs its clock at POWER_PERIOD (ns) where the includer sets one, else at its own default.
+power_sim = poppy sim -f $(1) --top kingpost_tb --seed 1 --threads 1 --build-threads 1 $(if $(POWER_PERIOD),+period_ns=$(POWER_PERIOD))
 
 # Window of whole slots, from the RTL run; the gate-level runs must print the same one.
 $(POWER_DIR)/rtl/%.log: $(POWER_RTL) $(POWER_BENCH)
