@@ -340,6 +340,28 @@ power is counted. For the two loaded runs it runs from the last sample of the fi
 last slot, so it covers whole slots at the air rate (three of them at full load, two at partial load). For the idle
 run it is the 200,000 cycles after the configuration.
 
+Every run takes the design's clock, the first clock of ``design.json`` (7.142 ns, 140 MHz), which sign-off also gives
+the testbench. The simulation runs get it as ``+period_ns``, so the activity per cycle is the testbench's own and the
+counts fall in a window of real time at that clock, and the power report reads the functional constraints at the same
+period. The testbench prints the period of each run, and the activity step refuses a run at any other period. Sign-off's
+own power check takes its period from the constraints and holds the testbench's clock to it within 1%.
+
+The power tool takes the activity of the clock network from the constraints' clock and that of every other net from
+the runs, so the two periods must agree. Before the runs took the design's clock, they ran at the testbench's default
+of 8.695 ns against constraints at 7.142 ns. On release 1.2's layout, with the sign-off's cell views:
+
+=====================================  ========================  ========================
+Figure                                 Runs at 8.695 ns          Runs at 7.142 ns
+=====================================  ========================  ========================
+Full load, total / standard cells      19.550 / 17.867 mW        23.065 / 21.324 mW
+Idle, standard cells                   2.056 mW                  2.072 mW
+Idle / partial total / partial cells   11.5% / 38.7% / 41.1%     9.7% / 38.0% / 40.0%
+=====================================  ========================  ========================
+
+The idle run is mostly clock tree and hardly moved with the runs' period. With the kit's cell views, the constraints'
+period alone (8.695 ns in release 1.2's run, then 7.142 ns) had moved idle from 1.736 to 2.096 mW, which is why the
+mixed figures read 11.5% for idle.
+
 The simulator counts activity from a given time to the end of a run. Each run is therefore simulated twice on the
 final netlist, once from the window's start and once from its end, and the window's counts are the difference. The
 window times come from a run of the RTL, and both netlist runs must pass and print the same window. The scan inputs
@@ -369,8 +391,9 @@ Partial over full load, total                  39.4%      45%       met
 Partial over full load, standard cells         41.4%      45%       met
 =============================================  =========  ========  ======
 
-The check fails on a missed ratio, on a run that does not pass or prints another window, on a window whose length
-differs from the activity's, and on fewer than 95% of the pins annotated. ``power-bad`` feeds it two bad inputs:
+The check fails on a missed ratio, on a run that does not pass or prints another window or period, on a window whose
+length differs from the activity's, and on fewer than 95% of the pins annotated. ``power-bad`` feeds it three bad
+inputs:
 
 =================================================  ============================================================
 Input                                              Result
@@ -379,6 +402,7 @@ Idle activity taken as full load                   Fails: idle over full load 10
 Idle activity with every clock gate forced open    Fails: idle 36.400 mW, 198.9% of full load
 (1,443 clock nets behind the gates toggle with
 ``clk``)
+The idle runs taken at 8.695 ns                    Fails: the run's clock period is 7.142 ns, not 8.695 ns
 =================================================  ============================================================
 
 The final netlist holds no antenna diodes, so the loads of the 2,004 diodes on the memory inputs that the

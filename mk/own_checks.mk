@@ -5,6 +5,10 @@ PDK_ROOT ?= /opt/pdk
 POWER_DIR ?= build/power
 POWER_RESULTS ?= $(or $(RESULTS),build/flow/results/ihp-sg13g2/kingpost/base)
 
+# Every power figure is at the design's clock, which sign-off also gives the testbench: the simulation runs take
+# it, so the activity per cycle is the testbench's, and the constraints of the power report take it too.
+POWER_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
 include tools/power.mk
 include mk/cell_views.mk
 
@@ -28,7 +32,7 @@ POWER_RATIOS := python3 scripts/power_ratios.py
 
 # Window activity by pin, from the two gate-level runs of each test.
 power_activity = $(POWER_RATIOS) activity --netlist $(POWER_NETLIST) $(addprefix --liberty ,$(POWER_LIBS)) \
-    --rtl-log $(POWER_DIR)/rtl/$(1).log --start $(POWER_DIR)/gate/$(1).start.saif \
+    --period $(POWER_PERIOD) --rtl-log $(POWER_DIR)/rtl/$(1).log --start $(POWER_DIR)/gate/$(1).start.saif \
     --start-log $(POWER_DIR)/gate/$(1).start.log --end $(POWER_DIR)/gate/$(1).end.saif \
     --end-log $(POWER_DIR)/gate/$(1).end.log
 
@@ -37,7 +41,7 @@ $(POWER_DIR)/%.window.saif: $(POWER_DIR)/gate/%.start.saif $(POWER_DIR)/gate/%.e
 	@cat $(POWER_DIR)/$*.window.log
 
 # Instance power at the typical corner, with the routed parasitics.
-power_report = KINGPOST_MODE=func POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(POWER_NETLIST) POWER_SDC=$(OWN_SDC) \
+power_report = KINGPOST_MODE=func KINGPOST_PERIOD=$(POWER_PERIOD) POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(POWER_NETLIST) POWER_SDC=$(OWN_SDC) \
     POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$(1) POWER_OUT=$(2) sta -no_init -exit scripts/power_report.tcl
 
 $(POWER_DIR)/%.power.json: $(POWER_DIR)/%.window.saif scripts/power_report.tcl $(OWN_SDC) $(POWER_SPEF)
@@ -45,7 +49,7 @@ $(POWER_DIR)/%.power.json: $(POWER_DIR)/%.window.saif scripts/power_report.tcl $
 	@mv $@.tmp $@
 	@grep -E "^(saif|unannotated|Total) " $(POWER_DIR)/$*.power.log
 
-power_ratios = $(POWER_RATIOS) report --netlist $(POWER_NETLIST) $(addprefix --liberty ,$(POWER_LIBS)) \
+power_ratios = $(POWER_RATIOS) report --netlist $(POWER_NETLIST) $(addprefix --liberty ,$(POWER_LIBS)) --period $(POWER_PERIOD) \
     --full $(1).power.json --full-log $(1).power.log --partial $(2).power.json --partial-log $(2).power.log \
     --idle $(3).power.json --idle-log $(3).power.log
 
@@ -55,8 +59,9 @@ power: $(addprefix $(POWER_DIR)/,workload.power.json partial.power.json idle.pow
 	    || (cat $(POWER_DIR)/power.txt; false)
 	@cat $(POWER_DIR)/power.txt
 
-# Two bad inputs: the idle run's activity taken as full load, and the idle run with every clock gate
-# forced open. Each must miss a ratio.
+# Three bad inputs: the idle run's activity taken as full load, and the idle run with every clock gate
+# forced open, which must each miss a ratio, and the idle runs taken at the 115 MHz grade's period, which the
+# activity step must refuse. The last --period is the one that counts.
 $(POWER_DIR)/idle_open.window.saif: $(POWER_DIR)/gate/idle.start.saif $(POWER_DIR)/gate/idle.end.saif scripts/power_ratios.py
 	$(call power_activity,idle) --force-gates-open --out $@ > $(POWER_DIR)/idle_open.window.log \
 	    || (cat $(POWER_DIR)/idle_open.window.log; false)
@@ -71,7 +76,11 @@ power-bad: $(addprefix $(POWER_DIR)/,workload.power.json partial.power.json idle
 	cat $(POWER_DIR)/bad_gates_open.log
 	@grep -q "^idle cells / full cells: .* MISSED" $(POWER_DIR)/bad_gates_open.log
 	@grep -q "^POWER RATIOS FAIL" $(POWER_DIR)/bad_gates_open.log
-	@echo "power-bad: both bad inputs fail, as expected"
+	$(call power_activity,idle) --period 8.695 --out $(POWER_DIR)/bad_period.saif > $(POWER_DIR)/bad_period.log || true
+	cat $(POWER_DIR)/bad_period.log
+	@grep -q "^error: .*: the run's clock period is .* ns, not 8.695 ns" $(POWER_DIR)/bad_period.log
+	@grep -q "^POWER RATIOS FAIL" $(POWER_DIR)/bad_period.log
+	@echo "power-bad: all three bad inputs fail, as expected"
 
 # CLOCK TREE
 # The skew bound comes from the memory read path at the slow corner (see the verification note).

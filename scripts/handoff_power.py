@@ -38,6 +38,9 @@ def main():
                          "run make power again")
     data = json.loads(Path(args.power).read_text())
     figures, ratios = data["figures"], data["ratios"]
+    if "period_ns" not in data:
+        raise SystemExit(f"{args.power} gives no clock period: run make power again")
+    period = data["period_ns"]
 
     rows = []
     for key, label, contents in RUNS:
@@ -59,6 +62,7 @@ def main():
     lines = [title, "=" * len(title), "",
              f"The power of the routed block at the typical corner ({args.corner}), on the testbench's activity over",
              "whole slots at the air rate, with the final netlist and its extracted parasitics in functional mode.",
+             f"The clock runs at {1000 / period:.0f} MHz ({period:.3f} ns) in the simulation runs and in the constraints.",
              "The memories are counted at their Liberty power. The through bus carries the detector's traffic, so",
              "it is given apart and left out of every other column and of the ratios, as the specification's",
              "targets ask.", ""]

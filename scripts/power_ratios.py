@@ -177,13 +177,23 @@ def window_of(log):
     return int(found["start"]), int(found["end"])
 
 
-def check_run(log, window):
+def check_period(log, period):
+    # The testbench prints the clock period that it runs.
+    found = re.search(r"^run \S+ seed \d+ period ([\d.]+) ns$", Path(log).read_text(), re.M)
+    if not found:
+        raise Failure(f"{log}: no period line")
+    if abs(float(found.group(1)) - period) > 0.0005:
+        raise Failure(f"{log}: the run's clock period is {found.group(1)} ns, not {period:.3f} ns")
+
+
+def check_run(log, window, period):
     text = Path(log).read_text()
     lines = [line for line in text.splitlines() if line.startswith("BENCH")]
     if not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in lines:
         raise Failure(f"{log}: the run did not pass")
     if window_of(log) != window:
         raise Failure(f"{log}: window {window_of(log)} differs from the RTL run's {window}")
+    check_period(log, period)
 
 
 def forced_open(netlist, nets, directions):
@@ -220,8 +230,9 @@ def write_activity(args):
     directions = read_directions(args.liberty)
     netlist = read_netlist(args.netlist, directions)
     window = window_of(args.rtl_log)
+    check_period(args.rtl_log, args.period)
     for log in (args.start_log, args.end_log):
-        check_run(log, window)
+        check_run(log, window, args.period)
     start_duration, start_nets = read_saif(args.start)
     end_duration, end_nets = read_saif(args.end)
     duration = start_duration - end_duration
@@ -270,7 +281,7 @@ def write_activity(args):
             lines += ["(NET"] + body + [")", ")"]
     lines += [")", ")", ")"]
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print(f"window {window[0]} to {window[1]} ns, {duration / 1000 / args.period:.0f} cycles; "
+    print(f"window {window[0]} to {window[1]} ns, {duration / 1000 / args.period:.0f} cycles at {args.period:.3f} ns; "
           f"{len(nets)} nets, {pins} pins, {missing} without activity")
     return 0
 
@@ -332,6 +343,7 @@ def report(args):
         figures[run] = {"cells": 1e3 * cells, "macros": 1e3 * macros, "total": 1e3 * (cells + macros),
                         "thru": 1e3 * left_out, "annotated": share}
 
+    print(f"clock {args.period:.3f} ns ({1000 / args.period:.1f} MHz), the simulation runs' period")
     print(f"{'run':<8} {'total mW':>9} {'cells mW':>9} {'macros mW':>10} {'thru mW':>8} {'annotated':>10}")
     for run in RUNS:
         figure = figures[run]
@@ -351,7 +363,8 @@ def report(args):
         if ratio > limit:
             misses.append(text)
     if args.json:
-        Path(args.json).write_text(json.dumps({"figures": figures, "ratios": {t: r for t, r, _ in ratios}}, indent=1))
+        Path(args.json).write_text(json.dumps({"period_ns": args.period, "figures": figures,
+                                               "ratios": {t: r for t, r, _ in ratios}}, indent=1))
     if misses:
         print("error: the specification's power ratio missed: " + ", ".join(misses))
         print("POWER RATIOS FAIL")
@@ -372,7 +385,7 @@ def main():
     activity.add_argument("--start-log", required=True)
     activity.add_argument("--end", required=True)
     activity.add_argument("--end-log", required=True)
-    activity.add_argument("--period", type=float, default=8.695)
+    activity.add_argument("--period", type=float, required=True, help="the clock period of the runs, ns")
     activity.add_argument("--force-gates-open", action="store_true")
     activity.add_argument("--out", required=True)
 
@@ -382,6 +395,7 @@ def main():
     for run in RUNS:
         ratios.add_argument(f"--{run}", required=True)
         ratios.add_argument(f"--{run}-log", required=True)
+    ratios.add_argument("--period", type=float, required=True, help="the clock period of the runs, ns")
     ratios.add_argument("--thru-list")
     ratios.add_argument("--json")
     args = parser.parse_args()

@@ -51,7 +51,9 @@ figures.
 | Mutants | 85% all, 70% control | 90.0% all, 80.0% control | whole sign-off, `mutants` |
 
 The power figures are at the typical corner on the final netlist (with the antenna diodes) and its extracted
-parasitics, on the bench's activity over whole slots, with the through bus left out. The decap cells have no signal
+parasitics, on the bench's activity over whole slots, with the through bus left out. Release 1.2's were taken at
+115 MHz. The power runs now take the design's clock (7.142 ns, 140 MHz) with the bench's activity per cycle, as
+sign-off's own power check does (`doc/verification.rst`, Power ratios). The decap cells have no signal
 pins, so that netlist leaves them out; at release 1.0 their Liberty leakage (27 uW) moved the idle ratio by 0.2 point.
 The drop is measured with the top level's TopMetal2 straps every 150 um for each net; `runs/2026-12-24-ir-feed-study.rst`
 shows that even one strap a net keeps each rail within 0.22% on the release 1.0 layout, whose grid is unchanged. The
