@@ -115,7 +115,8 @@ eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/design.json
 
 # OWN CHECKS ON THE ECO LAYOUT
 # Power ratios with the patched RTL and bench, gated flops on the final netlist, scan shift and the
-# four-state run on the final view, clock slew on the ECO sign-off's extraction, and the spare map.
+# four-state run on the final view, clock slew and the margin to the kit's views on the ECO sign-off's
+# extraction, and the spare map.
 ECO_OWN_VARS = POWER_RESULTS=$(ECO_RESULTS) CHECKS_VIEWS=$(ECO_DIR)/views POWER_DIR=$(ECO_DIR)/power \
     CHECKS_DIR=$(ECO_DIR)/checks CHECKS_STAGE=6_final SLEW_PARASITICS=$(ECO_SIGNOFF)/parasitics \
     POWER_RTL="$(ECO_RTL_FILES)" POWER_BENCH=$(ECO_SRC)/tb/kingpost_tb.sv
@@ -135,6 +136,7 @@ eco-own: $(ECO_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory $(ECO_OWN_VARS) xprop-view scan-shift eco-scan-bad
 	$(MAKE) --no-print-directory $(ECO_OWN_VARS) clock-slew
 	$(MAKE) --no-print-directory -j4 $(ECO_OWN_VARS) power
+	$(MAKE) --no-print-directory $(ECO_OWN_VARS) kit-view-setup
 	$(MAKE) --no-print-directory eco-spare-map
 	$(MAKE) --no-print-directory eco-paths
 
