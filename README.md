@@ -79,7 +79,7 @@ view against the layout and the sign-off run, and `make handoff-check-bad` shows
 | View | File | Checked by |
 |---|---|---|
 | GDS | `kingpost.gds` | the whole sign-off's `drc` and `lvs` |
-| LEF | `kingpost.lef` | size, pins, layers and supply pins against the final DEF |
+| LEF | `kingpost.lef` | size, pins, layers and supply pins against the final DEF, and every pin and the die against release 1.1's pin map |
 | Liberty | `kingpost_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib`, functional mode | port arcs against the same session's port timing |
 | Netlist | `kingpost.v`, with the 2,005 antenna diodes | instances and diodes against the DEF |
 | SPEF | `kingpost_CORNER.spef`, the sign-off's own extraction | read back with the SDC |
