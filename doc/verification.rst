@@ -301,6 +301,35 @@ Patch                           Fault                                       Firs
 
 Both faults also fail the samples and decisions windows.
 
+Cell views
+~~~~~~~~~~
+
+The power ratios and the clock tree, clock slew and reset tree checks read exactly the sign-off's cell views of each
+corner: the flow's copy of the standard-cell Liberty (revision 0.1.3) and the kit's memory views, whose fast corner
+is at -55 C. ``mk/cell_views.mk`` defines that set once (``signoff_libs``), and the hand-off views and the ECO path
+report read it too. The kit installed beside them holds revision 0.1.4 of the standard-cell Liberty, whose cells are
+slower. ``make kit-view-setup`` times the final netlist at the slow corner in ``func``, with the sign-off run's
+extraction and period, once with each set. The first session must repeat the sign-off's worst setup slack within
+5 ps, so that the second differs from it by the views alone, and the difference is the margin that the release
+record gives against the newer revision. ``kit-view-setup-bad`` gives it the typical corner's views in place of the
+sign-off's, and it must fail.
+
+On release 1.2's layout, with its sign-off run's extraction (8.695 ns):
+
+=========================================  ===========================  ===========================
+Figure                                     Kit's views (0.1.4)          Sign-off's views (0.1.3)
+=========================================  ===========================  ===========================
+Worst setup, slow, ``func``                +0.870 ns                    +1.096 ns (sign-off +1.096)
+Worst clock-tree pin slew, slow            0.148 ns                     0.140 ns
+Worst clock-tree pin slew, typ / fast      0.097 / 0.084 ns             0.090 / 0.075 ns
+Clock skew, slow / typ / fast              0.473 / 0.303 / 0.204 ns     0.446 / 0.282 / 0.189 ns
+Reset tree spread, slow                    0.196 ns                     0.198 ns
+Idle / partial total / partial cells       11.5% / 38.7% / 41.1%        11.5% / 38.7% / 41.1%
+Full load, total                           19.978 mW                    19.550 mW
+=========================================  ===========================  ===========================
+
+The power figures of both columns come from the same simulation runs, at the testbench's default clock of 8.695 ns.
+
 Power ratios
 ~~~~~~~~~~~~
 
@@ -310,6 +339,28 @@ routed parasitics and the functional-mode constraints, on the testbench's activi
 power is counted. For the two loaded runs it runs from the last sample of the first slot to the last sample of the
 last slot, so it covers whole slots at the air rate (three of them at full load, two at partial load). For the idle
 run it is the 200,000 cycles after the configuration.
+
+Every run takes the design's clock, the first clock of ``design.json`` (7.142 ns, 140 MHz), which sign-off also gives
+the testbench. The simulation runs get it as ``+period_ns``, so the activity per cycle is the testbench's own and the
+counts fall in a window of real time at that clock, and the power report reads the functional constraints at the same
+period. The testbench prints the period of each run, and the activity step refuses a run at any other period. Sign-off's
+own power check takes its period from the constraints and holds the testbench's clock to it within 1%.
+
+The power tool takes the activity of the clock network from the constraints' clock and that of every other net from
+the runs, so the two periods must agree. Before the runs took the design's clock, they ran at the testbench's default
+of 8.695 ns against constraints at 7.142 ns. On release 1.2's layout, with the sign-off's cell views:
+
+=====================================  ========================  ========================
+Figure                                 Runs at 8.695 ns          Runs at 7.142 ns
+=====================================  ========================  ========================
+Full load, total / standard cells      19.550 / 17.867 mW        23.065 / 21.324 mW
+Idle, standard cells                   2.056 mW                  2.072 mW
+Idle / partial total / partial cells   11.5% / 38.7% / 41.1%     9.7% / 38.0% / 40.0%
+=====================================  ========================  ========================
+
+The idle run is mostly clock tree and hardly moved with the runs' period. With the kit's cell views, the constraints'
+period alone (8.695 ns in release 1.2's run, then 7.142 ns) had moved idle from 1.736 to 2.096 mW, which is why the
+mixed figures read 11.5% for idle.
 
 The simulator counts activity from a given time to the end of a run. Each run is therefore simulated twice on the
 final netlist, once from the window's start and once from its end, and the window's counts are the difference. The
@@ -340,8 +391,9 @@ Partial over full load, total                  39.4%      45%       met
 Partial over full load, standard cells         41.4%      45%       met
 =============================================  =========  ========  ======
 
-The check fails on a missed ratio, on a run that does not pass or prints another window, on a window whose length
-differs from the activity's, and on fewer than 95% of the pins annotated. ``power-bad`` feeds it two bad inputs:
+The check fails on a missed ratio, on a run that does not pass or prints another window or period, on a window whose
+length differs from the activity's, and on fewer than 95% of the pins annotated. ``power-bad`` feeds it three bad
+inputs:
 
 =================================================  ============================================================
 Input                                              Result
@@ -350,6 +402,7 @@ Idle activity taken as full load                   Fails: idle over full load 10
 Idle activity with every clock gate forced open    Fails: idle 36.400 mW, 198.9% of full load
 (1,443 clock nets behind the gates toggle with
 ``clk``)
+The idle runs taken at 8.695 ns                    Fails: the run's clock period is 7.142 ns, not 8.695 ns
 =================================================  ============================================================
 
 The final netlist holds no antenna diodes, so the loads of the 2,004 diodes on the memory inputs that the
@@ -494,6 +547,7 @@ Target                 What it runs                                             
 ``utilization``        The floorplan view from the router's database and the check       2 s
 ``gating-check``       The clock-gating check on the RTL                                 2 s
 ``gating-check-bad``   The same check on the two faulty copies of the RTL                3 s
+``kit-view-setup``     Worst setup at slow with the sign-off's and the kit's views       39 s
 ``own-checks``         ``power``, ``clock-tree``, ``clock-slew``, ``reset-tree``,        7 min 19 s
                        ``utilization`` and ``gating-check``
 ``own-checks-bad``     ``power-bad``, ``clock-tree-bad``, ``clock-slew-bad``,            45 s

@@ -102,12 +102,21 @@ ECO_SPARE_LIST := $(ECO_RESULTS)/eco_spares.txt
 
 .PHONY: eco-signoff eco-own eco-handoff eco-spare-map
 
+# The frozen check excepts the one spare flop that the ECO took, by its name in the ECO script's list. Sign-off
+# fails an exception that matches no change, so an ECO that took no flop, or more than one, stops here until
+# the configuration's exception is changed to suit it.
+ECO_FLOP = $(shell awk -F '\t' '$$1 ~ /^spare_[0-9]+_[0-9]+_flop$$/ {print $$1}' $(ECO_SPARE_LIST))
+
 eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/design.json
-	signoff run signoff/kingpost_eco.toml --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS)
+	@test -s $(ECO_SPARE_LIST) || (echo "eco-signoff: $(ECO_SPARE_LIST) is missing or empty"; false)
+	@test $(words $(ECO_FLOP)) -eq 1 || (echo "eco-signoff: the ECO took $(words $(ECO_FLOP)) spare flops $(ECO_FLOP)," \
+	    "and signoff/kingpost_eco.toml excepts exactly one from the frozen check"; false)
+	signoff run signoff/kingpost_eco.toml --out $(ECO_SIGNOFF) -D eco_flop=$(ECO_FLOP) $(SIGNOFF_ARGS)
 
 # OWN CHECKS ON THE ECO LAYOUT
 # Power ratios with the patched RTL and bench, gated flops on the final netlist, scan shift and the
-# four-state run on the final view, clock slew on the ECO sign-off's extraction, and the spare map.
+# four-state run on the final view, clock slew and the margin to the kit's views on the ECO sign-off's
+# extraction, and the spare map.
 ECO_OWN_VARS = POWER_RESULTS=$(ECO_RESULTS) CHECKS_VIEWS=$(ECO_DIR)/views POWER_DIR=$(ECO_DIR)/power \
     CHECKS_DIR=$(ECO_DIR)/checks CHECKS_STAGE=6_final SLEW_PARASITICS=$(ECO_SIGNOFF)/parasitics \
     POWER_RTL="$(ECO_RTL_FILES)" POWER_BENCH=$(ECO_SRC)/tb/kingpost_tb.sv
@@ -127,6 +136,7 @@ eco-own: $(ECO_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory $(ECO_OWN_VARS) xprop-view scan-shift eco-scan-bad
 	$(MAKE) --no-print-directory $(ECO_OWN_VARS) clock-slew
 	$(MAKE) --no-print-directory -j4 $(ECO_OWN_VARS) power
+	$(MAKE) --no-print-directory $(ECO_OWN_VARS) kit-view-setup
 	$(MAKE) --no-print-directory eco-spare-map
 	$(MAKE) --no-print-directory eco-paths
 
@@ -191,9 +201,9 @@ eco-paths: $(ECO_RESULTS)/6_final.def scripts/eco_paths.tcl
 	@mkdir -p $(ECO_DIR)
 	rm -f $(ECO_DIR)/paths.txt
 	for corner in slow typ fast; do \
-	    case $$corner in slow) libs="$(call handoff_libs,slow_1p08V_125C)"; spef=$(ECO_PATH_SPEF_slow);; \
-	        typ) libs="$(call handoff_libs,typ_1p20V_25C)"; spef=$(ECO_PATH_SPEF_typ);; \
-	        fast) libs="$(call handoff_libs,fast_1p32V_m40C)"; spef=$(ECO_PATH_SPEF_fast);; esac; \
+	    case $$corner in slow) libs="$(call signoff_libs,slow_1p08V_125C)"; spef=$(ECO_PATH_SPEF_slow);; \
+	        typ) libs="$(call signoff_libs,typ_1p20V_25C)"; spef=$(ECO_PATH_SPEF_typ);; \
+	        fast) libs="$(call signoff_libs,fast_1p32V_m40C)"; spef=$(ECO_PATH_SPEF_fast);; esac; \
 	    KINGPOST_MODE=func ECO_CORNER=$$corner ECO_LIBS="$$libs" ECO_NETLIST=$(ECO_RESULTS)/6_final.v ECO_SDC=$(SDC) \
 	        ECO_SPEF=$(ECO_SIGNOFF)/parasitics/$$spef.spef ECO_ENDS='$(ECO_ENDS)' sta -no_init -exit scripts/eco_paths.tcl \
 	        > $(ECO_DIR)/paths_$$corner.log 2>&1 || { grep -v "^Warning" $(ECO_DIR)/paths_$$corner.log | tail -5; exit 1; }; \

@@ -5,12 +5,15 @@ PDK_ROOT ?= /opt/pdk
 POWER_DIR ?= build/power
 POWER_RESULTS ?= $(or $(RESULTS),build/flow/results/ihp-sg13g2/kingpost/base)
 
+# Every power figure is at the design's clock, which sign-off also gives the testbench: the simulation runs take
+# it, so the activity per cycle is the testbench's, and the constraints of the power report take it too.
+POWER_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
 include tools/power.mk
+include mk/cell_views.mk
 
 OWN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OWN_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-corner_libs = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
-    $(foreach sram,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lib/$(sram)_$(or $(2),$(1)).lib)
 OWN_TECH_LEF := $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 OWN_LEFS := $(OWN_TECH_LEF) $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
     $(foreach sram,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lef/$(sram).lef)
@@ -22,14 +25,14 @@ OWN_SDC := constraints/kingpost.sdc
         utilization-bad own-checks own-checks-bad
 
 # POWER RATIOS
-POWER_LIBS := $(call corner_libs,typ_1p20V_25C)
+POWER_LIBS := $(call signoff_libs,typ_1p20V_25C)
 POWER_NETLIST := $(POWER_DIR)/gate/kingpost.v
 POWER_SPEF := $(POWER_RESULTS)/6_final.spef
 POWER_RATIOS := python3 scripts/power_ratios.py
 
 # Window activity by pin, from the two gate-level runs of each test.
 power_activity = $(POWER_RATIOS) activity --netlist $(POWER_NETLIST) $(addprefix --liberty ,$(POWER_LIBS)) \
-    --rtl-log $(POWER_DIR)/rtl/$(1).log --start $(POWER_DIR)/gate/$(1).start.saif \
+    --period $(POWER_PERIOD) --rtl-log $(POWER_DIR)/rtl/$(1).log --start $(POWER_DIR)/gate/$(1).start.saif \
     --start-log $(POWER_DIR)/gate/$(1).start.log --end $(POWER_DIR)/gate/$(1).end.saif \
     --end-log $(POWER_DIR)/gate/$(1).end.log
 
@@ -38,7 +41,7 @@ $(POWER_DIR)/%.window.saif: $(POWER_DIR)/gate/%.start.saif $(POWER_DIR)/gate/%.e
 	@cat $(POWER_DIR)/$*.window.log
 
 # Instance power at the typical corner, with the routed parasitics.
-power_report = KINGPOST_MODE=func POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(POWER_NETLIST) POWER_SDC=$(OWN_SDC) \
+power_report = KINGPOST_MODE=func KINGPOST_PERIOD=$(POWER_PERIOD) POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(POWER_NETLIST) POWER_SDC=$(OWN_SDC) \
     POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$(1) POWER_OUT=$(2) sta -no_init -exit scripts/power_report.tcl
 
 $(POWER_DIR)/%.power.json: $(POWER_DIR)/%.window.saif scripts/power_report.tcl $(OWN_SDC) $(POWER_SPEF)
@@ -46,7 +49,7 @@ $(POWER_DIR)/%.power.json: $(POWER_DIR)/%.window.saif scripts/power_report.tcl $
 	@mv $@.tmp $@
 	@grep -E "^(saif|unannotated|Total) " $(POWER_DIR)/$*.power.log
 
-power_ratios = $(POWER_RATIOS) report --netlist $(POWER_NETLIST) $(addprefix --liberty ,$(POWER_LIBS)) \
+power_ratios = $(POWER_RATIOS) report --netlist $(POWER_NETLIST) $(addprefix --liberty ,$(POWER_LIBS)) --period $(POWER_PERIOD) \
     --full $(1).power.json --full-log $(1).power.log --partial $(2).power.json --partial-log $(2).power.log \
     --idle $(3).power.json --idle-log $(3).power.log
 
@@ -56,8 +59,9 @@ power: $(addprefix $(POWER_DIR)/,workload.power.json partial.power.json idle.pow
 	    || (cat $(POWER_DIR)/power.txt; false)
 	@cat $(POWER_DIR)/power.txt
 
-# Two bad inputs: the idle run's activity taken as full load, and the idle run with every clock gate
-# forced open. Each must miss a ratio.
+# Three bad inputs: the idle run's activity taken as full load, and the idle run with every clock gate
+# forced open, which must each miss a ratio, and the idle runs taken at the 115 MHz grade's period, which the
+# activity step must refuse. The last --period is the one that counts.
 $(POWER_DIR)/idle_open.window.saif: $(POWER_DIR)/gate/idle.start.saif $(POWER_DIR)/gate/idle.end.saif scripts/power_ratios.py
 	$(call power_activity,idle) --force-gates-open --out $@ > $(POWER_DIR)/idle_open.window.log \
 	    || (cat $(POWER_DIR)/idle_open.window.log; false)
@@ -72,15 +76,19 @@ power-bad: $(addprefix $(POWER_DIR)/,workload.power.json partial.power.json idle
 	cat $(POWER_DIR)/bad_gates_open.log
 	@grep -q "^idle cells / full cells: .* MISSED" $(POWER_DIR)/bad_gates_open.log
 	@grep -q "^POWER RATIOS FAIL" $(POWER_DIR)/bad_gates_open.log
-	@echo "power-bad: both bad inputs fail, as expected"
+	$(call power_activity,idle) --period 8.695 --out $(POWER_DIR)/bad_period.saif > $(POWER_DIR)/bad_period.log || true
+	cat $(POWER_DIR)/bad_period.log
+	@grep -q "^error: .*: the run's clock period is .* ns, not 8.695 ns" $(POWER_DIR)/bad_period.log
+	@grep -q "^POWER RATIOS FAIL" $(POWER_DIR)/bad_period.log
+	@echo "power-bad: all three bad inputs fail, as expected"
 
 # CLOCK TREE
 # The skew bound comes from the memory read path at the slow corner (see the verification note).
 CLOCK_SKEW_BOUND := 0.5
 CLOCK_CORNERS := slow typ fast
-CLOCK_LIBS_slow := $(call corner_libs,slow_1p08V_125C)
-CLOCK_LIBS_typ := $(call corner_libs,typ_1p20V_25C)
-CLOCK_LIBS_fast := $(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+CLOCK_LIBS_slow := $(call signoff_libs,slow_1p08V_125C)
+CLOCK_LIBS_typ := $(call signoff_libs,typ_1p20V_25C)
+CLOCK_LIBS_fast := $(call signoff_libs,fast_1p32V_m40C)
 
 clock_report = KINGPOST_MODE=func CLOCK_LIBS="$(CLOCK_LIBS_$(1))" CLOCK_NETLIST=$(POWER_NETLIST) CLOCK_SDC=$(OWN_SDC) \
     CLOCK_SPEF=$(POWER_SPEF) CLOCK_CORNER=$(1) CLOCK_SKEW_BOUND=$(CLOCK_SKEW_BOUND) CLOCK_EDIT=$(2) \
@@ -202,11 +210,35 @@ utilization-bad: tests/cases/utilization_bad.def $(UTILIZATION_PLAN) scripts/uti
 	@grep -q "^UTILIZATION FAIL" $(POWER_DIR)/utilization_bad.log
 	@echo "utilization-bad: the check fails on the bad outline, as expected"
 
+# MARGIN TO THE KIT'S VIEWS
+# Worst setup at the slow corner in functional mode on the final netlist, with the sign-off run's extraction and
+# period, once with the sign-off's cell views and once with the kit's own (revision 0.1.4), for the release
+# record. The first session must repeat the sign-off's figure. The bad input takes the typical corner's views
+# for the sign-off's, which that comparison must catch.
+KIT_VIEW_RUN ?= $(patsubst %/,%,$(dir $(SLEW_PARASITICS)))
+KIT_VIEW_DIR ?= $(POWER_DIR)/kit-views
+kit_view_setup = python3 scripts/kit_view_setup.py --report $(KIT_VIEW_RUN)/report.json --netlist $(POWER_RESULTS)/6_final.v \
+    --sdc $(OWN_SDC) --spef $(SLEW_SPEF_slow) --script scripts/worst_setup.tcl --signoff-libs $(1) \
+    --kit-libs $(call kit_libs,slow_1p08V_125C) --out $(2)
+
+.PHONY: kit-view-setup kit-view-setup-bad
+kit-view-setup: scripts/kit_view_setup.py scripts/worst_setup.tcl
+	@mkdir -p $(KIT_VIEW_DIR)
+	$(call kit_view_setup,$(call signoff_libs,slow_1p08V_125C),$(KIT_VIEW_DIR)) | tee $(KIT_VIEW_DIR).txt
+
+kit-view-setup-bad: scripts/kit_view_setup.py scripts/worst_setup.tcl
+	@mkdir -p $(KIT_VIEW_DIR)-bad
+	$(call kit_view_setup,$(call signoff_libs,typ_1p20V_25C),$(KIT_VIEW_DIR)-bad) > $(KIT_VIEW_DIR)-bad.log || true
+	cat $(KIT_VIEW_DIR)-bad.log
+	@grep -q "^error: the session with the sign-off's views gives .* against sign-off's" $(KIT_VIEW_DIR)-bad.log
+	@grep -q "^KIT VIEW SETUP FAIL" $(KIT_VIEW_DIR)-bad.log
+	@echo "kit-view-setup-bad: the report fails on the typical corner's views, as expected"
+
 .PHONY: FORCE_OWN
 FORCE_OWN:
 
-own-checks: power clock-tree clock-slew reset-tree utilization gating-check
-own-checks-bad: power-bad clock-tree-bad clock-slew-bad reset-tree-bad utilization-bad gating-check-bad
+own-checks: power clock-tree clock-slew reset-tree utilization gating-check kit-view-setup
+own-checks-bad: power-bad clock-tree-bad clock-slew-bad reset-tree-bad utilization-bad gating-check-bad kit-view-setup-bad
 
 # CLOCK GATING
 # The simulator runs the RTL and looks inside the block: every unit clock must be still and every

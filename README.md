@@ -51,7 +51,9 @@ figures.
 | Mutants | 85% all, 70% control | 90.0% all, 80.0% control | whole sign-off, `mutants` |
 
 The power figures are at the typical corner on the final netlist (with the antenna diodes) and its extracted
-parasitics, on the bench's activity over whole slots, with the through bus left out. The decap cells have no signal
+parasitics, on the bench's activity over whole slots, with the through bus left out. Release 1.2's were taken at
+115 MHz. The power runs now take the design's clock (7.142 ns, 140 MHz) with the bench's activity per cycle, as
+sign-off's own power check does (`doc/verification.rst`, Power ratios). The decap cells have no signal
 pins, so that netlist leaves them out; at release 1.0 their Liberty leakage (27 uW) moved the idle ratio by 0.2 point.
 The drop is measured with the top level's TopMetal2 straps every 150 um for each net; `runs/2026-12-24-ir-feed-study.rst`
 shows that even one strap a net keeps each rail within 0.22% on the release 1.0 layout, whose grid is unchanged. The
@@ -77,7 +79,7 @@ view against the layout and the sign-off run, and `make handoff-check-bad` shows
 | View | File | Checked by |
 |---|---|---|
 | GDS | `kingpost.gds` | the whole sign-off's `drc` and `lvs` |
-| LEF | `kingpost.lef` | size, pins, layers and supply pins against the final DEF |
+| LEF | `kingpost.lef` | size, pins, layers and supply pins against the final DEF, and every pin and the die against release 1.1's pin map |
 | Liberty | `kingpost_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib`, functional mode | port arcs against the same session's port timing |
 | Netlist | `kingpost.v`, with the 2,005 antenna diodes | instances and diodes against the DEF |
 | SPEF | `kingpost_CORNER.spef`, the sign-off's own extraction | read back with the SDC |
@@ -94,11 +96,10 @@ view against the layout and the sign-off run, and `make handoff-check-bad` shows
   missed: port buffers placed at their pins (still 7.3 ps), other sizes of the output buffer (4.7 to 7.3 ps) and a
   model written without derates and output load (`runs/2026-12-24-liberty-model.rst`). The late arcs are pessimistic
   for setup at the top level by at most 7.3 ps.
-- The project's own timing and power checks (clock tree, clock slew, reset tree, power ratios) read the kit's cell
-  views, revision 0.1.4, while the flow, the sign-off and the hand-off views read the flow's copies, revision 0.1.3.
-  The kit's views are the slower: on the flag's worst path they give 0.28 ns less setup slack at the slow corner, and
-  on the ECO layout the worst clock-tree slew at slow is 0.148 ns with them against 0.140 ns with the flow's. The own
-  checks were not moved to the sign-off's views.
+- The flow, the sign-off, the hand-off views and the project's own timing and power checks read the flow's copy of the
+  standard-cell Liberty, revision 0.1.3, while the kit beside it holds revision 0.1.4, whose cells are slower. On
+  release 1.2's layout the newer views give a worst setup slack of +0.870 ns at the slow corner against sign-off's
+  +1.096 ns (`make kit-view-setup`), so a top level timed with 0.1.4 should expect the block about 0.23 ns slower.
 - The port buffers stand by their loads rather than at their pins (median input port net about 370 um). A trial that
   places them at their pins (`KP_PORT_BUFFERS=1`, `runs/2026-12-24-liberty-model.rst`) is kept for a later release.
 - Eight mutants survive the bench, none of which changes what the ports show (`doc/verification.rst`). The two
@@ -132,6 +133,7 @@ Yosys, KLayout, ngspice and the IHP SG13G2 kit (`$PDK_ROOT`). `build/` is the on
 |---|---|
 | `make ci` | The test command: model tests, vectors, the sign-off function checks (lock, design, bench, coverage, mutants), the patched copy's model tests, vectors and bench (`make eco-function`), the flow through global placement with its checks and the equivalence proof, and the own simulation and clock-gating checks |
 | `make place` | Synthesis, floorplan and placement |
+| `make pin-map PIN_MAP_LEF=FILE` | Writes `flow/pins_release_1.1.tsv`, release 1.1's outline and pins, from that release's hand-off LEF; the floorplan and hand-off LEF checks hold the layout to it |
 | `make gds` | The whole flow: routing, the ECO stage, the final views and the GDS |
 | `make signoff` | Rebuilds release 1.1 to GDS and runs its whole sign-off, own checks and hand-off views with their checks; then makes the ECO (`make eco-release`) and does the same for it |
 | `make eco-gds` | The ECO alone: patched copy, its synthesis, the proved cones, the spare mapping and the ECO layout |
@@ -142,5 +144,6 @@ Yosys, KLayout, ngspice and the IHP SG13G2 kit (`$PDK_ROOT`). `build/` is the on
 | `make cases` | Regenerates the test vectors in `tests/cases/` from the model |
 
 A release is `make signoff` from a clean checkout followed by `signoff run signoff/kingpost_eco.toml --release` (for
-release 1.1, `signoff/kingpost.toml`).
+release 1.1, `signoff/kingpost.toml`). An ECO's configuration now takes the spare flop that the ECO took by name, so
+its release run adds `-D eco_flop=NAME` with the flop that `eco_spares.txt` lists, as `make eco-signoff` does.
 CI runs `.ci/run`, which calls `make ci`.
