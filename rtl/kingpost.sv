@@ -434,17 +434,23 @@ module kingpost #(
 
     // SLOT BUFFERS
     // Each buffer belongs to the sample writer unless it holds the slot being processed.
-    logic slot0_processing;
-    logic slot1_processing;
+    logic       slot0_processing;
+    logic       slot1_processing;
+    logic [1:0] slot_enable;
+    logic [1:0] slot_read;
 
     assign slot0_processing = processing && !processing_buf;
     assign slot1_processing = processing && processing_buf;
+    assign slot_enable[0] = slot0_processing ? read : buf_wr_en[0];
+    assign slot_enable[1] = slot1_processing ? read : buf_wr_en[1];
+    assign slot_read[0] = slot0_processing && read;
+    assign slot_read[1] = slot1_processing && read;
 
     kp_sram_512x64 u_slot0 (
         .clk(clk),
-        .enable(slot0_processing ? read : buf_wr_en[0]),
+        .enable(slot_enable[0]),
         .write(!slot0_processing && buf_wr_en[0]),
-        .read(slot0_processing && read),
+        .read(slot_read[0]),
         .addr(slot0_processing ? read_addr : buf_wr_addr),
         .wdata(buf_wr_data),
         .rdata(slot0_rdata)
@@ -452,9 +458,9 @@ module kingpost #(
 
     kp_sram_512x64 u_slot1 (
         .clk(clk),
-        .enable(slot1_processing ? read : buf_wr_en[1]),
+        .enable(slot_enable[1]),
         .write(!slot1_processing && buf_wr_en[1]),
-        .read(slot1_processing && read),
+        .read(slot_read[1]),
         .addr(slot1_processing ? read_addr : buf_wr_addr),
         .wdata(buf_wr_data),
         .rdata(slot1_rdata)
@@ -463,12 +469,14 @@ module kingpost #(
     // REPLICA MEMORIES
     // Correlation reads only the active cells' memories, and a convolution writes its own cell's.
     logic [CELLS-1:0] replica_read;
+    logic [CELLS-1:0] replica_enable;
 
     assign replica_read = {CELLS{read}} & cfg_mask;
+    assign replica_enable = replica_write | replica_read;
 
     kp_sram_512x64 u_rep0 (
         .clk(clk),
-        .enable(replica_write[0] || replica_read[0]),
+        .enable(replica_enable[0]),
         .write(replica_write[0]),
         .read(replica_read[0]),
         .addr(replica_write[0] ? replica_addr : read_addr),
@@ -478,7 +486,7 @@ module kingpost #(
 
     kp_sram_512x64 u_rep1 (
         .clk(clk),
-        .enable(replica_write[1] || replica_read[1]),
+        .enable(replica_enable[1]),
         .write(replica_write[1]),
         .read(replica_read[1]),
         .addr(replica_write[1] ? replica_addr : read_addr),
@@ -488,7 +496,7 @@ module kingpost #(
 
     kp_sram_512x64 u_rep2 (
         .clk(clk),
-        .enable(replica_write[2] || replica_read[2]),
+        .enable(replica_enable[2]),
         .write(replica_write[2]),
         .read(replica_read[2]),
         .addr(replica_write[2] ? replica_addr : read_addr),
@@ -498,7 +506,7 @@ module kingpost #(
 
     kp_sram_512x64 u_rep3 (
         .clk(clk),
-        .enable(replica_write[3] || replica_read[3]),
+        .enable(replica_enable[3]),
         .write(replica_write[3]),
         .read(replica_read[3]),
         .addr(replica_write[3] ? replica_addr : read_addr),
@@ -551,5 +559,18 @@ module kingpost #(
     assert property (@(posedge clk) disable iff (reset_n !== 1'b1) residual_valid == (lane_issue[0] && lane_correlate));
     assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !residual_valid || (residual_odd == event_odd));
     assert property (@(posedge clk) disable iff (reset_n !== 1'b1) chip_valid == chip_shift);
+
+    // MEMORY READ SPACING
+    // A 512x64 read is timed over two cycles, so a macro that is read at one edge must stay idle at the
+    // next, or its output would change before the capture registers take it.
+    slot0_idle_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+        slot_enable[0] && slot_read[0] |=> !slot_enable[0]);
+    slot1_idle_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+        slot_enable[1] && slot_read[1] |=> !slot_enable[1]);
+
+    for (genvar c = 0; c < CELLS; c++) begin : g_replica_spacing
+        replica_idle_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+            replica_enable[c] && replica_read[c] |=> !replica_enable[c]);
+    end
 
 endmodule
