@@ -23,8 +23,11 @@ package kp_pkg;
     localparam int SHIFT_WIDTH = 5;
 
     // REPLICA READ PATH
-    // Cycles from a word's read address to the lane input register holding its odd chip.
-    localparam int REPLICA_DEPTH = 7;
+    // Cycles of a 512x64 read. The capture registers load at the READ_CYCLES-th edge after the read edge.
+    localparam int READ_CYCLES = 2;
+    // Cycles from a word's read address to the lane input register holding its odd chip: the read, then
+    // capture, transport, sum, weighting and lane input for the even chip, and one more for the odd chip.
+    localparam int REPLICA_DEPTH = READ_CYCLES + 6;
     localparam int CHIPGEN_LATENCY = 5;
     // A chip issued in cycle t is loaded into the lane inputs at the end of cycle t + LANE_LOAD.
     localparam int LANE_LOAD = REPLICA_DEPTH - 2;

@@ -19,10 +19,11 @@ module kp_repsum
 );
 
     // UNIT CLOCK
-    logic unit_clk;
-    logic read_done;        // memory output valid (cycle 1)
-    logic even_next;        // capture holds a new word (cycle 2)
-    logic odd_next;         // capture holds its odd chip for transport (cycle 3)
+    logic                   unit_clk;
+    logic [READ_CYCLES-1:0] read_cycle;     // bit k: cycle k + 1 of a read
+    logic                   read_done;      // last cycle of a read, the capture loads at its end
+    logic                   even_next;      // capture holds a new word (cycle 3)
+    logic                   odd_next;       // capture holds its odd chip for transport (cycle 4)
     logic transport_valid;
     logic transport_odd;
     logic sum_valid;
@@ -32,27 +33,36 @@ module kp_repsum
 
     kp_clock_gate u_gate (
         .clk(clk),
-        .enable(read || read_done || even_next || odd_next || transport_valid || sum_valid || stage_valid
-                || residual_valid),
+        .enable(read || (|read_cycle) || even_next || odd_next || transport_valid || sum_valid || stage_valid),
         .test_enable(test_enable),
         .gclk(unit_clk)
     );
 
     always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_done <= 1'b0;
+            read_cycle <= '0;
             even_next <= 1'b0;
             odd_next <= 1'b0;
         end else begin
-            read_done <= read;
+            read_cycle[0] <= read;
+            for (int k = 1; k < READ_CYCLES; k++) begin
+                read_cycle[k] <= read_cycle[k-1];
+            end
             even_next <= read_done;
             odd_next <= even_next;
         end
     end
 
-    // CAPTURE, CYCLE 2
+    assign read_done = read_cycle[READ_CYCLES-1];
+
+    // CAPTURE, CYCLE 3
     // Macro outputs go straight into these registers, which sit at the macro pins and hold the
-    // word for two cycles.
+    // word for two cycles. They load at the second edge after the read edge, and the constraints
+    // give the path from the macro outputs two cycles. That holds only because a macro is never
+    // accessed in the cycle after its read, so its output stays put until the capture.
+    logic          load_slot0;
+    logic          load_slot1;
+    logic [CELLS-1:0] load_replica;
     logic [47:0]   capture_slot0;
     logic [47:0]   capture_slot1;
     logic [63:0]   capture_replica [CELLS];
@@ -81,10 +91,14 @@ module kp_repsum
         end
     end
 
+    assign load_slot0 = read_done && !read_slot;
+    assign load_slot1 = read_done && read_slot;
+    assign load_replica = {CELLS{read_done}} & active;
+
     always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             capture_slot0 <= '0;
-        end else if (read_done && !read_slot) begin
+        end else if (load_slot0) begin
             capture_slot0 <= slot0_data;
         end
     end
@@ -92,7 +106,7 @@ module kp_repsum
     always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             capture_slot1 <= '0;
-        end else if (read_done && read_slot) begin
+        end else if (load_slot1) begin
             capture_slot1 <= slot1_data;
         end
     end
@@ -101,13 +115,13 @@ module kp_repsum
         always_ff @(posedge unit_clk or negedge rst_n) begin
             if (!rst_n) begin
                 capture_replica[c] <= '0;
-            end else if (read_done && active[c]) begin
+            end else if (load_replica[c]) begin
                 capture_replica[c] <= replica_data[64*c +: 64];
             end
         end
     end
 
-    // TRANSPORT, CYCLE 3
+    // TRANSPORT, CYCLE 4
     // The own replica is dropped here together with the inactive ones, whose memories were not read.
     logic [47:0]                  capture_sample;
     logic [2*SAMPLE_WIDTH-1:0]    sample_half;
@@ -157,7 +171,7 @@ module kp_repsum
         end
     end
 
-    // REPLICA SUM, CYCLE 4
+    // REPLICA SUM, CYCLE 5
     // The negated sum of the other cells' replicas, -(Z - z_c).
     logic signed [OTHERS_WIDTH-1:0] negated_i;
     logic signed [OTHERS_WIDTH-1:0] negated_q;
@@ -196,7 +210,7 @@ module kp_repsum
         end
     end
 
-    // WEIGHTING AND RESIDUAL, CYCLE 5
+    // WEIGHTING AND RESIDUAL, CYCLE 6
     // r = sat12(y - rnd(w d, 8)) with d = -others is formed as one sum, floor((256 y + w others + 128
     // - [others <= 0]) / 256), so that rounding, subtraction and the product share one carry chain.
     localparam int WIDE = 2*SAMPLE_WIDTH + 4;
@@ -250,30 +264,8 @@ module kp_repsum
         end
     end
 
-    // RESERVE STAGE
-    // A depth of 8 places one more register between this pipeline and the lanes.
-    if (REPLICA_DEPTH == 7) begin : g_direct
-        assign residual = stage_residual;
-        assign residual_valid = stage_valid;
-        assign residual_odd = stage_odd;
-    end else begin : g_reserve
-        always_ff @(posedge unit_clk or negedge rst_n) begin
-            if (!rst_n) begin
-                residual_valid <= 1'b0;
-                residual_odd <= 1'b0;
-            end else begin
-                residual_valid <= stage_valid;
-                residual_odd <= stage_odd;
-            end
-        end
-
-        always_ff @(posedge unit_clk or negedge rst_n) begin
-            if (!rst_n) begin
-                residual <= '0;
-            end else if (stage_valid) begin
-                residual <= stage_residual;
-            end
-        end
-    end
+    assign residual = stage_residual;
+    assign residual_valid = stage_valid;
+    assign residual_odd = stage_odd;
 
 endmodule

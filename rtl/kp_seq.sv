@@ -70,6 +70,9 @@ module kp_seq
     // The first item may issue this many cycles after the load command, so that it reaches the
     // lanes just as the tap file is complete.
     localparam int LOAD_LEAD = TAP_LOAD_CYCLES - LANE_LOAD;
+    // Between two convolutions the next tap-file load overwrites tap 0 at the end of its fourth cycle, so
+    // it starts only when the last item of the previous cell reaches the lanes by then.
+    localparam int GAP_CYCLES = LANE_LOAD - 4;
 
     function automatic logic [1:0] first_cell(input logic [CELLS-1:0] mask);
         first_cell = '0;
@@ -217,6 +220,7 @@ module kp_seq
                     if (select == 2'd0 && last_chip) begin
                         if (later_cells != '0) begin
                             phase_cell <= first_cell(later_cells);
+                            wait_count <= 4'(GAP_CYCLES - 1);
                             state <= GAP;
                         end else begin
                             stage <= stage + 2'd1;
@@ -228,7 +232,10 @@ module kp_seq
                 end
 
                 GAP: begin
-                    state <= LOAD;
+                    wait_count <= wait_count - 4'd1;
+                    if (wait_count == '0) begin
+                        state <= LOAD;
+                    end
                 end
 
                 RUN_CORR: begin
