@@ -40,6 +40,7 @@ module kingpost #(
     import kp_pkg::TAP_WIDTH;
     import kp_pkg::SAMPLE_WIDTH;
     import kp_pkg::WEIGHT_WIDTH;
+    import kp_pkg::READ_CYCLES;
     import kp_pkg::REPLICA_DEPTH;
     import kp_pkg::CHIP_LAG;
     import kp_pkg::passes;
@@ -555,14 +556,15 @@ module kingpost #(
     // REPLICA READ PATH CHECKS
     // Both chips of every word reach the lane inputs REPLICA_DEPTH cycles after their read address,
     // in step with the chips of the chip generator.
-    assert property (@(posedge clk) REPLICA_DEPTH <= 8 && CHIP_LAG >= 0);
+    assert property (@(posedge clk) REPLICA_DEPTH <= 8 && CHIP_LAG >= 0 && READ_CYCLES == 2);
     assert property (@(posedge clk) disable iff (reset_n !== 1'b1) residual_valid == (lane_issue[0] && lane_correlate));
     assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !residual_valid || (residual_odd == event_odd));
     assert property (@(posedge clk) disable iff (reset_n !== 1'b1) chip_valid == chip_shift);
 
     // MEMORY READ SPACING
     // A 512x64 read is timed over two cycles, so a macro that is read at one edge must stay idle at the
-    // next, or its output would change before the capture registers take it.
+    // next, or its output would change before the capture registers take it. These checks and the
+    // constraints' exception are written for READ_CYCLES = 2.
     slot0_idle_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
         slot_enable[0] && slot_read[0] |=> !slot_enable[0]);
     slot1_idle_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
@@ -571,6 +573,19 @@ module kingpost #(
     for (genvar c = 0; c < CELLS; c++) begin : g_replica_spacing
         replica_idle_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
             replica_enable[c] && replica_read[c] |=> !replica_enable[c]);
+    end
+
+    // CAPTURE TIMING
+    // Each capture register loads only at the second edge after a read of its own macro, which was idle
+    // at the edge between. Its path from the macro outputs has two cycles in the constraints.
+    slot0_capture_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+        u_repsum.load_slot0 |-> $past(slot_enable[0] && slot_read[0], 2) && !$past(slot_enable[0]));
+    slot1_capture_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+        u_repsum.load_slot1 |-> $past(slot_enable[1] && slot_read[1], 2) && !$past(slot_enable[1]));
+
+    for (genvar c = 0; c < CELLS; c++) begin : g_replica_capture
+        replica_capture_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+            u_repsum.load_replica[c] |-> $past(replica_enable[c] && replica_read[c], 2) && !$past(replica_enable[c]));
     end
 
 endmodule
