@@ -588,4 +588,11 @@ module kingpost #(
             u_repsum.load_replica[c] |-> $past(replica_enable[c] && replica_read[c], 2) && !$past(replica_enable[c]));
     end
 
+    // SAMPLE READY
+    // The writer's block is a register loaded with its next value, and must equal the state of the
+    // buffer to fill (WAITING or PROCESSING) in every cycle.
+    writer_blocked_registered: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+        u_smp_in.writer_blocked == ((u_smp_in.buf_state[u_smp_in.fill_buf] == 2'd2)
+                                    || (u_smp_in.buf_state[u_smp_in.fill_buf] == 2'd3)));
+
 endmodule

@@ -27,18 +27,18 @@ module kp_smp_in (
     } buf_state_t;
 
     buf_state_t buf_state [2];
+    buf_state_t buf_next [2];
     logic       fill_buf;       // buffer that the writer fills
     logic [9:0] chip;           // position of the next sample
     logic       dropping;       // discarding up to the next tlast
 
     logic sample_moves;
-    logic writer_blocked;
+    logic writer_blocked;       // the buffer to fill is waiting or processing
     logic keep_sample;
     logic slot_complete;
     logic slot_short;
     logic slot_long;
 
-    assign writer_blocked = (buf_state[fill_buf] == BUF_WAITING) || (buf_state[fill_buf] == BUF_PROCESSING);
     assign smp_tready = rst_n && !writer_blocked;
     assign sample_moves = smp_tvalid && smp_tready;
     assign keep_sample = sample_moves && !dropping;
@@ -66,26 +66,47 @@ module kp_smp_in (
     end
 
     // BUFFER STATES
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            buf_next[b] = buf_state[b];
+            if (keep_sample && (fill_buf == 1'(b))) begin
+                if (slot_complete) begin
+                    buf_next[b] = BUF_WAITING;
+                end else if (slot_short || slot_long) begin
+                    buf_next[b] = BUF_FREE;
+                end else begin
+                    buf_next[b] = BUF_FILLING;
+                end
+            end else if (slot_start && (slot_start_buf == 1'(b))) begin
+                buf_next[b] = BUF_PROCESSING;
+            end else if (slot_free && (slot_free_buf == 1'(b))) begin
+                buf_next[b] = BUF_FREE;
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             buf_state[0] <= BUF_FREE;
             buf_state[1] <= BUF_FREE;
         end else begin
-            for (int b = 0; b < 2; b++) begin
-                if (keep_sample && (fill_buf == 1'(b))) begin
-                    if (slot_complete) begin
-                        buf_state[b] <= BUF_WAITING;
-                    end else if (slot_short || slot_long) begin
-                        buf_state[b] <= BUF_FREE;
-                    end else begin
-                        buf_state[b] <= BUF_FILLING;
-                    end
-                end else if (slot_start && (slot_start_buf == 1'(b))) begin
-                    buf_state[b] <= BUF_PROCESSING;
-                end else if (slot_free && (slot_free_buf == 1'(b))) begin
-                    buf_state[b] <= BUF_FREE;
-                end
-            end
+            buf_state[0] <= buf_next[0];
+            buf_state[1] <= buf_next[1];
+        end
+    end
+
+    // WRITER READY
+    // The block is registered from the next buffer states, so that smp_tready is this flop and the
+    // internal reset with one gate between them and the port.
+    logic fill_next;
+
+    assign fill_next = fill_buf ^ slot_complete;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            writer_blocked <= 1'b0;
+        end else begin
+            writer_blocked <= (buf_next[fill_next] == BUF_WAITING) || (buf_next[fill_next] == BUF_PROCESSING);
         end
     end
 
