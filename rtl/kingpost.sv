@@ -566,26 +566,27 @@ module kingpost #(
     // next, or its output would change before the capture registers take it. These checks and the
     // constraints' exception are written for READ_CYCLES = 2.
     slot0_idle_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-        slot_enable[0] && slot_read[0] |=> !slot_enable[0]);
+        !$past(slot_enable[0] && slot_read[0]) || !slot_enable[0]);
     slot1_idle_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-        slot_enable[1] && slot_read[1] |=> !slot_enable[1]);
+        !$past(slot_enable[1] && slot_read[1]) || !slot_enable[1]);
 
     for (genvar c = 0; c < CELLS; c++) begin : g_replica_spacing
         replica_idle_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-            replica_enable[c] && replica_read[c] |=> !replica_enable[c]);
+            !$past(replica_enable[c] && replica_read[c]) || !replica_enable[c]);
     end
 
     // CAPTURE TIMING
     // Each capture register loads only at the second edge after a read of its own macro, which was idle
     // at the edge between. Its path from the macro outputs has two cycles in the constraints.
     slot0_capture_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-        u_repsum.load_slot0 |-> $past(slot_enable[0] && slot_read[0], 2) && !$past(slot_enable[0]));
+        !u_repsum.load_slot0 || ($past(slot_enable[0] && slot_read[0], 2) && !$past(slot_enable[0])));
     slot1_capture_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-        u_repsum.load_slot1 |-> $past(slot_enable[1] && slot_read[1], 2) && !$past(slot_enable[1]));
+        !u_repsum.load_slot1 || ($past(slot_enable[1] && slot_read[1], 2) && !$past(slot_enable[1])));
 
     for (genvar c = 0; c < CELLS; c++) begin : g_replica_capture
         replica_capture_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-            u_repsum.load_replica[c] |-> $past(replica_enable[c] && replica_read[c], 2) && !$past(replica_enable[c]));
+            !u_repsum.load_replica[c] || ($past(replica_enable[c] && replica_read[c], 2)
+                                         && !$past(replica_enable[c])));
     end
 
     // SAMPLE READY
