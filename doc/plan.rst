@@ -93,18 +93,36 @@ count the depth for the odd chip.
 Cycle  Stage                                            Place
 =====  ===============================================  =============================================
 0      Address register                                 Sequencer
-1      Memory read                                      Active slot buffer and the four replica memories
-2      Capture register, held two cycles                At each macro's pins
-3      Transport register, inactive cells zeroed        Replica-sum pipeline, at the die centre
-4      Four-replica sum, own-replica removal            Replica-sum pipeline
-5      Stage weighting, residual, rounding, saturation  Replica-sum pipeline
-6      Lane input register                              One copy in each lane
+1, 2   Memory read                                      Active slot buffer and the four replica memories
+3      Capture register, held two cycles                At each macro's pins
+4      Transport register, inactive cells zeroed        Replica-sum pipeline, at the die centre
+5      Four-replica sum, own-replica removal            Replica-sum pipeline
+6      Stage weighting, residual, rounding, saturation  Replica-sum pipeline
+7      Lane input register                              One copy in each lane
 =====  ===============================================  =============================================
 
-The even chip reaches the lanes at cycle 6 and the odd one at 7, which leaves cycle 8 in reserve for the layout. The
-depth is one constant, ``REPLICA_DEPTH``, from which the chip generator's lag is derived, and an assertion in the RTL
-holds both chips of every word to it. Each lane's accumulator closes in one cycle with its operand isolation in that
-cycle. The lane enables come from one register for each lane, loaded a cycle ahead, so the sequencer drives L loads.
+The even chip reaches the lanes at cycle 7 and the odd one at 8, the limit. The depth, ``REPLICA_DEPTH``, follows
+from the read's cycles (``READ_CYCLES``), the chip generator's lag follows from the depth, and an assertion in the
+RTL holds both chips of every word to it. Each lane's accumulator closes in one cycle with its operand isolation in
+that cycle. The lane enables come from one register for each lane, loaded a cycle ahead, so the sequencer drives L
+loads.
+
+The read takes two cycles because at 140 MHz the macro's clock-to-output, 7.07 ns at the slow corner with the late
+derate, leaves no room in a 7.142 ns period for the uncertainty and the capture register's setup. A 512x64 macro is
+read at most every other cycle and is left idle in the cycle after a read, and its output changes only at a read, so
+the word stands at the outputs for two cycles. The capture registers (``capture_slot0``, ``capture_slot1`` and
+``capture_replica`` in ``u_repsum``) load at the second edge after the read edge, and the constraints give the paths
+from the macros' ``A_DOUT`` pins to them two cycles for setup, with hold checked at the launch edge. What this rests
+on is checked as follows:
+
+* In every testbench run, RTL assertions check that a macro read at one edge is not accessed at the next
+  (``*_idle_after_read``), and that each capture register loads only two edges after a read of its own macro
+  (``*_capture_after_read``).
+* A property proof shows that the sequencer never reads in two consecutive cycles (``formal/read_spacing.sv``).
+
+Between two convolutions the next cell's tap-file load starts only when the last item of the previous cell is at
+most three cycles from the lanes, since the load overwrites tap 0 at the end of its fourth cycle. With the deeper
+path this gap is two cycles, and it is derived from the depth too.
 
 Clocks, resets and modes
 ------------------------
