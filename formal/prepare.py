@@ -8,6 +8,7 @@ root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 rtl_root = os.path.abspath(os.environ.get("FORMAL_RTL", root))
 properties = os.environ["FORMAL_PROPERTIES"].split()
 out = os.environ["FORMAL_OUT"]
+top = os.environ.get("FORMAL_TOP", "kingpost")
 defines = " ".join("-D " + name for name in os.environ.get("FORMAL_DEFINES", "").split())
 
 with open(os.path.join(root, "design.json")) as handle:
@@ -28,8 +29,8 @@ def fail(message):
 
 
 # READ
-run("read_slang --top kingpost " + defines + " " + " ".join(files))
-run("hierarchy -top kingpost")
+run("read_slang --top " + top + " " + defines + " " + " ".join(files))
+run("hierarchy -top " + top)
 run("proc")
 run("flatten")
 

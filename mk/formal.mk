@@ -5,14 +5,14 @@ FORMAL_DIR := build/formal
 FORMAL_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FORMAL_COMMON := $(FORMAL_RTL_FILES) formal/stand_ins.sv formal/prepare.py design.json
 
-# rtl root, property files, defines, output
+# rtl root, property files, defines, output, top (kingpost unless given)
 formal_prepare = @mkdir -p $(dir $(4)) && echo "prepare $(4)" && FORMAL_RTL=$(1) FORMAL_PROPERTIES="$(2)" \
-    FORMAL_DEFINES="$(3)" FORMAL_OUT=$(4) yosys -q -l $(4:.il=.log) -y formal/prepare.py > /dev/null 2>&1 \
+    FORMAL_DEFINES="$(3)" FORMAL_OUT=$(4) FORMAL_TOP=$(or $(5),kingpost) yosys -q -l $(4:.il=.log) -y formal/prepare.py > /dev/null 2>&1 \
     || (tail -n 20 $(4:.il=.log); false)
 
-.PHONY: formal formal-slot-guards formal-capture-guard formal-word-count formal-chipgen-reset formal-half-sign
+.PHONY: formal formal-slot-guards formal-read-spacing formal-word-count formal-chipgen-reset formal-half-sign
 
-formal: formal-slot-guards formal-capture-guard formal-word-count formal-chipgen-reset
+formal: formal-slot-guards formal-read-spacing formal-word-count formal-chipgen-reset
 
 # SLOT BUFFER WRITE GUARDS
 $(FORMAL_DIR)/slot_guards.il: $(FORMAL_COMMON) formal/slot_guards.sv
@@ -30,12 +30,9 @@ $(FORMAL_DIR)/slot_guards_bad.il: $(FORMAL_COMMON) formal/slot_guards.sv
 formal-slot-guards: $(FORMAL_DIR)/slot_guards.il $(FORMAL_DIR)/slot_guards_bad.il formal/slot_guards.sby
 	sby -f -j 3 --prefix $(FORMAL_DIR)/slot_guards formal/slot_guards.sby
 
-# CAPTURE ENABLE OF SLOT BUFFER 0
-$(FORMAL_DIR)/capture_guard.il: $(FORMAL_COMMON) formal/capture_guard.sv
-	$(call formal_prepare,.,formal/capture_guard.sv,,$@)
-
-# A use of the capture register is more than a slot of samples after reset. The sequencer of these
-# copies starts a correlation phase at once instead, so that a short run reaches it.
+# READ SPACING OF THE SEQUENCER
+# A read comes more than a slot of samples after reset. The sequencer of this copy starts a
+# correlation phase at once instead, so that a short run reaches it.
 FORMAL_SHORTCUT := $(FORMAL_DIR)/correlate_at_once
 $(FORMAL_SHORTCUT)/rtl/kp_seq.sv: $(FORMAL_RTL_FILES)
 	rm -rf $(FORMAL_SHORTCUT) && mkdir -p $(FORMAL_SHORTCUT)
@@ -45,17 +42,27 @@ $(FORMAL_SHORTCUT)/rtl/kp_seq.sv: $(FORMAL_RTL_FILES)
 	    -e 's/state <= RUN_CONV;/state <= RUN_CORR;/' $@
 	test $$(diff rtl/kp_seq.sv $@ | grep -c '^>') = 3
 
-# With macro outputs that hold between reads the shortcut still proves, and with outputs that
-# change in every cycle it fails.
-$(FORMAL_DIR)/capture_guard_shortcut.il: $(FORMAL_COMMON) formal/capture_guard.sv $(FORMAL_SHORTCUT)/rtl/kp_seq.sv
-	$(call formal_prepare,$(FORMAL_SHORTCUT),formal/capture_guard.sv,,$@)
+$(FORMAL_DIR)/read_spacing.il: $(FORMAL_COMMON) formal/read_spacing.sv
+	$(call formal_prepare,.,formal/read_spacing.sv,,$@,kp_seq)
 
-$(FORMAL_DIR)/capture_guard_bad.il: $(FORMAL_COMMON) formal/capture_guard.sv $(FORMAL_SHORTCUT)/rtl/kp_seq.sv
-	$(call formal_prepare,$(FORMAL_SHORTCUT),formal/capture_guard.sv,FREE_MEMORY_OUTPUT,$@)
+# The shortcut sequencer is proved too, and its bad copy reads on every chip instead of every
+# other one.
+$(FORMAL_DIR)/read_spacing_shortcut.il: $(FORMAL_COMMON) formal/read_spacing.sv $(FORMAL_SHORTCUT)/rtl/kp_seq.sv
+	$(call formal_prepare,$(FORMAL_SHORTCUT),formal/read_spacing.sv,,$@,kp_seq)
 
-formal-capture-guard: $(FORMAL_DIR)/capture_guard.il $(FORMAL_DIR)/capture_guard_shortcut.il \
-    $(FORMAL_DIR)/capture_guard_bad.il formal/capture_guard.sby
-	sby -f -j 3 --prefix $(FORMAL_DIR)/capture_guard formal/capture_guard.sby
+FORMAL_EVERY_CHIP := $(FORMAL_DIR)/read_every_chip
+$(FORMAL_EVERY_CHIP)/rtl/kp_seq.sv: $(FORMAL_SHORTCUT)/rtl/kp_seq.sv
+	rm -rf $(FORMAL_EVERY_CHIP) && mkdir -p $(FORMAL_EVERY_CHIP)
+	cp -r $(FORMAL_SHORTCUT)/rtl $(FORMAL_EVERY_CHIP)/
+	sed -i '/^    assign read = /s/ && !chip\[0\]//' $@
+	test $$(diff $(FORMAL_SHORTCUT)/rtl/kp_seq.sv $@ | grep -c '^>') = 1
+
+$(FORMAL_DIR)/read_spacing_bad.il: $(FORMAL_COMMON) formal/read_spacing.sv $(FORMAL_EVERY_CHIP)/rtl/kp_seq.sv
+	$(call formal_prepare,$(FORMAL_EVERY_CHIP),formal/read_spacing.sv,,$@,kp_seq)
+
+formal-read-spacing: $(FORMAL_DIR)/read_spacing.il $(FORMAL_DIR)/read_spacing_shortcut.il \
+    $(FORMAL_DIR)/read_spacing_bad.il formal/read_spacing.sby
+	sby -f -j 3 --prefix $(FORMAL_DIR)/read_spacing formal/read_spacing.sby
 
 # CLEAR OF THE REPLICA WORD COUNT
 $(FORMAL_DIR)/word_count.il: $(FORMAL_COMMON) formal/word_count.sv
