@@ -98,8 +98,11 @@ read edge, which is sound for two reasons.
   cycle after a read.
 
 The capture registers load only on the second edge after their macro's read, so they never take the output in its
-first, changing cycle. Both rules are RTL assertions that every testbench run evaluates, and the second is also a
-property proof of the sequencer (``make formal``).
+first, changing cycle. Both rules are RTL assertions at the macros, whatever drives them, which every testbench run
+evaluates: a macro read at one edge is not accessed at the next (``*_idle_after_read``), and each capture register
+loads only two edges after a read of its own macro with the macro idle between (``*_capture_after_read``). A property
+proof also shows that the sequencer never reads in two consecutive cycles (``formal/read_spacing.sv``, ``make
+formal``).
 
 With two cycles the read has 2 x 7.142 - 0.26 - 0.15 - 7.07 = 6.8 ns for the wire from the macro pins to the capture
 registers and for clock skew, so the capture registers need not stand at the macro pins. The constraints carry
@@ -119,8 +122,9 @@ at the slow corner and hold of 0.85 ns (address) to 1.05 ns (bit mask), so the m
 in the core logic.
 
 The 256x32 macros (taps and decisions) read in one cycle. Their clock-to-output at the slow corner is 5.19 ns in the
-datasheet, about 5.5 ns with the derate, which leaves about 1.2 ns for wire and setup, so their capture registers stay
-at their pins.
+datasheet and up to about 5.4 ns in the Liberty, about 5.7 ns with the derate, which with a scan flop's setup of
+0.3 to 0.5 ns and the uncertainty leaves 0.7 to 0.9 ns for wire and skew. Their capture registers stay at their pins,
+and their clocks lead the capture registers (Clock tree).
 
 Replica read path
 -----------------
@@ -142,11 +146,15 @@ Cycle  Stage                                            Place
 =====  ===============================================  =============================================
 
 The even chip reaches the lanes at cycle 7 and the odd one at 8, which is the limit, so release 2.0 keeps no cycle in
-reserve. Release 1.x read in one cycle and reached 6 and 7. The depth is one constant, ``REPLICA_DEPTH``, derived
-from the read's cycle count, from which the chip generator's lag is derived, and an assertion in the RTL holds both
-chips of every word to it. Each phase takes one cycle longer to drain, which adds about 24 cycles to a slot of four
-cells and three stages. Each lane's accumulator closes in one cycle with its operand isolation in that cycle. The lane
-enables come from one register for each lane, loaded a cycle ahead, so the sequencer drives L loads.
+reserve. Release 1.x read in one cycle and reached 6 and 7. The depth, ``REPLICA_DEPTH``, follows from the read's
+cycles (``READ_CYCLES``), the chip generator's lag follows from the depth, and an assertion in the RTL holds both chips
+of every word to it. The deeper path moved the workload's slot figure from 62,196 to 62,199 cycles. Each lane's
+accumulator closes in one cycle with its operand isolation in that cycle. The lane enables come from one register for
+each lane, loaded a cycle ahead, so the sequencer drives L loads.
+
+Between two convolutions the next cell's tap-file load starts only when the last item of the previous cell is at
+most three cycles from the lanes, since the load overwrites tap 0 at the end of its fourth cycle. With the deeper
+path this gap is two cycles, and it is derived from the depth too.
 
 Clocks, resets and modes
 ------------------------

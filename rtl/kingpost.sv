@@ -40,6 +40,7 @@ module kingpost #(
     import kp_pkg::TAP_WIDTH;
     import kp_pkg::SAMPLE_WIDTH;
     import kp_pkg::WEIGHT_WIDTH;
+    import kp_pkg::READ_CYCLES;
     import kp_pkg::REPLICA_DEPTH;
     import kp_pkg::CHIP_LAG;
     import kp_pkg::passes;
@@ -434,17 +435,23 @@ module kingpost #(
 
     // SLOT BUFFERS
     // Each buffer belongs to the sample writer unless it holds the slot being processed.
-    logic slot0_processing;
-    logic slot1_processing;
+    logic       slot0_processing;
+    logic       slot1_processing;
+    logic [1:0] slot_enable;
+    logic [1:0] slot_read;
 
     assign slot0_processing = processing && !processing_buf;
     assign slot1_processing = processing && processing_buf;
+    assign slot_enable[0] = slot0_processing ? read : buf_wr_en[0];
+    assign slot_enable[1] = slot1_processing ? read : buf_wr_en[1];
+    assign slot_read[0] = slot0_processing && read;
+    assign slot_read[1] = slot1_processing && read;
 
     kp_sram_512x64 u_slot0 (
         .clk(clk),
-        .enable(slot0_processing ? read : buf_wr_en[0]),
+        .enable(slot_enable[0]),
         .write(!slot0_processing && buf_wr_en[0]),
-        .read(slot0_processing && read),
+        .read(slot_read[0]),
         .addr(slot0_processing ? read_addr : buf_wr_addr),
         .wdata(buf_wr_data),
         .rdata(slot0_rdata)
@@ -452,9 +459,9 @@ module kingpost #(
 
     kp_sram_512x64 u_slot1 (
         .clk(clk),
-        .enable(slot1_processing ? read : buf_wr_en[1]),
+        .enable(slot_enable[1]),
         .write(!slot1_processing && buf_wr_en[1]),
-        .read(slot1_processing && read),
+        .read(slot_read[1]),
         .addr(slot1_processing ? read_addr : buf_wr_addr),
         .wdata(buf_wr_data),
         .rdata(slot1_rdata)
@@ -463,12 +470,14 @@ module kingpost #(
     // REPLICA MEMORIES
     // Correlation reads only the active cells' memories, and a convolution writes its own cell's.
     logic [CELLS-1:0] replica_read;
+    logic [CELLS-1:0] replica_enable;
 
     assign replica_read = {CELLS{read}} & cfg_mask;
+    assign replica_enable = replica_write | replica_read;
 
     kp_sram_512x64 u_rep0 (
         .clk(clk),
-        .enable(replica_write[0] || replica_read[0]),
+        .enable(replica_enable[0]),
         .write(replica_write[0]),
         .read(replica_read[0]),
         .addr(replica_write[0] ? replica_addr : read_addr),
@@ -478,7 +487,7 @@ module kingpost #(
 
     kp_sram_512x64 u_rep1 (
         .clk(clk),
-        .enable(replica_write[1] || replica_read[1]),
+        .enable(replica_enable[1]),
         .write(replica_write[1]),
         .read(replica_read[1]),
         .addr(replica_write[1] ? replica_addr : read_addr),
@@ -488,7 +497,7 @@ module kingpost #(
 
     kp_sram_512x64 u_rep2 (
         .clk(clk),
-        .enable(replica_write[2] || replica_read[2]),
+        .enable(replica_enable[2]),
         .write(replica_write[2]),
         .read(replica_read[2]),
         .addr(replica_write[2] ? replica_addr : read_addr),
@@ -498,7 +507,7 @@ module kingpost #(
 
     kp_sram_512x64 u_rep3 (
         .clk(clk),
-        .enable(replica_write[3] || replica_read[3]),
+        .enable(replica_enable[3]),
         .write(replica_write[3]),
         .read(replica_read[3]),
         .addr(replica_write[3] ? replica_addr : read_addr),
@@ -547,9 +556,44 @@ module kingpost #(
     // REPLICA READ PATH CHECKS
     // Both chips of every word reach the lane inputs REPLICA_DEPTH cycles after their read address,
     // in step with the chips of the chip generator.
-    assert property (@(posedge clk) REPLICA_DEPTH <= 8 && CHIP_LAG >= 0);
+    assert property (@(posedge clk) REPLICA_DEPTH <= 8 && CHIP_LAG >= 0 && READ_CYCLES == 2);
     assert property (@(posedge clk) disable iff (reset_n !== 1'b1) residual_valid == (lane_issue[0] && lane_correlate));
     assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !residual_valid || (residual_odd == event_odd));
     assert property (@(posedge clk) disable iff (reset_n !== 1'b1) chip_valid == chip_shift);
+
+    // MEMORY READ SPACING
+    // A 512x64 read is timed over two cycles, so a macro that is read at one edge must stay idle at the
+    // next, or its output would change before the capture registers take it. These checks and the
+    // constraints' exception are written for READ_CYCLES = 2.
+    slot0_idle_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+        !$past(slot_enable[0] && slot_read[0]) || !slot_enable[0]);
+    slot1_idle_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+        !$past(slot_enable[1] && slot_read[1]) || !slot_enable[1]);
+
+    for (genvar c = 0; c < CELLS; c++) begin : g_replica_spacing
+        replica_idle_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+            !$past(replica_enable[c] && replica_read[c]) || !replica_enable[c]);
+    end
+
+    // CAPTURE TIMING
+    // Each capture register loads only at the second edge after a read of its own macro, which was idle
+    // at the edge between. Its path from the macro outputs has two cycles in the constraints.
+    slot0_capture_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+        !u_repsum.load_slot0 || ($past(slot_enable[0] && slot_read[0], 2) && !$past(slot_enable[0])));
+    slot1_capture_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+        !u_repsum.load_slot1 || ($past(slot_enable[1] && slot_read[1], 2) && !$past(slot_enable[1])));
+
+    for (genvar c = 0; c < CELLS; c++) begin : g_replica_capture
+        replica_capture_after_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+            !u_repsum.load_replica[c] || ($past(replica_enable[c] && replica_read[c], 2)
+                                         && !$past(replica_enable[c])));
+    end
+
+    // SAMPLE READY
+    // The writer's block is a register loaded with its next value, and must equal the state of the
+    // buffer to fill (WAITING or PROCESSING) in every cycle.
+    writer_blocked_registered: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+        u_smp_in.writer_blocked == ((u_smp_in.buf_state[u_smp_in.fill_buf] == 2'd2)
+                                    || (u_smp_in.buf_state[u_smp_in.fill_buf] == 2'd3)));
 
 endmodule
