@@ -96,6 +96,24 @@ if {$mode in {func flow}} {
     budget $outside out 10.0 [all_outputs]
 }
 
+# 512X64 READ
+# A 512x64 macro's output changes only on a read, no such macro is accessed in the cycle after a read, and
+# its capture registers load only at the second edge after the read (RTL assertions in kingpost and
+# kp_repsum, run in every bench run). So setup of the read is checked at the second edge, and hold stays at
+# the read edge. In shift mode the read closes in one 40 ns cycle and keeps the default check.
+if {$mode in {func flow}} {
+    set read_outputs [get_pins {u_slot0.u_mem/A_DOUT[*] u_slot1.u_mem/A_DOUT[*] u_rep0.u_mem/A_DOUT[*]
+                                u_rep1.u_mem/A_DOUT[*] u_rep2.u_mem/A_DOUT[*] u_rep3.u_mem/A_DOUT[*]}]
+    set capture_registers [get_cells {u_repsum.capture_slot0* u_repsum.capture_slot1* u_repsum.capture_replica*}]
+    if {[llength $read_outputs] != 384 || [llength $capture_registers] != 352} {
+        error "512x64 read: [llength $read_outputs] macro outputs and [llength $capture_registers] capture registers, not 384 and 352"
+    }
+    # Two cycles from the read edge to the capture edge, for these paths alone.
+    set_multicycle_path 2 -setup -through $read_outputs -to $capture_registers
+    # Hold of the same paths at the read edge, as without the line above.
+    set_multicycle_path 1 -hold -through $read_outputs -to $capture_registers
+}
+
 # RESET
 if {$mode in {func flow}} {
     # rst_n is asynchronous to clk, so its paths are bounded by length alone, to one period. The bound also

@@ -195,7 +195,9 @@ at the slow corner (up to 1.38 ns in its Liberty, 0.64 ns at fast) then becomes 
 a cycle, and hold repair pads no memory input. In release 1.x the memory clock was set by the capture registers, and
 the write address into a slot buffer had the closest hold of the layout (``u_smp_in.buf_wr_addr`` to
 ``u_slot1.u_mem/A_ADDR``, +0.047 ns at fast with the port buffers at their pins). A 256x32 macro reads in one cycle,
-so its clock stays 0.05 ns ahead of its capture registers. The sign-off checks setup and hold at every corner after
+which its clock-to-output of 5.2 to 5.5 ns at slow nearly fills, so its clock leads its capture registers by 0.3 ns.
+In the trial before this lead, at 0.05 ns, the 256x32 read was the worst setup path of the block (+0.197 ns at slow),
+and the lead also adds to the hold of the macro's inputs. The sign-off checks setup and hold at every corner after
 the ECO stage resizes clock cells, and ``make signoff`` measures the clock-path slew on the final layout.
 
 Reset distribution

@@ -39,6 +39,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(KP_ROOT)/flow/post_global_place.tcl
 export PRE_RESIZE_TCL = $(KP_ROOT)/flow/reset_tree.tcl
 export SETUP_SLACK_MARGIN = 0
+# Repair aims 20% under the transition limit: the sign-off's slow corner scales the extracted
+# capacitance by 1.12, and placement's wire estimate reads low. At 10% a 140 MHz trial still left a
+# pin at 0.717 ns against 0.71.
+export SLEW_MARGIN = 20
 export HOLD_SLACK_MARGIN = 0.1
 
 # CLOCK TREE
@@ -81,8 +85,10 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Runs as the hook of the stock flow's fill step, which reads the routed database and writes the one
 # that the final views come from. The hold margin is derived in the plan.
 export POST_DENSITY_FILL_TCL = $(KP_ROOT)/flow/eco.tcl
-export ECO_HOLD_MARGIN = 0.06
-export ECO_SETUP_MARGIN = 0.0
+export ECO_HOLD_MARGIN = 0.07
+export ECO_SETUP_MARGIN = 0.1
+# The transition limit over the sign-off's 1.12 on the extracted capacitance at the slow corner.
+export ECO_TRANSITION_LIMIT = 0.634
 # Clock slew aim on the extracted routed block: the constraints' 0.15 ns clock-path limit divided by
 # 1.12, the factor by which sign-off's slow corner scales the nominal extraction's capacitance (slew
 # grows at most in proportion to it on these wire-loaded nets).

@@ -1,6 +1,10 @@
 # CONSTRAINTS ON THE ROUTED BLOCK
 set ::clock_tree_built 1
 read_sdc $::env(KINGPOST_SDC)
+# The sign-off's slow corner scales the extracted capacitance by 1.12, which this stage's nominal
+# extraction does not, so data transitions are repaired to the limit divided by that.
+set_max_transition $::env(ECO_TRANSITION_LIMIT) [current_design]
+set_max_transition -data_path $::env(ECO_TRANSITION_LIMIT) [get_clocks clk]
 set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
 
 # REPORT

@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
-set lead 0.05                             ;# memory clock ahead of its capture registers, ns
-set reach 250.0                           ;# farthest tap from the clock pin, um
+set input_lead 0.5                        ;# 512x64 clock ahead of its input registers, ns
+set capture_lead 0.3                      ;# 256x32 clock ahead of its capture registers, ns
+set reach 400.0                           ;# farthest tap from the clock pin, um
 set trials 6                              ;# taps tried for each memory
 
 # Output pin of an instance.
@@ -21,36 +22,6 @@ proc memory_clock_driver {net} {
         }
     }
     return NULL
-}
-
-# Register clock nets behind a data net, through a few buffers or inverters that repair may have put there.
-proc memory_clock_leaves {net memory depth} {
-    set leaves {}
-    foreach load [$net getITerms] {
-        set inst [$load getInst]
-        if {$inst eq $memory || [$load isOutputSignal]} {
-            continue
-        }
-        set clock [$inst findITerm CLK]
-        if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-            lappend leaves [[$clock getNet] getName]
-        } elseif {$depth > 0 && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-            set output [memory_clock_output $inst]
-            if {[$output getNet] ne "NULL"} {
-                lappend leaves {*}[memory_clock_leaves [$output getNet] $memory [expr {$depth - 1}]]
-            }
-        }
-    }
-    return $leaves
-}
-
-# Latest clock arrival at the register clock pins of a net.
-proc memory_clock_arrival {net_name} {
-    set arrivals {}
-    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
-        lappend arrivals [get_property $pin arrival_max_rise]
-    }
-    return [tcl::mathfunc::max {*}$arrivals]
 }
 
 # TAPS OF THE FREE TREE
@@ -94,25 +65,41 @@ foreach memory [$block getInsts] {
     }
     set name [$memory getName]
 
-    # TARGET FROM THE CAPTURE REGISTERS
-    set leaves {}
-    foreach iterm [$memory getITerms] {
-        if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-            foreach leaf [memory_clock_leaves [$iterm getNet] $memory 3] {
-                dict incr leaves $leaf
+    # TARGET
+    # A 512x64 macro is read over two cycles, so its clock is set by its inputs. It leads the registers
+    # that drive its address, data and enables, which turns the macro's hold need (up to 1.38 ns at slow
+    # and 0.64 ns at fast) into setup, of which the inputs have most of a cycle. A 256x32 macro reads in
+    # one cycle, which its clock-to-output of 5.2 to 5.5 ns at slow nearly fills, so its clock leads its
+    # capture registers, which also eases the hold on its inputs.
+    if {[string match *512x64* [[$memory getMaster] getName]]} {
+        set side input
+        set lead $input_lead
+        set clock_pins {}
+        foreach start [get_fanin -to [get_pins "$name/A_ADDR* $name/A_DIN* $name/A_MEN $name/A_WEN $name/A_REN"] \
+                           -startpoints_only -flat] {
+            if {[get_property $start is_register_clock]} {
+                lappend clock_pins $start
             }
         }
+    } else {
+        set side capture
+        set lead $capture_lead
+        set clock_pins {}
+        foreach end [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
+            lappend clock_pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_clock"]
+        }
     }
-    if {[dict size $leaves] == 0} {
-        error "memory clocks: no capture registers found at $name"
+    set arrivals {}
+    foreach pin $clock_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            lappend arrivals $arrival
+        }
     }
-    set total 0.0
-    set count 0
-    dict for {leaf registers} $leaves {
-        set total [expr {$total + $registers * [memory_clock_arrival $leaf]}]
-        incr count $registers
+    if {[llength $arrivals] == 0} {
+        error "memory clocks: no $side registers found at $name"
     }
-    set target [expr {$total / $count - $lead}]
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $lead}]
 
     # PIN TO MOVE
     # A memory alone on its leaf moves with its leaf buffer, whose delay then counts.
@@ -161,15 +148,17 @@ foreach memory [$block getInsts] {
     $mover connect $best_net
     estimate_parasitics -placement
     set new_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
-    puts [format "memory clocks: %s from %.3f to %.3f ns on %s, capture registers at %.3f ns" \
-              $name $old_arrival $new_arrival [$best_net getName] [expr {$target + $lead}]]
+    puts [format "memory clocks: %s from %.3f to %.3f ns on %s, %s registers at %.3f ns" \
+              $name $old_arrival $new_arrival [$best_net getName] $side [expr {$target + $lead}]]
     if {$best_net ne $from_net} {
-        lappend emptied $from_net
+        lappend emptied [$from_net getName]
     }
 }
 
 # REMOVE THE EMPTY BRANCHES
-foreach net $emptied {
+# Two memories can leave the same branch, so the nets are found again by name.
+foreach net_name [lsort -unique $emptied] {
+    set net [$block findNet $net_name]
     while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
         set driver [memory_clock_driver $net]
         if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} {

@@ -6,9 +6,8 @@ estimate_parasitics -placement
 
 # MEMORY CLOCKS
 # Each memory's clock pin is taken off the branch that the tree builder gave it and moved to the net
-# of the free tree whose arrival matches that of its capture registers.
-# The memory then fires a little ahead of its capture registers, so the read path keeps its 1.2 ns,
-# and no earlier than that, so that the hold on its inputs stays within what repair can pad.
+# of the free tree whose arrival leads its input registers (512x64, read over two cycles) or its
+# capture registers (256x32, read in one).
 source $::env(KP_ROOT)/flow/memory_clocks.tcl
 
 estimate_parasitics -placement

@@ -36,6 +36,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the port; two flops synchronize both its assertion and its release"
 
+# HOLD KEPT FOR INTEGRATION
+# The hold slack that the block keeps at sign-off for flat timing, tree variation and the top's clock
+# edge (the plan, ECO stage and hold margin).
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.04
+
 # POWER
 [power]
 # Feed points, written by scripts/feed_points.py from the final DEF: the top level's TopMetal2 straps run
