@@ -65,7 +65,13 @@ def main():
              f"The clock runs at {1000 / period:.0f} MHz ({period:.3f} ns) in the simulation runs and in the constraints.",
              "The memories are counted at their Liberty power. The through bus carries the detector's traffic, so",
              "it is given apart and left out of every other column and of the ratios, as the specification's",
-             "targets ask.", ""]
+             "targets ask."]
+    stretch = data.get("air_stretch", 0.0)
+    if stretch > 0:
+        lines += [f"The testbench plays a slot every {864 * 89.84:.0f} cycles, the air rate at 115 MHz. At this clock a slot",
+                  f"lasts {675000 / period:.0f} cycles, so full and partial load take the idle run's power for the other",
+                  f"{100 * stretch / (1 + stretch):.1f}% of each slot."]
+    lines += [""]
     lines += table(["Load point", "Contents", "Std cells mW", "Memories mW", "Total mW", "Through bus mW", "Annotated"],
                    rows)
     lines += ["", "The specification's targets compare the idle and partial-load runs with full load.", ""]

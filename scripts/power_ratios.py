@@ -13,6 +13,9 @@ THRU_PORTS = ("soft_in_data[", "soft_in_valid", "soft_out_data[", "soft_out_vali
 CLOCK_GATES = ("sg13g2_slgcp_",)
 CLOCK_PASSING = ("sg13g2_buf_", "sg13g2_inv_")
 RUNS = ("full", "partial", "idle")
+SLOT_US = 675.0                   # one slot at the air rate
+SLOT_CHIPS = 864
+BENCH_CHIP_CYCLES = 89.84         # the bench's sample spacing: the air rate at 115 MHz
 
 
 class Failure(Exception):
@@ -350,6 +353,27 @@ def report(args):
         print(f"{run:<8} {figure['total']:>9.3f} {figure['cells']:>9.3f} {figure['macros']:>10.3f} "
               f"{figure['thru']:>8.3f} {100 * figure['annotated']:>9.1f}%")
 
+    # A faster clock fits more cycles into a slot than the bench's slot spacing. The loaded runs then take
+    # the idle run's power for the cycles that a slot at the air rate has beyond the bench's.
+    air_cycles = SLOT_US * 1000 / args.period
+    bench_cycles = SLOT_CHIPS * BENCH_CHIP_CYCLES
+    stretch = max(0.0, air_cycles / bench_cycles - 1)
+    print(f"slot at the air rate: {air_cycles:.0f} cycles at {args.period:.3f} ns; the bench plays one every "
+          f"{bench_cycles:.0f}, so full and partial load take idle power for {100 * stretch / (1 + stretch):.1f}% "
+          f"of the slot")
+    at_air = {run: dict(figures[run]) for run in RUNS}
+    for run in ("full", "partial"):
+        for key in ("cells", "macros", "total", "thru"):
+            at_air[run][key] = (figures[run][key] + stretch * figures["idle"][key]) / (1 + stretch)
+    if stretch > 0:
+        print(f"{'at air':<8} {'total mW':>9} {'cells mW':>9} {'macros mW':>10} {'thru mW':>8}")
+        for run in ("full", "partial"):
+            figure = at_air[run]
+            print(f"{run:<8} {figure['total']:>9.3f} {figure['cells']:>9.3f} {figure['macros']:>10.3f} "
+                  f"{figure['thru']:>8.3f}")
+    bench_figures = figures
+    figures = at_air
+
     full = figures["full"]
     if full["cells"] <= 0 or full["total"] <= 0:
         raise Failure("full load shows no power")
@@ -363,7 +387,8 @@ def report(args):
         if ratio > limit:
             misses.append(text)
     if args.json:
-        Path(args.json).write_text(json.dumps({"period_ns": args.period, "figures": figures,
+        Path(args.json).write_text(json.dumps({"period_ns": args.period, "air_stretch": stretch, "figures": figures,
+                                               "bench_figures": bench_figures,
                                                "ratios": {t: r for t, r, _ in ratios}}, indent=1))
     if misses:
         print("error: the specification's power ratio missed: " + ", ".join(misses))
