@@ -24,12 +24,12 @@ module kp_repsum
     logic                   read_done;      // last cycle of a read, the capture loads at its end
     logic                   even_next;      // capture holds a new word (cycle 3)
     logic                   odd_next;       // capture holds its odd chip for transport (cycle 4)
-    logic transport_valid;
-    logic transport_odd;
-    logic sum_valid;
-    logic sum_odd;
-    logic stage_valid;
-    logic stage_odd;
+    logic                   transport_valid;
+    logic                   transport_odd;
+    logic                   sum_valid;
+    logic                   sum_odd;
+    logic                   stage_valid;
+    logic                   stage_odd;
 
     kp_clock_gate u_gate (
         .clk(clk),
@@ -60,16 +60,16 @@ module kp_repsum
     // word for two cycles. They load at the second edge after the read edge, and the constraints
     // give the path from the macro outputs two cycles. That holds only because a macro is never
     // accessed in the cycle after its read, so its output stays put until the capture.
-    logic          load_slot0;
-    logic          load_slot1;
+    logic             load_slot0;
+    logic             load_slot1;
     logic [CELLS-1:0] load_replica;
-    logic [47:0]   capture_slot0;
-    logic [47:0]   capture_slot1;
-    logic [63:0]   capture_replica [CELLS];
-    logic [1:0]    read_cell;
-    logic [1:0]    capture_cell;
-    logic          read_slot;
-    logic          capture_slot;
+    logic [47:0]      capture_slot0;
+    logic [47:0]      capture_slot1;
+    logic [63:0]      capture_replica [CELLS];
+    logic [1:0]       read_cell;
+    logic [1:0]       capture_cell;
+    logic             read_slot;
+    logic             capture_slot;
 
     always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
