@@ -7,8 +7,8 @@ FORMAL_COMMON := $(FORMAL_RTL_FILES) formal/stand_ins.sv formal/prepare.py desig
 
 # rtl root, property files, defines, output, top (kingpost unless given)
 formal_prepare = @mkdir -p $(dir $(4)) && echo "prepare $(4)" && FORMAL_RTL=$(1) FORMAL_PROPERTIES="$(2)" \
-    FORMAL_DEFINES="$(3)" FORMAL_OUT=$(4) FORMAL_TOP=$(or $(5),kingpost) yosys -q -l $(4:.il=.log) -y formal/prepare.py > /dev/null 2>&1 \
-    || (tail -n 20 $(4:.il=.log); false)
+    FORMAL_DEFINES="$(3)" FORMAL_OUT=$(4) FORMAL_TOP=$(or $(5),kingpost) \
+    yosys -q -l $(4:.il=.log) -y formal/prepare.py > /dev/null 2>&1 || (tail -n 20 $(4:.il=.log); false)
 
 .PHONY: formal formal-slot-guards formal-read-spacing formal-word-count formal-chipgen-reset formal-half-sign
 
