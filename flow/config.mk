@@ -53,10 +53,13 @@ export HOLD_SLACK_MARGIN = 0.1
 # it does not fall back.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 200
+# A gated tree that spans the die (the replica-sum unit's, with its capture registers by the memories)
+# kept a 0.159 ns slew at slow on long wires between its cells, so no wire of the tree is longer than this.
+export CTS_BUF_DISTANCE = 250
 export CTS_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
                    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-                  -repair_clock_nets -max_skew 0.15 -buf_list {$(CTS_CELLS)}
+                  -repair_clock_nets -max_skew 0.15 -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list {$(CTS_CELLS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 # Cloning made a copy of the reset synchronizer's second stage in a 140 MHz trial, which breaks the
 # synchronizer's structure (its first stage may feed only the second).

@@ -18,6 +18,20 @@ namespace eval port_buffers {
 
     proc place {} {
         set block [ord::get_db_block]
+
+        # An input that reaches several cells gets its buffer here. The clock, the scan ports and
+        # test_mode are left as they are.
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            set net [$bterm getNet]
+            if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                || $name eq "clk" || $name eq "test_mode" || [string match scan_* $name]
+                || [llength [$net getITerms]] < 2} {
+                continue
+            }
+            insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name input_$name -net_name ${name}_buffered
+            puts "port_buffers: buffer inserted on $name"
+        }
         set die [$block getDieArea]
         set core [$block getCoreArea]
         set site [[lindex [$block getRows] 0] getSite]
@@ -38,8 +52,9 @@ namespace eval port_buffers {
                 set inst [[lindex $iterms 0] getInst]
                 set master [$inst getMaster]
                 set name [$inst getName]
+                # A buffer that timing-driven placement put on the net (rst_n's, for its bound) serves too.
                 if {![string match "sg13g2_buf_*" [$master getName]] ||
-                    !([string match "input*" $name] || [string match "output*" $name])} {
+                    !([string match "input*" $name] || [string match "output*" $name] || [string match "rebuffer*" $name])} {
                     set inst ""
                 }
             }
@@ -68,6 +83,12 @@ namespace eval port_buffers {
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             incr placed
+
+            # rst_n's pin stands beside clk's, where the tree puts its root cells, whose legalization pushed
+            # rst_n's buffer 130 um into the region in a trial. That buffer is held at its pin.
+            if {[$bterm getName] eq "rst_n"} {
+                $inst setPlacementStatus FIRM
+            }
 
             # A front-end region that holds the spot takes the buffer into its group.
             foreach region [$block getRegions] {
