@@ -80,10 +80,11 @@ in CI, which passed on the release commit.
      - medium
      - The odd chip of a word trails the even one by a cycle, so seven stages reach the lane at 8 cycles for it and
        leave no reserve.
-     - Stage weighting and the residual share one cycle, and the depth is counted for the odd chip (7).
+     - Stage weighting and the residual share one cycle, and the depth is counted for the odd chip (7). Release 2.0
+       spends the reserved cycle on the two-cycle memory read, so its depth is 8, the limit.
      - An assertion in the RTL on both chips of every word, in every bench run; the routed slow-corner setup of every
        path, the merged stage included, has at least 1.125 ns of slack in the whole sign-off at the freeze, and
-       0.698 ns in the release run, whose worst path is a port path.
+       0.698 ns in the release run, whose worst path is a port path (release 1.0, 115 MHz).
    * - DR-10
      - medium
      - With 90% of about 4,000 flops gated and the through bus counted among the gated, up to 400 flops run free, which

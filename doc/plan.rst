@@ -138,7 +138,7 @@ Cycle  Stage                                            Place
 =====  ===============================================  =============================================
 0      Address register                                 Sequencer
 1, 2   Memory read, two cycles                          Active slot buffer and the four replica memories
-3      Capture register, held two cycles                Replica-sum pipeline
+3      Capture register, held two cycles                Along each macro's pin edge
 4      Transport register, inactive cells zeroed        Replica-sum pipeline, at the die centre
 5      Four-replica sum, own-replica removal            Replica-sum pipeline
 6      Stage weighting, residual, rounding, saturation  Replica-sum pipeline
@@ -334,7 +334,8 @@ at 54.05% utilization. The floorplan generator keeps that outline from then on.
 Release 2.0 keeps this outline and release 1.1's pin map exactly, so that it drops into the place of release 1.x. The
 floorplan check compares every pin's name, side, layer and position, and the outline, with release 1.1's map, at the
 floorplan and again on the hand-off LEF. The macros keep their places. With the two-cycle read the capture registers
-no longer need to stand at the memory pins, and placement keeps them with the replica-sum pipeline's logic. Every port
+no longer need to stand at the memory pins. Placement still keeps them along each memory's pin edge, where the read
+has about 6.5 ns to spare, and the replica-sum unit's gated clock tree then spans the die. Every port
 gets a buffer at its pin after global placement, which the stream front ends' regions take in, so that a port's own
 wire inside the block is a few microns and its budget is spent between the pin and the first or last register.
 

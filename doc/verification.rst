@@ -177,6 +177,50 @@ last stage's clip and before the header, and fails if the cut slot's header left
 patched RTL whose flag has no reset (made for the test and not kept), ``satabort`` fails at both headers after the
 cuts and every other part passes, ``satreset`` included, which is the gap that review item EC-3 named.
 
+Two-cycle read (release 2.0)
+----------------------------
+
+The 512x64 read over two cycles rests on two rules, which the RTL asserts at the macros themselves, whatever unit
+drives them, so that every bench run checks them:
+
+* ``slot0_idle_after_read``, ``slot1_idle_after_read`` and ``g_replica_spacing[c].replica_idle_after_read``: a
+  macro read at one edge is not accessed at the next.
+* ``slot0_capture_after_read``, ``slot1_capture_after_read`` and ``g_replica_capture[c].replica_capture_after_read``:
+  a capture register loads only if its macro was read two edges before and was idle one edge before.
+* ``writer_blocked_registered``: the sample writer's registered block equals release 1.x's combinational value in
+  every cycle.
+
+The first group was added to release 1.2's RTL before the read changed, and every bench run passed with it, so no
+macro was accessed in the cycle after a read then either. The bench's simulator checks assertions by default, and a
+failing one ends the run. On three broken copies of the RTL, ``signoff run --only design,bench`` failed in 11 of 12
+runs each:
+
+=====================  ==================================================  ====================================
+Copy                   Change                                              First message
+=====================  ==================================================  ====================================
+``read_every_chip``    The sequencer reads in two consecutive cycles       ``slot0_idle_after_read`` failed
+``capture_early``      The capture loads one edge after the read           ``replica_capture_after_read`` failed
+``ready_stale``        The writer's next buffer is taken as the current    ``writer_blocked_registered`` failed
+=====================  ==================================================  ====================================
+
+Run in four-state simulation, ``read_every_chip`` fires every spacing and capture assertion, and ``capture_early``
+only the capture ones. ``make formal`` also proves on the sequencer alone, with free inputs, that it never reads in two
+consecutive cycles (``formal/read_spacing.sv``, PDR and k-induction at depth 4, each in about 1 s); a sequencer that
+reads on every chip fails it at step 16. The writes of the sample writer and the normalizer depend on other units, so
+for them the assertions are the evidence. The same property on the whole block, at all six macros, was undecided
+after 900 s and is not part of ``make formal``. The proof behind release 1.x's mutant 4 (a capture guard) is false
+with the two-cycle read and was dropped, and that mutant now fails the workload run with 248 wrong tap words.
+
+The deeper read path broke a one-cycle margin between two convolutions, which the bench could not see: the next
+cell's tap-file load overwrote tap 0 one cycle before the previous cell's last item reached the lanes, whose
+16-chip window then held guard chips only, so its product was zero. A scratch count saw 36 such loads in one workload
+run before the gap was derived from the depth and none after. No bench case for it can be added while the bench is
+locked for release 2.0.
+
+The exception on the read names 384 macro outputs and 352 capture registers, and the constraints stop with an error
+on any other count. With the pattern of the replica captures narrowed to cell 0, reading the constraints failed with
+``512x64 read: 384 macro outputs and 160 capture registers, not 384 and 352``.
+
 Own checks
 ----------
 

@@ -33,3 +33,6 @@ release-1.2-b0e6149,9436bd0 with eco/rtl.patch,6_final of the ECO variant (make 
 trial-port-buffers,9436bd0,6_final with KP_PORT_BUFFERS=1 at 46c3cbf (partial sign-off: parasitics corners slack electrical clocks pass; hand-off Liberty slow 7.26 ps),1.058,0.000,0.047,18 tracks at global route (release 1.1: 21),0 router,1664304 (routed),2026-12-24-liberty-model.rst
 release-1.2-0e8d189,9436bd0 with eco/rtl.patch,6_final of the ECO variant with the flag on scan chain 0 (make signoff: both SIGNOFF PASS; hand-off Liberty check fails at slow; --release SIGNOFF PASS),1.096,0.000,0.093,0,0 router; 0 sign-off,1668254,2026-12-25-release-1.2-scan.rst
 start-140-release-1.2,9436bd0 with eco/rtl.patch,6_final of the ECO variant (release 1.2 at 0e8d189) timed at 7.142 ns with its sign-off extraction (make path-classes; no sign-off run; 352 of 418 failing endpoints are 512x64 reads),-0.457,-100.614,0.093,not run (release 1.2: 0),not run (release 1.2: 0 router; 0 sign-off),1668254,2026-12-25-140mhz-start.rst
+trial-140-C,69ebddd with the ready gates beside the reset tree and shared cone cells left to placement,6_final (sign-off --only slack; every failing end a 512x64 capture register),-0.460,not read,0.098,not read,not run,not read,2026-12-25-140mhz-trials.rst
+trial-140-J,7d472fa with the two-cycle read and the 140 MHz margins,6_final (sign-off --only slack electrical clocks pass; own clock slew 0.159 ns fails),0.450,0.000,0.070,not read,not run,not read,2026-12-25-140mhz-trials.rst
+trial-140-N,7d472fa with tree wires bounded to 250 um and rst_n's buffer held at its pin,6_final (sign-off --only slack electrical clocks pass; port-net check and own clock slew 0.139 ns pass),0.198,0.000,0.067,not read,not run,not read,2026-12-25-140mhz-trials.rst
