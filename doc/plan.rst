@@ -331,12 +331,7 @@ At RTL freeze the synthesized netlist with scan flops has 555,163 um2 of standar
 um2 the outline is a core of 2007.84 x 1432.62 um (4,183 sites by 379 rows, 1.40:1) inside a die of 2023.20 x 1447.74 um,
 at 54.05% utilization. The floorplan generator keeps that outline from then on.
 
-Release 2.0 keeps this outline and release 1.1's pin map exactly, so that it drops into the place of release 1.x.
-Its 140 MHz netlist is larger: synthesis gives 36,547 cells and 541,862 um2 of standard cells without scan flops,
-against 28,258 cells and 480,530 um2 at 115 MHz, since the faster clock asks for wider adders and stronger drivers.
-With scan flops and port buffers it fills the same core to 55.8% at the floorplan, not 54%, and the floorplan checks
-hold it to that figure. The specification's 54% is therefore met by the outline, which was sized at that figure, and
-not by release 2.0's netlist in it. The
+Release 2.0 keeps this outline and release 1.1's pin map exactly, so that it drops into the place of release 1.x. The
 floorplan check compares every pin's name, side, layer and position, and the outline, with release 1.1's map, at the
 floorplan and again on the hand-off LEF. The macros keep their places. With the two-cycle read the capture registers
 no longer need to stand at the memory pins. Placement still keeps them along each memory's pin edge, where the read

@@ -17,9 +17,6 @@ HALO = 40.0
 # The outline is fixed at RTL freeze: 4,183 sites by 379 rows, which 555,163 um2 of cells with scan flops and
 # 999,591 um2 of memories gave at 54% and 1.4:1. The generator still measures the utilization against it.
 FROZEN_CORE = (4183 * SITE_WIDTH, 379 * ROW_HEIGHT)
-# Release 2.0 keeps that outline. Its 140 MHz netlist, with scan flops, port buffers and memories, fills the core to
-# 55.8% at the floorplan, and the checks hold the netlist to that figure.
-START_UTILIZATION = 0.558
 SPINE_WIDTH = 200.0
 GRID = 0.005                      # manufacturing grid
 # The kit's memories draw Metal2 to within 25 nm of their outline and n-well close to it, so a pair
@@ -545,8 +542,7 @@ def main():
         "pins": [{"name": n, "layer": l, "x": x, "y": y, "edge": e} for n, l, x, y, e in pins],
         "front_ends": [{"region": f"front_{stream}", "unit": unit, "inputs": inputs.split(), "outputs": outputs.split()}
                        for stream, unit, inputs, outputs in FRONT_ENDS],
-        "pin_pitch": pitch, "utilization_target": START_UTILIZATION, "outline_utilization": UTILIZATION,
-        "aspect_target": ASPECT,
+        "pin_pitch": pitch, "utilization_target": UTILIZATION, "aspect_target": ASPECT,
         "std_cell_area": round(std_area, 1), "macro_area": round(macro_area, 1),
         "core_area": round(core_area, 1), "utilization": round((std_area + macro_area) / core_area, 4),
         "counts": counts}, indent=1) + "\n")

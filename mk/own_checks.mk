@@ -206,7 +206,7 @@ utilization-bad: tests/cases/utilization_bad.def $(UTILIZATION_PLAN) scripts/uti
 	$(call utilization_check,tests/cases/utilization_bad.def,tests/cases/utilization_bad.def,$(UTILIZATION_PLAN)) > $(POWER_DIR)/utilization_bad.log || true
 	cat $(POWER_DIR)/utilization_bad.log
 	@grep -q "^error: final: die .* differs from the floorplan generator's" $(POWER_DIR)/utilization_bad.log
-	@grep -q "^error: utilization at the floorplan .* outside 55.8% +- 1 point" $(POWER_DIR)/utilization_bad.log
+	@grep -q "^error: utilization at the floorplan .* outside 54% +- 1 point" $(POWER_DIR)/utilization_bad.log
 	@grep -q "^UTILIZATION FAIL" $(POWER_DIR)/utilization_bad.log
 	@echo "utilization-bad: the check fails on the bad outline, as expected"
 

@@ -136,11 +136,11 @@ def main():
     at_floorplan = measured["floorplan"]["utilization"]
     at_final = measured["final"]["utilization"]
     print(f"utilization: {100 * at_floorplan:.2f}% at the floorplan (generator {100 * plan['utilization']:.2f}%, "
-          f"target {100 * target:.1f}%), {100 * at_final:.2f}% final "
+          f"target {100 * target:.0f}%), {100 * at_final:.2f}% final "
           f"({100 * (at_final - at_floorplan):+.2f} points from the floorplan)")
     if abs(at_floorplan - target) > UTILIZATION_TOLERANCE:
         failures.append(f"utilization at the floorplan {100 * at_floorplan:.2f}%, outside "
-                        f"{100 * target:.1f}% +- {100 * UTILIZATION_TOLERANCE:.0f} point")
+                        f"{100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f} point")
 
     for failure in failures:
         print(f"error: {failure}")
