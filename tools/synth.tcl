@@ -49,6 +49,13 @@ read_sdc -read_dir /opt/signoff $sdc_file
 unset_path_exceptions -setup -from [get_ports rst_n]
 unset_path_exceptions -hold -from [get_ports rst_n]
 set_input_delay -clock clk 0 [get_ports {rst_n test_mode}]
+# The two-cycle read of the 512x64 memories is taken back as well: with that exception gatesyn inferred
+# 16 clock gates for 128 bits, against 516 for 3,907 without it, and built 36,547 cells against 28,592.
+set read_outputs [get_pins {u_slot0.u_mem/A_DOUT[*] u_slot1.u_mem/A_DOUT[*] u_rep0.u_mem/A_DOUT[*]
+                            u_rep1.u_mem/A_DOUT[*] u_rep2.u_mem/A_DOUT[*] u_rep3.u_mem/A_DOUT[*]}]
+set capture_registers [get_cells {u_repsum.capture_slot0* u_repsum.capture_slot1* u_repsum.capture_replica*}]
+unset_path_exceptions -setup -through $read_outputs -to $capture_registers
+unset_path_exceptions -hold -through $read_outputs -to $capture_registers
 synthesize -stages $out_dir/stages
 write_hints $out_dir/hints
 
