@@ -26,6 +26,7 @@ I      Routed repair to 0.71 / 1.12 ns                                +0.345    
 J      Buffer beside a clock gate, routed repair in extra rounds      +0.450      +0.070      pass; own clock slew fails
 K      No tree wire longer than 250 um                                +0.267      +0.094      pass
 N      rst_n's port buffer held at its pin                            +0.198      +0.067      pass; own checks below
+Q      Synthesis without the read's exception (below)                 +0.150      +0.071      pass; own checks below
 =====  =============================================================  ==========  ==========  ===========================
 
 (1) Global route, placement parasitics, the layout's own constraint mode. (2) Flow extraction, worst of the 512x64
@@ -74,6 +75,20 @@ Trial N holds that buffer at its pin: every cell of every port net within 64.6 u
 port-buffers-check``), and the worst clock-tree pin at 0.139 ns at slow (``make clock-slew`` on the sign-off's
 extraction, every corner and mode). Trials K to N differ in place only, and their setup figures (+0.198 to
 +0.450 ns) show how far a small change moves the worst path, which is the 256x32 read or the sample front end.
+
+Synthesis
+---------
+
+A CI run on trial N's commit failed the floorplan check (utilization 55.83% at the floorplan, not 54%) and the
+gated-flop count on the synthesized netlist (70.87%, limit 90%, with 1,354 free-running flops outside the through
+bus). With the two-cycle exception through the memories' outputs in its constraints, synthesis had inferred 16 clock
+gates for 128 bits, against 516 for 3,907 without it, and built 36,547 cells (541,862 um2 before scan) against
+28,592 (487,667 um2). Written from the memory cells instead of through their outputs, the exception still left the
+352 capture registers without a gate (472 gates, 29,542 cells). Trial Q takes the exception back in synthesis alone,
+as the synthesis script already does for the reset's bound, while layout and sign-off read it. Its floorplan starts
+at 54.22%, 5,048 of 5,094 flops are gated (99.10%), and the sign-off's slack, electrical and clocks pass with setup
++0.150 ns at slow and hold +0.071 ns; the port-net check (farthest cell 68.5 um) and the clock-slew check (0.139 ns
+at slow) pass too. Trials D to N therefore ran on the larger netlist, and their figures are not those of the release.
 
 What was not run
 ----------------
