@@ -9,7 +9,9 @@ packet lengths and the stream timing do not change. Release 1.1 sends 0 in this 
 
 The change is made as a metal-only ECO on release 1.1's routed database. Release 1.1's RTL, bench, model and scripts
 stay as they are, and make still rebuilds its database. The RTL, model and bench changes are patches in ``eco/`` that
-make applies to a copy of the repository (``eco/README.rst``).
+make applies to a copy of the repository (``eco/README.rst``). Release 2.0 takes the change into the sources, so
+the patches are in release 1.2's commit only, and this note describes release 1.2. The ECO scripts stay as the
+block's metal-ECO flow for release 2.0's spare cells.
 
 RTL change
 ----------
