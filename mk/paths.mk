@@ -25,7 +25,7 @@ path-classes:
 $(PATHS_RUNS): $(PATHS_DIR)/%.txt: scripts/path_classes.tcl $(SDC) FORCE_PATHS
 	@mkdir -p $(dir $@)
 	PATHS_CORNER=$(paths_corner) KINGPOST_MODE=$(paths_mode) $(if $(PATHS_PERIOD),KINGPOST_PERIOD=$(PATHS_PERIOD)) \
-	    PATHS_LIBS="$(call handoff_libs,$(paths_corner))" PATHS_NETLIST=$(PATHS_NETLIST) \
+	    PATHS_LIBS="$(call signoff_libs,$(paths_corner))" PATHS_NETLIST=$(PATHS_NETLIST) \
 	    PATHS_SPEF=$(PATHS_PARASITICS)/$(paths_corner).spef PATHS_SDC=$(SDC) PATHS_OUT=$@.tmp \
 	    sta -no_init -exit -threads 1 scripts/path_classes.tcl > $(PATHS_DIR)/$*.log 2>&1 \
 	    || (grep -v "^Warning" $(PATHS_DIR)/$*.log | tail -5; false)
