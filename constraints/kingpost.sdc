@@ -105,8 +105,10 @@ if {$mode in {func flow}} {
     set read_outputs [get_pins {u_slot0.u_mem/A_DOUT[*] u_slot1.u_mem/A_DOUT[*] u_rep0.u_mem/A_DOUT[*]
                                 u_rep1.u_mem/A_DOUT[*] u_rep2.u_mem/A_DOUT[*] u_rep3.u_mem/A_DOUT[*]}]
     set capture_registers [get_cells {u_repsum.capture_slot0* u_repsum.capture_slot1* u_repsum.capture_replica*}]
-    if {[llength $read_outputs] != 384 || [llength $capture_registers] != 352} {
-        error "512x64 read: [llength $read_outputs] macro outputs and [llength $capture_registers] capture registers, not 384 and 352"
+    # The hand-off writer reads these lines with the queries as text, which has no count.
+    if {![catch {llength $read_outputs} outputs] && ![catch {llength $capture_registers} registers]
+        && ($outputs != 384 || $registers != 352)} {
+        error "512x64 read: $outputs macro outputs and $registers capture registers, not 384 and 352"
     }
     # Two cycles from the read edge to the capture edge, for these paths alone.
     set_multicycle_path 2 -setup -through $read_outputs -to $capture_registers

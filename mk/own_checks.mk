@@ -85,13 +85,16 @@ power-bad: $(addprefix $(POWER_DIR)/,workload.power.json partial.power.json idle
 # CLOCK TREE
 # The skew bound comes from the memory read path at the slow corner (see the verification note).
 CLOCK_SKEW_BOUND := 0.5
+# The plan's memory clocks lead their registers by 0.5 ns (512x64) and 0.3 ns (256x32); one ahead by more
+# than this takes more of the input side's cycle than the plan allows for.
+CLOCK_LEAD_BOUND := 1.0
 CLOCK_CORNERS := slow typ fast
 CLOCK_LIBS_slow := $(call signoff_libs,slow_1p08V_125C)
 CLOCK_LIBS_typ := $(call signoff_libs,typ_1p20V_25C)
 CLOCK_LIBS_fast := $(call signoff_libs,fast_1p32V_m40C)
 
 clock_report = KINGPOST_MODE=func CLOCK_LIBS="$(CLOCK_LIBS_$(1))" CLOCK_NETLIST=$(POWER_NETLIST) CLOCK_SDC=$(OWN_SDC) \
-    CLOCK_SPEF=$(POWER_SPEF) CLOCK_CORNER=$(1) CLOCK_SKEW_BOUND=$(CLOCK_SKEW_BOUND) CLOCK_EDIT=$(2) \
+    CLOCK_SPEF=$(POWER_SPEF) CLOCK_CORNER=$(1) CLOCK_SKEW_BOUND=$(CLOCK_SKEW_BOUND) CLOCK_LEAD_BOUND=$(CLOCK_LEAD_BOUND) CLOCK_EDIT=$(2) \
     sta -no_init -exit scripts/clock_tree_report.tcl
 
 # A report passes only with its PASS line, so that a crash of the tool fails too.
@@ -107,7 +110,7 @@ clock-tree: $(addprefix $(POWER_DIR)/clock_,$(addsuffix .txt,$(CLOCK_CORNERS)))
 clock-tree-bad: $(POWER_NETLIST) tests/cases/clock_tree_bad.tcl tests/cases/clock_tree_spare_bad.tcl
 	$(call clock_report,slow,tests/cases/clock_tree_bad.tcl) > $(POWER_DIR)/clock_bad.log 2>&1 || true
 	grep -v "^Warning" $(POWER_DIR)/clock_bad.log | grep -E "^slow:|^error|CLOCK TREE"
-	@grep -q "^error: slow skew .* over the bound" $(POWER_DIR)/clock_bad.log
+	@grep -q "^error: slow: u_rep0.u_mem clock leads its input registers by -.* ns, outside" $(POWER_DIR)/clock_bad.log
 	@grep -q "^CLOCK TREE FAIL" $(POWER_DIR)/clock_bad.log
 	$(call clock_report,slow,tests/cases/clock_tree_spare_bad.tcl) > $(POWER_DIR)/clock_spare_bad.log 2>&1 || true
 	grep -v "^Warning" $(POWER_DIR)/clock_spare_bad.log | grep -E "^error|CLOCK TREE"

@@ -73,66 +73,70 @@ if {[llength $flops] == 0 || [llength $macros] == 0} {
 
 lassign [latency_range $flops] flop_low flop_high flop_low_pin flop_high_pin
 lassign [latency_range $macros] macro_low macro_high macro_low_pin macro_high_pin
-lassign [latency_range [concat $flops $macros]] low high low_pin high_pin
-set skew [expr {$high - $low}]
+set skew [expr {$flop_high - $flop_low}]
+set failed 0
 
-puts [format "%s: flops %d, latency %.3f to %.3f ns (skew %.3f)" $corner [llength $flops] $flop_low $flop_high \
-    [expr {$flop_high - $flop_low}]]
-puts [format "%s: macros %d, latency %.3f to %.3f ns (skew %.3f)" $corner [llength $macros] $macro_low $macro_high \
-    [expr {$macro_high - $macro_low}]]
-puts [format "%s: all sinks, latency %.3f to %.3f ns, skew %.3f ns (bound %.3f)" $corner $low $high $skew $bound]
-puts "$corner: earliest $low_pin, latest $high_pin"
-
-# MEMORY CAPTURE
-# A memory clock later than its capture registers' eats the read path's margin. The capture registers
-# are found from the data outputs forward, through buffers and inverters only.
-set register_clock [dict create]
-foreach pin $flops {
-    dict set register_clock [get_full_name [get_cells -of_objects $pin]] $pin
-}
-
-proc capture_clocks {macro register_clock} {
-    set clocks {}
-    set frontier [get_pins $macro/A_DOUT*]
-    for {set level 0} {$level < 3 && [llength $frontier] > 0} {incr level} {
-        set next {}
-        foreach pin $frontier {
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net eq ""} {
-                continue
-            }
-            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-                set cell [get_full_name [get_cells -of_objects $load]]
-                if {[dict exists $register_clock $cell]} {
-                    lappend clocks [dict get $register_clock $cell]
-                } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property [get_cells $cell] ref_name]]} {
-                    lappend next {*}[get_pins -quiet -of_objects [get_cells $cell] -filter "direction == output"]
-                }
-            }
-        }
-        set frontier $next
-    }
-    return $clocks
-}
-
-foreach pin $macros {
-    set name [get_full_name [get_cells -of_objects $pin]]
-    set captures [capture_clocks $name $register_clock]
-    set captures [lsort -unique $captures]
-    set macro_latency [get_property $pin arrival_max_rise]
-    if {[llength $captures] == 0} {
-        puts "error: no capture register behind $name"
-        puts "CLOCK TREE FAIL"
-        exit 1
-    }
-    lassign [latency_range $captures] capture_low capture_high
-    puts [format "%s: %s clock %.3f ns, %d capture registers %.3f to %.3f ns, memory minus earliest capture %.3f ns" \
-        $corner $name $macro_latency [llength $captures] $capture_low $capture_high \
-        [expr {$macro_latency - $capture_low}]]
-}
-
+puts [format "%s: flops %d, latency %.3f to %.3f ns, skew %.3f ns (bound %.3f)" $corner [llength $flops] $flop_low \
+    $flop_high $skew $bound]
+puts "$corner: earliest $flop_low_pin, latest $flop_high_pin"
+puts [format "%s: macros %d, latency %.3f to %.3f ns" $corner [llength $macros] $macro_low $macro_high]
 if {$skew > $bound} {
     puts [format "error: %s skew %.3f ns over the bound of %.3f ns" $corner $skew $bound]
+    set failed 1
+}
+
+# MEMORY CLOCKS
+# The plan sets each memory clock against registers of its own: a 512x64 clock leads the registers that
+# drive its inputs, since its read takes two cycles, and a 256x32 clock leads its capture registers. A
+# memory clock later than those registers, or more than the lead bound ahead of them, fails.
+set lead_bound $::env(CLOCK_LEAD_BOUND)
+proc mean_arrival {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e30} {
+            lappend arrivals $arrival
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        return ""
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+foreach pin $macros {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set clocks {}
+    if {[string match *512x64* [get_property [get_cells $name] ref_name]]} {
+        set side input
+        foreach start [get_fanin -to [get_pins "$name/A_ADDR* $name/A_DIN* $name/A_MEN $name/A_WEN $name/A_REN"] \
+                           -startpoints_only -flat] {
+            if {[get_property $start is_register_clock]} {
+                lappend clocks $start
+            }
+        }
+    } else {
+        set side capture
+        foreach end [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
+            lappend clocks {*}[get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_clock"]
+        }
+    }
+    set registers [mean_arrival [lsort -unique $clocks]]
+    if {$registers eq ""} {
+        puts "error: no $side register found for $name"
+        set failed 1
+        continue
+    }
+    set lead [expr {$registers - [get_property $pin arrival_max_rise]}]
+    puts [format "%s: %s clock %.3f ns, %d %s registers at %.3f ns on average, lead %.3f ns" $corner $name \
+        [get_property $pin arrival_max_rise] [llength [lsort -unique $clocks]] $side $registers $lead]
+    if {$lead < 0 || $lead > $lead_bound} {
+        puts [format "error: %s: %s clock leads its %s registers by %.3f ns, outside 0 to %.3f ns" $corner $name \
+            $side $lead $lead_bound]
+        set failed 1
+    }
+}
+
+if {$failed} {
     puts "CLOCK TREE FAIL"
     exit 1
 }
