@@ -373,12 +373,14 @@ Decoupling
 
 The specification bounds only the static drop, so we hold the dynamic droop of one cycle at full load to 7% of VDD,
 84 mV, which keeps static and dynamic drop together within 10%. The charge that the block draws in a cycle is set by
-what switches in that cycle, not by the clock, so it is the same at 140 MHz as at 115 MHz. Release 1.0 drew 19.7 mW
-at 1.2 V and 115 MHz, which is 19.7 mW / (1.2 V x 115 MHz) = 143 pC a cycle, and at 140 MHz the same activity draws
-about 19.7 mW x 140 / 115 = 24 mW, again 143 pC a cycle (the leakage, under 1% of it, aside). The block's own
-capacitance must therefore still be at least 143 pC / 84 mV = 1.7 nF. A shorter cycle gives the supply network less
-time to refill the charge between edges, so the top level's grid must recharge the block's capacitance within 7.1 ns
-instead of 8.7 ns, which the integration notes say.
+what switches in that cycle, not by the clock. Release 1.x sized the decap from the slot average, 19.7 mW at 1.2 V
+and 115 MHz, which is 143 pC a cycle and asks for 1.7 nF. A busy cycle draws more. In release 2.0's power runs at
+140 MHz the bench's full load drew 23.36 mW with the datapath busy for 53% of the bench's slot and idle drew 2.31 mW,
+so a busy cycle draws about (23.36 - 0.47 x 2.31) / 0.53 = 42.0 mW, which is 42.0 mW / (1.2 V x 140 MHz) = 250 pC.
+Holding that to 84 mV would take 3.0 nF. The block has about 1.64 nF (below), so a busy cycle droops by about
+250 pC / 1.64 nF = 152 mV, 12.7% of VDD, and release 2.0 does not meet this target of our own. A shorter cycle also
+gives the supply network less time to refill the charge between edges, so the top level's grid must recharge the
+block's capacitance within 7.1 ns instead of 8.7 ns, which the integration notes say.
 
 The routed wires carry 360 pF at the typical corner and the cell inputs 206 pF, of which about 119 pF
 (143 pC / 1.2 V) switches in a cycle, so roughly 0.45 nF stands still and decouples. Decap cells supply the other

@@ -39,48 +39,55 @@ An assertion in the RTL holds both chips of every word to the replica read-path 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The runs together cover 99.6% of the RTL's lines and 99.2% of its branches. The mutant check caught 26 of 30
-mutants over all modules (86.7%, three more proved equivalent) and 16 of 20 in control logic (80.0%). We traced each
-of the eight survivors to its effect. None of them changes what the ports show, so no bench run can catch one. Two
-change only power, and the clock-gating check below catches both. The other six are equivalent at the ports for the
-reasons below. The number is the mutant's row in the check's ``mutants.csv``.
+In release 2.0's run the runs together cover 99.81% of the RTL's lines and 99.38% of its branches. The mutant check
+caught 26 of 30 mutants over all modules (86.7%, three more proved equivalent) and 16 of 20 in control logic (80.0%).
+We traced each of the eight survivors to its effect. Two change only power, and the clock-gating check below catches
+both. Five are equivalent at the ports for the reasons below. One, 32, changes what the ports show for a slot of
+exactly twice the length, which no bench run plays. The number is the mutant's row in the check's ``mutants.csv``.
 
 ======  ======================================================  ===================================================
 Number  Survivor                                                What it is
 ======  ======================================================  ===================================================
-1       ``!slot1_processing`` stuck at 1 in the slot-1 write    Redundant guard, proved (``make formal``)
+2       ``!slot1_processing`` stuck at 1 in the slot-1 write    Redundant guard, proved (``make formal``)
         enable (``kingpost.sv``)
-4       ``read_done`` stuck at 1 in ``capture_slot0``'s enable  Redundant guard, proved (``make formal``)
-        (``kp_repsum.sv``)
 10      Test enable of the chip generator's clock gate stuck    Power only, caught by ``gating-check``
         at 1 (``kp_clock_gate.sv``)
-32      ``tmem_parser`` stuck at 1 in the tap memory enable     Power only, caught by ``gating-check``
+31      ``tmem_parser`` stuck at 1 in the tap memory enable     Power only, caught by ``gating-check``
         (``kingpost.sv``)
+32      Bit 8 of ``LAST_CHIP`` inverted in the compare of       Not equivalent: a test is missing (below)
+        ``slot_long`` (``kp_smp_in.sv``)
 90      ``u_norm.norm_index[2]`` inverted (``kp_norm.sv``)      Equivalent: the lanes are normalized in another
                                                                 order
 93      ``replica_valid`` inverted in the clear of              Equivalent: the count is cleared a cycle later;
         ``word_count`` (``kp_norm.sv``)                         proved (``make formal``)
-95      ``u_chipgen.s2_valid`` without its reset                Equivalent: a zero chip after a reset in a phase;
+96      ``u_chipgen.s2_valid`` without its reset                Equivalent: a zero chip after a reset in a phase;
         (``kp_chipgen.sv``)                                     proved (``make formal``)
-96      ``in_second`` inverted as the enable of                 Equivalent: the sign is taken a cycle earlier;
+97      ``in_second`` inverted as the enable of                 Equivalent: the sign is taken a cycle earlier;
         ``half_negative`` (``kp_norm.sv``)                      argued, the proof undecided
 ======  ======================================================  ===================================================
 
-- **1, slot-1 write guard.** The sample writer raises ``buf_wr_en[b]`` only in the cycle after it accepted a sample
+The numbers are the rows of release 2.0's ``mutants.csv``, which the sign-off check draws from the release's RTL, so
+they differ from release 1.x's. Release 1.x's mutant 4, the capture enable of slot buffer 0, is caught now, since the
+two-cycle read makes the extra load take a changing word (248 wrong tap words in the workload run).
+
+- **2, slot-1 write guard.** The sample writer raises ``buf_wr_en[b]`` only in the cycle after it accepted a sample
   for buffer b, which it does only while that buffer is free or filling. A slot starts only on a waiting buffer, at
   least a cycle after its last write, and the buffer stays in processing until the edge at which the sequencer leaves
   processing. ``slot1_processing`` and ``buf_wr_en[1]`` are therefore never high together, and the guard never acts.
-- **4, capture enable of slot buffer 0.** The sequencer reads a word only on even chips, so two reads are at least
-  two cycles apart, and buffer 0 is not written while it is processed. In the cycle after ``read_done`` the macro
-  still shows the captured word, and the extra load takes the same word again. At other times the register is loaded
-  again before the transport stage uses it.
 - **10, chip generator gate.** The check names the net by its alias ``g_lane[0].u_lane.u_gate.test_enable``, which is
   ``scan_en``, but the pin is the test enable of ``u_chipgen_gate``. The sequencer keeps that gate open for five
   cycles after the last request, which drains the five stages, and every data register of the unit loads only with
   its valid. With the gate always open the valids stay 0 between phases, so only power changes.
-- **32, tap memory enable.** The memory now reads the tap writer's address in every cycle that nothing else uses it.
+- **31, tap memory enable.** The memory now reads the tap writer's address in every cycle that nothing else uses it.
   The tap writer takes read data only in the cycle after a granted read, and the normalizer only after its own load
   reads, and a blank load replaces that word with zero. Only power changes.
+- **32, long slot.** The mutant compares the chip with 607 instead of 863 in ``slot_long`` alone. At chip 607 of a
+  slot it sets the buffer free for one cycle, in place of filling, which neither blocks the writer nor offers a slot.
+  At chip 863 without ``tlast`` it no longer drops the rest of a long slot: the samples after it are written as a new
+  slot into the same buffer. If that rest ends with ``tlast`` at any other length, the buffer is freed as before, but
+  a rest of exactly 864 samples that ends with ``tlast`` is taken as a whole slot, where the design drops it. The
+  bench has no such case, and it cannot gain one while it is locked for release 2.0, so this is a test still needed:
+  a slot of 1,728 samples with ``tlast`` on the last only, which must send no tap packet for it.
 - **90, normalizer index.** The mutant inverts the register's output, so the held value also flips bit 2 in every
   cycle. In the first cycle of each part the index is the true one with bit 2 inverted, and in the second cycle it is
   the true one. The lane result and its tap number are both taken in the first cycle and the end test in the second,
@@ -93,25 +100,26 @@ Number  Survivor                                                What it is
   while that chip's start flag is still held, instead of with the chip. Chip 0 is even and writes nothing, and a
   convolution chip takes at least two cycles at every lane count from 4 to 8, so no chip comes in between. The count
   is 0 when chip 1 is written, as before.
-- **95, reset of the stage-2 valid.** A reset while a chip is in stage 2 leaves ``s2_valid`` high, and the unit clock
+- **96, reset of the stage-2 valid.** A reset while a chip is in stage 2 leaves ``s2_valid`` high, and the unit clock
   stops with the reset. When the next phase opens the gate, a stale item runs through stages 3 and 4 and pulses
   ``chip_valid``. The reset has cleared its payload, so it is a zero chip, and it loads 0 into ``chip_i`` and
   ``chip_q``, which already hold 0, before the first chip of the phase arrives. ``chip_valid`` drives only the
-  read-path assertion in ``kingpost.sv``, which the mutant check leaves out. That assertion does fail on this mutant
-  in the simulator in four states, in the ``reset`` run, once after power-up, where the register starts unknown, and
-  once after the reset halfway through a correlation phase, which the run now has and where this register is 1.
-- **96, sign of a part.** ``half_negative`` is used only while ``half_valid`` is high. Parts come every other cycle,
+  read-path assertion in ``kingpost.sv``, which the mutant check leaves out.
+- **97, sign of a part.** ``half_negative`` is used only while ``half_valid`` is high. Parts come every other cycle,
   so ``in_value`` holds one part's result from its load until the load of the next. The design takes the sign at the
   end of the part's ``in_second`` cycle and the mutant, for the last time before its use, at the end of the
   ``in_valid`` cycle before it. Both see the same result.
 
 Four of these readings are proved from reset with SymbiYosys, on the RTL as written with the memories replaced by
-a free model (``formal/README.rst``, ``make formal``, 3 min 52 s): the two guards (1 and 4) and the control mutants
-93 and 95, each with a second run on a bad input that fails. For 96 the prover (abc pdr) had not decided after 900 s,
-because the argument also needs a lemma that ties the sequencer's chip count to the normalizer's index, and 90 was
-not tried, since it needs the tap memory's contents. Those two stand on the argument and the simulations below.
+a free model (``formal/README.rst``, ``make formal``): in release 1.x the two guards (1 and 4, now 2 and the caught
+one) and the control mutants 93 and 95 (now 96), each with a second run on a bad input that fails. Release 2.0's
+``make formal`` keeps the slot guards, word count and chip generator reset proofs, adds the read spacing and drops
+the capture guard, and passes in 200 s. For 97 the prover (abc pdr) had not decided after 900 s, because the argument
+also needs a lemma that ties the sequencer's chip count to the normalizer's index, and 90 was not tried, since it
+needs the tap memory's contents. Those two stand on the argument and the simulations below.
 
-To test these readings we applied each survivor by hand to a copy of the RTL and simulated it, driving the ports,
+To test these readings in release 1.x (with its mutant numbers) we applied each survivor by hand to a copy of the
+RTL and simulated it, driving the ports,
 beside the unchanged design in all eleven runs and in the ``random`` run with 20 more seeds (3 to 22). Every run
 passed and no port differed in any cycle. Over the eleven runs the internal differences were these:
 
