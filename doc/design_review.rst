@@ -247,9 +247,10 @@ trials of ``runs/2026-12-25-140mhz-trials.rst``, and the release run is ``runs/2
        macro idle (no access at all) at the next, and a capture register loads only two edges after a read of its
        own macro with the macro idle between. The datasheet's timing diagram keeps A_DOUT through write and idle
        cycles; our rule is stricter and allows no access at all.
-     - Every bench run evaluates the assertions and passes. Each assertion fires on a broken copy of the RTL
-       (``doc/verification.rst``). A bench case with the writer released at a slot buffer's last read cannot be
-       added, since the bench is locked for this release; it is listed as a test still needed.
+     - Every bench run evaluates the assertions and passes, in the release run too (bench 15 of 15). Each assertion
+       fires on a broken copy of the RTL (``doc/verification.rst``). A bench case with the writer released at a slot
+       buffer's last read cannot be added, since the bench is locked for this release; it is listed as a test still
+       needed.
    * - R2-2
      - medium
      - An exception that matched only part of its intended pins would pass the sign-off's check, which fails only a
@@ -257,8 +258,8 @@ trials of ``runs/2026-12-25-140mhz-trials.rst``, and the release run is ``runs/2
      - The SDC counts the 384 macro outputs and 352 capture registers that it names and stops with an error on any
        other count. The exception holds in the functional and layout modes only, and covers no 256x32 memory, no
        memory input, no enable and nothing after the capture registers.
-     - The sign-off's ``exceptions`` and ``slack`` in the release run; the count fails on a bad name
-       (``doc/verification.rst``).
+     - The release run's ``exceptions`` (7 exceptions, 708 endpoints, each with its reason) and ``slack`` pass; the
+       count fails on a narrowed pattern (``doc/verification.rst``).
    * - R2-3
      - high
      - The ECO stage works in one mode; if that mode held ``scan_en`` at 0, shift-mode hold would never be padded.
@@ -271,14 +272,14 @@ trials of ``runs/2026-12-25-140mhz-trials.rst``, and the release run is ``runs/2
        so the idle and partial ratios rise if they are measured on the 115 MHz slot rate of the bench.
      - The power figures take the bench's activity per cycle at 7.142 ns and add the idle cycles that a 140 MHz slot
        has beyond the bench's 77,625 (``doc/verification.rst``, power).
-     - ``make signoff-own``, power, release run.
+     - ``make signoff-own``, power, release run: idle 12.7%, partial 39.8% total and 41.9% cells, at the air rate.
    * - R2-5
      - high
      - No static drop figure was given for 140 MHz, where the busy-period current is about twice the slot average.
      - The sign-off's ``ir`` measures the drop at 140 MHz on the bench's activity. The grid and the TopMetal1 supply
        straps are those of release 1.x, whose worst drop was 0.022% of 3%, so even twice the current keeps the
        block far inside its share.
-     - Sign-off ``ir``, release run.
+     - Sign-off ``ir``, release run: VDD 0.072%, VSS 0.104%.
    * - R2-6
      - high
      - ``smp_tready``'s 2.08 ns had no figure behind it; the synchronizer stood by ``rst_n`` at the north edge, about
@@ -287,28 +288,29 @@ trials of ``runs/2026-12-25-140mhz-trials.rst``, and the release run is ``runs/2
        and its wire costs nothing, and the ready gates take its output beside the reset tree. A third synchronizer
        stage was not taken, because the interface note and the bench fix the internal reset to the second sampling
        edge.
-     - Trial C (sign-off extraction, slow): ``smp_tready`` +0.395 ns, from the writer's buffer select, not the
-       reset; release run ``slack``.
+     - Trial C (sign-off extraction, slow): ``smp_tready`` +0.395 ns, from the writer's buffer select; release run:
+       +0.929 ns at slow, from the synchronizer.
    * - R2-7
      - high
      - Only the memory read was analysed at 7.142 ns.
      - Release 1.2's layout was timed at 7.142 ns by class (``runs/2026-12-25-140mhz-start.rst``): 418 failing
        endpoints, 352 of them the read. The rest were synthesized for 8.695 ns; the 140 MHz synthesis and layout
        close them.
-     - Trial C's sign-off ``slack``: only the 352 capture registers miss at slow; release run.
+     - Trial C's sign-off ``slack``: only the 352 capture registers miss at slow. Release run: no endpoint misses,
+       worst +0.150 ns at slow (a lane accumulator), the reads +7.277 ns.
    * - R2-8
      - medium
      - The 256x32 margin used the datasheet and 0.15 ns of setup, where the Liberty and a scan flop's setup give
        about 0.8 ns less.
      - The margin is taken from placed timing.
-     - Trial D: 256x32 read to capture +0.278 ns at slow (flow extraction); release run ``slack``.
+     - Trial D: 256x32 read to capture +0.278 ns at slow (flow extraction); in the release run no endpoint misses.
    * - R2-9
      - medium
      - Capture registers away from the memory pins put up to a millimetre of wire on a memory output, beyond the
        Liberty's load range and the 0.71 ns transition limit.
      - Repair buffers the outputs to the transition and capacitance limits; the drawing no longer calls bands A and
        B replica capture.
-     - Sign-off ``electrical``, release run.
+     - Sign-off ``electrical`` passes in the release run.
    * - R2-10
      - low
      - The transport register could be dropped to win back a reserve cycle, and nothing bounds ``REPLICA_DEPTH``.
@@ -319,23 +321,26 @@ trials of ``runs/2026-12-25-140mhz-trials.rst``, and the release run is ``runs/2
      - medium
      - A lane's enable reaches tens of gates within the accumulator's cycle.
      - None needed beyond timing.
-     - Trial D: lane paths +0.341 ns at slow; release run ``slack``.
+     - Release run: the worst path of the block is a lane accumulator at +0.150 ns at slow.
    * - R2-12
      - medium
      - Paths through a register's clear pin to a port are timed only if the timer enables those arcs.
-     - The ready outputs no longer pass a clear pin. The other outputs come from registers whose clear follows the
-       reset tree; the release run reports them with the clear arcs enabled.
+     - The ready gates take the reset beside the tree. The release layout was timed with the clear arcs enabled: tap
+       outputs +0.938 ns, ``soft_out_valid`` +0.264 ns and ``dec_tready`` +0.825 ns at slow. ``smp_tready`` reads
+       -0.465 ns through the clears of the sample writer's registers, a path that cannot change the port: a clear acts
+       only while the synchronized reset already holds the ready gate's other input low (+0.929 ns), and its release
+       changes no register. The sign-off times without these arcs, as the timer does by default.
      - Release run record.
    * - R2-13
      - medium
      - The tree-variation allowance took 5% of 0.3 ns where the plan's own range reaches 0.45 ns.
      - 25 ps, 40 ps kept at sign-off, ``ECO_HOLD_MARGIN`` 0.07 ns, and a sign-off goal of at least 0.04 ns of hold.
-     - Sign-off ``goals``, release run.
+     - Sign-off ``goals``, release run: hold +0.071 ns at fast.
    * - R2-14
      - medium
      - The ECO stage repairs setup on the nominal extraction, which reads better than the sign-off's slow corner.
      - ``ECO_SETUP_MARGIN`` is 0.1 ns, from the 0.09 ns measured between the two on trial C.
-     - Release run ``slack``.
+     - Release run ``slack``: setup +0.150 ns at slow.
    * - R2-15
      - low
      - The floorplan's widths and heights were rounded (470 um between the north macros, 690 um for the bands).
@@ -349,8 +354,9 @@ trials of ``runs/2026-12-25-140mhz-trials.rst``, and the release run is ``runs/2
    * - R2-17
      - medium
      - The decoupling used the slot-average charge; a busy cycle draws more.
-     - The plan derives the decap from the busy-period power of the release run.
-     - Release run, power.
+     - The plan derives the busy-cycle charge from release 2.0's power runs: 250 pC, about 3 nF for our own 7% target
+       against about 1.6 nF in the block, so a busy cycle droops by about 12.7%. The decap was not enlarged.
+     - Open: listed in the README.
    * - R2-18
      - low
      - The reset tests that the specification asks for were not named.
@@ -384,7 +390,7 @@ trials of ``runs/2026-12-25-140mhz-trials.rst``, and the release run is ``runs/2
      - low
      - The gated share with the through bus was close to 90%.
      - None needed: the through bus's data stages load only on valid and are gated.
-     - ``make flops``: gated share, release run.
+     - ``make flops`` in the release run: 5,048 of 5,094 flops gated (99.10%).
    * - R2-24
      - low
      - The datasheet gives no minimum cycle time, and the BIST port was not argued.
