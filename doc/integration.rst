@@ -9,13 +9,53 @@ Kingpost-PIC is the parallel-interference-cancellation channel tracker of the TD
 the joint detector. It takes the received slot on the sample stream from the west, and decisions and configuration from
 the north, and it returns refined channel taps to the north. It also carries the detector's 128-bit soft-bit bus from
 its north edge to its south edge, on to the channel decoder. The block is a flat hard macro named ``kingpost`` in IHP
-SG13G2, with one clock ``clk`` at 115 MHz, one reset ``rst_n`` and eight SRAM macros inside.
+SG13G2, with one clock ``clk`` at 140 MHz (release 2.0; 115 MHz in release 1.x), one reset ``rst_n`` and eight SRAM
+macros inside.
 
 These notes give what the top level needs to place, supply, clock, constrain and test the block. What is seen at the
 ports is specified in *Kingpost-PIC interface*, and the reasons for the sizes below are in *Kingpost-PIC
-implementation plan*. Unless a section says otherwise, the figures come from the release run at commit aeffa8e, which
-rebuilt the layout from a clean checkout with ``make signoff`` and ended in SIGNOFF PASS. The project's own checks and
-the hand-off checks passed in the same run.
+implementation plan*. Release 2.0's figures are in the section of that name, from its release run
+(``runs/2026-12-25-release-2.0.rst``). Unless they say otherwise, the other sections give release 1.0's figures, from
+the release run at commit aeffa8e, which rebuilt the layout from a clean checkout with ``make signoff`` and ended in
+SIGNOFF PASS; the outline, pins, supply pins and port budgets they give hold for release 2.0 too.
+
+Release 2.0
+-----------
+
+Release 2.0 is a 140 MHz grade (7.142 ns) of the block with release 1.2's function. Its outline, pins (name, side,
+layer and shape), supply pins, ports and port budgets in nanoseconds are release 1.1's, so it drops into the same
+place: the floorplan check and the hand-off LEF check hold both to release 1.1's map (``flow/pins_release_1.1.tsv``).
+What changes for the top level:
+
+- The clock runs at 140 MHz in functional mode, and the block's constraints bound ``rst_n`` to 7.142 ns. The port
+  budgets are unchanged in nanoseconds, so the block keeps less of each period (2.08 ns for the sample interface).
+- The tree has more levels, since no wire of it is longer than 250 um, so the insertion delay is longer (table below).
+  The top level balances the block's clock pin to the mean arrival, as before.
+- The memory clocks lead their own registers by design (0.2 to 0.7 ns at slow), which the block's timing covers.
+- ``smp_tready`` and ``dec_tready`` are each one gate of the synchronized reset and a register, at the pin; every
+  port has a buffer within 75 um of its pin.
+- Every view is written again from release 2.0's layout, the power report at 140 MHz.
+- The scan chains hold 5,094 flops in 8 chains of 634 to 638, so the top level's scan patterns need the new lengths.
+
+==========================================  ===========================  ===========================
+Figure                                      Release 1.2 (115 MHz)        Release 2.0 (140 MHz)
+==========================================  ===========================  ===========================
+Setup, slow / typ / fast (ns)               +1.096 / +2.119 / +2.614     +0.150 / +0.977 / +1.341
+Hold, slow / typ / fast (ns)                +0.279 / +0.179 / +0.093     +0.227 / +0.128 / +0.071
+Mean clock arrival, slow / typ / fast (ns)  not measured                 1.699 / 1.070 / 0.715
+Port skew (ns)                              0.362 (the flag)             0.290
+Power, full load (mW)                       18.21 (115 MHz)              19.60 (140 MHz, air rate)
+Static drop, worst rail                     0.022%                       0.104%
+==========================================  ===========================  ===========================
+
+A top level at 115 MHz can take the same views: the layout timed at 8.695 ns keeps +1.703 ns of setup slack at the
+slow corner (``make path-classes PATHS_PERIOD=8.695``), and hold does not depend on the period. The power report is at
+140 MHz; at 115 MHz the dynamic part scales by 115 / 140.
+
+Timed with the kit's own standard-cell views (revision 0.1.4), which are slower than the flow's (0.1.3) that the
+sign-off and the views read, release 2.0's worst setup at the slow corner is -0.161 ns against sign-off's +0.150 ns
+(``make kit-view-setup``), on a lane-to-normalizer path. A top level that times the block with 0.1.4 will see that
+path miss at 140 MHz.
 
 Releases 1.1 and 1.2
 --------------------
