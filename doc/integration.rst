@@ -31,7 +31,7 @@ What changes for the top level:
   budgets are unchanged in nanoseconds, so the block keeps less of each period (2.08 ns for the sample interface).
 - The tree has more levels, since no wire of it is longer than 250 um, so the insertion delay is longer (table below).
   The top level balances the block's clock pin to the mean arrival, as before.
-- The memory clocks lead their own registers by design (0.2 to 0.7 ns at slow), which the block's timing covers.
+- The memory clocks lead their own registers by design (0.16 to 0.70 ns at slow), which the block's timing covers.
 - ``smp_tready`` and ``dec_tready`` are each one gate of the synchronized reset and a register, at the pin; every
   port has a buffer within 75 um of its pin.
 - Every view is written again from release 2.0's layout, the power report at 140 MHz.

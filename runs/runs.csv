@@ -37,3 +37,4 @@ trial-140-C,69ebddd with the ready gates beside the reset tree and shared cone c
 trial-140-J,7d472fa with the two-cycle read and the 140 MHz margins,6_final (sign-off --only slack electrical clocks pass; own clock slew 0.159 ns fails),0.450,0.000,0.070,not read,not run,not read,2026-12-25-140mhz-trials.rst
 trial-140-N,7d472fa with tree wires bounded to 250 um and rst_n's buffer held at its pin,6_final (sign-off --only slack electrical clocks pass; port-net check and own clock slew 0.139 ns pass),0.198,0.000,0.067,not read,not run,not read,2026-12-25-140mhz-trials.rst
 trial-140-Q,b3f2cdd (synthesis without the read's exception),6_final (sign-off --only slack electrical clocks pass; floorplan 54.22%; gated 99.10%; port-net and own clock-slew checks pass),0.150,0.000,0.071,not read,not run,not read,2026-12-25-140mhz-trials.rst
+release-2.0-42533a9,42533a9 (release 1.2's function; two-cycle 512x64 read),6_final (make signoff from a clean clone: SIGNOFF PASS and every own and hand-off check passes; 115 MHz setup +1.703 ns),0.150,0.000,0.071,9 tracks at global route,0 router; 0 sign-off,1678137,2026-12-25-release-2.0.rst
