@@ -301,6 +301,7 @@ include mk/ir_study.mk
 include mk/formal.mk
 include mk/eco.mk
 include mk/paths.mk
+include mk/readpath.mk
 
 # SIGN-OFF OF THE FUNCTION
 # Each --only run gets a folder of its own, since a run empties its folder.
@@ -319,6 +320,8 @@ ci:
 ci-checks:
 	$(MAKE) sim-checks
 	$(MAKE) gating-check gating-check-bad
+	$(MAKE) -j4 readpath
+	$(MAKE) -j4 readpath-bad
 
 ci-flow:
 	$(MAKE) synth

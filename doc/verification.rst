@@ -214,20 +214,120 @@ Copy                   Change                                              First
 Run in four-state simulation, ``read_every_chip`` fires every spacing and capture assertion, and ``capture_early``
 only the capture ones. ``make formal`` also proves on the sequencer alone, with free inputs, that it never reads in two
 consecutive cycles (``formal/read_spacing.sv``, PDR and k-induction at depth 4, each in about 1 s); a sequencer that
-reads on every chip fails it at step 16. The writes of the sample writer and the normalizer depend on other units, so
-for them the assertions are the evidence. The same property on the whole block, at all six macros, was undecided
-after 900 s and is not part of ``make formal``. The proof behind release 1.x's mutant 4 (a capture guard) is false
+reads on every chip fails it at step 16. The writes of the sample writer and the normalizer depend on other units.
+On the whole block at all six macros at once the property was undecided after 900 s, and one proof for each macro
+now covers them (see `Read path directed tests`_). The proof behind release 1.x's mutant 4 (a capture guard) is false
 with the two-cycle read and was dropped, and that mutant now fails the workload run with 248 wrong tap words.
 
 The deeper read path broke a one-cycle margin between two convolutions, which the bench could not see: the next
 cell's tap-file load overwrote tap 0 one cycle before the previous cell's last item reached the lanes, whose
 16-chip window then held guard chips only, so its product was zero. A scratch count saw 36 such loads in one workload
 run before the gap was derived from the depth and none after. No bench case for it can be added while the bench is
-locked for release 2.0.
+locked for release 2.0, and the read path testbench below covers it.
 
 The exception on the read names 384 macro outputs and 352 capture registers, and the constraints stop with an error
 on any other count. With the pattern of the replica captures narrowed to cell 0, reading the constraints failed with
 ``512x64 read: 384 macro outputs and 160 capture registers, not 384 and 352``.
+
+Read path directed tests
+------------------------
+
+The locked bench cannot reach four cases that the two-cycle read's review asked for, so a testbench of its own,
+``tb/kp_readpath_tb.sv``, plays them. It drives the three streams as the interface note gives them, compares every
+tap word with the model's and checks ``smp_tready`` and ``dec_tready`` in every cycle against a port model of the
+sample writer and the parser. Its cases are in ``tests/cases/readpath``, written by ``model/write_readpath_cases.py``.
+``make readpath`` runs the four tests, each a simulator run of one thread (``+test=NAME``).
+
+Two things set it apart from the locked bench.
+
+- The 512x64 macros run on the testbench's own model (``tb/kp_readpath_sram.sv``). Its output is unknown from the
+  read edge to the next edge, as the read does not settle within a period at the slow corner (*Kingpost-PIC
+  implementation plan*, Two-cycle read), and an access at that next edge leaves it unknown. The kit's model shows
+  the word at once, so with it an early capture or an access right after a read gives the same data.
+- It reads names inside the block, for what the ports cannot show. Every convolution operand is checked in the cycle
+  in which its lane loads it, against the model's taps for that phase (``conv.hex``). Every capture register must
+  load two edges after a read of its own macro, with the macro idle at the edge between, and take a known word.
+
+It is therefore tied to the RTL's names. It is not a sign-off bench, and the sign-off's coverage and mutant checks
+do not see it.
+
+=============  =========================================================================================  =======
+Test           What it plays and checks                                                                   Time
+=============  =========================================================================================  =======
+``release``    Six slots, each slot's decisions following the next slot's samples, so that the writer     4.1 s
+               waits with a sample while both buffers are held. At each of the four hand-backs the
+               sample must move in the cycle after the sequencer frees the buffer, ``smp_tready`` must
+               rise within 8 cycles of that slot's tap header, and the first write must come at least
+               two cycles after the buffer's last read. In the RTL the buffer is free 49 cycles after
+               its last read, at the edge of the tap header, and first written 51 cycles after it.
+``tapload``    Four slots of three or four cells and two or three stages, seeded from loaded taps, from   5.2 s
+               zero and from final taps, so that all 30 tap-file loads between two convolutions change
+               tap 0. The next cell's tap 0 must also reach the lanes only after the previous cell's
+               last item. In the RTL it comes exactly one edge after.
+``stalls``     Six slots of one to four cells, with port stalls at the edge between a read and its        4.2 s
+               capture: the tap stream held (9,504 reads), samples waiting on two busy buffers (21,674)
+               or left out by the source (1,493), and decisions waiting under the lock (20,613). Each
+               tap header is also held until the next slot's last stage has waited for it (1,171
+               cycles in all). No stall reaches the datapath inside a phase, so none may change a tap.
+``longslot``   A run of 1,728 samples with ``smp_tlast`` on its last only, once while the other buffer    3.1 s
+               holds a complete slot and once with both free, each followed by a decision packet of the
+               right length. The ports must show the run dropped whole: ``smp_tready`` high throughout,
+               the packet consumed with no slot started, and no tap packet or slot number for it.
+=============  =========================================================================================  =======
+
+The times are for one test alone, the simulator's build included, and ``make -j4 readpath`` takes 7 s. Every test
+also counts what it checked and fails where a count that it needs is 0.
+
+``make readpath-bad`` builds four broken copies of the RTL in ``build/readpath`` by perl edits held to their count of
+changed lines, runs the four tests on each without the RTL's own assertions, so that only the testbench judges, and
+fails unless every verdict is the expected one and each failure shows its expected line. With ``-j4`` the 16 runs
+take 19 s. The fourth copy goes beyond the three that the review named, because none of those touches the hand-back
+itself.
+
+=======================  ====================================================  ========  ========  ========  ========
+Copy                     Change                                                release   tapload   stalls    longslot
+=======================  ====================================================  ========  ========  ========  ========
+``gap_reverted``         Release 2.0's gap between two convolutions taken      fails     fails     fails     fails
+                         back, so GAP lasts one cycle again (``kp_seq.sv``)
+``long_slot_607``        Mutant 32, bit 8 of ``LAST_CHIP`` inverted in the     passes    passes    passes    fails
+                         compare of ``slot_long`` (``kp_smp_in.sv``)
+``capture_early``        The capture registers load at the first edge after    fails     fails     fails     fails
+                         the read (``kp_repsum.sv``)
+``free_at_last_read``    The slot buffer is freed once the last stage's reads  fails     fails     fails     passes
+                         end, before its last phase does, while the lock
+                         holds (``kp_seq.sv``)
+=======================  ====================================================  ========  ========  ========  ========
+
+- ``gap_reverted``: at the last item of every convolution followed by another, lane 0 takes the next cell's tap 0
+  (20, 30, 23 and 10 operands). Every tap word at the ports stays right, since that item's window holds guard chips
+  only, so the operand check alone shows it.
+- ``long_slot_607``: after the first long run ``smp_tready`` falls with a buffer free, the decision packet after it
+  starts the run's second half as slot 1 (tap header ``af200001``), and 66 of 163 tap words are right.
+- ``capture_early``: the captures take unknown words, and only the tap headers are right.
+- ``free_at_last_read``: ``smp_tready`` rises 46 cycles before the tap header. The buffer is still in processing
+  then, so the writer's first words never reach it, and the next slot's taps are wrong (102 of 262 right in
+  ``release``). ``longslot`` hands no buffer back with a sample waiting.
+
+Some of these tests are weaker than their names suggest.
+
+- The gap hazard is invisible at the ports, so ``tapload`` rests on the operand check inside the block.
+- No broken copy lets a stall between a read and its capture matter, since no port stall reaches the read pipeline.
+  ``stalls`` fails on ``gap_reverted`` and ``capture_early`` for their own faults, so it shows exact taps under
+  those stalls but has not been seen to catch a stall that does harm.
+- ``capture_early`` fails only on the testbench's macro model. With the kit's model it gives the same taps, and only
+  the capture check and the RTL assertions see it.
+- ``release`` fails on ``gap_reverted`` and ``capture_early`` for their faults and on ``free_at_last_read`` for the
+  hand-back. In the RTL every hand-back comes 49 cycles after the last read, set by the drain of the lanes and the
+  normalizer, so no case frees a buffer closer to its last read than that.
+
+The read spacing is also proved on the whole block, one proof for each 512x64 macro, that its access enable is
+never high at two consecutive edges (``formal/README.rst``, ``make formal-macro-spacing``). Each proof frees the few
+nets through which the other units reach that enable (``tap_busy`` and ``norm_busy`` for a slot buffer, ``tap_busy``
+and the writer's ``slot_waiting`` for a replica memory). That can only add behaviour, so a pass holds for the block.
+The prover keeps the sample writer, the parser and the sequencer for a slot buffer, and the parser, the sequencer
+and the normalizer's control for a replica memory. Run four at a time, each with a time-out of 900 s, abc pdr proved
+the slot buffers in 100 and 84 s and each replica memory in 2 s, and the sequencer that reads on every chip fails
+each of them at step 16. The target took 126 s from an empty build folder and is part of ``make formal``.
 
 Own checks
 ----------

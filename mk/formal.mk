@@ -10,9 +10,10 @@ formal_prepare = @mkdir -p $(dir $(4)) && echo "prepare $(4)" && FORMAL_RTL=$(1)
     FORMAL_DEFINES="$(3)" FORMAL_OUT=$(4) FORMAL_TOP=$(or $(5),kingpost) \
     yosys -q -l $(4:.il=.log) -y formal/prepare.py > /dev/null 2>&1 || (tail -n 20 $(4:.il=.log); false)
 
-.PHONY: formal formal-slot-guards formal-read-spacing formal-word-count formal-chipgen-reset formal-half-sign
+.PHONY: formal formal-slot-guards formal-read-spacing formal-word-count formal-chipgen-reset formal-half-sign \
+    formal-macro-spacing
 
-formal: formal-slot-guards formal-read-spacing formal-word-count formal-chipgen-reset
+formal: formal-slot-guards formal-read-spacing formal-word-count formal-chipgen-reset formal-macro-spacing
 
 # SLOT BUFFER WRITE GUARDS
 $(FORMAL_DIR)/slot_guards.il: $(FORMAL_COMMON) formal/slot_guards.sv
@@ -63,6 +64,56 @@ $(FORMAL_DIR)/read_spacing_bad.il: $(FORMAL_COMMON) formal/read_spacing.sv $(FOR
 formal-read-spacing: $(FORMAL_DIR)/read_spacing.il $(FORMAL_DIR)/read_spacing_shortcut.il \
     $(FORMAL_DIR)/read_spacing_bad.il formal/read_spacing.sby
 	sby -f -j 3 --prefix $(FORMAL_DIR)/read_spacing formal/read_spacing.sby
+
+# READ SPACING AT EACH 512x64 MACRO
+# One proof for each macro on the whole block, cut at the units that cannot drive its enable (see
+# formal/README.rst). Each task runs one prover with its own time-out, four at a time.
+SPACING_MACROS := slot0 slot1 rep0 rep1 rep2 rep3
+SPACING_INDEX_slot0 := 0
+SPACING_INDEX_slot1 := 1
+SPACING_INDEX_rep0 := 2
+SPACING_INDEX_rep1 := 3
+SPACING_INDEX_rep2 := 4
+SPACING_INDEX_rep3 := 5
+
+$(FORMAL_DIR)/macro_spacing_%.il: $(FORMAL_COMMON) formal/macro_spacing.sv
+	$(call formal_prepare,.,formal/macro_spacing.sv,SPACING_MACRO=$(SPACING_INDEX_$*),$@)
+
+$(FORMAL_DIR)/macro_spacing_shortcut_%.il: $(FORMAL_COMMON) formal/macro_spacing.sv $(FORMAL_SHORTCUT)/rtl/kp_seq.sv
+	$(call formal_prepare,$(FORMAL_SHORTCUT),formal/macro_spacing.sv,SPACING_MACRO=$(SPACING_INDEX_$*),$@)
+
+# The sequencer of the failing runs reads on every chip. Slot buffer 1 is read only after a slot in it,
+# so its copy also processes buffer 1 from reset.
+FORMAL_EVERY_CHIP_1 := $(FORMAL_DIR)/read_every_chip_buffer1
+$(FORMAL_EVERY_CHIP_1)/rtl/kp_seq.sv: $(FORMAL_EVERY_CHIP)/rtl/kp_seq.sv
+	rm -rf $(FORMAL_EVERY_CHIP_1) && mkdir -p $(FORMAL_EVERY_CHIP_1)
+	cp -r $(FORMAL_EVERY_CHIP)/rtl $(FORMAL_EVERY_CHIP_1)/
+	sed -i "s/processing_buf <= 1'b0;/processing_buf <= 1'b1;/" $@
+	test $$(diff $(FORMAL_EVERY_CHIP)/rtl/kp_seq.sv $@ | grep -c '^>') = 1
+
+SPACING_BAD_ROOT = $(if $(filter slot1,$(1)),$(FORMAL_EVERY_CHIP_1),$(FORMAL_EVERY_CHIP))
+
+$(FORMAL_DIR)/macro_spacing_bad_%.il: $(FORMAL_COMMON) formal/macro_spacing.sv $(FORMAL_EVERY_CHIP)/rtl/kp_seq.sv \
+    $(FORMAL_EVERY_CHIP_1)/rtl/kp_seq.sv
+	$(call formal_prepare,$(call SPACING_BAD_ROOT,$*),formal/macro_spacing.sv,SPACING_MACRO=$(SPACING_INDEX_$*),$@)
+
+SPACING_MODELS := $(foreach kind,macro_spacing_ macro_spacing_shortcut_ macro_spacing_bad_, \
+    $(addprefix $(FORMAL_DIR)/$(kind),$(addsuffix .il,$(SPACING_MACROS))))
+SPACING_TASKS := $(SPACING_MACROS) $(addsuffix _shortcut,$(SPACING_MACROS)) $(addsuffix _bad,$(SPACING_MACROS))
+
+# Each task is a run of its own, so that its time-out counts from its own start.
+$(FORMAL_DIR)/macro_spacing_%/status: $(SPACING_MODELS) formal/macro_spacing.sby
+	FORMAL_DIR=$(FORMAL_DIR) sby -f -d $(FORMAL_DIR)/macro_spacing_$* formal/macro_spacing.sby $* > /dev/null \
+	    || (tail -5 $(FORMAL_DIR)/macro_spacing_$*/logfile.txt; false)
+
+formal-macro-spacing: $(SPACING_MODELS)
+	$(MAKE) -j4 -f mk/formal.mk $(addprefix $(FORMAL_DIR)/macro_spacing_,$(addsuffix /status,$(SPACING_TASKS))) \
+	    FORMAL_DIR=$(FORMAL_DIR)
+	@for task in $(SPACING_TASKS); do \
+	    log=$(FORMAL_DIR)/macro_spacing_$$task/logfile.txt; \
+	    echo "$$task: $$(cat $(FORMAL_DIR)/macro_spacing_$$task/status)," \
+	        "$$(sed -n 's/.*summary: Elapsed clock time.*(\([0-9]*\))$$/\1 s/p' $$log)"; \
+	done
 
 # CLEAR OF THE REPLICA WORD COUNT
 $(FORMAL_DIR)/word_count.il: $(FORMAL_COMMON) formal/word_count.sv
