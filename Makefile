@@ -301,6 +301,7 @@ include mk/ir_study.mk
 include mk/formal.mk
 include mk/eco.mk
 include mk/paths.mk
+include mk/mim.mk
 include mk/readpath.mk
 
 # SIGN-OFF OF THE FUNCTION

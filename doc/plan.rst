@@ -391,6 +391,100 @@ amount. The decap cells are placed before detailed routing, where the grid analy
 kit's deck finds M1.b faults when they are dropped in as fill after routing. Their leakage at the typical corner is
 about 27 uW.
 
+MIM decoupling over the memories
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Above the memories the block uses only its Metal5 and TopMetal1 straps, so we looked at the kit's MIM capacitor
+(``cmim``) as decoupling there. Its bottom plate is Metal5 and its top plate is reached from TopMetal1 through vias
+on Vmim, which the layout rules allow in place of TopVia1 inside a MIM. The cmim model gives 1.5 fF/um2 of area and
+40 aF/um of edge at the typical corner, and the capacitor corners scale the area term by 0.9 and 1.1 (the process
+specification gives 1.35 to 1.65 fF/um2). The rules that bind a decoupling array are these (*SG13G2 Layout Rules*,
+MIM and Metal Slits):
+
+* A MIM is at least 1.14 um wide (MIM.a) and 1.3 to 5,625 um2 in area (MIM.f, MIM.g), 0.6 um from the next MIM
+  (MIM.b), inside Metal5 by 0.6 um (MIM.c), and every MIM carries vias 0.36 um inside its edge (MIM.d, MIM.h).
+* TopMetal1 that is not the top plate stays 0.6 um off a MIM (MIM.e). Separate top plates 0.6 um apart would break
+  the TopMetal1 space of 1.64 um (TM1.b), so the plates of an array must be one sheet.
+* Metal5 and TopMetal1 over a MIM need no slits (Slt.e1).
+* The kit recommends at most 174,800 um2 of MIM on a chip (MIM.gR). The sign-off's DRC runs the recommended rules.
+* The main deck checks only MIM.c, MIM.d and MIM.gR. The other MIM rules are in the extra rules, which the
+  sign-off leaves out at a release of over 10,000 cells.
+
+The tile, ``kp_mim_tile``, is drawn by ``scripts/mim_tile.py`` from nine of the kit's cmim cells (12.85 x 14.53 um)
+on one Metal5 plate (VSS), with one TopMetal1 sheet over the top plates joined to a VDD bar on its west edge and a VSS
+bar on its east edge, which reaches the plate through 216 TopVia1. It is 46 um wide, one strap pitch less the 4 um
+inside a strap pair, so that tiles stand at the 50 um strap pitch with their bars on the block's own straps. It is
+46 um tall, so that three rows stand over a 512x64's array with one pair of Metal5 straps kept, and tiles abut in
+y. One 39.8 x 44.8 um device would give 5% more (2.68 pF), but the array lets a tile lose a row or column
+where a wire crosses it.
+
+The free Metal5 between the memory grid's straps (2 um wide every 10 um for each net) is in strips 2 and 4 um wide,
+so no tile fits under the present grid and a tile takes the place of those straps. We counted sites on release 2.0's
+routed layout with each memory keeping its Metal5 straps over the 45.5 um next to its pins, where the periphery's
+VDD! stripes run, and one VDD and VSS pair over its array, which gives three rows of 15 tiles on a 512x64 and one row
+of 7 on a 256x32. A site is clear when no signal wire or via on Metal5, TopVia1 or TopMetal1 comes within the layer's
+spacing. Today 42.9 mm of TopMetal1 and 2.9 mm of Metal5 signal wiring cross the memories, nearly all of it over the
+slot buffers and the tap and decision memories, so the clear sites are all on the replica memories.
+
+``make mim-tile`` draws the tile, runs the kit's DRC and LVS and Magic's extraction on it, measures it and counts the
+sites, in about 5 minutes with two DRC processes of one thread each. ``make mim-tile-bad`` gives each check a bad
+input and takes 2 minutes.
+
+=================================  ===============================================  ================================
+Item                               Result                                           Source
+=================================  ===============================================  ================================
+MIM capacitance                    1.5 fF/um2 and 40 aF/um (typical)                cmim model, ``cornerCAP.lib``
+Tile                               46 x 46 um, nine cmim, 1,680 um2 of MIM          ``make mim-tile``
+Tile capacitance                   2.540 pF (2.288 to 2.792 pF at the corners),     model terms; ngspice on the LVS
+                                   of which 19.7 fF is edge; ngspice agrees         netlist, 1.2 V, 1 MHz
+                                   within 0.001%
+Capacitance density                1.201 fF/um2 of the tile, 1.104 fF/um2 at the    against 2.80 fF/um2 for a
+                                   50 x 46 um pitch                                 ``sg13g2_decap_8``
+DRC, main and extra rules          clean: the tile, the tile drawn with TopVia1,    ``run_drc.py --mp=2
+                                   a field of 3 x 2 tiles; two MIMs 0.3 um apart    --density_thr=1 --no_density``
+                                   fail MIM.b (``make mim-tile-bad``)
+LVS                                netlists match (nine devices, combined to        ``run_lvs.py --run_mode=deep``,
+                                   m = 9); a netlist without one device fails       Magic's extraction
+Area over the memories             999,591 um2: Metal5 straps 390,899, TopMetal1    ``scripts/mim_tile.py room``
+                                   straps 160,622, signal wiring 71,108,
+                                   free 467,473 (0.516 nF at the tile's density)
+Tiles clear of today's wiring      177 of 284 sites, 0.450 nF, 297,430 um2 of MIM   the same
+Within MIM.gR                      104 tiles, 0.264 nF                              the same
+Integration                        a hard macro over the memories, with the         not tried
+                                   memory grid cut back (below)
+=================================  ===============================================  ================================
+
+Spread over the die, 0.450 nF is 0.154 fF/um2. With all 177 tiles the block would hold about 2.09 nF and a busy
+cycle would droop by 250 pC / 2.09 nF = 120 mV (10.0% of VDD), and within MIM.gR by 131 mV (10.9%), so MIM over the
+memories cannot reach our 7% alone. The density rules were left out of the tile's DRC because a lone tile cannot meet
+the chip's global and 800 um window densities, which only the chip's fill can set.
+
+Putting tiles into the block and keeping sign-off clean would take the following.
+
+* ``kp_mim_tile`` as a hard macro with its own GDS and the generator's netlist, a LEF with its bars as VDD and VSS
+  pins on TopMetal1 and obstructions on Metal5, TopVia1 and TopMetal1 elsewhere, placed fixed over the memories on
+  the strap grid. The memory grid in ``flow/pdn.tcl`` would keep its Metal5 straps only where no tile stands, and
+  the static drop of the memories' supply would have to be measured again with one strap pair over each array.
+* Drawing the MIM into the merged GDS is ruled out: the sign-off accepts extra shapes in the top cell only with no
+  device layer over a cell, and it holds the GDS to the database.
+* The sign-off's LVS extracts with Magic, and the kit's Magic technology gives the tile as nine ``cap_cmim`` between
+  VDD and VSS (``make mim-tile`` checks the count against the netlist). A tile is not the kit's cell, so the sign-off
+  compares it at device level with its subcircuit in the platform netlist, or takes it from an earlier run in which
+  DRC and LVS passed on the same GDS. That run must include the extra rules, which hold MIM.a, b, e, f, g and h.
+* The router would have to keep Metal5 and TopMetal1 off the tiles, which today's layout already does over the
+  replica memories except at three sites on ``u_rep3``.
+
+The risks, none of them checked here:
+
+* Two fixed macros at one place (a tile over a memory) are untried in placement, the router and the sign-off's
+  database check.
+* The top level's own MIM counts against the chip's 174,800 um2, and whether MIM.gR sums the whole die when the
+  sign-off runs the back-end rules in tiles is not known.
+* Metal5 under a tile is a full plate and TopMetal1 covers 89% of it, against at most 60% Metal5 on the chip (Mn.k),
+  75% in any 800 um window (MFil.k) and 70% TopMetal1 (TM1.d).
+* The plate adds capacitance to the memories' own Metal4 wiring, which their timing views do not hold.
+* A flaw in the dielectric shorts VDD to VSS through 297,430 um2 of MIM (breakdown is at least 15 V).
+
 Lane count
 ----------
 
