@@ -15,6 +15,10 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(KP_MACROS),$(KIT_SRAM)/lib/$(m)_slow
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(KP_MACROS),$(KIT_SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(KP_MACROS),$(KIT_SRAM)/lib/$(m)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
+# The layout is timed at the slow corner with the kit's own standard-cell views (revision 0.1.4), which
+# are slower than the platform's 0.1.3 that sign-off reads, so that a top level timed with either meets.
+export SLOW_LIB_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(ADDITIONAL_SLOW_LIBS)
 
 # FLOORPLAN
 include $(KP_FLOORPLAN)/floorplan.mk
@@ -51,15 +55,17 @@ export HOLD_SLACK_MARGIN = 0.1
 # alone, and whether it does turns on small changes of placement: one group of spare cells made the
 # tree 0.35 ns later. The list holds the cells that it picks unasked, and gives the same tree where
 # it does not fall back.
+# The builder keeps back about 0.18 ns of its skew limit for what legalizing and routing add, so a
+# limit of 0.15 ns left it nothing to balance with; its own message asks for about 0.25 ns. Wires
+# between tree cells are held to 300 um: with no bound the upper levels of a gated tree that spans the
+# die left a 0.151 ns slew at slow on the extracted layout.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 200
-# A gated tree that spans the die (the replica-sum unit's, with its capture registers by the memories)
-# kept a 0.159 ns slew at slow on long wires between its cells, so no wire of the tree is longer than this.
-export CTS_BUF_DISTANCE = 250
+export CTS_BUF_DISTANCE = 300
 export CTS_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
                    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-                  -repair_clock_nets -max_skew 0.15 -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list {$(CTS_CELLS)}
+                  -repair_clock_nets -max_skew 0.25 -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list {$(CTS_CELLS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 # Cloning made a copy of the reset synchronizer's second stage in a 140 MHz trial, which breaks the
 # synchronizer's structure (its first stage may feed only the second).

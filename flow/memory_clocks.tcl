@@ -1,7 +1,8 @@
 set block [ord::get_db_block]
 set input_lead 0.5                        ;# 512x64 clock ahead of its input registers, ns
 set capture_lead 0.3                      ;# 256x32 clock ahead of its capture registers, ns
-set reach 400.0                           ;# farthest tap from the clock pin, um
+set reaches {400.0 800.0}                 ;# farthest tap from the clock pin, um, nearer first
+set close_enough 0.15                     ;# error from the target that ends the search, ns
 set trials 6                              ;# taps tried for each memory
 
 # Output pin of an instance.
@@ -117,31 +118,35 @@ foreach memory [$block getInsts] {
     set from_net [$mover getNet]
 
     # NEAREST TAPS IN TIME
-    set units [$block getDbUnitsPerMicron]
-    set ranked {}
-    foreach tap $taps {
-        lassign $tap net arrival x y
-        set distance [expr {(abs($x - $mover_x) + abs($y - $mover_y)) / double($units)}]
-        if {$distance > $reach || $net eq $old_net || $net eq $from_net || [llength [$net getITerms]] > 8} {
-            continue
-        }
-        lappend ranked [list [expr {abs($arrival + $delay - $target) + 0.0002 * $distance}] $net]
-    }
-
-    # TRIALS
     # The estimate leaves out the new wire, so the best few taps are tried on the placed wires
-    # and the one that lands nearest the target is kept, the branch as built included.
+    # and the one that lands nearest the target is kept, the branch as built included. A tree with
+    # few levels may have no early enough tap near a corner memory, so the search widens once.
+    set units [$block getDbUnitsPerMicron]
     set best_net $from_net
     set best_error [expr {abs($old_arrival - $target)}]
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 $trials] {
-        set net [lindex $candidate 1]
-        $mover disconnect
-        $mover connect $net
-        estimate_parasitics -placement
-        set error [expr {abs([get_property [get_pins $name/A_CLK] arrival_max_rise] - $target)}]
-        if {$error < $best_error} {
-            set best_error $error
-            set best_net $net
+    foreach reach $reaches {
+        if {$best_error <= $close_enough} {
+            break
+        }
+        set ranked {}
+        foreach tap $taps {
+            lassign $tap net arrival x y
+            set distance [expr {(abs($x - $mover_x) + abs($y - $mover_y)) / double($units)}]
+            if {$distance > $reach || $net eq $old_net || $net eq $from_net || [llength [$net getITerms]] > 8} {
+                continue
+            }
+            lappend ranked [list [expr {abs($arrival + $delay - $target) + 0.0002 * $distance}] $net]
+        }
+        foreach candidate [lrange [lsort -real -index 0 $ranked] 0 $trials] {
+            set net [lindex $candidate 1]
+            $mover disconnect
+            $mover connect $net
+            estimate_parasitics -placement
+            set error [expr {abs([get_property [get_pins $name/A_CLK] arrival_max_rise] - $target)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best_net $net
+            }
         }
     }
     $mover disconnect

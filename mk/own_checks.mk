@@ -235,7 +235,12 @@ kit-view-setup-bad: scripts/kit_view_setup.py scripts/worst_setup.tcl
 	cat $(KIT_VIEW_DIR)-bad.log
 	@grep -q "^error: the session with the sign-off's views gives .* against sign-off's" $(KIT_VIEW_DIR)-bad.log
 	@grep -q "^KIT VIEW SETUP FAIL" $(KIT_VIEW_DIR)-bad.log
-	@echo "kit-view-setup-bad: the report fails on the typical corner's views, as expected"
+	$(call kit_view_setup,$(call signoff_libs,slow_1p08V_125C),$(KIT_VIEW_DIR)-bad) --min-slack 2.0 \
+	    > $(KIT_VIEW_DIR)-bad-bar.log || true
+	cat $(KIT_VIEW_DIR)-bad-bar.log
+	@grep -q "^error: the kit's views give .* ns of setup, under +2.000 ns" $(KIT_VIEW_DIR)-bad-bar.log
+	@grep -q "^KIT VIEW SETUP FAIL" $(KIT_VIEW_DIR)-bad-bar.log
+	@echo "kit-view-setup-bad: the report fails on the typical corner's views and on a bar of 2 ns, as expected"
 
 .PHONY: FORCE_OWN
 FORCE_OWN:

@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--signoff-libs", nargs="+", required=True)
     parser.add_argument("--kit-libs", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="folder for the two sessions' logs")
+    parser.add_argument("--min-slack", type=float, default=0.0,
+                        help="worst setup slack, ns, that the kit's views must keep")
     args = parser.parse_args()
 
     try:
@@ -71,6 +73,8 @@ def main():
         print(f"{CORNER} {MODE} at {period} ns, kit's views ({revision(args.kit_libs[0])}): "
               f"worst setup {kit:+.3f} ns, {kit_path}")
         print(f"margin to the kit's views: {kit - signed:+.3f} ns of setup slack against sign-off's")
+        if kit < args.min_slack:
+            raise Failure(f"the kit's views give {kit:+.3f} ns of setup, under {args.min_slack:+.3f} ns")
     except (Failure, OSError, KeyError, ValueError) as error:
         print(f"error: {error}")
         print("KIT VIEW SETUP FAIL")
