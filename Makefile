@@ -118,7 +118,8 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.in
 
 grt: $(RESULTS)/5_1_grt.odb
 
-$(STAMPS)/route.in: $(RESULTS)/5_1_grt.odb flow/config.mk flow/pre_detail_route.tcl FORCE
+$(STAMPS)/route.in: $(RESULTS)/5_1_grt.odb flow/config.mk flow/pre_detail_route.tcl flow/decap_place.tcl \
+                   flow/decap_map.tsv FORCE
 	$(stamp)
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.in
@@ -301,6 +302,7 @@ include mk/ir_study.mk
 include mk/formal.mk
 include mk/eco.mk
 include mk/paths.mk
+include mk/decap.mk
 include mk/mim.mk
 include mk/readpath.mk
 

@@ -81,10 +81,14 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_DETAIL_ROUTE_TCL = $(KP_ROOT)/flow/pre_detail_route.tcl
 
 # DECAP
-# Half the free row space: 1,200 pF in decap_8 cells of 35.5 fF and decap_4 cells of 17.9 fF
-# (typical corner, 1.2 V, from scripts/decap_capacitance.sh).
-export DECAP_TARGET_PF = 1200
+# As much as the rows take with a tenth of every tile's free sites kept for the ECO stage and later
+# base-layer changes (2,174 pF on the layout of trial P), placed by the charge map (flow/decap_map.tsv);
+# the busy-cycle charge asks for more (plan, Decoupling). The cells hold 35.5 fF (decap_8) and 17.9 fF
+# (decap_4) at the typical corner and 1.2 V (scripts/decap_capacitance.sh).
+export DECAP_TARGET_PF = 2150
 export DECAP_CELLS_PF = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
+export DECAP_MAP = $(KP_ROOT)/flow/decap_map.tsv
+export DECAP_ECO_SHARE = 0.10
 
 # FILL
 # Decap cells placed as fill break rule M1.b, so fill is plain; the decap cells come before routing.

@@ -36,6 +36,13 @@ eco_report before
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3
 report_checks -path_delay max -scenes slow -digits 3
 
+# DECAP
+# The router's edits on a routed block take out every filler that is neither fixed nor dont_touch,
+# decap cells too, and the fill laid after the repair is plain, so the decap cells are held.
+set decap_cells [get_cells -quiet -filter "ref_name =~ sg13g2_decap_*" *]
+set_dont_touch $decap_cells
+puts "ECO holds [llength $decap_cells] decap cells"
+
 # CLOCK SLEW
 # Tree cells that leave a clock pin over the aim on the extracted block are made larger, before the
 # timing repair, so that the repair sees the final tree.

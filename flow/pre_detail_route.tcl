@@ -1,11 +1,7 @@
 # DECAP
 # Decap cells go into the free row space before detailed routing, so that the router sees them
-# as ordinary cells; placed afterwards as fill they break M1.b. The drop found by the grid analysis
-# decides where they go first.
-set_pdnsim_net_voltage -net VDD -voltage 1.2
-set_pdnsim_net_voltage -net VSS -voltage 0.0
-analyze_power_grid -net VDD
-insert_decap -target_cap $::env(DECAP_TARGET_PF) -cells $::env(DECAP_CELLS_PF)
+# as ordinary cells; placed afterwards as fill they break M1.b.
+source $::env(KP_ROOT)/flow/decap_place.tcl
 global_connect
 check_placement
 

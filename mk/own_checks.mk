@@ -245,8 +245,9 @@ kit-view-setup-bad: scripts/kit_view_setup.py scripts/worst_setup.tcl
 .PHONY: FORCE_OWN
 FORCE_OWN:
 
-own-checks: power clock-tree clock-slew reset-tree utilization gating-check kit-view-setup
-own-checks-bad: power-bad clock-tree-bad clock-slew-bad reset-tree-bad utilization-bad gating-check-bad kit-view-setup-bad
+own-checks: power clock-tree clock-slew reset-tree utilization gating-check kit-view-setup decap-check
+own-checks-bad: power-bad clock-tree-bad clock-slew-bad reset-tree-bad utilization-bad gating-check-bad kit-view-setup-bad \
+    decap-check-bad
 
 # CLOCK GATING
 # The simulator runs the RTL and looks inside the block: every unit clock must be still and every
