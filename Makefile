@@ -168,6 +168,7 @@ signoff-own:
 	$(MAKE) sim-checks xprop-view CHECKS_STAGE=6_final
 	$(MAKE) own-checks own-checks-bad
 	$(MAKE) port-buffers-check
+	$(MAKE) charge charge-bad
 
 signoff-timing: $(RESULTS)/6_final.gds
 	signoff run signoff/kingpost_140.toml --only slack,electrical,clocks --out build/signoff/timing
@@ -297,6 +298,7 @@ runs/routed.png: FORCE
 include model/model.mk
 include tools/checks.mk
 include mk/own_checks.mk
+include mk/charge.mk
 include mk/handoff.mk
 include mk/ir_study.mk
 include mk/formal.mk
