@@ -397,3 +397,96 @@ trials of ``runs/2026-12-25-140mhz-trials.rst``, and the release run is ``runs/2
      - The BIST enable, clock and inputs are tied low in the wrapper, which the equivalence proof and the netlist show;
        the macro has no cycle limit in its datasheet or Liberty beyond the 0.4 ns pulse width.
      - Sign-off ``equiv``.
+
+Release 2.1: clock tree, power and decoupling
+---------------------------------------------
+
+The plan's Clock tree, Power and Decoupling sections, rewritten for release 2.1 from the measured busy-cycle charge,
+the tree trials and the decap study, were reviewed before the layout changes landed, by one reader who had only the
+requirements, the 140 MHz limits and the plan. The findings R3-1 to R3-12 are below. Trials are those of
+``runs/2026-12-25-release-2.1-trials.rst``, and the release run is ``runs/2026-12-25-release-2.1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R3-1
+     - high
+     - The decap was sized on the mean charge of a 64-cycle window. The slot buffer and the replica memories are read
+       together every other cycle, so a read cycle draws about 95 pC more than the window's mean, and the memories'
+       alternate reads, the plan's own remedy, change no window's mean.
+     - The plan gives the worst cycle beside the worst window (664 pC, 277 mV, 23% of VDD on release 2.0's layout)
+       and says what the window sizing assumes. Sizing stays on the window; the worst cycle is in the open target.
+     - ``make charge`` reports the worst cycle by group; ``signoff/pending`` row ``droop``.
+   * - R3-2
+     - high
+     - A lead of 0.5 ns does not cover the 512x64 input hold of up to 1.38 ns at slow, so "hold repair pads no
+       memory input" was wrong, and the plan's hold figures disagreed (0.85 to 1.05 ns against 1.38 ns).
+     - The plan gives both sources and says that hold is repaired at both corners of the layout, memory inputs
+       included, and checked by sign-off at all three.
+     - Whole sign-off ``slack``, hold at slow, typical and fast in both modes.
+   * - R3-3
+     - medium
+     - A memory clock tapped up to 800 um away breaks the 300 um bound on tree wires and may pass 0.15 ns of slew or
+       the fanout limit of 8.
+     - A tap is a net of at most 7 loads (the script's rule, now stated), and the clock-slew check reads the memory
+       pins at every corner and mode. No buffer at the memory pins: the check passes with room.
+     - ``make clock-slew``; trial M's worst memory pin 0.085 ns at slow.
+   * - R3-4
+     - medium
+     - The plan's busy share (53%) is the 115 MHz one, and its idle column, read as the idle run, gives an idle ratio
+       of 22% and a partial ratio of 48%.
+     - The busy share at 140 MHz is 44%. The column is the full-load run's waiting cycles, in which the next slot's
+       traffic arrives; the idle run draws 13.6 pC a cycle, and the plan says so.
+     - ``make power``: idle 12.5%, partial 39.7% and 41.7% on trial P; the release run.
+   * - R3-5
+     - medium
+     - The droop above 7% is not in the timing, and the slow corner's 10% is taken by the static and dynamic budget.
+     - Stated in the plan and as a risk in the integration notes; no derated timing run.
+     - None run: listed as open.
+   * - R3-6
+     - medium
+     - The static drop uses the slot's mean current, while a busy phase draws about twice it for 1,728 cycles.
+     - The plan gives the busy phase's static drop as about twice the measured one, and the rest of the 3% as the top
+       level's.
+     - Sign-off ``ir`` in the release run (mean current); twice that stays under a tenth of the 3%.
+   * - R3-7
+     - medium
+     - The reset tree's leaves take 7 or 8 clears and only one slot is free, so a spare flop cannot take its reset
+       within the fanout limit and the equal-depth rule, and few clock leaves are free.
+     - None in this release: it changes the reset tree's timing. Listed as open for the ECO plan.
+     - None.
+   * - R3-8
+     - low
+     - The power figures mixed bases (standard cells or whole block, air rate or bench slot).
+     - Each figure in Power now names its base.
+     - None needed.
+   * - R3-9
+     - low
+     - Glitches and the through bus's worst traffic are not in the worst window.
+     - Stated in Power with their size (8.5 pC for every tenth of the logic's 85 pC that glitches).
+     - None run: no timed simulation of the worst window.
+   * - R3-10
+     - low
+     - The ECO margins come from one trial.
+     - None in this release. Trial F read +0.037 ns of hold in sign-off against the ECO's aim of 0.07 ns, 33 ps
+       apart, on a memory input whose clock had lost its lead; with the lead back (trials K to P) sign-off reads
+       +0.046 ns.
+     - Whole sign-off ``slack`` on each release.
+   * - R3-11
+     - low
+     - The 0.71 ns and 0.15 ns transition limits were not marked as our own, and the 50 ps hold uncertainty was said
+       to cover a clock-slew effect that the timer already counts.
+     - Both marked as our own targets, and the claim removed.
+     - None needed.
+   * - R3-12
+     - low
+     - Small figures disagreed: 2,150 + 240 pF against 2.37 nF, the tree's 0.28 ns spread, the clock pins without the
+       gates', the tree trial quoted for a 1,034-cell tree.
+     - Corrected (2,134 pF placed, 1.652 to 1.936 ns, 529 gate pins named).
+     - None needed.

@@ -9,7 +9,9 @@ soft-bit bus south to the channel decoder through two register stages. The block
 
 Release 2.0 is a 140 MHz grade (7.142 ns) of the block with release 1.2's function, in the outline and pin map of
 releases 1.0 to 1.2, which ran at 115 MHz (8.695 ns). Every bar of the 140 MHz limits is at least as tight as at
-115 MHz, so the 140 MHz layout also serves the 115 MHz grade. This note describes release 2.0.
+115 MHz, so the 140 MHz layout also serves the 115 MHz grade. Release 2.1 keeps release 2.0's RTL and pins and
+changes the layout: it is timed with the kit's own cell views, its clock tree is rebuilt, and its decap is sized from
+the measured busy-cycle charge and kept through the ECO stage. This note describes release 2.1.
 
 What is seen at the ports, the packet formats, the register map and the arithmetic are in the interface note
 (*Kingpost-PIC interface*). This note covers how the block is built and why its sizes are what they are.
@@ -184,21 +186,50 @@ closes whenever that unit is idle, and register-bank gates that synthesis infers
 Clock tree
 ~~~~~~~~~~
 
-The tree builder clusters the sinks by 8, the Liberty fanout limit, within 200 um, and bounds the skew to 0.15 ns. In
-the first 140 MHz trials its insertion delay was about 1.6 to 1.8 ns at the slow corner. The port budgets count from
-the mean arrival at the registers, so the insertion delay itself costs the ports nothing. The tree is resized for the
-clock-path transition limit (Transition limits).
+The clock reaches 5,094 flops and the 8 memories. 46 flops run free, 2,707 stand behind one clock gate (a unit's or
+a lane's) and 2,341 behind two (a unit's gate and then a register bank's), and 529 gates stand in the tree, so its
+branches cross zero, one or two gates. The tree builder clusters the sinks by 8, the Liberty fanout limit, within
+200 um, holds every wire between two tree cells to 300 um and balances the branches to a skew limit of 0.25 ns.
+
+The builder keeps about 0.18 ns of its limit back for what legalizing and routing add to a tree (its message
+CTS-0911), so the limit of 0.15 ns of release 2.0 left it nothing to balance with. That tree ended at 0.278 ns by the
+builder's own count, 16 levels deep and with 1,160 inverters among its 1,623 cells, because its bound of 250 um on the
+wires, which it could not keep everywhere (CTS-0945), drove it to more levels. On the routed block the flops spread
+from 1.346 to 1.825 ns at slow, 0.479 ns: the earliest was a free-running flop of the through bus and the latest a
+lane's operand behind two gates.
+
+Release 2.0's layout was timed with the platform's standard-cell views (revision 0.1.3), and the kit's own views
+(revision 0.1.4) are slower: on the same layout the worst setup fell from +0.150 to -0.161 ns, on a path from a lane
+accumulator into the normalizer. That path was launched 0.456 ns after its capture register, which is the skew above.
+Release 2.1 therefore times the layout with the kit's views at the slow corner, and sign-off still reads the
+platform's. With them the builder takes buffers where it took inverters, and the tree has 1,077 cells and 9 to 11 on
+the way to each flop. Its flops spread over 0.28 ns at slow, from 1.652 to 1.936 ns.
+
+The own clock-tree check bounds the spread of the flops to 0.5 ns, from the 512x64 read, which has 6.8 ns in two
+cycles for its wire and for skew (Two-cycle read), and from the port budgets, which count from the mean arrival at the
+port registers (Ports and budgets). Paths between registers pay their skew in setup, and the repairs see it.
+
+A tree with fewer cells draws little less. Over the bench's slot at full load release 2.0's tree cells drew 4.77 mW
+and its gates 1.13 mW, and a tree of 1,034 cells drew 4.72 mW by the same estimate, since nearly all of the tree's charge goes into its
+wires (about 140 mm), the 5,102 clock pins of the flops and memories and the 529 of the gates, which any tree
+must drive. A tree built to 0.15 ns without regard to
+timing spread the flops over 0.342 ns, left two memories short of their lead and drew 7% more. The tree's share of a
+busy cycle is in the charge breakdown (Busy-cycle charge).
 
 The memories' clock pins are then moved onto the free tree. A 512x64 macro reads over two cycles, so its clock is set
-by its inputs: it leads the registers that drive its address, data and enables by 0.5 ns. The macro's input hold need
-at the slow corner (up to 1.38 ns in its Liberty, 0.64 ns at fast) then becomes setup, of which the inputs have most of
-a cycle, and hold repair pads no memory input. In release 1.x the memory clock was set by the capture registers, and
-the write address into a slot buffer had the closest hold of the layout (``u_smp_in.buf_wr_addr`` to
-``u_slot1.u_mem/A_ADDR``, +0.047 ns at fast with the port buffers at their pins). A 256x32 macro reads in one cycle,
-which its clock-to-output of 5.2 to 5.5 ns at slow nearly fills, so its clock leads its capture registers by 0.3 ns.
-In the trial before this lead, at 0.05 ns, the 256x32 read was the worst setup path of the block (+0.197 ns at slow),
-and the lead also adds to the hold of the macro's inputs. The sign-off checks setup and hold at every corner after
-the ECO stage resizes clock cells, and ``make signoff`` measures the clock-path slew on the final layout.
+by its inputs: it leads the registers that drive its address, data and enables by 0.5 ns. The macro's input hold in
+its Liberty (up to 1.38 ns at slow and 0.64 ns at fast, where the datasheet gives 0.85 to 1.05 ns) is then mostly
+taken by the lead, and the inputs have most of a cycle for the setup that the lead costs. The lead does not cover the
+whole of it at slow, so hold repair pads memory inputs at both corners of the layout, and sign-off checks hold at all
+three. A 256x32 macro reads in one cycle, which its clock-to-output of 5.2 to
+5.5 ns at slow nearly fills, so its clock leads its capture registers by 0.3 ns. A tap of the free tree is a net
+with at most 7 loads, so that the memory's pin keeps it within the fanout limit of 8. It is sought within 400 um of
+the memory's clock pin, and within 800 um where none lands within 0.15 ns of the aim. With the shallower tree of
+release 2.1, ``u_rep2`` and ``u_slot1`` found no early tap within 400 um, and the write data into ``u_slot1`` then
+had the closest hold of the layout (+0.037 ns at fast). A long tap wire slows the edge at the memory's pin, which
+the clock-slew check reads at every pin of the tree, memory pins included. The sign-off checks setup and hold at every
+corner after the ECO stage resizes clock cells, and ``make signoff`` measures the clock-path slew on the final
+layout.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -277,7 +308,7 @@ Transition limits
 -----------------
 
 Data transitions are limited to 0.71 ns, a tenth of the 7.142 ns period, and clock-path transitions to 0.15 ns, at
-every corner. The Liberty characterizes cells up to 2.507 ns, which is also its default limit, but its delay and
+every corner. Both are our own targets, since the specification and its limits set none. The Liberty characterizes cells up to 2.507 ns, which is also its default limit, but its delay and
 constraint tables are coarse above 1.263 ns, and its setup tables step from 0.516 ns to 1.263 ns. At 0.71 ns every
 lookup stays below the coarse range, and a scan flop's setup at slow_1p08V_125C grows from 0.32 ns for a sharp edge to
 about 0.52 ns, against 0.55 ns at release 1.x's limit of 0.87 ns (a tenth of 8.695 ns). A tenth of the period keeps a
@@ -286,7 +317,7 @@ about 420 nets above 0.87 ns at the slow corner, up to 2.3 ns.
 
 A scan flop's clock-to-output at the slow corner grows by about 0.44 ns for each ns of clock slew between 0.1 and
 0.17 ns. The tree builder balances arrivals, not slews, so two leaves at 0.05 and 0.15 ns launch about 44 ps apart,
-which the 50 ps hold uncertainty covers. The timing tools do not report a violated clock-path limit (OpenSTA passed a
+which the timer counts in every path. The timing tools do not report a violated clock-path limit (OpenSTA passed a
 0.06 ns limit on the release 1.0 layout, whose register clock pins reach 0.089 ns at slow), so ``make signoff`` reads
 the slew at every pin of the clock tree on the final layout at each corner and mode and fails on any pin over 0.15 ns.
 
@@ -357,8 +388,8 @@ VSS from y = 175 um, which gives 360 feed points a net. Integration must give th
 the drop must be measured again with the real ones. The drop adds to the top level's own, so the block's share of the
 budget is what the top level leaves.
 
-Full load keeps the datapath busy for about 53% of a slot (41,472 of 77,625 cycles), so every always-on flop weighs
-nearly twice as much against the idle ratio as against full load. An estimate of 400 free-running flops gives an idle
+Full load keeps the datapath busy for about 53% of a slot at 115 MHz (41,472 of 77,625 cycles) and 44% at 140 MHz
+(of 94,511), so every always-on flop weighs about twice as much against the idle ratio as against full load. An estimate of 400 free-running flops gives an idle
 ratio of about 17%, above the 15% target. We therefore hold the design to at most 200 free-running flops outside
 ``kp_thru``, load the stream front ends only on their own ``tvalid``, keep the sequencer's idle state to a small
 wake-up circuit, and report the gated share with and without the through bus. An inactive cell's replica memory keeps
@@ -366,30 +397,228 @@ A_MEN low, so partial load reads only the active cells' replicas.
 
 Power is measured at the typical corner on the final netlist with extracted parasitics, on the testbench's activity in
 three runs: full load (four cells, three stages, slots at the air rate), partial load (two cells, two stages) and idle
-(configured, no slot). The through-bus instances are left out of every figure.
+(configured, no slot). The through-bus instances are left out of every figure. The bench plays a slot every 77,622
+cycles, the air rate at 115 MHz, and a slot at 140 MHz lasts 94,511 cycles, so full and partial load take the idle
+run's power for the other 17.9% of each slot.
+
+Where a busy cycle's charge goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At full load the standard cells and memories draw 19.75 mW at the air rate, through bus aside, by the power report
+on release 2.1's trial layout (``make power``). The timer undercounts the memories' reads and writes (Busy-cycle
+charge): counted edge by edge they draw 8.5 mW at the bench's full load where the report gives 1.74 mW, which takes
+full load at the air rate to about 25.3 mW. The standard-cell ratios do not change, and by the memories' access counts
+in the three runs the total partial-load ratio comes to about 37%. Within a slot the cycles fall in two kinds: busy cycles of a convolution or correlation
+phase, and cycles in which the sequencer waits while the next slot's samples and decisions arrive. The charge per
+cycle of the whole block, memories and through bus included, over one bench slot of the full-load run (77,622 cycles)
+on release 2.0's layout (Busy-cycle charge), by group:
+
+=================  ============  ==========  ==========  ==========
+Group              Worst window  Busy mean   Waiting     Worst cycle
+                   (pC)          (pC)        mean (pC)   (pC)
+=================  ============  ==========  ==========  ==========
+Memories           170.4         98.4        0.6         337.1
+Flops              125.0         112.0       11.3        150.6
+Lanes              55.3          55.4        0.1         58.5
+Clock tree         47.8          42.9        11.7        53.3
+Replica sum        15.8          7.4         0.0         18.9
+Clock gates        10.7          9.2         3.5         12.5
+Through bus        7.4           7.1         7.1         12.5
+Normalizer         7.2           7.8         0.1         12.1
+Chip generator     6.4           5.0         0.0         6.7
+Sequencer          0.8           0.6         0.0         0.5
+Stream front ends  0.6           0.3         0.1         0.6
+Tap writer         0.2           0.0         0.0         1.2
+Whole block        447.7         346.0       34.6        664.5
+=================  ============  ==========  ==========  ==========
+
+In a busy cycle the flops take about a third of the charge, the memories more than a quarter, the lanes a sixth and
+the clock tree with its gates a seventh. In the worst window, a correlation phase, the memories take the most.
+The waiting cycles are not the idle run of the power ratios, which has no slot at all: in them the sample writer and
+the parser take the next slot's traffic, and the idle run draws 13.6 pC a cycle in its standard cells (2.29 mW).
+
+Most of it is fixed by the function. A busy cycle clocks every lane register and every replica-sum stage, and a
+flop's clock pin takes most of its energy whether its data changes or not. The clock-gate count already puts 99% of
+the flops behind a gate, and the lanes' and units' gates close whenever their unit is idle, so in the idle run the
+tree behind the gates draws almost nothing. What the layout can change is small:
+
+* The clock tree's cells. A tree of 1,077 cells in place of 1,623 draws within 2% of the same power, since nearly all
+  of the tree's charge goes into its wires and the clock pins (Clock tree).
+* Cell sizes. The router's power recovery on a placed tree with 0.3 ns of setup to spare gave back 0.12 ns for 0.5%
+  of power, and we did not take it.
+* Glitches. The gate-level runs have no delays, so glitches in the multipliers and adders do not count in these
+  figures. The logic of the lanes, replica sum, normalizer and chip generator draws 85 pC of the worst window, and
+  every tenth of it that glitches would add about 8.5 pC. The through bus is taken at the bench's traffic.
+
+The rest would take the RTL: a copy of the operand registers in every lane, a delay line of chips that shifts every
+cycle, and the through bus, which follows the detector's traffic. The RTL is frozen for this release, so these stay.
 
 Decoupling
 ~~~~~~~~~~
 
-The specification bounds only the static drop, so we hold the dynamic droop of one cycle at full load to 7% of VDD,
-84 mV, which keeps static and dynamic drop together within 10%. The charge that the block draws in a cycle is set by
-what switches in that cycle, not by the clock. Release 1.x sized the decap from the slot average, 19.7 mW at 1.2 V
-and 115 MHz, which is 143 pC a cycle and asks for 1.7 nF. A busy cycle draws more. In release 2.0's power runs at
-140 MHz the bench's full load drew 23.36 mW with the datapath busy for 53% of the bench's slot and idle drew 2.31 mW,
-so a busy cycle draws about (23.36 - 0.47 x 2.31) / 0.53 = 42.0 mW, which is 42.0 mW / (1.2 V x 140 MHz) = 250 pC.
-Holding that to 84 mV would take 3.0 nF. The block has about 1.64 nF (below), so a busy cycle droops by about
-250 pC / 1.64 nF = 152 mV, 12.7% of VDD, and release 2.0 does not meet this target of our own. A shorter cycle also
-gives the supply network less time to refill the charge between edges, so the top level's grid must recharge the
-block's capacitance within 7.1 ns instead of 8.7 ns, which the integration notes say.
+The specification bounds only the static drop, so we hold the dynamic droop of a busy cycle to 7% of VDD, 84 mV,
+which keeps static and dynamic drop together within 10%. We take the cautious view that the block's own capacitance
+between the rails delivers a cycle's charge and the top level refills it between edges, so the droop of a cycle is
+its charge over that capacitance. A shorter cycle also gives the supply network less time to
+refill between edges, so the top level's grid must recharge the block's capacitance within 7.1 ns instead of 8.7 ns,
+which the integration notes say.
 
-The routed wires carry 360 pF at the typical corner and the cell inputs 206 pF, of which about 119 pF
-(143 pC / 1.2 V) switches in a cycle, so roughly 0.45 nF stands still and decouples. Decap cells supply the other
-1.2 nF. At 35.5 fF for a ``sg13g2_decap_8`` (typical corner, 1.2 V, 17.9 fF for a ``sg13g2_decap_4``, measured on
-the kit's device models by ``scripts/decap_capacitance.sh``) that takes about 430,000 um2, close to half the
-928,000 um2 of free row space, and leaves the rest for the ECO stage and later metal changes. Release 2.0 keeps that
-amount. The decap cells are placed before detailed routing, where the grid analysis finds the most drop, because the
-kit's deck finds M1.b faults when they are dropped in as fill after routing. Their leakage at the typical corner is
-about 27 uW.
+We measure the charge per cycle in windows over a whole slot of the full-load run (Busy-cycle charge, below). On
+release 2.0's layout the worst window of 64 cycles draws 448 pC a cycle and the mean busy window 346 pC, against
+250 pC that release 2.0 estimated from the runs' mean power. Their share by group is in Power. Within a window the
+cycles alternate, since the slot buffer and the four replica memories are read together every other cycle, and the
+worst single cycle draws 664 pC, of which the memories take 337 pC. We size the decap from the worst window, as if
+the block's grid and the top level's shared a cycle's peak with its neighbour, and give the worst cycle's droop
+beside it, which is what the block's own capacitance alone would see.
+
+The block's capacitance between the rails has two parts.
+
+* Decap cells. A ``sg13g2_decap_8`` holds 35.5 fF on 12.70 um2 (2.80 fF/um2) and a ``sg13g2_decap_4`` 17.9 fF on
+  7.26 um2, at the typical corner and 1.2 V (``scripts/decap_capacitance.sh`` on the kit's device models).
+* Nodes that hold their level in a busy cycle. The routed wires carry 390 pF at the typical corner and the cell
+  inputs 324 pF. In the worst window about 170 pF switch each cycle (twice the switching power of the logic, flops and
+  tree over V^2 f). A node that stays high couples the rails through its pull-up, and one that stays low adds little,
+  so we count half of the rest, about 270 pF.
+
+Holding the worst window to 84 mV would take 5.33 nF. The free row space is 870,000 um2 before decap. We keep a
+tenth of every tile's free sites as plain fill for the ECO stage and later base-layer changes. That is at least
+87,000 um2, spread through every gap next to the logic, against 3,540 um2 that release 2.0's ECO stage took for its
+339 hold and setup cells. The spares stand at release 1.1's density (Spare cells) and are placed ahead of the decap.
+The rest of the rows takes 2,174 pF, and the flow asks for 2,150 pF of it, of which whole cells place 2,134 pF. With
+the nodes that hold their level the block then has about 2.40 nF, so the worst window droops by about 187 mV (15.5%
+of VDD), the mean busy window by 144 mV (12.0%) and the worst cycle by 277 mV (23%). Release 2.1 misses our target
+by 2.93 nF on the worst window and by 5.5 nF on the worst cycle.
+
+The slow corner at 1.08 V is 10% below the supply, which the static drop and our 7% together fill. The droop above
+7% is not in the timing, so at the worst window a busy path sees about 5% less supply than sign-off assumes for a
+cycle. We have not timed the block with a derate for it, and the integration notes give it as a risk. The static drop
+that sign-off measures comes from the full-load run's mean current. A busy phase lasts 1,728 cycles, long enough to
+count as steady for the grid, and draws about 1.7 times the slot's mean (346 against 202 pC a cycle), so its static
+drop is about 1.7 times the measured one, still below a tenth of the 3%. The rest of the 3% is the top level's.
+
+What would close it, and what it gives:
+
+* MIM capacitors over the memories (below) add at most 0.450 nF, or 0.264 nF within the kit's recommended total for
+  a chip, which takes the worst window to 157 mV. They need a hard macro over the memories and the memory
+  grid cut back, which this release does not take.
+* Less charge. The tree and cell sizes give little (Power). The memories' charge comes in their read cycles, since
+  the slot buffer and all four replica memories are read in the same cycle and are idle in the next, so reading the
+  replica memories on alternate cycles would about halve the memories' worst cycle. It changes the read path and its
+  depth, which are frozen for this release.
+* The top level's own decoupling next to the block, which the integration notes ask for.
+
+The target stays open, with its best figure, in ``signoff/pending``.
+
+The decap goes by a map of the charge that each 150 um tile of the core draws (``flow/decap_map.tsv``, written by
+``scripts/decap_map.py`` from release 2.0's layout and the timer's instance power over the measured slot, in which the
+memories have the timer's figure; a memory's charge goes to the logic beyond its pin edge). Each tile gets its share of the target up to what its rows take with the reserve kept, and what a full
+tile cannot take goes to the tiles with room, in proportion to their charge. At 2,150 pF every tile is full, so the
+map decides only the order; the charge-heavy tiles of the spine and the compute core hold the least decap because
+their rows are the fullest. ``make decap-check`` draws the map beside the decap placed (``runs/decap_map.png``) and
+fails a layout whose decap falls short of the target.
+
+The decap cells are placed before detailed routing, because the kit's deck finds M1.b faults when they are dropped
+in as fill after routing. The ECO stage then holds them: the router's incremental edits take out every filler that is
+neither fixed nor dont_touch, and decap cells are fillers by their LEF class. Releases 1.1 to 2.0 lost all of their
+decap that way. Their leakage at the typical corner is about 50 uW.
+
+Busy-cycle charge
+^^^^^^^^^^^^^^^^^
+
+``make charge`` measures the charge that the block draws in each cycle of one slot of the full-load run at 7.142 ns,
+on the final netlist and its extraction at the typical corner, with the power report's cell views and constraints, and
+splits it by group. It takes the layout from the same variables as ``make power``. The slot is one slot period of the
+bench, 77,622 cycles from the rising edge that the bench reports as its power window's start (the end of the first
+slot's samples). It holds the whole processing of that slot, the 41,472 cycles of its 24 phases, and the samples of
+the next one.
+
+* One gate-level run of the full-load test dumps every value change from a cycle before the slot to a cycle after it,
+  and ends there. The simulator's own dump writes every scope at full speed, while ``$dumpvars`` on the block's nets
+  alone slowed the run twentyfold, so the dump module bound into the testbench (``tb/kp_charge_dump.sv``) only
+  switches that dump on and off. A second run counts the simulator's own activity over the same slot.
+* ``scripts/window_charge.py`` reads the block's own nets from the dump, in eight pieces side by side, and cuts the
+  slot into windows of 64 cycles. A window starts at a rising edge and takes the changes at that edge, so that a
+  register holds one value through a window of one cycle. For each window and net it counts the toggles and the time
+  at 1 and at X, and writes them by pin as the power report does.
+* The timer (``scripts/window_power.tcl``) reads the design once in each of eight processes and then the windows'
+  activity in turn, and gives every instance's power. A window's charge per cycle is its power times its length,
+  over its cycles and VDD (1.2 V).
+* The window with the most charge per cycle is cut again into single cycles.
+
+The timer weighs a memory's read or write energy at its clock pin (69 pJ for a read of a 512x64, 80 pJ for a write)
+by the product of its enables' times at 1, as if they were independent. They are not: in a correlation phase a memory
+reads every other cycle with A_MEN and A_REN high in the same cycles, so over 64 cycles the timer gave half of the
+read energy and over the whole slot a fifth. The script therefore counts that energy edge by edge, from the values of
+A_MEN, A_WEN and A_REN just before each clock edge of each memory and the Liberty's energy for that state, and the
+timer reads a copy of the memory Liberty without it. Over the slot the count comes to 60.6 pJ a cycle, as the
+schedule's reads and writes do. Note that the power report keeps the timer's figure over its whole window, which gives
+the memories 1.74 mW at the bench's full load where this count gives 8.5 mW. The same independence moves the flops'
+and clock gates' clock-pin power by up to 2% between a window of 64 cycles and the whole slot, which we leave to the
+timer. The gate-level runs have no delays, so glitches do not count.
+
+A window is busy when the sequencer is in RUN_CONV or RUN_CORR in every one of its cycles and idle when it is IDLE in
+every one, as the dump shows: 633 windows are busy, 559 idle and 21 neither.
+
+The figure that sizes the decap is a cycle's charge, which the decap must supply before the supply network refills
+it. The windows find where in the slot the load is heaviest and give the load that lasts around it. The datapath
+repeats every 2 cycles (a memory read every other cycle) and every 4 (a replica write every 2P), so a window of a
+multiple of 4 cycles holds whole repeats and does not alias them, and a phase of 1,728 cycles holds 27 windows of 64,
+so each phase's level shows. The timer takes about 5 s for a window at one thread, so 1,213 windows of 64 cycles take
+about 16 minutes on eight, and windows of 32 cycles would take the measurement well past 25 minutes.
+
+Each instance goes to one group, or in equal shares to several:
+
+* Clock tree: every buffer and inverter on the clock network, which are the tree builder's 1,623 ``clkbuf_*`` cells.
+* Clock gates: the 529 ``sg13g2_slgcp_1``. Flops: every sequential cell, 5,173 with the 79 spare flops. Memories:
+  the eight macros.
+* Logic and buffers go to the unit of the first registers that their fanout reaches: the lanes, replica sum, chip
+  generator (``u_chipgen`` and ``u_chip_line``), normalizer, sequencer, stream front ends (``u_smp_in`` and
+  ``u_dec_in``), tap writer and through bus each form a group of their own. A cell whose fanout reaches several groups
+  is split evenly among them (1,006 cells), and logic that reaches only memory inputs or output ports goes to the
+  groups of the registers in its fanin (1,887 cells).
+* Other: the cells on nets that hold still in the functional mode (the reset and scan-enable trees and the tie cells,
+  4,730), 2,004 antenna diodes and 1,185 spare cells. No cell is left unattributed.
+
+The script fails on a window outside the dump, a missing or empty activity file, an unparsed line of the dump, a net
+of the netlist without activity, and the timer's error or a missing section of its report. It also fails when the
+windows' toggles and times do not add up exactly to the whole slot's, or the cycles' to their window's, when the
+slot's toggles differ from the simulator's own count on any net, and when the window energies differ from the timer's
+energy for the whole slot by more than 1%, on the slicer's activity or on the simulator's. The windows came to 0.56%
+less than the slot, all of it from the flops' and clock gates' clock-pin power above, and every other group agreed
+within 0.2%, so 1% leaves room for that effect alone. The slot's toggles agree with the simulator's on all 39,649
+nets. ``make charge-bad`` shows a slot that starts before the dump or ends beyond it, and a missing activity file.
+
+Release 2.0's layout at 42533a9 gives these charges a cycle. The worst window lies in a correlation phase (the
+sequencer's stage 2, cell 1), and the worst cycle is one of its read cycles, in which the slot buffer and the four
+replica memories read together. Cycles there alternate between about 600 and 300 pC.
+
+=================  ============  =========  =========  ===========
+Group (pC)         Worst window  Busy mean  Idle mean  Worst cycle
+=================  ============  =========  =========  ===========
+Memories           170.4         98.4       0.6        337.1
+Flops              125.0         112.0      11.3       150.6
+Lanes              55.3          55.4       0.1        58.5
+Clock tree         47.8          42.9       11.7       53.3
+Replica sum        15.8          7.4        0.0        18.9
+Clock gates        10.7          9.2        3.5        12.5
+Through bus        7.4           7.1        7.1        12.5
+Normalizer         7.2           7.8        0.1        12.1
+Chip generator     6.4           5.0        0.0        6.7
+Sequencer          0.8           0.6        0.0        0.5
+Stream front ends  0.6           0.3        0.1        0.6
+Tap writer         0.2           0.0        0.0        1.2
+Other              0.0           0.0        0.0        0.0
+Whole block        447.7         346.0      34.6       664.5
+=================  ============  =========  =========  ===========
+
+Busy windows of a correlation phase average 422 pC and those of a convolution phase 268 pC, and the slot averages
+201.5 pC. Over the 1.64 nF that the block had in release 2.0, the worst cycle would droop by 405 mV, the worst window
+by 273 mV and the mean busy window by 211 mV, against our 84 mV.
+
+From an empty folder ``make -j2 charge`` took 25 minutes at eight threads on a machine that other work loaded to 17
+to 27 cores: 16 s for the RTL run that gives the window, 2.6 minutes for the two gate-level runs side by side, 1.3
+for the slicing, 19 for the timer's windows and 1.4 for the single cycles. With less load the timer's windows took 16
+minutes. The dump takes 5.6 GB of the build folder.
 
 MIM decoupling over the memories
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -454,9 +683,9 @@ Integration                        a hard macro over the memories, with the     
                                    memory grid cut back (below)
 =================================  ===============================================  ================================
 
-Spread over the die, 0.450 nF is 0.154 fF/um2. With all 177 tiles the block would hold about 2.09 nF and a busy
-cycle would droop by 250 pC / 2.09 nF = 120 mV (10.0% of VDD), and within MIM.gR by 131 mV (10.9%), so MIM over the
-memories cannot reach our 7% alone. The density rules were left out of the tile's DRC because a lone tile cannot meet
+Spread over the die, 0.450 nF is 0.154 fF/um2. With all 177 tiles the block would hold about 2.85 nF and the worst
+window of a busy slot (448 pC a cycle) would droop by 157 mV (13.1% of VDD), and within MIM.gR by 168 mV (14.0%), so
+MIM over the memories cannot reach our 7% alone. The density rules were left out of the tile's DRC because a lone tile cannot meet
 the chip's global and 800 um window densities, which only the chip's fill can set.
 
 Putting tiles into the block and keeping sign-off clean would take the following.
