@@ -248,9 +248,10 @@ trials of ``runs/2026-12-25-140mhz-trials.rst``, and the release run is ``runs/2
        own macro with the macro idle between. The datasheet's timing diagram keeps A_DOUT through write and idle
        cycles; our rule is stricter and allows no access at all.
      - Every bench run evaluates the assertions and passes, in the release run too (bench 15 of 15). Each assertion
-       fires on a broken copy of the RTL (``doc/verification.rst``). A bench case with the writer released at a slot
-       buffer's last read cannot be added, since the bench is locked for this release; it is listed as a test still
-       needed.
+       fires on a broken copy of the RTL (``doc/verification.rst``). The locked bench cannot take a case with the writer
+       released at a slot buffer's last read; release 2.1's read path testbench has it (``make readpath``, test
+       ``release``), and the per-macro proof shows on the whole block that no 512x64 enable is high at two edges in a
+       row (``make formal``).
    * - R2-2
      - medium
      - An exception that matched only part of its intended pins would pass the sign-off's check, which fails only a

@@ -9,15 +9,54 @@ Kingpost-PIC is the parallel-interference-cancellation channel tracker of the TD
 the joint detector. It takes the received slot on the sample stream from the west, and decisions and configuration from
 the north, and it returns refined channel taps to the north. It also carries the detector's 128-bit soft-bit bus from
 its north edge to its south edge, on to the channel decoder. The block is a flat hard macro named ``kingpost`` in IHP
-SG13G2, with one clock ``clk`` at 140 MHz (release 2.0; 115 MHz in release 1.x), one reset ``rst_n`` and eight SRAM
-macros inside.
+SG13G2, with one clock ``clk`` at 140 MHz (releases 2.0 and 2.1; 115 MHz in release 1.x), one reset ``rst_n`` and
+eight SRAM macros inside.
 
 These notes give what the top level needs to place, supply, clock, constrain and test the block. What is seen at the
 ports is specified in *Kingpost-PIC interface*, and the reasons for the sizes below are in *Kingpost-PIC
-implementation plan*. Release 2.0's figures are in the section of that name, from its release run
-(``runs/2026-12-25-release-2.0.rst``). Unless they say otherwise, the other sections give release 1.0's figures, from
+implementation plan*. Releases 2.1 and 2.0 have sections of their own, with figures from their release runs
+(``runs/2026-12-25-release-2.1.rst``, ``runs/2026-12-25-release-2.0.rst``). Unless they say otherwise, the other sections give release 1.0's figures, from
 the release run at commit aeffa8e, which rebuilt the layout from a clean checkout with ``make signoff`` and ended in
 SIGNOFF PASS; the outline, pins, supply pins and port budgets they give hold for release 2.0 too.
+
+Release 2.1
+-----------
+
+Release 2.1 has release 2.0's RTL, function, outline, pins, supply pins and port budgets, so it drops into the same
+place. Its layout is new. What changes for the top level:
+
+- **Decap.** The block now holds 2,134 pF of decap cells (57,053 ``sg13g2_decap_8`` and 6,084 ``sg13g2_decap_4``),
+  placed by a map of the charge that its tiles draw. Releases 1.1, 1.2 and 2.0 held none in their final layouts,
+  although these notes said 1.2 nF: the ECO stage removed them. With the quiet nodes the block has about 2.40 nF
+  between the rails.
+- **Droop.** A busy cycle draws 348 pC on average, 450 pC in the worst 64-cycle window and 667 pC in the worst
+  cycle, which by the plan's method droops the block's rails by 145, 188 and 278 mV, against our own 7% (84 mV).
+  The top level should place decoupling of its own next to the block and count on the block's capacitance only for
+  what it gives. The droop above 7% is not in the block's timing, which is closed at 1.08 V.
+- **Power.** 19.75 mW at full load at the air rate by the timer, through bus aside. The timer undercounts the
+  memories' reads and writes, and counted edge by edge they add about 6.8 mW at the bench's full load, so a supply
+  budget should take about 25.3 mW at the air rate and about 30 mW over a busy slot at the bench's rate. A busy phase
+  lasts 1,728 cycles and draws about 1.7 times the slot's mean.
+- **Clock arrival.** The tree is new (1,077 cells, 9 to 11 on each path) and the mean arrival at the port registers
+  is later by 0.04 to 0.11 ns (table). The top level balances the block's clock pin to the mean, as before.
+- **Liberty.** Every view is written again from release 2.1's layout. The block is timed with the kit's own cell
+  views (0.1.4) at the slow corner, where its worst setup is +0.363 ns, and signed off with the platform's 0.1.3
+  (+0.477 ns), so a top level timed with either meets.
+
+==========================================  ===========================  ===========================
+Figure                                      Release 2.0                  Release 2.1
+==========================================  ===========================  ===========================
+Setup, slow / typ / fast (ns)               +0.150 / +0.977 / +1.341     +0.477 / +1.083 / +1.411
+Setup at slow with the kit's views (ns)     -0.161                       +0.363
+Hold, slow / typ / fast (ns)                +0.227 / +0.128 / +0.071     +0.202 / +0.113 / +0.046
+Mean clock arrival, slow / typ / fast (ns)  1.699 / 1.070 / 0.715        1.808 / 1.131 / 0.753
+Flop clock spread, slow / typ / fast (ns)   0.479 at slow                0.296 / 0.191 / 0.125
+Port skew at slow (ns)                      0.290                        0.157
+Power, full load, air rate (mW)             19.60 (timer)                19.75 (timer), about 25.3 with the memories
+                                                                         counted edge by edge
+Static drop, worst rail                     0.104%                       0.107%
+Decap in the final layout                   none                         2,134 pF
+==========================================  ===========================  ===========================
 
 Release 2.0
 -----------
@@ -231,12 +270,13 @@ the top level and of the block add, so the top level's own grid may take up to 2
 Decoupling
 ~~~~~~~~~~
 
-The block carries its own decap, sized in the plan (*Kingpost-PIC implementation plan*, Decoupling) to hold the droop
-of one cycle at full load to about 7% of VDD. The decap cells are placed before detailed routing, where the grid
-analysis finds the most drop. The final DEF holds 31,957 ``sg13g2_decap_8`` and 3,409 ``sg13g2_decap_4`` cells, which
-is 1.194 nF at 35.5 fF and 17.9 fF a cell (typical corner, 1.2 V) on 430,621 um2. By the plan's estimate the wires and
-the cell inputs that do not switch in a cycle add about 0.45 nF. The dynamic droop itself was not simulated, and the
-block's decap serves only the block.
+The block carries its own decap, sized in the plan (*Kingpost-PIC implementation plan*, Decoupling) from the
+measured busy-cycle charge, up to what its rows take with room kept for ECOs. The decap cells are placed before
+detailed routing by a map of the charge that each tile draws, and the ECO stage keeps them. Release 2.1's final DEF
+holds 57,053 ``sg13g2_decap_8`` and 6,084 ``sg13g2_decap_4`` cells, 2,134 pF at 35.5 fF and 17.9 fF a cell (typical
+corner, 1.2 V). Release 1.0's held 1.194 nF, and releases 1.1 to 2.0 held none, since their ECO stage removed them.
+By the plan's estimate the nodes that hold their level add about 0.27 nF. The droop misses our own 7% (Release 2.1),
+the dynamic droop itself was not simulated, and the block's decap serves only the block.
 
 Clock
 -----

@@ -54,8 +54,8 @@ Number  Survivor                                                What it is
         at 1 (``kp_clock_gate.sv``)
 31      ``tmem_parser`` stuck at 1 in the tap memory enable     Power only, caught by ``gating-check``
         (``kingpost.sv``)
-32      Bit 8 of ``LAST_CHIP`` inverted in the compare of       Not equivalent: a test is missing (below)
-        ``slot_long`` (``kp_smp_in.sv``)
+32      Bit 8 of ``LAST_CHIP`` inverted in the compare of       Not equivalent: the locked bench lacks the test,
+        ``slot_long`` (``kp_smp_in.sv``)                        which the read path testbench's ``longslot`` has
 90      ``u_norm.norm_index[2]`` inverted (``kp_norm.sv``)      Equivalent: the lanes are normalized in another
                                                                 order
 93      ``replica_valid`` inverted in the clear of              Equivalent: the count is cleared a cycle later;

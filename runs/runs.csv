@@ -38,3 +38,8 @@ trial-140-J,7d472fa with the two-cycle read and the 140 MHz margins,6_final (sig
 trial-140-N,7d472fa with tree wires bounded to 250 um and rst_n's buffer held at its pin,6_final (sign-off --only slack electrical clocks pass; port-net check and own clock slew 0.139 ns pass),0.198,0.000,0.067,not read,not run,not read,2026-12-25-140mhz-trials.rst
 trial-140-Q,b3f2cdd (synthesis without the read's exception),6_final (sign-off --only slack electrical clocks pass; floorplan 54.22%; gated 99.10%; port-net and own clock-slew checks pass),0.150,0.000,0.071,not read,not run,not read,2026-12-25-140mhz-trials.rst
 release-2.0-42533a9,42533a9 (release 1.2's function; two-cycle 512x64 read),6_final (make signoff from a clean clone: SIGNOFF PASS and every own and hand-off check passes; 115 MHz setup +1.703 ns),0.150,0.000,0.071,9 tracks at global route,0 router; 0 sign-off,1678137,2026-12-25-release-2.0.rst
+trial-21-A,42533a9 (release 2.0's flow rebuilt; same DEF and GDS digests),6_final (sign-off --only slack electrical clocks pass; kit views -0.161 ns; no decap in the final DEF),0.150,0.000,0.071,not read,not run,not read,2026-12-25-release-2.1-trials.rst
+trial-21-F,42533a9 with the kit's views at slow in the flow and a 0.25 ns skew limit,6_final (sign-off --only slack electrical clocks pass; kit views +0.286 ns; hold below 0.04 ns on a memory input),0.476,0.000,0.037,not read,not run,not read,2026-12-25-release-2.1-trials.rst
+trial-21-K,F with the memory clocks' wider search,6_final (sign-off --only slack electrical clocks pass; own clock slew 0.151 ns fails),0.356,0.000,0.047,not read,not run,not read,2026-12-25-release-2.1-trials.rst
+trial-21-P,the release 2.1 settings (tree wires 300 um; 2150 pF of decap by the charge map),6_final (sign-off --only slack electrical clocks drc lvs pass; kit views +0.363 ns; own clock slew 0.136 ns),0.477,0.000,0.046,not read,0 sign-off,not read,2026-12-25-release-2.1-trials.rst
+release-2.1-1f046df,1f046df (release 2.0's RTL; new layout),6_final (make signoff from a clean clone: SIGNOFF PASS and every own and hand-off check passes; kit views +0.363 ns; 115 MHz setup +2.031 ns; droop 188 mV open),0.477,0.000,0.046,11 tracks at global route,0 router; 0 sign-off,1676119,2026-12-25-release-2.1.rst
