@@ -357,7 +357,8 @@ trials of ``runs/2026-12-25-140mhz-trials.rst``, and the release run is ``runs/2
      - The decoupling used the slot-average charge; a busy cycle draws more.
      - The plan derives the busy-cycle charge from release 2.0's power runs: 250 pC, about 3 nF for our own 7% target
        against about 1.6 nF in the block, so a busy cycle droops by about 12.7%. The decap was not enlarged.
-     - Open: listed in the README.
+     - Open: listed in the README. Release 2.1 measured the charge (``make charge``, 450 pC in the worst window) and
+       found that the 1.2 nF of decap counted here was not in the final layout (R3-1, ``signoff/pending``).
    * - R2-18
      - low
      - The reset tests that the specification asks for were not named.

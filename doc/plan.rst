@@ -612,8 +612,9 @@ Whole block        447.7         346.0      34.6       664.5
 =================  ============  =========  =========  ===========
 
 Busy windows of a correlation phase average 422 pC and those of a convolution phase 268 pC, and the slot averages
-201.5 pC. Over the 1.64 nF that the block had in release 2.0, the worst cycle would droop by 405 mV, the worst window
-by 273 mV and the mean busy window by 211 mV, against our 84 mV.
+201.5 pC. Over the about 2.40 nF of release 2.1 (Decoupling) the worst cycle droops by 277 mV, the worst window by
+187 mV and the mean busy window by 144 mV, against our 84 mV. Release 2.1's own layout gives nearly the same charge
+(``runs/2026-12-25-release-2.1.rst``).
 
 From an empty folder ``make -j2 charge`` took 25 minutes at eight threads on a machine that other work loaded to 17
 to 27 cores: 16 s for the RTL run that gives the window, 2.6 minutes for the two gate-level runs side by side, 1.3
