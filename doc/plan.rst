@@ -30,12 +30,12 @@ stages need 4 + 3 x 4 + 2 x 4 = 24 phases, which is 41,472 cycles, and we allow 
 memory traffic.
 
 The slot lasts 675 us, which is 77,625 cycles at 115 MHz and 94,500 at 140 MHz. The budget is 77,600 cycles in both
-grades from the last sample of a slot to
-the last word of its tap packet. Processing cannot start before the decisions arrive, and the detector sends them at most
-20,000 cycles after the slot's last sample. At 8 lanes the slot therefore needs about 20,000 + 177 + 42,100 + 65 =
-62,300 cycles, where 177 words of decisions and 65 words of taps are the packet lengths at four cells. At 6 or 7 lanes
-P is 3 and the slot needs about 82,600 cycles, and at 4 or 5 lanes only two stages fit. The lane count is therefore 8
-unless the first synthesis shows a cell count far from the estimate (see `Lane count`_).
+grades from the last sample of a slot to the last word of its tap packet. Processing cannot start before the decisions
+arrive, and the detector sends them at most 20,000 cycles after the slot's last sample. At 8 lanes the slot therefore
+needs about 20,000 + 177 + 42,100 + 65 = 62,300 cycles, where 177 words of decisions and 65 words of taps are the
+packet lengths at four cells. At 6 or 7 lanes P is 3 and the slot needs about 82,600 cycles, and at 4 or 5 lanes only
+two stages fit. The lane count is therefore 8 unless the first synthesis shows a cell count far from the estimate (see
+`Lane count`_).
 
 Units
 -----
@@ -200,43 +200,44 @@ lane's operand behind two gates.
 
 Release 2.0's layout was timed with the platform's standard-cell views (revision 0.1.3), and the kit's own views
 (revision 0.1.4) are slower: on the same layout the worst setup fell from +0.150 to -0.161 ns, on a path from a lane
-accumulator into the normalizer. That path was launched 0.456 ns after its capture register, which is the skew above.
+accumulator into the normalizer. By the timer, with its derates, that path was launched 0.456 ns after its capture
+register, which is the skew above.
 Release 2.1 therefore times the layout with the kit's views at the slow corner, and sign-off still reads the
 platform's. With them the builder takes buffers where it took inverters, and the tree has 1,077 cells and 9 to 11 on
-the way to each flop. Its flops spread over 0.28 ns at slow, from 1.652 to 1.936 ns.
+the way to each flop. In release 2.1 its flops spread over 0.296 ns at slow, from 1.591 to 1.887 ns.
 
 The own clock-tree check bounds the spread of the flops to 0.5 ns, from the 512x64 read, which has 6.8 ns in two
 cycles for its wire and for skew (Two-cycle read), and from the port budgets, which count from the mean arrival at the
 port registers (Ports and budgets). Paths between registers pay their skew in setup, and the repairs see it.
 
 A tree with fewer cells draws little less. Over the bench's slot at full load release 2.0's tree cells drew 4.77 mW
-and its gates 1.13 mW, and a tree of 1,034 cells drew 4.72 mW by the same estimate, since nearly all of the tree's charge goes into its
-wires (about 140 mm), the 5,102 clock pins of the flops and memories and the 529 of the gates, which any tree
-must drive. A tree built to 0.15 ns without regard to
-timing spread the flops over 0.342 ns, left two memories short of their lead and drew 7% more. The tree's share of a
-busy cycle is in the charge breakdown (Busy-cycle charge).
+and its gates 1.13 mW, and a tree of 1,034 cells drew 4.72 mW by the same estimate, since nearly all of the tree's
+charge goes into its wires (about 140 mm), the 5,102 clock pins of the flops and memories and the 529 of the gates,
+which any tree must drive. A tree built to 0.15 ns without regard to timing spread the flops over 0.342 ns, left two
+memories short of their lead and drew 7% more. The tree's share of a busy cycle is in the charge breakdown (Busy-cycle
+charge).
 
 The memories' clock pins are then moved onto the free tree. A 512x64 macro reads over two cycles, so its clock is set
 by its inputs: it leads the registers that drive its address, data and enables by 0.5 ns. The macro's input hold in
 its Liberty (up to 1.38 ns at slow and 0.64 ns at fast, where the datasheet gives 0.85 to 1.05 ns) is then mostly
 taken by the lead, and the inputs have most of a cycle for the setup that the lead costs. The lead does not cover the
 whole of it at slow, so hold repair pads memory inputs at both corners of the layout, and sign-off checks hold at all
-three. A 256x32 macro reads in one cycle, which its clock-to-output of 5.2 to
-5.5 ns at slow nearly fills, so its clock leads its capture registers by 0.3 ns. A tap of the free tree is a net
-with at most 7 loads, so that the memory's pin keeps it within the fanout limit of 8. It is sought within 400 um of
-the memory's clock pin, and within 800 um where none lands within 0.15 ns of the aim. With the shallower tree of
-release 2.1, ``u_rep2`` and ``u_slot1`` found no early tap within 400 um, and the write data into ``u_slot1`` then
-had the closest hold of the layout (+0.037 ns at fast). A long tap wire slows the edge at the memory's pin, which
-the clock-slew check reads at every pin of the tree, memory pins included. The sign-off checks setup and hold at every
-corner after the ECO stage resizes clock cells, and ``make signoff`` measures the clock-path slew on the final
-layout.
+three. A 256x32 macro reads in one cycle, which its clock-to-output of 5.2 to 5.5 ns at slow nearly fills, so its
+clock leads its capture registers by 0.3 ns. A tap of the free tree is a net with at most 7 loads, so that the
+memory's pin keeps it within the fanout limit of 8. It is sought within 400 um of the memory's clock pin, and within
+800 um where none lands within 0.15 ns of the aim. With the shallower tree of release 2.1, ``u_rep2`` and ``u_slot1``
+found no early tap within 400 um, and the write data into ``u_slot1`` then had the closest hold of the layout (+0.037
+ns at fast). A long tap wire slows the edge at the memory's pin, which the clock-slew check reads at every pin of the
+tree, memory pins included. The sign-off checks setup and hold at every corner after the ECO stage resizes clock
+cells, and ``make signoff`` measures the clock-path slew on the final layout.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
 The internal reset starts at the test-mode bypass multiplexer behind the synchronizer and reaches 5,063 register
-clears and the two gates in front of the ready outputs, which take it beside the tree (Ports and budgets). Left to repair, it became a chain of small buffers up to 22 deep. We therefore build it as a
-tree of its own after global placement, ahead of the placement repair:
+clears and the two gates in front of the ready outputs, which take it beside the tree (Ports and budgets). Left to
+repair, it became a chain of small buffers up to 22 deep. We therefore build it as a tree of its own after global
+placement, ahead of the placement repair:
 
 * The sinks are split by place into ceil(N / 8) groups, 8 being the Liberty fanout limit, each time cutting the longer
   side of the group's box in the ratio of the groups on either side, and each group gets a buffer at its centre.
@@ -248,8 +249,8 @@ tree of its own after global placement, ahead of the placement repair:
   out. The synchronizer's flops and the multiplexer are left to the flow.
 
 The tree's insertion delay is about 1.0 to 1.2 ns at the slow corner, which leaves recovery more than 4.5 ns in
-``func`` at 140 MHz. Removal binds at the fast corner with about 0.5 ns. A check on the final netlist requires every sink to
-lie behind the same number of buffers and no net of the tree to drive more than 8 loads.
+``func`` at 140 MHz. Removal binds at the fast corner with about 0.5 ns. A check on the final netlist requires every
+sink to lie behind the same number of buffers and no net of the tree to drive more than 8 loads.
 
 Ports and budgets
 -----------------
@@ -266,9 +267,9 @@ Through bus out ``soft_out_*``                       South   3.9 ns
 Scan and test ``scan_*``, ``test_mode``              East    ``scan_in``, ``scan_out`` 1.79 ns (25%)
 ===================================================  ======  ========================================
 
-A budget applies to the handshake that runs against its interface too, so ``smp_tready`` has 4.8 ns of output delay and
-``tap_tready`` 3.5 ns of input delay. Minimum delays are 0 ns. Every input is driven by ``sg13g2_buf_2`` and every output
-loads 20 fF. In ``shift`` every port has 10 ns in and out. Port delays count from the mean clock arrival at the
+A budget applies to the handshake that runs against its interface too, so ``smp_tready`` has 4.8 ns of output delay
+and ``tap_tready`` 3.5 ns of input delay. Minimum delays are 0 ns. Every input is driven by ``sg13g2_buf_2`` and every
+output loads 20 fF. In ``shift`` every port has 10 ns in and out. Port delays count from the mean clock arrival at the
 registers.
 
 The budgets stay in nanoseconds at 140 MHz, so the block's share of each port path shrinks by the 1.55 ns that the
@@ -308,12 +309,13 @@ Transition limits
 -----------------
 
 Data transitions are limited to 0.71 ns, a tenth of the 7.142 ns period, and clock-path transitions to 0.15 ns, at
-every corner. Both are our own targets, since the specification and its limits set none. The Liberty characterizes cells up to 2.507 ns, which is also its default limit, but its delay and
-constraint tables are coarse above 1.263 ns, and its setup tables step from 0.516 ns to 1.263 ns. At 0.71 ns every
-lookup stays below the coarse range, and a scan flop's setup at slow_1p08V_125C grows from 0.32 ns for a sharp edge to
-about 0.52 ns, against 0.55 ns at release 1.x's limit of 0.87 ns (a tenth of 8.695 ns). A tenth of the period keeps a
-slow edge's cost in setup and in the next stage's delay to a few per cent of the cycle. The release 1.0 layout had
-about 420 nets above 0.87 ns at the slow corner, up to 2.3 ns.
+every corner. Both are our own targets, since the specification and its limits set none. The Liberty characterizes
+cells up to 2.507 ns, which is also its default limit, but its delay and constraint tables are coarse above 1.263 ns,
+and its setup tables step from 0.516 ns to 1.263 ns. At 0.71 ns every lookup stays below the coarse range, and a scan
+flop's setup at slow_1p08V_125C grows from 0.32 ns for a sharp edge to about 0.52 ns, against 0.55 ns at release 1.x's
+limit of 0.87 ns (a tenth of 8.695 ns). A tenth of the period keeps a slow edge's cost in setup and in the next
+stage's delay to a few per cent of the cycle. The release 1.0 layout had about 420 nets above 0.87 ns at the slow
+corner, up to 2.3 ns.
 
 A scan flop's clock-to-output at the slow corner grows by about 0.44 ns for each ns of clock slew between 0.1 and
 0.17 ns. The tree builder balances arrivals, not slews, so two leaves at 0.05 and 0.15 ns launch about 44 ps apart,
@@ -359,8 +361,8 @@ The floorplan generator computes the outline from the measured cell area until R
   pin stands over a macro.
 
 At RTL freeze the synthesized netlist with scan flops has 555,163 um2 of standard cells, so with the memories' 999,591
-um2 the outline is a core of 2007.84 x 1432.62 um (4,183 sites by 379 rows, 1.40:1) inside a die of 2023.20 x 1447.74 um,
-at 54.05% utilization. The floorplan generator keeps that outline from then on.
+um2 the outline is a core of 2007.84 x 1432.62 um (4,183 sites by 379 rows, 1.40:1) inside a die of 2023.20 x 1447.74
+um, at 54.05% utilization. The floorplan generator keeps that outline from then on.
 
 Release 2.0 keeps this outline and release 1.1's pin map exactly, so that it drops into the place of release 1.x. The
 floorplan check compares every pin's name, side, layer and position, and the outline, with release 1.1's map, at the
@@ -388,12 +390,12 @@ VSS from y = 175 um, which gives 360 feed points a net. Integration must give th
 the drop must be measured again with the real ones. The drop adds to the top level's own, so the block's share of the
 budget is what the top level leaves.
 
-Full load keeps the datapath busy for about 53% of a slot at 115 MHz (41,472 of 77,625 cycles) and 44% at 140 MHz
-(of 94,511), so every always-on flop weighs about twice as much against the idle ratio as against full load. An estimate of 400 free-running flops gives an idle
-ratio of about 17%, above the 15% target. We therefore hold the design to at most 200 free-running flops outside
-``kp_thru``, load the stream front ends only on their own ``tvalid``, keep the sequencer's idle state to a small
-wake-up circuit, and report the gated share with and without the through bus. An inactive cell's replica memory keeps
-A_MEN low, so partial load reads only the active cells' replicas.
+Full load keeps the datapath busy for about 53% of a slot at 115 MHz (41,472 of 77,625 cycles) and 44% at 140 MHz (of
+94,511), so every always-on flop weighs about twice as much against the idle ratio as against full load. An estimate
+of 400 free-running flops gives an idle ratio of about 17%, above the 15% target. We therefore hold the design to at
+most 200 free-running flops outside ``kp_thru``, load the stream front ends only on their own ``tvalid``, keep the
+sequencer's idle state to a small wake-up circuit, and report the gated share with and without the through bus. An
+inactive cell's replica memory keeps A_MEN low, so partial load reads only the active cells' replicas.
 
 Power is measured at the typical corner on the final netlist with extracted parasitics, on the testbench's activity in
 three runs: full load (four cells, three stages, slots at the air rate), partial load (two cells, two stages) and idle
@@ -404,14 +406,14 @@ run's power for the other 17.9% of each slot.
 Where a busy cycle's charge goes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At full load the standard cells and memories draw 19.75 mW at the air rate, through bus aside, by the power report
-on release 2.1's trial layout (``make power``). The timer undercounts the memories' reads and writes (Busy-cycle
-charge): counted edge by edge they draw 8.5 mW at the bench's full load where the report gives 1.74 mW, which takes
-full load at the air rate to about 25.3 mW. The standard-cell ratios do not change, and by the memories' access counts
-in the three runs the total partial-load ratio comes to about 37%. Within a slot the cycles fall in two kinds: busy cycles of a convolution or correlation
-phase, and cycles in which the sequencer waits while the next slot's samples and decisions arrive. The charge per
-cycle of the whole block, memories and through bus included, over one bench slot of the full-load run (77,622 cycles)
-on release 2.0's layout (Busy-cycle charge), by group:
+At full load the standard cells and memories draw 19.75 mW at the air rate, through bus aside, by the power report on
+release 2.1's trial layout (``make power``). The timer undercounts the memories' reads and writes (Busy-cycle charge):
+counted edge by edge they draw 8.5 mW at the bench's full load where the report gives 1.74 mW, which takes full load
+at the air rate to about 25.3 mW. The standard-cell ratios do not change, and by the memories' access counts in the
+three runs the total partial-load ratio comes to about 37%. Within a slot the cycles fall in two kinds: busy cycles of
+a convolution or correlation phase, and cycles in which the sequencer waits while the next slot's samples and
+decisions arrive. The charge per cycle of the whole block, memories and through bus included, over one bench slot of
+the full-load run (77,622 cycles) on release 2.0's layout (Busy-cycle charge), by group:
 
 =================  ============  ==========  ==========  ==========
 Group              Worst window  Busy mean   Waiting     Worst cycle
@@ -511,11 +513,12 @@ The target stays open, with its best figure, in ``signoff/pending``.
 
 The decap goes by a map of the charge that each 150 um tile of the core draws (``flow/decap_map.tsv``, written by
 ``scripts/decap_map.py`` from release 2.0's layout and the timer's instance power over the measured slot, in which the
-memories have the timer's figure; a memory's charge goes to the logic beyond its pin edge). Each tile gets its share of the target up to what its rows take with the reserve kept, and what a full
-tile cannot take goes to the tiles with room, in proportion to their charge. At 2,150 pF every tile is full, so the
-map decides only the order; the charge-heavy tiles of the spine and the compute core hold the least decap because
-their rows are the fullest. ``make decap-check`` draws the map beside the decap placed (``runs/decap_map.png``) and
-fails a layout whose decap falls short of the target.
+memories have the timer's figure; a memory's charge goes to the logic beyond its pin edge). Each tile gets its share
+of the target up to what its rows take with the reserve kept, and what a full tile cannot take goes to the tiles with
+room, in proportion to their charge. At 2,150 pF every tile is full, so the map decides only the order; the
+charge-heavy tiles of the spine and the compute core hold the least decap because their rows are the fullest. ``make
+decap-check`` draws the map beside the decap placed (``runs/decap_map.png``) and fails a layout whose decap falls
+short of the target.
 
 The decap cells are placed before detailed routing, because the kit's deck finds M1.b faults when they are dropped
 in as fill after routing. The ECO stage then holds them: the router's incremental edits take out every filler that is
@@ -686,8 +689,8 @@ Integration                        a hard macro over the memories, with the     
 
 Spread over the die, 0.450 nF is 0.154 fF/um2. With all 177 tiles the block would hold about 2.85 nF and the worst
 window of a busy slot (448 pC a cycle) would droop by 157 mV (13.1% of VDD), and within MIM.gR by 168 mV (14.0%), so
-MIM over the memories cannot reach our 7% alone. The density rules were left out of the tile's DRC because a lone tile cannot meet
-the chip's global and 800 um window densities, which only the chip's fill can set.
+MIM over the memories cannot reach our 7% alone. The density rules were left out of the tile's DRC because a lone tile
+cannot meet the chip's global and 800 um window densities, which only the chip's fill can set.
 
 Putting tiles into the block and keeping sign-off clean would take the following.
 

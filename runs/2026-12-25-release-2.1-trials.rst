@@ -13,29 +13,25 @@ timer's propagated activity, so the estimate only ranks trials; ``make power`` g
 Trial A rebuilt release 2.0's flow unchanged and gave the same DEF and GDS digests, so the trials start from a
 reproduced layout.
 
-=====  ===================================================  =======  =======  =======  ======  =====  ======  =============
-Trial  Change                                                Setup    Kit      Hold     Skew    Tree   Clock   Checks
-                                                             (ns)     views    (ns)     (ns)    cells  (mW)
-=====  ===================================================  =======  =======  =======  ======  =====  ======  =============
-A      Release 2.0's flow                                    +0.150   -0.161   +0.071   0.485   1,623  5.89    pass
-B      Skew limit 0.25 ns, no bound on tree wires            +0.267   +0.126   +0.088   0.396   1,685  5.79    pass
-C      Tree built without timing, limit 0.15 ns              +0.348   +0.111   +0.072   0.372   1,232  5.65    pass
-D      Tree of buffers only                                  +0.300   +0.067   +0.091   0.363   1,091  6.00    pass
-E      A from synthesis, decap cells held in the ECO stage   +0.148   -0.163   +0.042   0.485   1,623  5.90    pass
-F      Kit's views at slow in the flow, B's tree             +0.476   +0.286   +0.037   0.196   1,034  5.85    hold below
-                                                                                                              0.04 ns
-G      Kit's views, A's tree settings                        +0.332   +0.224   +0.040   0.411   1,163  6.38    electrical
-                                                                                                              fails
-H      Kit's views, tree without timing at 0.15 ns           +0.267   +0.239   +0.061   0.342   1,196  6.31    clock-tree
-                                                                                                              check fails
-I      F with 2,000 pF of decap by the charge map            +0.494   +0.304   +0.037   0.194   1,034  5.86    pass
-K      F with the memory clocks' wider search                +0.356   +0.271   +0.047   0.223   1,034  5.90    clock slew
-                                                                                                              0.151 ns
-L      K with tree wires held to 400 um                      +0.481   +0.278   +0.055   0.245   1,052  5.91    pass
-M      K with tree wires held to 300 um                      +0.477   +0.359   +0.046   0.285   1,077  5.86    pass
-N      M with 2,150 pF of decap by the charge map            +0.477   +0.363   +0.046   0.284   1,077  5.86    pass
-P      N's settings in the flow's settings, from placement   +0.477   +0.363   +0.046   0.284   1,077  5.86    pass
-=====  ===================================================  =======  =======  =======  ======  =====  ======  =============
+=====  ===================================================  ==========  =========  =========  =========  ==========  ==========  ===================
+Trial  Change                                               Setup (ns)  Kit views  Hold (ns)  Skew (ns)  Tree cells  Clock (mW)  Checks
+=====  ===================================================  ==========  =========  =========  =========  ==========  ==========  ===================
+A      Release 2.0's flow                                   +0.150      -0.161     +0.071     0.485      1,623       5.89        pass
+B      Skew limit 0.25 ns, no bound on tree wires           +0.267      +0.126     +0.088     0.396      1,685       5.79        pass
+C      Tree built without timing, limit 0.15 ns             +0.348      +0.111     +0.072     0.372      1,232       5.65        pass
+D      Tree of buffers only                                 +0.300      +0.067     +0.091     0.363      1,091       6.00        pass
+E      A from synthesis, decap held in the ECO stage        +0.148      -0.163     +0.042     0.485      1,623       5.90        pass
+F      Kit's views at slow in the flow, B's tree            +0.476      +0.286     +0.037     0.196      1,034       5.85        hold under 0.04 ns
+G      Kit's views, A's tree settings                       +0.332      +0.224     +0.040     0.411      1,163       6.38        electrical fails
+H      Kit's views, tree without timing at 0.15 ns          +0.267      +0.239     +0.061     0.342      1,196       6.31        clock tree fails
+I      F with 2,000 pF of decap by the charge map           +0.494      +0.304     +0.037     0.194      1,034       5.86        pass
+K      F with the memory clocks' wider search               +0.356      +0.271     +0.047     0.223      1,034       5.90        clock slew 0.151 ns
+L      K with tree wires held to 400 um                     +0.481      +0.278     +0.055     0.245      1,052       5.91        pass
+M      K with tree wires held to 300 um                     +0.477      +0.359     +0.046     0.285      1,077       5.86        pass
+N      M with 2,150 pF of decap by the charge map           +0.477      +0.363     +0.046     0.284      1,077       5.86        pass
+P      N's settings in the flow's settings, from placement  +0.477      +0.363     +0.046     0.284      1,077       5.86        pass
+Q      P with the charge map of the measured slot           +0.477      +0.363     +0.046     0.284      1,077       5.86        pass
+=====  ===================================================  ==========  =========  =========  =========  ==========  ==========  ===================
 
 Setup and hold are the sign-off's worst slacks (setup at slow, hold at fast, functional and shift modes), "kit views"
 the worst setup at slow with the kit's 0.1.4 views on the same extraction, skew the spread of the flops' clock arrival
@@ -105,4 +101,5 @@ tile's free sites kept. With 2,000 pF (I) and 2,150 pF (N) asked, routing and ti
 most 2,184 pF with that reserve (2,062 pF with 15% kept), measured by placing 3,000 pF on trial K's routed database.
 
 Trial P ran N's settings from the committed flow settings rather than from the command line and gave the same
-figures, which is the layout that release 2.1 starts from.
+figures. Trial Q placed the decap by the charge map of release 2.0's measured slot and gave the same timing; its
+layout is the one that the release run rebuilt (the same DEF checksum).
