@@ -158,10 +158,33 @@ gds: $(RESULTS)/6_final.gds
 # One whole run at a time, on the final DEF and GDS; the timing run is the quick look between layouts.
 # The project's own checks and the hand-off views run even when the command fails, and make fails if
 # any of them did.
+# The 115 MHz grade's sign-off of the same layout goes beside the own checks, which are no sign-off.
 signoff: $(RESULTS)/6_final.gds
 	status=0; signoff run signoff/kingpost_140.toml --out build/signoff/full $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) -j4 signoff-own || status=1; \
+	$(MAKE) -k -j2 signoff-115 signoff-own-all || status=1; \
 	$(MAKE) -k handoff handoff-check handoff-check-bad || status=1; exit $$status
+
+.PHONY: signoff-115 signoff-own-all grade-design-check grade-design-check-bad
+signoff-115: grade-design-check grade-design-check-bad
+	signoff run signoff/kingpost.toml --out build/signoff/full115 $(SIGNOFF_ARGS)
+
+signoff-own-all:
+	$(MAKE) -j4 signoff-own
+
+# The 115 MHz grade's design file is the design's with the grade's clock.
+GRADE_PERIOD := 8.695
+grade-design-check:
+	python3 scripts/grade_design_check.py --design design.json --grade signoff/design_115.json --period $(GRADE_PERIOD)
+
+grade-design-check-bad:
+	@mkdir -p build/checks
+	python3 -c 'import json; d = json.load(open("signoff/design_115.json")); d["files"] = d["files"][:-1]; \
+	    json.dump(d, open("build/checks/design_115_bad.json", "w"))'
+	python3 scripts/grade_design_check.py --design design.json --grade build/checks/design_115_bad.json \
+	    --period $(GRADE_PERIOD) > build/checks/design_115_bad.log || true
+	cat build/checks/design_115_bad.log
+	@grep -q "^error: .*'files' differs from design.json" build/checks/design_115_bad.log
+	@grep -q "^GRADE DESIGN FAIL" build/checks/design_115_bad.log
 
 signoff-own:
 	$(MAKE) flops
@@ -323,6 +346,7 @@ ci:
 	$(MAKE) ci-checks
 
 ci-checks:
+	$(MAKE) grade-design-check grade-design-check-bad
 	$(MAKE) sim-checks
 	$(MAKE) gating-check gating-check-bad
 	$(MAKE) -j4 readpath

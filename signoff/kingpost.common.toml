@@ -1,14 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/kingpost.sdc"]
-vars = { KINGPOST_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kingpost.sdc"]
-vars = { KINGPOST_MODE = "shift" }
-
 # MEMORIES
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -10,6 +10,17 @@ synth = "$build/synth/kingpost.v"
 def = "$build/results/ihp-sg13g2/kingpost/base/6_final.def"
 gds = "$build/results/ihp-sg13g2/kingpost/base/6_final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/kingpost.sdc"]
+vars = { KINGPOST_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kingpost.sdc"]
+vars = { KINGPOST_MODE = "shift" }
+
 # The bench run whose activity gives power.
 [power]
 workload = "test=workload"
