@@ -11,7 +11,8 @@ READPATH_MODELS := -nospecify \
 # File list $(1) of the sources $(2).
 readpath_files = printf '%s\n' $(READPATH_MODELS) $(abspath $(2)) > $(1)
 
-# Test $(2) from the file list $(1) into the log $(3). A broken copy runs with $(4) = bad, which drops the
-# RTL's own assertions, so that its log shows what the testbench finds.
+# Test $(2) from the file list $(1) into the log $(3). A broken copy runs with $(4) = bad, for which the
+# testbench turns the RTL's own assertions off and keeps its bound check, so that its log shows what the
+# testbench finds.
 readpath_sim = poppy sim -f $(1) --top kp_readpath_tb --seed 1 --threads 1 --build-threads 1 \
-    $(if $(filter bad,$(4)),--no-assert) +test=$(2) > $(3) 2>&1
+    $(if $(filter bad,$(4)),+bench_checks_only) +test=$(2) > $(3) 2>&1
