@@ -238,7 +238,7 @@ tap word with the model's and checks ``smp_tready`` and ``dec_tready`` in every 
 sample writer and the parser. Its cases are in ``tests/cases/readpath``, written by ``model/write_readpath_cases.py``.
 ``make readpath`` runs the four tests, each a simulator run of one thread (``+test=NAME``).
 
-Two things set it apart from the locked bench.
+Three things set it apart from the locked bench.
 
 - The 512x64 macros run on the testbench's own model (``tb/kp_readpath_sram.sv``). Its output is unknown from the
   read edge to the next edge, as the read does not settle within a period at the slow corner (*Kingpost-PIC
@@ -247,60 +247,86 @@ Two things set it apart from the locked bench.
 - It reads names inside the block, for what the ports cannot show. Every convolution operand is checked in the cycle
   in which its lane loads it, against the model's taps for that phase (``conv.hex``). Every capture register must
   load two edges after a read of its own macro, with the macro idle at the edge between, and take a known word.
+- It binds an assertion into the block, ``tap_file_held`` in ``tb/kp_tapfile_check.sv``, for the rule behind the
+  gap between two convolutions. From the edge at which a convolution's first item takes its taps to the edge at
+  which its last item does, the normalizer must write no word of the tap file (``u_norm.capture_valid``). A lane
+  takes its operands before a write at the same edge lands, so the next load's first write may share the last
+  item's edge, but a first item may not share one with its own load's last write.
 
-It is therefore tied to the RTL's names. It is not a sign-off bench, and the sign-off's coverage and mutant checks
-do not see it.
+The assertion reads only the lane tags and the tap-file write, so it needs neither the model nor taps that differ
+from one cell to the next, and it runs in every test. A test fails if the assertion fired, or if it judged no
+convolution or no write. In the RTL it holds with no cycle to spare on either side: the next load's first write
+shares the last item's edge, and the first item comes one edge after its load's last write.
 
-=============  =========================================================================================  =======
-Test           What it plays and checks                                                                   Time
-=============  =========================================================================================  =======
-``release``    Six slots, each slot's decisions following the next slot's samples, so that the writer     4.1 s
-               waits with a sample while both buffers are held. At each of the four hand-backs the
-               sample must move in the cycle after the sequencer frees the buffer, ``smp_tready`` must
-               rise within 8 cycles of that slot's tap header, and the first write must come at least
-               two cycles after the buffer's last read. In the RTL the buffer is free 49 cycles after
-               its last read, at the edge of the tap header, and first written 51 cycles after it.
-``tapload``    Four slots of three or four cells and two or three stages, seeded from loaded taps, from   5.2 s
-               zero and from final taps, so that all 30 tap-file loads between two convolutions change
-               tap 0. The next cell's tap 0 must also reach the lanes only after the previous cell's
-               last item. In the RTL it comes exactly one edge after.
-``stalls``     Six slots of one to four cells, with port stalls at the edge between a read and its        4.2 s
-               capture: the tap stream held (9,504 reads), samples waiting on two busy buffers (21,674)
-               or left out by the source (1,493), and decisions waiting under the lock (20,613). Each
-               tap header is also held until the next slot's last stage has waited for it (1,171
-               cycles in all). No stall reaches the datapath inside a phase, so none may change a tap.
-``longslot``   A run of 1,728 samples with ``smp_tlast`` on its last only, once while the other buffer    3.1 s
-               holds a complete slot and once with both free, each followed by a decision packet of the
-               right length. The ports must show the run dropped whole: ``smp_tready`` high throughout,
-               the packet consumed with no slot started, and no tap packet or slot number for it.
-=============  =========================================================================================  =======
+It is tied to the RTL's names, so it is not a sign-off bench, and the sign-off's coverage and mutant checks do not see
+it.
 
-The times are for one test alone, the simulator's build included, and ``make -j4 readpath`` takes 7 s. Every test
-also counts what it checked and fails where a count that it needs is 0.
+================  =============================================================================================  ======
+Test              What it plays and checks                                                                       Time
+================  =============================================================================================  ======
+``release``       Six slots, each slot's decisions following the next slot's samples, so that the writer waits   4.4 s
+                  with a sample while both buffers are held. At each of the four hand-backs the sample must
+                  move in the cycle after the sequencer frees the buffer, ``smp_tready`` must rise within 8
+                  cycles of that slot's tap header, and the first write must come at least two cycles after the
+                  buffer's last read. In the RTL the buffer is free 49 cycles after its last read, at the edge
+                  of the tap header, and first written 51 cycles after it.
+``tapload``       Four slots of three or four cells and two or three stages, seeded from loaded taps, from zero  4.2 s
+                  and from final taps, so that all 30 tap-file loads between two convolutions change tap 0.
+                  ``tap_file_held`` must hold through all 41 convolutions (656 tap-file writes), every operand
+                  must match the model's taps, and the next cell's tap 0 must reach the lanes only after the
+                  previous cell's last item.
+``backpressure``  Six slots of one to four cells with back-pressure on every stream while they are processed:    4.6 s
+                  the tap stream stalled at random (62,263 cycles), samples waiting on two busy buffers
+                  (76,429) or left out by the source (15,567), and decisions waiting under the lock (70,309).
+                  Each tap header is also held until the next slot's last stage has waited for it (1,311 cycles
+                  in all). Every tap word must match the model's.
+``longslot``      A run of 1,728 samples with ``smp_tlast`` on its last only, once while the other buffer holds  2.9 s
+                  a complete slot and once with both free, each followed by a decision packet of the right
+                  length. The ports must show the run dropped whole: ``smp_tready`` high throughout, the packet
+                  consumed with no slot started, and no tap packet or slot number for it.
+================  =============================================================================================  ======
 
-``make readpath-bad`` builds four broken copies of the RTL in ``build/readpath`` by perl edits held to their count of
-changed lines, runs the four tests on each without the RTL's own assertions, so that only the testbench judges, and
-fails unless every verdict is the expected one and each failure shows its expected line. With ``-j4`` the 16 runs
-take 19 s. The fourth copy goes beyond the three that the review named, because none of those touches the hand-back
-itself.
+The times are for one test alone, the simulator's build included, and ``make -j3 readpath`` takes 7 s. Every test
+also counts what it checked and fails where a count that it needs is 0. The stall counts are cycles with a slot in
+processing.
 
-=======================  ====================================================  ========  ========  ========  ========
-Copy                     Change                                                release   tapload   stalls    longslot
-=======================  ====================================================  ========  ========  ========  ========
-``gap_reverted``         Release 2.0's gap between two convolutions taken      fails     fails     fails     fails
-                         back, so GAP lasts one cycle again (``kp_seq.sv``)
-``long_slot_607``        Mutant 32, bit 8 of ``LAST_CHIP`` inverted in the     passes    passes    passes    fails
-                         compare of ``slot_long`` (``kp_smp_in.sv``)
-``capture_early``        The capture registers load at the first edge after    fails     fails     fails     fails
-                         the read (``kp_repsum.sv``)
-``free_at_last_read``    The slot buffer is freed once the last stage's reads  fails     fails     fails     passes
-                         end, before its last phase does, while the lock
-                         holds (``kp_seq.sv``)
-=======================  ====================================================  ========  ========  ========  ========
+``backpressure`` was named ``stalls`` until the proof below. It used to aim its stalls at the edge between a 512x64
+read and its capture, to see whether a stall there could change a tap. The proof shows that no port reaches a word
+between its read and the lanes, so that case cannot occur, and the test now spreads its back-pressure over every
+cycle of processing and is named for what it checks.
 
-- ``gap_reverted``: at the last item of every convolution followed by another, lane 0 takes the next cell's tap 0
-  (20, 30, 23 and 10 operands). Every tap word at the ports stays right, since that item's window holds guard chips
-  only, so the operand check alone shows it.
+``make readpath-bad`` builds five broken copies of the RTL in ``build/readpath`` by perl edits held to their count of
+changed lines, and runs the four tests on each. The testbench turns the RTL's own assertions off for these runs
+(``+bench_checks_only``) and leaves ``tap_file_held`` on, so that only the testbench judges. The target fails unless
+every verdict is the expected one and each failure shows its expected line. With ``-j3`` the 20 runs take 24 s.
+``free_at_last_read`` goes beyond the three copies that the review named, because none of those touches the
+hand-back itself, and ``load_lead_short`` tests the other side of the tap-file rule.
+
+=====================  ===============================================  =======  =======  ============  ========
+Copy                   Change                                           release  tapload  backpressure  longslot
+=====================  ===============================================  =======  =======  ============  ========
+``gap_reverted``       Release 2.0's gap between two convolutions       fails    fails    fails         fails
+                       taken back, so GAP lasts one cycle again
+                       (``kp_seq.sv``)
+``long_slot_607``      Mutant 32, bit 8 of ``LAST_CHIP`` inverted in    passes   passes   passes        fails
+                       the compare of ``slot_long`` (``kp_smp_in.sv``)
+``capture_early``      The capture registers load at the first edge     fails    fails    fails         fails
+                       after the read (``kp_repsum.sv``)
+``free_at_last_read``  The slot buffer is freed once the last stage's   fails    fails    fails         passes
+                       reads end, before its last phase does, while
+                       the lock holds (``kp_seq.sv``)
+``load_lead_short``    A convolution's first item issues one cycle      fails    fails    fails         fails
+                       earlier after its tap-file load, as the wait
+                       after the load is one cycle shorter
+                       (``kp_seq.sv``)
+=====================  ===============================================  =======  =======  ============  ========
+
+- ``gap_reverted``: ``tap_file_held`` fires inside every convolution that another follows, since the next load's
+  first write lands one edge before the last item (``tap file written while convolution items still take their
+  taps (first item 0, last item 0)``). The operand check sees the same fault as lane 0 taking the next cell's tap 0
+  at that item. Every tap word at the ports stays right, since the item's window holds guard chips only.
+- ``load_lead_short``: the assertion fires at the first item of every convolution, which shares its edge with its
+  load's last write (``first item 1``), and lane 7 takes tap 15 of the previous load.
 - ``long_slot_607``: after the first long run ``smp_tready`` falls with a buffer free, the decision packet after it
   starts the run's second half as slot 1 (tap header ``af200001``), and 66 of 163 tap words are right.
 - ``capture_early``: the captures take unknown words, and only the tap headers are right.
@@ -308,26 +334,50 @@ Copy                     Change                                                r
   then, so the writer's first words never reach it, and the next slot's taps are wrong (102 of 262 right in
   ``release``). ``longslot`` hands no buffer back with a sample waiting.
 
-Some of these tests are weaker than their names suggest.
+Some limits remain.
 
-- The gap hazard is invisible at the ports, so ``tapload`` rests on the operand check inside the block.
-- No broken copy lets a stall between a read and its capture matter, since no port stall reaches the read pipeline.
-  ``stalls`` fails on ``gap_reverted`` and ``capture_early`` for their own faults, so it shows exact taps under
-  those stalls but has not been seen to catch a stall that does harm.
 - ``capture_early`` fails only on the testbench's macro model. With the kit's model it gives the same taps, and only
   the capture check and the RTL assertions see it.
-- ``release`` fails on ``gap_reverted`` and ``capture_early`` for their faults and on ``free_at_last_read`` for the
-  hand-back. In the RTL every hand-back comes 49 cycles after the last read, set by the drain of the lanes and the
-  normalizer, so no case frees a buffer closer to its last read than that.
+- ``release`` fails on ``gap_reverted``, ``capture_early`` and ``load_lead_short`` for their own faults and on
+  ``free_at_last_read`` for the hand-back. In the RTL every hand-back comes 49 cycles after the last read, set by the
+  drain of the lanes and the normalizer, so no case frees a buffer closer to its last read than that.
+- ``tap_file_held`` judges the timing of the tap-file writes against the lane tags. Which words a load writes, and
+  from which set, is still checked only against the model, by the operands and the tap words.
 
 The read spacing is also proved on the whole block, one proof for each 512x64 macro, that its access enable is
 never high at two consecutive edges (``formal/README.rst``, ``make formal-macro-spacing``). Each proof frees the few
 nets through which the other units reach that enable (``tap_busy`` and ``norm_busy`` for a slot buffer, ``tap_busy``
 and the writer's ``slot_waiting`` for a replica memory). That can only add behaviour, so a pass holds for the block.
 The prover keeps the sample writer, the parser and the sequencer for a slot buffer, and the parser, the sequencer
-and the normalizer's control for a replica memory. Run four at a time, each with a time-out of 900 s, abc pdr proved
-the slot buffers in 100 and 84 s and each replica memory in 2 s, and the sequencer that reads on every chip fails
-each of them at step 16. The target took 126 s from an empty build folder and is part of ``make formal``.
+and the normalizer's control for a replica memory. Run three at a time, each with a time-out of 900 s, abc pdr proved
+the slot buffers in 87 s and 485 s and each replica memory in 1 to 2 s, and the sequencer that reads on every chip
+fails each of them at step 16. Slot buffer 1 had taken 84 s in an earlier run, so its time-out leaves less margin
+than that figure suggested.
+
+A second proof on the whole block shows that no port reaches a word between its read and the lanes
+(``formal/read_pipeline.sv``, ``make formal-read-pipeline``). With every input free in every cycle, from the first
+reset on:
+
+- every capture register loads at the second edge after a read of its own macro, and at no other edge
+  (``capture_of_read``),
+- the active mask, which chooses the replicas at the read, the capture and the transport, holds from a read until
+  its odd chip's transport (``mask_held``),
+- the word's residual reaches the lanes six and seven edges after the read, where the lanes take it in correlation
+  (``residual_at_depth``, ``odd_at_depth``, ``lanes_take_residual``),
+- a correlation phase, once started, steps one chip a cycle to its end and reads every other cycle (``phase_runs``,
+  ``reads_alternate``).
+
+Every other input of the pipeline (the read's cell, buffer and weight) is registered at the read, and the macro is
+idle at the edge between read and capture (the read spacing above). A port acts on the slot buffers and the
+configuration only through the parser's lock, the writer's buffer states and the tap writer's busy flag, and the
+properties hold whatever those do. The proof cuts ``tap_busy``, ``norm_busy``, ``slot_waiting`` and
+``slot_waiting_buf`` free, and abc pdr proves it in 3 s with four helper invariants (the parser's lock covers a slot
+from its start to the end of its processing, and processing lasts while a word is in flight). Without the helpers it
+took 220 s. The failing runs use a shortcut in which every slot starts with a correlation phase and a two-word
+decision packet starts a slot, and the shortcut itself is proved. Two broken copies of it fail by abc bmc3, each on
+its own property at step 20: a parser without its lock, which takes a configuration packet while a slot is read
+(``mask_held``), and a sequencer whose correlation phase waits while the tap writer is busy (``reads_alternate``).
+``make formal`` runs both proofs.
 
 Own checks
 ----------

@@ -11,9 +11,10 @@ formal_prepare = @mkdir -p $(dir $(4)) && echo "prepare $(4)" && FORMAL_RTL=$(1)
     yosys -q -l $(4:.il=.log) -y formal/prepare.py > /dev/null 2>&1 || (tail -n 20 $(4:.il=.log); false)
 
 .PHONY: formal formal-slot-guards formal-read-spacing formal-word-count formal-chipgen-reset formal-half-sign \
-    formal-macro-spacing
+    formal-macro-spacing formal-read-pipeline
 
-formal: formal-slot-guards formal-read-spacing formal-word-count formal-chipgen-reset formal-macro-spacing
+formal: formal-slot-guards formal-read-spacing formal-word-count formal-chipgen-reset formal-macro-spacing \
+    formal-read-pipeline
 
 # SLOT BUFFER WRITE GUARDS
 $(FORMAL_DIR)/slot_guards.il: $(FORMAL_COMMON) formal/slot_guards.sv
@@ -101,19 +102,78 @@ SPACING_MODELS := $(foreach kind,macro_spacing_ macro_spacing_shortcut_ macro_sp
     $(addprefix $(FORMAL_DIR)/$(kind),$(addsuffix .il,$(SPACING_MACROS))))
 SPACING_TASKS := $(SPACING_MACROS) $(addsuffix _shortcut,$(SPACING_MACROS)) $(addsuffix _bad,$(SPACING_MACROS))
 
-# Each task is a run of its own, so that its time-out counts from its own start.
+# Each task is a run of its own, so that its time-out counts from its own start, and SPACING_JOBS of
+# them run at a time.
+SPACING_JOBS ?= 4
+
 $(FORMAL_DIR)/macro_spacing_%/status: $(SPACING_MODELS) formal/macro_spacing.sby
 	FORMAL_DIR=$(FORMAL_DIR) sby -f -d $(FORMAL_DIR)/macro_spacing_$* formal/macro_spacing.sby $* > /dev/null \
 	    || (tail -5 $(FORMAL_DIR)/macro_spacing_$*/logfile.txt; false)
 
 formal-macro-spacing: $(SPACING_MODELS)
-	$(MAKE) -j4 -f mk/formal.mk $(addprefix $(FORMAL_DIR)/macro_spacing_,$(addsuffix /status,$(SPACING_TASKS))) \
+	$(MAKE) -j$(SPACING_JOBS) -f mk/formal.mk $(addprefix $(FORMAL_DIR)/macro_spacing_,$(addsuffix /status,$(SPACING_TASKS))) \
 	    FORMAL_DIR=$(FORMAL_DIR)
 	@for task in $(SPACING_TASKS); do \
 	    log=$(FORMAL_DIR)/macro_spacing_$$task/logfile.txt; \
 	    echo "$$task: $$(cat $(FORMAL_DIR)/macro_spacing_$$task/status)," \
 	        "$$(sed -n 's/.*summary: Elapsed clock time.*(\([0-9]*\))$$/\1 s/p' $$log)"; \
 	done
+
+# READ PIPELINE
+# From a read to the lanes no port reaches the word, proved on the whole block with the tap writer's
+# and the normalizer's busy flags and the writer's waiting slot cut free (see formal/README.rst).
+$(FORMAL_DIR)/read_pipeline.il: $(FORMAL_COMMON) formal/read_pipeline.sv
+	$(call formal_prepare,.,formal/read_pipeline.sv,,$@)
+
+# The shortcut's sequencer starts a slot with a correlation phase, and its sby tasks also cut the parser's
+# last_expected, so that a two-word decision packet starts a slot and a read comes within a short run.
+FORMAL_CORRELATE_FIRST := $(FORMAL_DIR)/correlate_first
+$(FORMAL_CORRELATE_FIRST)/rtl/kp_seq.sv: $(FORMAL_RTL_FILES)
+	rm -rf $(FORMAL_CORRELATE_FIRST) && mkdir -p $(FORMAL_CORRELATE_FIRST)
+	cp -r rtl $(FORMAL_CORRELATE_FIRST)/
+	sed -i 's/state <= RUN_CONV;/state <= RUN_CORR;/' $@
+	test $$(diff rtl/kp_seq.sv $@ | grep -c '^>') = 1
+
+$(FORMAL_DIR)/read_pipeline_shortcut.il: $(FORMAL_COMMON) formal/read_pipeline.sv \
+    $(FORMAL_CORRELATE_FIRST)/rtl/kp_seq.sv
+	$(call formal_prepare,$(FORMAL_CORRELATE_FIRST),formal/read_pipeline.sv,,$@)
+
+# Two failing runs on the shortcut: a parser without its lock, which takes a configuration packet while
+# a slot is read, and a sequencer whose correlation phase waits while the tap writer is busy.
+FORMAL_NO_LOCK := $(FORMAL_DIR)/parser_without_lock
+$(FORMAL_NO_LOCK)/rtl/kp_dec_in.sv: $(FORMAL_CORRELATE_FIRST)/rtl/kp_seq.sv
+	rm -rf $(FORMAL_NO_LOCK) && mkdir -p $(FORMAL_NO_LOCK)
+	cp -r $(FORMAL_CORRELATE_FIRST)/rtl $(FORMAL_NO_LOCK)/
+	sed -i 's/assign dec_tready = rst_n \&\& !locked;/assign dec_tready = rst_n;/' $@
+	test $$(diff $(FORMAL_CORRELATE_FIRST)/rtl/kp_dec_in.sv $@ | grep -c '^>') = 1
+
+FORMAL_TAP_WAIT := $(FORMAL_DIR)/correlation_waits_for_taps
+$(FORMAL_TAP_WAIT)/rtl/kp_seq.sv: $(FORMAL_CORRELATE_FIRST)/rtl/kp_seq.sv
+	rm -rf $(FORMAL_TAP_WAIT) && mkdir -p $(FORMAL_TAP_WAIT)
+	cp -r $(FORMAL_CORRELATE_FIRST)/rtl $(FORMAL_TAP_WAIT)/
+	sed -i "s/chip <= last_chip ? '0 : chip + 10'd1;/chip <= tap_busy ? chip : (last_chip ? '0 : chip + 10'd1);/" $@
+	test $$(diff $(FORMAL_CORRELATE_FIRST)/rtl/kp_seq.sv $@ | grep -c '^>') = 1
+
+# The failing runs leave the helpers out, and each must fail on its own property.
+$(FORMAL_DIR)/read_pipeline_bad_lock.il: $(FORMAL_COMMON) formal/read_pipeline.sv $(FORMAL_NO_LOCK)/rtl/kp_dec_in.sv
+	$(call formal_prepare,$(FORMAL_NO_LOCK),formal/read_pipeline.sv,PIPELINE_ONLY,$@)
+
+$(FORMAL_DIR)/read_pipeline_bad_tap_wait.il: $(FORMAL_COMMON) formal/read_pipeline.sv $(FORMAL_TAP_WAIT)/rtl/kp_seq.sv
+	$(call formal_prepare,$(FORMAL_TAP_WAIT),formal/read_pipeline.sv,PIPELINE_ONLY,$@)
+
+READ_PIPELINE_MODELS := $(addprefix $(FORMAL_DIR)/read_pipeline,.il _shortcut.il _bad_lock.il _bad_tap_wait.il)
+READ_PIPELINE_FAILS_bad_lock := mask_held
+READ_PIPELINE_FAILS_bad_tap_wait := reads_alternate
+
+# The failing run $(1) must name its own property.
+read_pipeline_expect = @grep -m 1 "failed assertion .*u_read_pipeline\.$(READ_PIPELINE_FAILS_$(1)) " \
+    $(FORMAL_DIR)/read_pipeline_$(1)/logfile.txt \
+    || { echo "read_pipeline $(1): did not fail on $(READ_PIPELINE_FAILS_$(1))"; exit 1; }
+
+formal-read-pipeline: $(READ_PIPELINE_MODELS) formal/read_pipeline.sby
+	FORMAL_DIR=$(FORMAL_DIR) sby -f -j 3 --prefix $(FORMAL_DIR)/read_pipeline formal/read_pipeline.sby
+	$(call read_pipeline_expect,bad_lock)
+	$(call read_pipeline_expect,bad_tap_wait)
 
 # CLEAR OF THE REPLICA WORD COUNT
 $(FORMAL_DIR)/word_count.il: $(FORMAL_COMMON) formal/word_count.sv

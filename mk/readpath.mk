@@ -3,9 +3,9 @@
 include tools/readpath.mk
 
 READPATH_DIR := build/readpath
-READPATH_TESTS := release tapload stalls longslot
+READPATH_TESTS := release tapload backpressure longslot
 READPATH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-READPATH_BENCH := tb/kp_readpath_sram.sv tb/kp_readpath_tb.sv
+READPATH_BENCH := tb/kp_readpath_sram.sv tb/kp_tapfile_check.sv tb/kp_readpath_tb.sv
 READPATH_CASES := $(wildcard tests/cases/readpath/*/*.hex)
 
 .PHONY: readpath readpath-bad
@@ -18,7 +18,7 @@ $(READPATH_DIR)/rtl/%.log: $(READPATH_RTL) $(READPATH_BENCH) $(READPATH_CASES)
 	$(call readpath_sim,$(basename $@).f,$*,$@.tmp) || (grep -E "READPATH|ERROR" $@.tmp | head -20; false)
 	@grep -qx "READPATH PASS test $*" $@.tmp || (tail -20 $@.tmp; echo "$@: no PASS line"; false)
 	@mv $@.tmp $@
-	@grep -E "^(release of|tap-file loads|stalls at|checked|READPATH)" $@
+	@grep -E "^(release of|tap-file loads|tap file:|stalls while|checked|READPATH)" $@
 
 readpath: $(addprefix $(READPATH_DIR)/rtl/,$(addsuffix .log,$(READPATH_TESTS)))
 
@@ -26,10 +26,11 @@ readpath: $(addprefix $(READPATH_DIR)/rtl/,$(addsuffix .log,$(READPATH_TESTS)))
 # Each copy is the RTL with one change, made by perl and held to its count of changed lines:
 # gap_reverted takes back release 2.0's gap between two convolutions (one cycle of GAP again),
 # long_slot_607 is mutant 32 (bit 8 of LAST_CHIP inverted in the compare of slot_long),
-# capture_early loads the capture registers at the first edge after the read, and free_at_last_read
+# capture_early loads the capture registers at the first edge after the read, free_at_last_read
 # hands the slot buffer back to the writer as soon as the last stage's reads end, before its last
-# phase does, while the lock holds as before.
-READPATH_BAD := gap_reverted long_slot_607 capture_early free_at_last_read
+# phase does, while the lock holds as before, and load_lead_short starts a convolution one cycle
+# earlier after its tap-file load.
+READPATH_BAD := gap_reverted long_slot_607 capture_early free_at_last_read load_lead_short
 
 READPATH_FILE_gap_reverted := kp_seq.sv
 READPATH_EDIT_gap_reverted := s/\n\s+wait_count <= 4\x27\(GAP_CYCLES - 1\);//; \
@@ -50,6 +51,10 @@ READPATH_FILE_free_at_last_read := kp_seq.sv
 READPATH_EDIT_free_at_last_read := s/assign slot_free = release_slot;/assign slot_free = release_slot || ((state == DRAIN) \&\& (next == NEXT_END));/
 READPATH_LINES_free_at_last_read := 2
 
+READPATH_FILE_load_lead_short := kp_seq.sv
+READPATH_EDIT_load_lead_short := s/wait_count <= 4\x27\(LOAD_LEAD - 2\);/wait_count <= 4\x27(LOAD_LEAD - 3);/
+READPATH_LINES_load_lead_short := 2
+
 $(READPATH_DIR)/%/copy.done: $(READPATH_RTL)
 	rm -rf $(READPATH_DIR)/$* && mkdir -p $(READPATH_DIR)/$*
 	cp -r rtl $(READPATH_DIR)/$*/
@@ -69,14 +74,16 @@ $(READPATH_BAD_LOGS): $(READPATH_DIR)/%.log: $(READPATH_BENCH) $(READPATH_CASES)
 
 # EXPECTED FAILURES
 # The tests that each copy must fail, with the line that shows it; the copy passes the others.
-READPATH_FAILS_gap_reverted := release tapload stalls longslot
-READPATH_SHOWS_gap_reverted := lane 0 takes tap 0 as
+READPATH_FAILS_gap_reverted := release tapload backpressure longslot
+READPATH_SHOWS_gap_reverted := tap file written while convolution items still take their taps
 READPATH_FAILS_long_slot_607 := longslot
 READPATH_SHOWS_long_slot_607 := smp_tready 0 with a slot buffer free
-READPATH_FAILS_capture_early := release tapload stalls longslot
+READPATH_FAILS_capture_early := release tapload backpressure longslot
 READPATH_SHOWS_capture_early := took an unsettled word
-READPATH_FAILS_free_at_last_read := release tapload stalls
+READPATH_FAILS_free_at_last_read := release tapload backpressure
 READPATH_SHOWS_free_at_last_read := cycles before the tap header
+READPATH_FAILS_load_lead_short := release tapload backpressure longslot
+READPATH_SHOWS_load_lead_short := tap file written while convolution items still take their taps
 
 # copy, test
 define readpath_expect

@@ -57,9 +57,9 @@ def case_tapload():
 
 
 # Each slot's samples and decisions follow the previous slot's decisions at once, so the bench can
-# hold the decisions under the lock and the samples behind two busy buffers while slots are read.
-def case_stalls():
-    case = Case("stalls", Scenario(203, LEVELS, NOISE_RMS))
+# hold the decisions under the lock and the samples behind two busy buffers while slots are processed.
+def case_backpressure():
+    case = Case("backpressure", Scenario(203, LEVELS, NOISE_RMS))
     scenario = case.scenario
     plan = [(0xF, 3, range(4)), (0x3, 2, ()), (0xF, 1, (1,)), (0x6, 3, ()), (0x1, 2, ()), (0xF, 2, (0, 3))]
     for index, (mask, stages, loads) in enumerate(plan):
@@ -105,7 +105,7 @@ def case_longslot():
     return case
 
 
-CASES = [case_release, case_tapload, case_stalls, case_longslot]
+CASES = [case_release, case_tapload, case_backpressure, case_longslot]
 
 
 # CONVOLUTION TAPS
@@ -164,11 +164,11 @@ def main():
         loads, changing = loads_changing_tap_zero(records)
         if name == "tapload" and (loads == 0 or changing != loads):
             failures += 1
-            print("%-10s %d of %d loads between convolutions change tap 0, all must" % (name, changing, loads))
+            print("%-12s %d of %d loads between convolutions change tap 0, all must" % (name, changing, loads))
             continue
         if name == "longslot" and long_runs(case.steps) != 2:
             failures += 1
-            print("%-10s holds %d runs of %d samples, not 2" % (name, long_runs(case.steps), LONG_SLOT))
+            print("%-12s holds %d runs of %d samples, not 2" % (name, long_runs(case.steps), LONG_SLOT))
             continue
         files = case_files(case.steps, tap_stream)
         files["conv.hex"] = convolution_file(records)
@@ -177,12 +177,12 @@ def main():
             differing = differing_files(folder, files)
             if differing:
                 failures += 1
-                print("%-10s differs from the model: %s" % (name, ", ".join(differing)))
+                print("%-12s differs from the model: %s" % (name, ", ".join(differing)))
                 continue
         else:
             write_files(folder, files)
         samples = sum(len(words) for kind, words in case.steps if kind == "smp")
-        print("%-10s %2d steps %5d samples %2d slots %4d tap words %3d convolutions, %d loads between "
+        print("%-12s %2d steps %5d samples %2d slots %4d tap words %3d convolutions, %d loads between "
               "convolutions" % (name, len(case.steps), samples, len(records), len(tap_stream),
                                 len(convolution_phases(records)), loads))
     return 1 if failures else 0

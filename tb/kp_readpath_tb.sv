@@ -116,7 +116,7 @@ module kp_readpath_tb;
   int smp_gap_pct = 0;                      // gaps in the sample stream
   int dec_gap_pct = 0;
   int dec_delay = 0;                        // cycles before a decision group, at most
-  int read_stall_pct = 0;                   // gap or tap stall at the edge after a read
+  int tap_stall_pct = 0;                    // tap_tready low while the tap stream runs
   int tap_mode = 0;                         // 0 always ready, 1 held from each header until the next last stage waits
   int hold_extra = 0;
   longint hold_until = -1;
@@ -220,10 +220,10 @@ module kp_readpath_tb;
   int n_conv_loads = 0;
   int n_captures = 0;
   int n_releases = 0;
-  int n_read_tap_stalls = 0;
-  int n_read_smp_waits = 0;
-  int n_read_smp_gaps = 0;
-  int n_read_dec_waits = 0;
+  int n_tap_stalls = 0;
+  int n_smp_waits = 0;
+  int n_smp_gaps = 0;
+  int n_dec_waits = 0;
   int n_stage_waits = 0;
 
   // RESET MODEL
@@ -532,13 +532,14 @@ module kp_readpath_tb;
     load_before = load_now;
   endfunction
 
-  // A port stall at the edge between a 512x64 read and its capture, counted before the reads move on.
-  function automatic void count_read_stalls();
-    if (read_before[1:0] == 2'b00) return;
-    if (tap_tvalid === 1'b1 && !tap_tready) n_read_tap_stalls++;
-    if (smp_tvalid && smp_tready === 1'b0) n_read_smp_waits++;
-    if (!smp_tvalid && !writer_discard && sample_step < n_steps) n_read_smp_gaps++;
-    if (dec_tvalid && dec_tready === 1'b0) n_read_dec_waits++;
+  // BACK-PRESSURE
+  // Stalled handshakes on each stream, counted while a slot is processed.
+  function automatic void count_stalls();
+    if (dut.processing !== 1'b1) return;
+    if (tap_tvalid === 1'b1 && !tap_tready) n_tap_stalls++;
+    if (smp_tvalid && smp_tready === 1'b0) n_smp_waits++;
+    if (!smp_tvalid && !writer_discard && sample_step < n_steps) n_smp_gaps++;
+    if (dec_tvalid && dec_tready === 1'b0) n_dec_waits++;
   endfunction
 
   // RELEASE OF A SLOT BUFFER
@@ -598,7 +599,7 @@ module kp_readpath_tb;
       if (tap_tvalid === 1'b1 && !packet_open && !tap_stalled) header_event(tap_tdata);
       check_ready_rules();
       check_convolution();
-      count_read_stalls();
+      count_stalls();
       check_captures();
       watch_release(full_before);
       if (dut.u_seq.state == 4'd6 && dut.u_seq.next == 2'd1 && dut.u_seq.last_stage && dut.tap_busy
@@ -631,7 +632,7 @@ module kp_readpath_tb;
     return 1;
   endfunction
 
-  function automatic void drive_samples(bit after_read);
+  function automatic void drive_samples();
     logic [63:0] word;
     if (smp_tvalid && smp_moved) begin
       smp_tvalid = 1'b0;
@@ -645,14 +646,14 @@ module kp_readpath_tb;
     long_run = sample_step < n_steps && step_len[sample_step] == 2 * CHIPS;
     if (smp_tvalid || !play_on || sample_step >= n_steps) return;
     if (sample_word == step_len[sample_step] - 1 && !steps_done_before(sample_step, 1)) return;
-    if (chance(smp_gap_pct) || (after_read && chance(read_stall_pct))) return;
+    if (chance(smp_gap_pct)) return;
     word = smp_mem[step_base[sample_step] + sample_word];
     smp_tdata = word[23:0];
     smp_tlast = word[24];
     smp_tvalid = 1'b1;
   endfunction
 
-  function automatic void drive_decisions(bit after_read);
+  function automatic void drive_decisions();
     logic [63:0] word;
     if (dec_tvalid && dec_moved) begin
       dec_tvalid = 1'b0;
@@ -670,7 +671,7 @@ module kp_readpath_tb;
       if (dec_ready_at < 0) dec_ready_at = cycle + (dec_delay > 0 ? longint'(rand32() % dec_delay) : 0);
       if (cycle < dec_ready_at) return;
     end
-    if (chance(dec_gap_pct) || (after_read && chance(read_stall_pct))) return;
+    if (chance(dec_gap_pct)) return;
     word = dec_mem[step_base[dec_step] + dec_word_index];
     dec_tdata = word[31:0];
     dec_tlast = word[32];
@@ -682,9 +683,9 @@ module kp_readpath_tb;
   bit releasing = 1'b0;
   bit packet_seen = 1'b0;
 
-  function automatic void drive_taps(bit after_read);
+  function automatic void drive_taps();
     bit stall;
-    stall = after_read && chance(read_stall_pct);
+    stall = chance(tap_stall_pct);
     if (tap_mode != 1) begin
       tap_tready = !stall;
       return;
@@ -708,13 +709,11 @@ module kp_readpath_tb;
   endfunction
 
   function automatic void drive();
-    bit after_read;
-    after_read = read_now[1:0] != 2'b00;
     soft_in_valid = chance(50);
     soft_in_data = {rand32(), rand32(), rand32(), rand32()};
-    drive_samples(after_read);
-    drive_decisions(after_read);
-    drive_taps(after_read);
+    drive_samples();
+    drive_decisions();
+    drive_taps();
   endfunction
 
   task automatic tick();
@@ -771,9 +770,13 @@ module kp_readpath_tb;
     $display("checked: %0d tap words, %0d headers, %0d ready cycles, %0d captures, ", n_tap_words, n_headers,
              n_ready_checked, n_captures, "%0d convolution operands in %0d phases (%0d wrong)", n_conv_items,
              n_conv_phases, n_conv_wrong);
-    $display("stalls at the edge after a read: tap stream %0d, sample waits %0d, sample gaps %0d, ", n_read_tap_stalls,
-             n_read_smp_waits, n_read_smp_gaps, "decision waits %0d; last stage waiting for the tap stream %0d cycles",
-             n_read_dec_waits, n_stage_waits);
+    $display("stalls while processing: tap stream %0d, sample waits %0d, sample gaps %0d, ", n_tap_stalls, n_smp_waits,
+             n_smp_gaps, "decision waits %0d; last stage waiting for the tap stream %0d cycles", n_dec_waits,
+             n_stage_waits);
+    $display("tap file: %0d convolutions, %0d words written, %0d inside a convolution; fewest edges from a load's ",
+             dut.u_tapfile_check.phases, dut.u_tapfile_check.writes, dut.u_tapfile_check.violations,
+             "last write to its first item %0d, from a last item to the next load's first write %0d",
+             dut.u_tapfile_check.before_first_min, dut.u_tapfile_check.after_last_min);
     if (n_conv_loads > 0)
       $display("tap-file loads between convolutions: %0d, ", n_conv_loads,
                "next cell's tap 0 first seen %0d to %0d edges after the last item", tap0_gap_min, tap0_gap_max);
@@ -781,6 +784,11 @@ module kp_readpath_tb;
     require("capture", n_captures);
     require("convolution operand", n_conv_items);
     require("ready check", n_ready_checked);
+    require("convolution judged by the tap-file check", int'(dut.u_tapfile_check.phases));
+    require("tap-file write", int'(dut.u_tapfile_check.writes));
+    if (dut.u_tapfile_check.violations > 0)
+      fail($sformatf("tap file written at %0d edges while convolution items still took their taps",
+                     dut.u_tapfile_check.violations));
     if (fail_count == 0) begin
       $display("READPATH PASS test %s", test_name);
       $finish;
@@ -796,6 +804,11 @@ module kp_readpath_tb;
       last_slot_write[b] = -1;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    // A broken copy runs without the RTL's own assertions, so that only the bench and its bound check judge it.
+    if ($test$plusargs("bench_checks_only")) begin
+      $assertoff(0, dut);
+      $asserton(0, dut.u_tapfile_check);
+    end
     $display("test %s, period %0.3f ns", test_name, period_ns);
     power_up();
     case (test_name)
@@ -809,19 +822,19 @@ module kp_readpath_tb;
           fail($sformatf("%0d tap-file loads between convolutions timed, 30 expected", n_conv_loads));
         if (tap0_gap_min < 1) fail("the next cell's tap 0 reached the lanes with the previous cell's last item");
       end
-      "stalls": begin
+      "backpressure": begin
         watchdog_cycles = 2_000_000;
         dec_delay = 3000;
         dec_gap_pct = 10;
         smp_gap_pct = 80;
-        read_stall_pct = 50;
+        tap_stall_pct = 50;
         tap_mode = 1;
         hold_extra = 400;
-        play_case("stalls");
-        require("tap stall between a read and its capture", n_read_tap_stalls);
-        require("sample wait between a read and its capture", n_read_smp_waits);
-        require("sample gap between a read and its capture", n_read_smp_gaps);
-        require("decision wait under the lock between a read and its capture", n_read_dec_waits);
+        play_case("backpressure");
+        require("tap stall while processing", n_tap_stalls);
+        require("sample wait while processing", n_smp_waits);
+        require("sample gap while processing", n_smp_gaps);
+        require("decision wait under the lock", n_dec_waits);
         require("last stage waiting for the tap stream", n_stage_waits);
       end
       "longslot": begin
