@@ -38,14 +38,21 @@ $(POWER_DIR)/gate/gate.f: $(POWER_DIR)/gate/kingpost.v $(POWER_BENCH)
 # end, and the window is their difference (power_ratios.py window). The window lines are in ns.
 power_window = $$(sed -n 's/^FIGURE window_$(2)_ns \([0-9]*\)$$/\1/p' $(1))
 
-$(POWER_DIR)/gate/%.start.saif: $(POWER_DIR)/gate/gate.f $(POWER_DIR)/rtl/%.log
-	$(call power_sim,$<) +test=$* --activity $@.tmp --activity-scope kingpost_tb.dut \
+# Both runs also count the memories' clock edges over the window (POWER_MONITOR), and must agree.
+POWER_MONITOR := tb/kp_memory_count.sv
+power_counts = +memory_from_ps=$$(( $(call power_window,$(1),start) * 1000 )) \
+    +memory_to_ps=$$(( $(call power_window,$(1),end) * 1000 ))
+
+$(POWER_DIR)/gate/%.start.saif: $(POWER_DIR)/gate/gate.f $(POWER_DIR)/rtl/%.log $(POWER_MONITOR)
+	$(call power_sim,$< $(abspath $(POWER_MONITOR))) +test=$* $(call power_counts,$(POWER_DIR)/rtl/$*.log) \
+	    --activity $@.tmp --activity-scope kingpost_tb.dut \
 	    --activity-from $$(( $(call power_window,$(POWER_DIR)/rtl/$*.log,start) * 1000 )) \
 	    > $(POWER_DIR)/gate/$*.start.log 2>&1 || (tail -20 $(POWER_DIR)/gate/$*.start.log; false)
 	@mv $@.tmp $@
 
-$(POWER_DIR)/gate/%.end.saif: $(POWER_DIR)/gate/gate.f $(POWER_DIR)/rtl/%.log
-	$(call power_sim,$<) +test=$* --activity $@.tmp --activity-scope kingpost_tb.dut \
+$(POWER_DIR)/gate/%.end.saif: $(POWER_DIR)/gate/gate.f $(POWER_DIR)/rtl/%.log $(POWER_MONITOR)
+	$(call power_sim,$< $(abspath $(POWER_MONITOR))) +test=$* $(call power_counts,$(POWER_DIR)/rtl/$*.log) \
+	    --activity $@.tmp --activity-scope kingpost_tb.dut \
 	    --activity-from $$(( $(call power_window,$(POWER_DIR)/rtl/$*.log,end) * 1000 )) \
 	    > $(POWER_DIR)/gate/$*.end.log 2>&1 || (tail -20 $(POWER_DIR)/gate/$*.end.log; false)
 	@mv $@.tmp $@
