@@ -29,6 +29,9 @@ POWER_LIBS := $(call signoff_libs,typ_1p20V_25C)
 POWER_NETLIST := $(POWER_DIR)/gate/kingpost.v
 POWER_SPEF := $(POWER_RESULTS)/6_final.spef
 POWER_RATIOS := python3 scripts/power_ratios.py
+POWER_MEMORY := python3 scripts/memory_access.py
+POWER_RUNS := workload partial idle
+POWER_LANES := $(shell sed -n 's/^ *localparam int NUM_LANES = \([0-9]*\);.*/\1/p' rtl/kp_pkg.sv)
 
 # Window activity by pin, from the two gate-level runs of each test.
 power_activity = $(POWER_RATIOS) activity --netlist $(POWER_NETLIST) $(addprefix --liberty ,$(POWER_LIBS)) \
@@ -40,21 +43,54 @@ $(POWER_DIR)/%.window.saif: $(POWER_DIR)/gate/%.start.saif $(POWER_DIR)/gate/%.e
 	$(call power_activity,$*) --out $@ > $(POWER_DIR)/$*.window.log || (cat $(POWER_DIR)/$*.window.log; false)
 	@cat $(POWER_DIR)/$*.window.log
 
-# Instance power at the typical corner, with the routed parasitics.
-power_report = KINGPOST_MODE=func KINGPOST_PERIOD=$(POWER_PERIOD) POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(POWER_NETLIST) POWER_SDC=$(OWN_SDC) \
-    POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$(1) POWER_OUT=$(2) sta -no_init -exit scripts/power_report.tcl
+# Memory reads and writes over the window, from the clock edges counted in both gate-level runs, against
+# the slot schedule of the bench's case. The workload and partial windows span whole slots, the idle
+# window follows its case.
+power_case = $(if $(filter workload,$(1)),full,$(1))
+memory_count = $(POWER_MEMORY) count --netlist $(POWER_NETLIST) $(addprefix --liberty ,$(POWER_LIBS)) \
+    --period $(POWER_PERIOD) --rtl-log $(POWER_DIR)/rtl/$(1).log --log $(2).start.log --log $(2).end.log \
+    --case tests/cases/$(call power_case,$(1)) --lanes $(POWER_LANES) --window $(if $(filter idle,$(1)),after,slots)
+
+$(POWER_DIR)/%.memory.json: $(POWER_DIR)/gate/%.start.saif $(POWER_DIR)/gate/%.end.saif scripts/memory_access.py
+	$(call memory_count,$*,$(POWER_DIR)/gate/$*) --out $@.tmp > $(POWER_DIR)/$*.memory.log \
+	    || (cat $(POWER_DIR)/$*.memory.log; false)
+	@mv $@.tmp $@
+	@cat $(POWER_DIR)/$*.memory.log
+
+# Instance power at the typical corner, with the routed parasitics. The second report leaves out the
+# memories' clock-pin energy, which the counted edges replace.
+power_report = KINGPOST_MODE=func KINGPOST_PERIOD=$(POWER_PERIOD) POWER_LIBS="$(or $(3),$(POWER_LIBS))" \
+    POWER_NETLIST=$(POWER_NETLIST) POWER_SDC=$(OWN_SDC) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$(1) POWER_OUT=$(2) \
+    sta -no_init -exit scripts/power_report.tcl
 
 $(POWER_DIR)/%.power.json: $(POWER_DIR)/%.window.saif scripts/power_report.tcl $(OWN_SDC) $(POWER_SPEF)
 	$(call power_report,$<,$@.tmp) > $(POWER_DIR)/$*.power.log 2>&1 || (grep -v "^Warning" $(POWER_DIR)/$*.power.log | tail; false)
 	@mv $@.tmp $@
 	@grep -E "^(saif|unannotated|Total) " $(POWER_DIR)/$*.power.log
 
-power_ratios = $(POWER_RATIOS) report --netlist $(POWER_NETLIST) $(addprefix --liberty ,$(POWER_LIBS)) --period $(POWER_PERIOD) \
-    --full $(1).power.json --full-log $(1).power.log --partial $(2).power.json --partial-log $(2).power.log \
-    --idle $(3).power.json --idle-log $(3).power.log
+$(POWER_DIR)/unclocked/libraries.txt: $(POWER_NETLIST) scripts/memory_access.py
+	@mkdir -p $(dir $@)
+	$(POWER_MEMORY) liberty --netlist $(POWER_NETLIST) $(addprefix --liberty ,$(POWER_LIBS)) --folder $(dir $@) \
+	    > $(dir $@)liberty.log || (cat $(dir $@)liberty.log; false)
 
-power: $(addprefix $(POWER_DIR)/,workload.power.json partial.power.json idle.power.json)
-	$(call power_ratios,$(POWER_DIR)/workload,$(POWER_DIR)/partial,$(POWER_DIR)/idle) \
+$(POWER_DIR)/%.unclocked.json: $(POWER_DIR)/%.window.saif $(POWER_DIR)/unclocked/libraries.txt scripts/power_report.tcl \
+                               $(OWN_SDC) $(POWER_SPEF)
+	$(call power_report,$<,$@.tmp,$$(cat $(POWER_DIR)/unclocked/libraries.txt)) > $(POWER_DIR)/$*.unclocked.log 2>&1 \
+	    || (grep -v "^Warning" $(POWER_DIR)/$*.unclocked.log | tail; false)
+	@mv $@.tmp $@
+
+# Each load point is the timer's report, the same without the memory clock energy, and the memory counts.
+power_run = --$(1) $(2).power.json --$(1)-log $(2).power.log --$(1)-unclocked $(2).unclocked.json \
+    --$(1)-memory $(2).memory.json
+power_ratios = $(POWER_RATIOS) report --netlist $(POWER_NETLIST) $(addprefix --liberty ,$(POWER_LIBS)) \
+    --period $(POWER_PERIOD) $(call power_run,full,$(1)) $(call power_run,partial,$(2)) $(call power_run,idle,$(3))
+power_inputs = $(foreach run,$(1),$(addprefix $(POWER_DIR)/$(run),.power.json .unclocked.json .memory.json))
+
+# POWER_GLITCH names a glitch-share file, whose busy windows then raise the standard cells' power.
+POWER_GLITCH ?=
+
+power: $(call power_inputs,$(POWER_RUNS))
+	$(call power_ratios,$(POWER_DIR)/workload,$(POWER_DIR)/partial,$(POWER_DIR)/idle) $(if $(POWER_GLITCH),--glitch $(POWER_GLITCH)) \
 	    --thru-list $(POWER_DIR)/thru_cells.txt --json $(POWER_DIR)/power.json > $(POWER_DIR)/power.txt \
 	    || (cat $(POWER_DIR)/power.txt; false)
 	@cat $(POWER_DIR)/power.txt
@@ -67,7 +103,19 @@ $(POWER_DIR)/idle_open.window.saif: $(POWER_DIR)/gate/idle.start.saif $(POWER_DI
 	    || (cat $(POWER_DIR)/idle_open.window.log; false)
 	@cat $(POWER_DIR)/idle_open.window.log
 
-power-bad: $(addprefix $(POWER_DIR)/,workload.power.json partial.power.json idle.power.json idle_open.power.json)
+# The memory clocks run free of the clock gates, so forcing the gates open leaves the memory counts alone.
+$(POWER_DIR)/idle_open.memory.json: $(POWER_DIR)/idle.memory.json
+	cp $< $@
+
+# Then the memory counts: a replica memory that shows no access where the schedule reads it, its counts
+# missing from the runs, and two reads more than the schedule gives. Last, a glitch-share file that is
+# missing and one without the mean busy window's total.
+POWER_BAD := $(POWER_DIR)/bad
+memory_bad = awk '$$1 == "MEMORY" && $$2 == "$(1)" { $(2) } 1' $(POWER_DIR)/gate/workload.$(3).log > $(POWER_BAD)/$(4).$(3).log
+memory_quiet = r = 0; f = 0; for (i = 6; i <= 13; i++) r += $$i; for (i = 15; i <= 22; i++) f += $$i; \
+    $$0 = $$1 " " $$2 " unknown 0 rise " r " 0 0 0 0 0 0 0 fall " f " 0 0 0 0 0 0 0"
+
+power-bad: $(call power_inputs,$(POWER_RUNS) idle_open)
 	$(call power_ratios,$(POWER_DIR)/idle,$(POWER_DIR)/partial,$(POWER_DIR)/idle) > $(POWER_DIR)/bad_idle_as_full.log || true
 	cat $(POWER_DIR)/bad_idle_as_full.log
 	@grep -q "^idle cells / full cells: 100.0% (limit 15%) MISSED" $(POWER_DIR)/bad_idle_as_full.log
@@ -80,7 +128,33 @@ power-bad: $(addprefix $(POWER_DIR)/,workload.power.json partial.power.json idle
 	cat $(POWER_DIR)/bad_period.log
 	@grep -q "^error: .*: the run's clock period is .* ns, not 8.695 ns" $(POWER_DIR)/bad_period.log
 	@grep -q "^POWER RATIOS FAIL" $(POWER_DIR)/bad_period.log
-	@echo "power-bad: all three bad inputs fail, as expected"
+	@mkdir -p $(POWER_BAD)
+	for edge in start end; do $(call memory_bad,u_rep2.u_mem,$(memory_quiet),$$edge,quiet); done
+	$(call memory_count,workload,$(POWER_BAD)/quiet) --out $(POWER_BAD)/quiet.json > $(POWER_DIR)/bad_memory_quiet.log || true
+	cat $(POWER_DIR)/bad_memory_quiet.log
+	@grep -q "^error: u_rep2.u_mem: no access in the window, where the schedule reads it [1-9][0-9]* times" \
+	    $(POWER_DIR)/bad_memory_quiet.log
+	@grep -q "^POWER RATIOS FAIL" $(POWER_DIR)/bad_memory_quiet.log
+	for edge in start end; do $(call memory_bad,u_rep2.u_mem,next,$$edge,missing); done
+	$(call memory_count,workload,$(POWER_BAD)/missing) --out $(POWER_BAD)/missing.json > $(POWER_DIR)/bad_memory_missing.log || true
+	cat $(POWER_DIR)/bad_memory_missing.log
+	@grep -q "^error: .*: no counts for memory u_rep2.u_mem" $(POWER_DIR)/bad_memory_missing.log
+	@grep -q "^POWER RATIOS FAIL" $(POWER_DIR)/bad_memory_missing.log
+	for edge in start end; do $(call memory_bad,u_rep1.u_mem,$$6 -= 2; $$11 += 2,$$edge,extra); done
+	$(call memory_count,workload,$(POWER_BAD)/extra) --out $(POWER_BAD)/extra.json > $(POWER_DIR)/bad_memory_extra.log || true
+	cat $(POWER_DIR)/bad_memory_extra.log
+	@grep -q "^error: u_rep1.u_mem: [0-9]* reads in the window, the schedule gives [0-9]*" $(POWER_DIR)/bad_memory_extra.log
+	@grep -q "^POWER RATIOS FAIL" $(POWER_DIR)/bad_memory_extra.log
+	$(call power_ratios,$(POWER_DIR)/workload,$(POWER_DIR)/partial,$(POWER_DIR)/idle) --glitch $(POWER_BAD)/missing.tsv > $(POWER_DIR)/bad_glitch_missing.log || true
+	cat $(POWER_DIR)/bad_glitch_missing.log
+	@grep -q "^error: .*/missing.tsv: no glitch-share file" $(POWER_DIR)/bad_glitch_missing.log
+	@grep -q "^POWER RATIOS FAIL" $(POWER_DIR)/bad_glitch_missing.log
+	$(call power_ratios,$(POWER_DIR)/workload,$(POWER_DIR)/partial,$(POWER_DIR)/idle) --glitch tests/cases/glitch_share_bad.tsv \
+	    > $(POWER_DIR)/bad_glitch_malformed.log || true
+	cat $(POWER_DIR)/bad_glitch_malformed.log
+	@grep -q "^error: tests/cases/glitch_share_bad.tsv: no total for the window mean_busy" $(POWER_DIR)/bad_glitch_malformed.log
+	@grep -q "^POWER RATIOS FAIL" $(POWER_DIR)/bad_glitch_malformed.log
+	@echo "power-bad: all eight bad inputs fail, as expected"
 
 # CLOCK TREE
 # The skew bound comes from the memory read path at the slow corner (see the verification note).

@@ -40,6 +40,8 @@ def main():
     figures, ratios = data["figures"], data["ratios"]
     if "period_ns" not in data:
         raise SystemExit(f"{args.power} gives no clock period: run make power again")
+    if "memory_counts" not in data or any("timer_macros" not in figures[key] for key, _, _ in RUNS):
+        raise SystemExit(f"{args.power} holds no counted memory figures: run make power again")
     period = data["period_ns"]
 
     rows = []
@@ -58,14 +60,21 @@ def main():
     if len(checks) != 3:
         raise SystemExit(f"{args.power}: {len(checks)} ratios, expected three")
 
+    counted = data["memory_counts"]["full"]
+    accesses = []
+    for name, row in counted["memories"].items():
+        accesses.append([f"``{name.split('.')[0]}``", row["master"], str(row["reads"]), str(row["writes"]),
+                         f"{row['read_pj']:.1f}", f"{row['write_pj']:.1f}", f"{row['power_mw']:.3f}"])
+    start_ps, end_ps = counted["window_ps"]
+    slots = (end_ps - start_ps) / (864 * 89.84 * period * 1000)
+
     title = "Kingpost-PIC power at both load points"
     lines = [title, "=" * len(title), "",
              f"The power of the routed block at the typical corner ({args.corner}), on the testbench's activity over",
              "whole slots at the air rate, with the final netlist and its extracted parasitics in functional mode.",
              f"The clock runs at {1000 / period:.0f} MHz ({period:.3f} ns) in the simulation runs and in the constraints.",
-             "The memories are counted at their Liberty power. The through bus carries the detector's traffic, so",
-             "it is given apart and left out of every other column and of the ratios, as the specification's",
-             "targets ask."]
+             "The through bus carries the detector's traffic, so it is given apart and left out of every other",
+             "column and of the ratios, as the specification's targets ask."]
     stretch = data.get("air_stretch", 0.0)
     if stretch > 0:
         lines += [f"The testbench plays a slot every {864 * 89.84:.0f} cycles, the air rate at 115 MHz. At this clock a slot",
@@ -77,6 +86,20 @@ def main():
     lines += ["", "The specification's targets compare the idle and partial-load runs with full load.", ""]
     lines += table(["Ratio", "Measured", "Target", "Result"], checks)
     lines += ["", "All three targets are met." if not missed else f"{missed} of the three targets are missed.", ""]
+
+    heading = "Memories"
+    lines += [heading, "-" * len(heading), "",
+              "Every read and write of a memory is counted at its clock edge in the gate-level runs, from the enables",
+              "that the edge samples, and weighed with the read and write energy of the memory's typical Liberty view.",
+              "The timer gives the rest of each memory (its other pins and leakage). The timer alone weighs the clock",
+              "energy by enables that it takes as independent, and so undercounts the reads and writes. It gives",
+              f"{figures['full']['timer_macros']:.2f} mW for the memories at full load, where the count gives "
+              f"{figures['full']['macros']:.2f} mW.", "",
+              f"Every count matches the slot schedule exactly. Over the full-load run's window ({slots:.0f} slots at the",
+              f"bench's spacing, {(end_ps - start_ps) / 1e6:.1f} us) the memories are accessed as follows, and the last",
+              "column is the power of these accesses over the window.", ""]
+    lines += table(["Memory", "Macro", "Reads", "Writes", "Read pJ", "Write pJ", "Access mW"], accesses)
+    lines += [""]
     Path(args.out).write_text("\n".join(lines))
     return 0
 

@@ -16,6 +16,13 @@ RUNS = ("full", "partial", "idle")
 SLOT_US = 675.0                   # one slot at the air rate
 SLOT_CHIPS = 864
 BENCH_CHIP_CYCLES = 89.84         # the bench's sample spacing: the air rate at 115 MHz
+AIR_KEYS = ("cells", "macros", "total", "timer_macros", "timer_total", "memory_edges", "thru")
+GLITCH_HEADER = ("window", "group", "zero_delay_pj", "timed_pj", "share_percent")
+GLITCH_WINDOWS = ("worst", "mean_busy")
+GLITCH_GROUPS = ("clock tree", "clock gates", "flops", "lanes", "replica sum", "chip generator", "normalizer",
+                 "sequencer", "memories", "stream front ends", "tap writer", "through bus", "other")
+IDLE_GLITCH_GROUPS = ("clock tree", "clock gates", "flops")
+GLITCH_ROUNDING = 0.05            # percentage points
 
 
 class Failure(Exception):
@@ -312,6 +319,60 @@ def annotation(log):
     return annotated / (annotated + missing)
 
 
+def split_power(rows, thru, masters):
+    cells = macros = left_out = 0.0
+    for name, row in rows.items():
+        if name in thru:
+            left_out += row["total"]
+        elif masters[name].startswith("RM_"):
+            macros += row["total"]
+        else:
+            cells += row["total"]
+    return 1e3 * cells, 1e3 * macros, 1e3 * left_out
+
+
+def read_glitch(path):
+    # Glitch energy of the busy windows by group, from the timed and the zero-delay runs of the same windows.
+    path = Path(path)
+    if not path.is_file():
+        raise Failure(f"{path}: no glitch-share file")
+    lines = [line.split("\t") for line in path.read_text().splitlines() if line.strip()]
+    if not lines or lines[0] != list(GLITCH_HEADER):
+        raise Failure(f"{path}: the header is not {chr(9).join(GLITCH_HEADER)}")
+    shares = {}
+    for number, fields in enumerate(lines[1:], 2):
+        if len(fields) != len(GLITCH_HEADER):
+            raise Failure(f"{path}:{number}: {len(fields)} fields, not {len(GLITCH_HEADER)}")
+        window, group = fields[0], fields[1]
+        if window not in GLITCH_WINDOWS or group not in GLITCH_GROUPS + ("total",):
+            raise Failure(f"{path}:{number}: unknown window {window} or group {group}")
+        try:
+            zero, timed, share = (float(value) for value in fields[2:])
+        except ValueError:
+            raise Failure(f"{path}:{number}: a figure that is not a number")
+        if not (zero >= 0 and timed >= 0):
+            raise Failure(f"{path}:{number}: energies {zero} and {timed} pJ")
+        if zero > 0 and not abs(share - 100 * (timed / zero - 1)) <= GLITCH_ROUNDING:
+            raise Failure(f"{path}:{number}: share {share}% does not follow from {zero} and {timed} pJ")
+        if (window, group) in shares:
+            raise Failure(f"{path}:{number}: window {window} group {group} given twice")
+        shares[(window, group)] = (zero, timed)
+    if ("mean_busy", "total") not in shares:
+        raise Failure(f"{path}: no total for the window mean_busy")
+    missing = [group for group in IDLE_GLITCH_GROUPS if ("mean_busy", group) not in shares]
+    if missing:
+        raise Failure(f"{path}: no mean_busy row for the group {missing[0]}")
+
+    def factor(groups):
+        zero = sum(shares[("mean_busy", group)][0] for group in groups)
+        timed = sum(shares[("mean_busy", group)][1] for group in groups)
+        if zero <= 0:
+            raise Failure(f"{path}: no zero-delay energy in mean_busy for {', '.join(groups)}")
+        return timed / zero
+
+    return factor(("total",)), factor(IDLE_GLITCH_GROUPS)
+
+
 def report(args):
     directions = read_directions(args.liberty)
     netlist = read_netlist(args.netlist, directions)
@@ -325,33 +386,46 @@ def report(args):
           + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items(), key=lambda item: -item[1])) + ")")
     if args.thru_list:
         Path(args.thru_list).write_text("".join(f"{name}\n" for name in sorted(thru)))
+    glitch = read_glitch(args.glitch) if args.glitch else None
 
-    figures = {}
-    for run, power, log in ((run, getattr(args, run), getattr(args, f"{run}_log")) for run in RUNS):
-        share = annotation(log)
+    # The timer weighs a memory's clock-pin energy by its enables as if they were independent. The counted
+    # figure takes the memory's other pins and leakage from a timer run without that energy, and adds the
+    # energy of every clock edge by the enables that it sampled in the run.
+    figures, counts = {}, {}
+    for run in RUNS:
+        share = annotation(getattr(args, f"{run}_log"))
         if share < ANNOTATED_MIN:
             raise Failure(f"{run}: {100 * share:.1f}% of pins annotated, under {100 * ANNOTATED_MIN:.0f}%")
-        rows = read_power(power)
-        unknown = set(rows) - set(masters)
-        if unknown:
-            raise Failure(f"{run}: {len(unknown)} instances not in the netlist, such as {sorted(unknown)[0]}")
-        cells = macros = left_out = 0.0
-        for name, row in rows.items():
-            if name in thru:
-                left_out += row["total"]
-            elif masters[name].startswith("RM_"):
-                macros += row["total"]
-            else:
-                cells += row["total"]
-        figures[run] = {"cells": 1e3 * cells, "macros": 1e3 * macros, "total": 1e3 * (cells + macros),
-                        "thru": 1e3 * left_out, "annotated": share}
+        rows = read_power(getattr(args, run))
+        unclocked = read_power(getattr(args, f"{run}_unclocked"))
+        for table in (rows, unclocked):
+            unknown = set(table) - set(masters)
+            if unknown:
+                raise Failure(f"{run}: {len(unknown)} instances not in the netlist, such as {sorted(unknown)[0]}")
+        cells, timer_macros, left_out = split_power(rows, thru, masters)
+        other_cells, memory_rest, _ = split_power(unclocked, thru, masters)
+        if abs(other_cells - cells) > 1e-3 * cells + 1e-6:
+            raise Failure(f"{run}: standard cells {other_cells:.3f} mW without the memory clock energy, "
+                          f"{cells:.3f} mW with it")
+        memory = json.loads(Path(getattr(args, f"{run}_memory")).read_text())
+        if abs(memory["period_ns"] - args.period) > 0.0005:
+            raise Failure(f"{run}: memory counts at {memory['period_ns']} ns, not {args.period:.3f} ns")
+        if sorted(memory["memories"]) != sorted(name for name, master in masters.items() if master.startswith("RM_")):
+            raise Failure(f"{run}: memory counts for {sorted(memory['memories'])}, not the netlist's memories")
+        macros = memory_rest + memory["counted_mw"]
+        figures[run] = {"cells": cells, "macros": macros, "total": cells + macros, "timer_macros": timer_macros,
+                        "timer_total": cells + timer_macros, "memory_edges": memory["counted_mw"],
+                        "thru": left_out, "annotated": share}
+        counts[run] = dict(memory, memories=memory["memories"])
 
     print(f"clock {args.period:.3f} ns ({1000 / args.period:.1f} MHz), the simulation runs' period")
-    print(f"{'run':<8} {'total mW':>9} {'cells mW':>9} {'macros mW':>10} {'thru mW':>8} {'annotated':>10}")
+    print("memories: counted at every clock edge by the enables it sampled; timer: the timer's own estimate")
+    header = f"{'total mW':>9} {'cells mW':>9} {'memories mW':>12} {'timer mem mW':>13} {'thru mW':>8}"
+    print(f"{'run':<8} {header} {'annotated':>10}")
     for run in RUNS:
         figure = figures[run]
-        print(f"{run:<8} {figure['total']:>9.3f} {figure['cells']:>9.3f} {figure['macros']:>10.3f} "
-              f"{figure['thru']:>8.3f} {100 * figure['annotated']:>9.1f}%")
+        print(f"{run:<8} {figure['total']:>9.3f} {figure['cells']:>9.3f} {figure['macros']:>12.3f} "
+              f"{figure['timer_macros']:>13.3f} {figure['thru']:>8.3f} {100 * figure['annotated']:>9.1f}%")
 
     # A faster clock fits more cycles into a slot than the bench's slot spacing. The loaded runs then take
     # the idle run's power for the cycles that a slot at the air rate has beyond the bench's.
@@ -363,14 +437,14 @@ def report(args):
           f"of the slot")
     at_air = {run: dict(figures[run]) for run in RUNS}
     for run in ("full", "partial"):
-        for key in ("cells", "macros", "total", "thru"):
+        for key in AIR_KEYS:
             at_air[run][key] = (figures[run][key] + stretch * figures["idle"][key]) / (1 + stretch)
     if stretch > 0:
-        print(f"{'at air':<8} {'total mW':>9} {'cells mW':>9} {'macros mW':>10} {'thru mW':>8}")
+        print(f"{'at air':<8} {header}")
         for run in ("full", "partial"):
             figure = at_air[run]
-            print(f"{run:<8} {figure['total']:>9.3f} {figure['cells']:>9.3f} {figure['macros']:>10.3f} "
-                  f"{figure['thru']:>8.3f}")
+            print(f"{run:<8} {figure['total']:>9.3f} {figure['cells']:>9.3f} {figure['macros']:>12.3f} "
+                  f"{figure['timer_macros']:>13.3f} {figure['thru']:>8.3f}")
     bench_figures = figures
     figures = at_air
 
@@ -382,14 +456,35 @@ def report(args):
               ("partial cells / full cells", figures["partial"]["cells"] / full["cells"], PARTIAL_LIMIT)]
     misses = []
     for text, ratio, limit in ratios:
-        verdict = "met" if ratio <= limit else "MISSED"
+        verdict = "PASS" if ratio <= limit else "MISSED"
         print(f"{text}: {100 * ratio:.1f}% (limit {100 * limit:.0f}%) {verdict}")
         if ratio > limit:
             misses.append(text)
+    print(f"partial total / full total with the timer's memories: "
+          f"{100 * figures['partial']['timer_total'] / full['timer_total']:.1f}%")
+
+    raised = None
+    if glitch:
+        busy, quiet = glitch
+        print(f"glitch ({args.glitch}): mean busy window {100 * (busy - 1):+.1f}% on the standard cells of full and "
+              f"partial load, {100 * (quiet - 1):+.1f}% on idle and the idle part of a slot (the clock tree, clock "
+              f"gate and flop groups of that window, which hold the idle run's power)")
+        raised = {}
+        for run in RUNS:
+            bench = bench_figures[run]["cells"] * (quiet if run == "idle" else busy)
+            if run != "idle":
+                bench = (bench + stretch * bench_figures["idle"]["cells"] * quiet) / (1 + stretch)
+            raised[run] = bench
+            print(f"glitch {run}: standard cells {figures[run]['cells']:.3f} mW at zero delay, {bench:.3f} mW with "
+                  f"glitches; total {figures[run]['macros'] + bench:.3f} mW")
+        print(f"glitch: idle cells / full cells {100 * raised['idle'] / raised['full']:.1f}%, partial cells / full "
+              f"cells {100 * raised['partial'] / raised['full']:.1f}% (not judged)")
+
     if args.json:
         Path(args.json).write_text(json.dumps({"period_ns": args.period, "air_stretch": stretch, "figures": figures,
-                                               "bench_figures": bench_figures,
-                                               "ratios": {t: r for t, r, _ in ratios}}, indent=1))
+                                               "bench_figures": bench_figures, "memory_counts": counts,
+                                               "ratios": {t: r for t, r, _ in ratios},
+                                               "glitch_cells": raised}, indent=1))
     if misses:
         print("error: the specification's power ratio missed: " + ", ".join(misses))
         print("POWER RATIOS FAIL")
@@ -418,8 +513,12 @@ def main():
     ratios.add_argument("--netlist", required=True)
     ratios.add_argument("--liberty", action="append", required=True)
     for run in RUNS:
-        ratios.add_argument(f"--{run}", required=True)
+        ratios.add_argument(f"--{run}", required=True, help="the timer's instance power")
         ratios.add_argument(f"--{run}-log", required=True)
+        ratios.add_argument(f"--{run}-unclocked", required=True,
+                            help="the timer's instance power without the memories' clock-pin energy")
+        ratios.add_argument(f"--{run}-memory", required=True, help="memory_access.py counts of the run")
+    ratios.add_argument("--glitch", help="glitch shares of the busy windows, tab-separated")
     ratios.add_argument("--period", type=float, required=True, help="the clock period of the runs, ns")
     ratios.add_argument("--thru-list")
     ratios.add_argument("--json")
