@@ -56,9 +56,17 @@ $(GLITCH_DIR)/glitch.txt: $(foreach kind,zero timed,$(foreach window,$(GLITCH_WI
 	    > $(GLITCH_DIR)/share.log 2>&1 || true
 	@test -s $@ || (tail -20 $(GLITCH_DIR)/share.log; false)
 
-glitch: $(GLITCH_DIR)/glitch.txt
-	@cat $<
+# The measured shares raise the busy-cycle charge group by group: the worst window's on the worst window and
+# cycle, the busy window's on every busy window.
+$(GLITCH_DIR)/charge.txt: $(GLITCH_DIR)/glitch.txt scripts/glitch_share.py
+	$(GLITCH) charge --tsv $(GLITCH_DIR)/glitch_share.tsv --charge-csv $(CHARGE_DIR)/charge.csv \
+	    --cycles-csv $(CHARGE_DIR)/charge_cycles.csv --capacitance-nf $(CHARGE_CAPACITANCE_NF) --out $@ \
+	    > $(GLITCH_DIR)/charge.log 2>&1 || (cat $(GLITCH_DIR)/charge.log; false)
+
+glitch: $(GLITCH_DIR)/glitch.txt $(GLITCH_DIR)/charge.txt
+	@cat $^
 	@grep -q "^GLITCH PASS" $<
+	@grep -q "^GLITCH CHARGE PASS" $(GLITCH_DIR)/charge.txt
 
 # Bad inputs: an SDF read on the bench's top instead of the dut, which annotates nothing; a worst window one
 # window later than the runs cover; and copies of the runs with a clock toggle count and time at X changed in
@@ -102,3 +110,10 @@ glitch-bad: $(GLITCH_DIR)/glitch.txt $(GLITCH_DIR)/timed.f $(GLITCH_SDF)
 	@grep -q "^error: window mean_busy: zero-delay energy differs from the charge tool's window [0-9]* by" \
 	    $(GLITCH_BAD)/edited.log
 	@grep -q "^GLITCH FAIL" $(GLITCH_BAD)/edited.log
+
+	$(GLITCH) charge --tsv tests/cases/glitch_share_bad.tsv --charge-csv $(CHARGE_DIR)/charge.csv \
+	    --cycles-csv $(CHARGE_DIR)/charge_cycles.csv --capacitance-nf $(CHARGE_CAPACITANCE_NF) \
+	    --out $(GLITCH_BAD)/charge.txt > $(GLITCH_BAD)/charge.log 2>&1 || true
+	cat $(GLITCH_BAD)/charge.log
+	@grep -q "^error: tests/cases/glitch_share_bad.tsv: no total for the window mean_busy" $(GLITCH_BAD)/charge.log
+	@grep -q "^GLITCH CHARGE FAIL" $(GLITCH_BAD)/charge.log

@@ -315,6 +315,58 @@ def share(args):
     return 1 if failures else 0
 
 
+# CHARGE WITH GLITCHES
+def read_shares(path):
+    shares = {}
+    with open(path) as handle:
+        rows = list(csv.reader(handle, delimiter="\t"))
+    if not rows or rows[0] != ["window", "group", "zero_delay_pj", "timed_pj", "share_percent"]:
+        raise Failure(f"{path}: not a glitch-share file")
+    for row in rows[1:]:
+        if len(row) != 5:
+            raise Failure(f"{path}: cannot read {row}")
+        shares[(row[0], row[1])] = float(row[4]) / 100
+    for name in NAMES:
+        for group in charge.GROUPS + ("total",):
+            if (name, group) not in shares:
+                raise Failure(f"{path}: no {group} for the window {name}")
+    return shares
+
+
+def charge_figures(args):
+    shares = read_shares(args.tsv)
+    with open(args.charge_csv) as handle:
+        windows_read = list(csv.DictReader(handle))
+    with open(args.cycles_csv) as handle:
+        cycles_read = list(csv.DictReader(handle))
+    if not windows_read or not cycles_read:
+        raise Failure("the charge report has no windows or no cycles")
+    busy = [row for row in windows_read if row["kind"] == "busy"]
+    if not busy:
+        raise Failure(f"{args.charge_csv}: no busy window")
+    worst_window = max(windows_read, key=lambda row: float(row["total pC"]))
+    worst_cycle = max(cycles_read, key=lambda row: float(row["total pC"]))
+
+    # The worst window's shares go to its own cycles, the busy window's to the busy mean
+    def raised(row, name):
+        return sum(float(row[f"{group} pC"]) * (1 + shares[(name, group)]) for group in charge.GROUPS)
+
+    figures = [
+        ("worst window", float(worst_window["total pC"]), raised(worst_window, "worst")),
+        ("mean busy", sum(float(row["total pC"]) for row in busy) / len(busy),
+         sum(raised(row, "mean_busy") for row in busy) / len(busy)),
+        ("worst cycle", float(worst_cycle["total pC"]), raised(worst_cycle, "worst")),
+    ]
+    lines = [f"busy-cycle charge with the measured glitch shares, over {args.capacitance_nf} nF",
+             f"{'':<14}{'zero delay pC':>15}{'with glitches pC':>18}{'droop mV':>10}"]
+    for label, plain, glitchy in figures:
+        lines.append(f"{label:<14}{plain:>15.1f}{glitchy:>18.1f}{glitchy / args.capacitance_nf:>10.0f}")
+    lines.append("GLITCH CHARGE PASS")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -346,13 +398,21 @@ def main():
     timing.add_argument("--work", required=True)
     timing.add_argument("--tsv", required=True)
     timing.add_argument("--out", required=True)
+
+    raising = commands.add_parser("charge")
+    raising.add_argument("--tsv", required=True)
+    raising.add_argument("--charge-csv", required=True)
+    raising.add_argument("--cycles-csv", required=True)
+    raising.add_argument("--capacitance-nf", type=float, required=True)
+    raising.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
-        return {"windows": windows, "annotation": annotation, "share": share}[args.command](args)
+        return {"windows": windows, "annotation": annotation, "share": share,
+                "charge": charge_figures}[args.command](args)
     except (Failure, OSError, KeyError, ValueError, IndexError) as error:
         print(f"error: {error}")
-        print("GLITCH FAIL")
+        print("GLITCH CHARGE FAIL" if args.command == "charge" else "GLITCH FAIL")
         if args.command == "share":
             Path(args.out).write_text(f"error: {error}\nGLITCH FAIL\n")
         return 1
