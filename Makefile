@@ -186,12 +186,14 @@ grade-design-check-bad:
 	@grep -q "^error: .*'files' differs from design.json" build/checks/design_115_bad.log
 	@grep -q "^GRADE DESIGN FAIL" build/checks/design_115_bad.log
 
+# The power report takes the glitch shares that the charge's timed runs measure.
 signoff-own:
 	$(MAKE) flops
 	$(MAKE) sim-checks xprop-view CHECKS_STAGE=6_final
-	$(MAKE) own-checks own-checks-bad
-	$(MAKE) port-buffers-check
 	$(MAKE) charge charge-bad
+	$(MAKE) glitch glitch-bad
+	$(MAKE) own-checks own-checks-bad POWER_GLITCH=$(GLITCH_DIR)/glitch_share.tsv
+	$(MAKE) port-buffers-check
 
 signoff-timing: $(RESULTS)/6_final.gds
 	signoff run signoff/kingpost_140.toml --only slack,electrical,clocks --out build/signoff/timing

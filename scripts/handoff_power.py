@@ -100,6 +100,22 @@ def main():
               "column is the power of these accesses over the window.", ""]
     lines += table(["Memory", "Macro", "Reads", "Writes", "Read pJ", "Write pJ", "Access mW"], accesses)
     lines += [""]
+
+    glitch = data.get("glitch_cells")
+    if not glitch:
+        raise SystemExit(f"{args.power} holds no glitch figures: run make power with POWER_GLITCH")
+    heading = "Glitches"
+    lines += [heading, "-" * len(heading), "",
+              "The gate-level runs above have no delays. A timed run with the layout's typical delays, over a busy",
+              "window of the full-load test, gives the share that glitches add to each group of standard cells, and",
+              "the figures below take it on (the memories' accesses do not change).", ""]
+    rows = []
+    for key, label, _ in RUNS:
+        rows.append([label, f"{figures[key]['cells']:.3f}", f"{glitch[key]:.3f}",
+                     f"{figures[key]['macros'] + glitch[key]:.3f}"])
+    lines += table(["Load point", "Std cells mW, no delays", "Std cells mW, with glitches", "Total mW, with glitches"],
+                   rows)
+    lines += [""]
     Path(args.out).write_text("\n".join(lines))
     return 0
 

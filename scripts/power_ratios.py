@@ -22,6 +22,9 @@ GLITCH_WINDOWS = ("worst", "mean_busy")
 GLITCH_GROUPS = ("clock tree", "clock gates", "flops", "lanes", "replica sum", "chip generator", "normalizer",
                  "sequencer", "memories", "stream front ends", "tap writer", "through bus", "other")
 IDLE_GLITCH_GROUPS = ("clock tree", "clock gates", "flops")
+# The standard cells of the power figures: every group but the memories and the through bus, which the
+# figures count apart
+CELL_GLITCH_GROUPS = tuple(group for group in GLITCH_GROUPS if group not in ("memories", "through bus"))
 GLITCH_ROUNDING = 0.05            # percentage points
 
 
@@ -359,7 +362,7 @@ def read_glitch(path):
         shares[(window, group)] = (zero, timed)
     if ("mean_busy", "total") not in shares:
         raise Failure(f"{path}: no total for the window mean_busy")
-    missing = [group for group in IDLE_GLITCH_GROUPS if ("mean_busy", group) not in shares]
+    missing = [group for group in CELL_GLITCH_GROUPS if ("mean_busy", group) not in shares]
     if missing:
         raise Failure(f"{path}: no mean_busy row for the group {missing[0]}")
 
@@ -370,7 +373,7 @@ def read_glitch(path):
             raise Failure(f"{path}: no zero-delay energy in mean_busy for {', '.join(groups)}")
         return timed / zero
 
-    return factor(("total",)), factor(IDLE_GLITCH_GROUPS)
+    return factor(CELL_GLITCH_GROUPS), factor(IDLE_GLITCH_GROUPS)
 
 
 def report(args):
@@ -477,8 +480,15 @@ def report(args):
             raised[run] = bench
             print(f"glitch {run}: standard cells {figures[run]['cells']:.3f} mW at zero delay, {bench:.3f} mW with "
                   f"glitches; total {figures[run]['macros'] + bench:.3f} mW")
-        print(f"glitch: idle cells / full cells {100 * raised['idle'] / raised['full']:.1f}%, partial cells / full "
-              f"cells {100 * raised['partial'] / raised['full']:.1f}% (not judged)")
+        glitch_totals = {run: figures[run]["macros"] + raised[run] for run in RUNS}
+        for text, ratio, limit in [
+                ("glitch: idle cells / full cells", raised["idle"] / raised["full"], IDLE_LIMIT),
+                ("glitch: partial total / full total", glitch_totals["partial"] / glitch_totals["full"], PARTIAL_LIMIT),
+                ("glitch: partial cells / full cells", raised["partial"] / raised["full"], PARTIAL_LIMIT)]:
+            verdict = "PASS" if ratio <= limit else "MISSED"
+            print(f"{text}: {100 * ratio:.1f}% (limit {100 * limit:.0f}%) {verdict}")
+            if ratio > limit:
+                misses.append(text)
 
     if args.json:
         Path(args.json).write_text(json.dumps({"period_ns": args.period, "air_stretch": stretch, "figures": figures,
