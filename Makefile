@@ -325,6 +325,7 @@ include tools/checks.mk
 include mk/own_checks.mk
 include mk/charge.mk
 include mk/glitch.mk
+include mk/droop.mk
 include mk/handoff.mk
 include mk/ir_study.mk
 include mk/formal.mk

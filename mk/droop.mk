@@ -1,0 +1,87 @@
+# SUPPLY DROOP IN TIMING
+# Cell delay against supply from the kit's models, and setup and hold of the final layout with each
+# instance's delay derated for its own drop. Included by the Makefile after mk/own_checks.mk, whose layout
+# and view variables it takes.
+DERATE_DIR ?= build/derate
+DERATE_TABLE := flow/supply_derate.tsv
+DERATE_JOBS := 2
+DERATE := python3 scripts/supply_derate.py
+
+.PHONY: derate derate-bad droop-timing droop-timing-bad
+
+# The run must agree with the committed table, which the timing reads. A report passes only with its PASS line.
+derate: scripts/supply_derate.py $(DERATE_TABLE)
+	@mkdir -p $(DERATE_DIR)
+	$(DERATE) --work $(DERATE_DIR)/spice --out $(DERATE_DIR)/supply_derate.tsv --committed $(DERATE_TABLE) \
+	    --against-views --jobs $(DERATE_JOBS) > $(DERATE_DIR)/derate.txt 2>&1 || true
+	@cat $(DERATE_DIR)/derate.txt
+	@grep -q "^SUPPLY DERATE PASS" $(DERATE_DIR)/derate.txt
+
+# Two bad inputs on one cell at the slow corner: a check run whose supply is 20 mV above the corner's, which
+# must not give a derate of 1.000, and a model folder without the corner library.
+derate-bad: scripts/supply_derate.py
+	@mkdir -p $(DERATE_DIR)/bad/models
+	$(DERATE) --work $(DERATE_DIR)/bad/offset --out $(DERATE_DIR)/bad/offset.tsv --corners slow --cells sg13g2_nand2_1 \
+	    --check-offset-mv 20 --jobs $(DERATE_JOBS) > $(DERATE_DIR)/bad_offset.log 2>&1 || true
+	cat $(DERATE_DIR)/bad_offset.log
+	@grep -q "^error: slow sg13g2_nand2_1 .*: the check run at the corner's supply gives a derate of .*, outside 1.000 +- 0.005" \
+	    $(DERATE_DIR)/bad_offset.log
+	@grep -q "^SUPPLY DERATE FAIL" $(DERATE_DIR)/bad_offset.log
+	$(DERATE) --work $(DERATE_DIR)/bad/models_run --out $(DERATE_DIR)/bad/models.tsv --corners slow --cells sg13g2_nand2_1 \
+	    --models $(DERATE_DIR)/bad/models --jobs $(DERATE_JOBS) > $(DERATE_DIR)/bad_models.log 2>&1 || true
+	cat $(DERATE_DIR)/bad_models.log
+	@grep -q "^error: .*ngspice exit 1: .*Could not find library file .*/cornerMOSlv.lib" $(DERATE_DIR)/bad_models.log
+	@grep -q "^SUPPLY DERATE FAIL" $(DERATE_DIR)/bad_models.log
+	@echo "derate-bad: both bad inputs fail, as expected"
+
+# DROOP TIMING
+# The drop file comes from the dynamic-drop analysis. The timing reads the sign-off run's own extraction at
+# each corner, so that the underated figures repeat the sign-off's.
+DROOP_DROP ?= build/drop/instance_drop.csv
+DROOP_RUN ?= $(patsubst %/,%,$(dir $(SLEW_PARASITICS)))
+DROOP_PARASITICS ?= $(DROOP_RUN)/parasitics
+DROOP_SHARE_MV := 48
+DROOP_UNIFORM_MV := 36
+DROOP_UNIFORM := $(DERATE_DIR)/uniform_$(DROOP_UNIFORM_MV)mV.csv
+DROOP := python3 scripts/droop_timing.py
+
+droop_timing = $(DROOP) run --drop $(1) --table $(DERATE_TABLE) --report $(DROOP_RUN)/report.json \
+    --netlist $(POWER_RESULTS)/6_final.v --sdc $(OWN_SDC) --slow-libs $(call signoff_libs,slow_1p08V_125C) \
+    --fast-libs $(call signoff_libs,fast_1p32V_m40C) --slow-spef $(DROOP_PARASITICS)/slow_1p08V_125C.spef \
+    --fast-spef $(DROOP_PARASITICS)/fast_1p32V_m40C.spef --script scripts/droop_timing.tcl \
+    --share-mv $(DROOP_SHARE_MV) --out $(2)
+
+droop-timing: scripts/droop_timing.py scripts/droop_timing.tcl $(DERATE_TABLE) $(filter $(DROOP_UNIFORM),$(DROOP_DROP))
+	@mkdir -p $(DERATE_DIR)
+	$(call droop_timing,$(DROOP_DROP),$(DERATE_DIR)/timing) > $(DERATE_DIR)/droop.txt 2>&1 || true
+	@cat $(DERATE_DIR)/droop.txt
+	@grep -q "^DROOP TIMING PASS" $(DERATE_DIR)/droop.txt
+
+# A stand-in for the drop file: every placed component at the block's own share. The final DEF is read, not
+# made: as a prerequisite it would pull in the layout's whole chain of stamps.
+$(DROOP_UNIFORM): scripts/droop_timing.py
+	@mkdir -p $(dir $@)
+	$(DROOP) uniform --def $(POWER_RESULTS)/6_final.def --drop-mv $(DROOP_UNIFORM_MV) --out $@
+
+# Three bad drop files, made from the stand-in: one without the normalizer's rows, one with a negative drop
+# and one with a drop beyond the derate table.
+droop-timing-bad: $(DROOP_UNIFORM) scripts/droop_timing.py scripts/droop_timing.tcl $(DERATE_TABLE)
+	@mkdir -p $(DERATE_DIR)/bad
+	grep -v '^u_norm\.' $(DROOP_UNIFORM) > $(DERATE_DIR)/bad/missing.csv
+	$(call droop_timing,$(DERATE_DIR)/bad/missing.csv,$(DERATE_DIR)/bad/timing) > $(DERATE_DIR)/bad_missing.log 2>&1 || true
+	cat $(DERATE_DIR)/bad_missing.log
+	@grep -q "^error: .*/missing.csv: .* of the netlist's .* instances have no row, first u_norm\." $(DERATE_DIR)/bad_missing.log
+	@grep -q "^DROOP TIMING FAIL" $(DERATE_DIR)/bad_missing.log
+	awk -F, -v OFS=, '/^u_seq\./ && !done { $$4 = -5; $$6 = -5; done = 1 } { print }' $(DROOP_UNIFORM) > $(DERATE_DIR)/bad/negative.csv
+	$(call droop_timing,$(DERATE_DIR)/bad/negative.csv,$(DERATE_DIR)/bad/timing) > $(DERATE_DIR)/bad_negative.log 2>&1 || true
+	cat $(DERATE_DIR)/bad_negative.log
+	@grep -q "^error: .*/negative.csv: 1 bad rows, first line [0-9]* (u_seq\..*): negative drop -5 mV" $(DERATE_DIR)/bad_negative.log
+	@grep -q "^DROOP TIMING FAIL" $(DERATE_DIR)/bad_negative.log
+	awk -F, -v OFS=, '/^u_lane|^g_lane/ && !done { $$4 = 450; $$5 = 450; $$6 = 900; done = 1 } { print }' $(DROOP_UNIFORM) \
+	    > $(DERATE_DIR)/bad/absurd.csv
+	$(call droop_timing,$(DERATE_DIR)/bad/absurd.csv,$(DERATE_DIR)/bad/timing) > $(DERATE_DIR)/bad_absurd.log 2>&1 || true
+	cat $(DERATE_DIR)/bad_absurd.log
+	@grep -q "^error: .*/absurd.csv: 1 bad rows, first line [0-9]* (g_lane.*): total 900 mV, beyond the .* mV that the derate table covers" \
+	    $(DERATE_DIR)/bad_absurd.log
+	@grep -q "^DROOP TIMING FAIL" $(DERATE_DIR)/bad_absurd.log
+	@echo "droop-timing-bad: all three bad drop files fail, as expected"
