@@ -101,7 +101,7 @@ dplace: $(RESULTS)/3_place.odb
 
 # CLOCK TREE
 $(STAMPS)/cts.in: $(RESULTS)/3_place.odb $(SDC) flow/config.mk flow/post_cts.tcl flow/memory_clocks.tcl \
-                  flow/clock_slew_repair.tcl flow/clock_slew_lib.tcl FORCE
+                  flow/clock_slew_repair.tcl flow/clock_slew_lib.tcl flow/clock_rail_ends.tcl FORCE
 	$(stamp)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.in

@@ -42,6 +42,11 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+if {$mode eq "flow"} {
+    # The layout closes with the busy-cycle supply droop on its data paths, so that the slow corner still
+    # meets with the drop that the plan allows (KINGPOST_DROOP_DERATE, set by the flow's configuration).
+    set_timing_derate -late [expr {1.05 * $::env(KINGPOST_DROOP_DERATE)}] -cell_delay -data
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]

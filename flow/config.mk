@@ -5,6 +5,9 @@ export SYNTH_NETLIST_FILES = $(KP_NETLIST)
 export SDC_FILE = $(KP_ROOT)/constraints/kingpost.sdc
 export KINGPOST_SDC = $(KP_ROOT)/constraints/kingpost.sdc
 export KINGPOST_MODE = flow
+# The late derate on data cells for the busy-cycle droop at the slow corner: the kit's slowest cell about
+# 73 mV under 1.08 V, which is the top level's 48 mV and 25 mV of the block's own (plan, Decoupling)
+export KINGPOST_DROOP_DERATE = 1.20
 
 # MACROS
 export KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -67,6 +70,8 @@ export CTS_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                   -repair_clock_nets -max_skew 0.25 -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list {$(CTS_CELLS)}
 export SKIP_CTS_REPAIR_TIMING = 1
+# Strong clock drivers stay within this reach (um) of their rails' last via stacks (flow/clock_rail_ends.tcl).
+export CLOCK_RAIL_REACH = 12.5
 # Cloning made a copy of the reset synchronizer's second stage in a 140 MHz trial, which breaks the
 # synchronizer's structure (its first stage may feed only the second).
 export SKIP_GATE_CLONING = 1

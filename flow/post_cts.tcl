@@ -15,6 +15,9 @@ estimate_parasitics -placement
 # CLOCK SLEW
 source $::env(KP_ROOT)/flow/clock_slew_repair.tcl
 
+# CLOCK DRIVERS AT RAIL ENDS
+source $::env(KP_ROOT)/flow/clock_rail_ends.tcl
+
 # PORT BUFFERS
 # The scan ports are wired after the floorplan's port buffering, so each one that still meets
 # logic directly gets its own buffer here.
