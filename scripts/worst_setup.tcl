@@ -3,6 +3,10 @@ foreach lib $::env(SETUP_LIBS) {
 }
 read_verilog $::env(SETUP_NETLIST)
 link_design kingpost
+
+# The parasitics come ahead of the constraints, whose port budgets take the mean clock arrival at the
+# port registers when they are read.
+read_spef $::env(SETUP_SPEF)
 set clock_tree_built 1
 read_sdc $::env(SETUP_SDC)
 
@@ -10,7 +14,6 @@ read_sdc $::env(SETUP_SDC)
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-read_spef $::env(SETUP_SPEF)
 
 set_cmd_units -time ns
 report_parasitic_annotation
