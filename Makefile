@@ -186,14 +186,20 @@ grade-design-check-bad:
 	@grep -q "^error: .*'files' differs from design.json" build/checks/design_115_bad.log
 	@grep -q "^GRADE DESIGN FAIL" build/checks/design_115_bad.log
 
-# The power report takes the glitch shares that the charge's timed runs measure.
+# The power report takes the glitch shares that the charge's timed runs measure, the drop analysis takes
+# the charge's instance energies, and the droop timing takes the drop. Every check runs, and the target
+# fails if any did.
 signoff-own:
-	$(MAKE) flops
-	$(MAKE) sim-checks xprop-view CHECKS_STAGE=6_final
-	$(MAKE) charge charge-bad
-	$(MAKE) glitch glitch-bad
-	$(MAKE) own-checks own-checks-bad POWER_GLITCH=$(GLITCH_DIR)/glitch_share.tsv
-	$(MAKE) port-buffers-check
+	status=0; \
+	$(MAKE) flops || status=1; \
+	$(MAKE) sim-checks xprop-view CHECKS_STAGE=6_final || status=1; \
+	$(MAKE) charge charge-bad || status=1; \
+	$(MAKE) -k glitch glitch-bad || status=1; \
+	$(MAKE) -k drop drop-bad drop-profile || status=1; \
+	$(MAKE) -k derate derate-bad droop-timing droop-timing-bad || status=1; \
+	$(MAKE) -k own-checks own-checks-bad POWER_GLITCH=$(GLITCH_DIR)/glitch_share.tsv || status=1; \
+	$(MAKE) port-buffers-check || status=1; \
+	exit $$status
 
 signoff-timing: $(RESULTS)/6_final.gds
 	signoff run signoff/kingpost_140.toml --only slack,electrical,clocks --out build/signoff/timing
@@ -326,6 +332,7 @@ include mk/own_checks.mk
 include mk/charge.mk
 include mk/glitch.mk
 include mk/droop.mk
+include mk/drop.mk
 include mk/handoff.mk
 include mk/ir_study.mk
 include mk/formal.mk

@@ -31,7 +31,7 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/kingpost_$(mode).
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/kingpost_$(corner).lib)
 HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/kingpost_func_model.sdc
 HANDOFF_VIEWS := $(HANDOFF_DIR)/kingpost.gds $(HANDOFF_DIR)/kingpost.lef $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) \
-    $(HANDOFF_SDCS) $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/power.rst
+    $(HANDOFF_SDCS) $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/power.rst $(HANDOFF_DIR)/kingpost_current.csv
 
 .PHONY: handoff handoff-check handoff-check-bad handoff-check-lef handoff-check-pin-access handoff-check-sdc \
     handoff-check-liberty handoff-check-netlist handoff-lef-bad handoff-pin-access-bad handoff-sdc-bad \
@@ -113,6 +113,12 @@ $(HANDOFF_DIR)/power.rst: $(HANDOFF_POWER)/power.json $(HANDOFF_NETLIST) scripts
 	@mkdir -p $(dir $@)
 	python3 scripts/handoff_power.py --power $< --power-netlist $(HANDOFF_POWER)/gate/kingpost.v \
 	    --netlist $(HANDOFF_NETLIST) --corner typ_1p20V_25C --out $@
+
+# The worst cycle's current at each feed point, from the dynamic drop analysis of this layout.
+HANDOFF_DROP ?= build/drop
+$(HANDOFF_DIR)/kingpost_current.csv: $(HANDOFF_DROP)/feed_current.csv $(HANDOFF_WORK)/signoff.txt
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 # MANIFEST
 # Written every time, so that it names the commit of this call.

@@ -33,6 +33,9 @@ VIEWS = (
      "with an ``sdf_cond``."),
     (r"power\.rst", "Power", "Power at full load, partial load and idle", "typ_1p20V_25C, func",
      "``scripts/handoff_power.py`` formats the ``power.json`` of ``make power``, which simulated this netlist."),
+    (r"kingpost_current\.csv", "Current profile", "Worst cycle's current at each feed point", "typ_1p20V_25C, func",
+     "A copy of ``make drop-profile``: the current of each TopMetal2 feed point every 25 ps over the full-load "
+     "test's worst cycle, from the dynamic drop analysis with ideal sources."),
 )
 
 

@@ -1,0 +1,179 @@
+# DYNAMIC SUPPLY DROP
+# Both rails of the final layout as a circuit deck, solved in time by the circuit simulator over the worst
+# cycle and the worst window of the busy-cycle charge. Included by the Makefile after mk/charge.mk. The
+# layout and the charge results are read as they stand and are no prerequisites, so that this check never
+# rebuilds them: make charge comes first.
+DROP_DIR ?= build/drop
+DROP_DEF := $(POWER_RESULTS)/6_final.def
+DROP_LEFS := $(STD_LEF) $(MACRO_LEFS)
+DROP_SOURCES := signoff/kingpost.common.toml
+DROP_JOBS := 2
+
+# Rails are cut at half the strap pitch of a net, so that a node stands at every via stack and midway
+# between stacks, where a rail's own drop peaks.
+DROP_RAIL_STEP := 25
+
+# Layer figures come from the technology LEF, as the static analysis takes them. Set this to the kit's
+# typical extraction rules (libs.tech/parasitics/itf/sg13g2_typ.itf) to take theirs instead.
+DROP_EXTRACTION ?=
+
+# The chip's decap beside the block: the worst cycle's charge (667.3 pC) over the top level's 48 mV share
+# asks for 13.9 nF at the boundary, of which the block holds 2.37 nF. L of the top level is R x 0.5 ns.
+DROP_CHIP_NF := 11.5
+DROP_TOP_NS := 0.5
+DROP_TOP_CYCLES := 24
+
+DROP_CURRENTS := python3 scripts/drop_currents.py
+DROP_DECK := python3 scripts/grid_deck.py
+DROP_REPORT := python3 scripts/drop_report.py
+DROP_CASES := tests/cases/drop
+DROP_INPUTS := $(POWER_NETLIST) $(POWER_SPEF) $(DROP_DEF) $(CHARGE_DIR)/power.npz $(CHARGE_DIR)/slice/meta.json \
+               $(CHARGE_DIR)/workload.vcd
+
+drop_inputs = @for file in $(DROP_INPUTS); do test -s $$file || \
+    (echo "drop: $$file is missing, run make charge first"; echo "DROP FAIL"; false) || exit 1; done
+drop_decap = $$(sed -n 's/^cap$(1) = //p' $(DROP_DIR)/decap/decap.log)
+drop_grid = $(DROP_DECK) grid --def $(1) --tech-lef $(2) $(addprefix --lef ,$(DROP_LEFS)) --sources $(3) \
+    --currents $(4) --decap sg13g2_decap_8=$(call drop_decap,8) --decap sg13g2_decap_4=$(call drop_decap,4) \
+    --rail-step $(DROP_RAIL_STEP) $(if $(DROP_EXTRACTION),--extraction $(DROP_EXTRACTION))
+drop_run = $(DROP_DECK) case --grid $(1)/grid.sp --currents $(1)/$(2) --map $(1)/grid_map.npz
+
+.PHONY: drop drop-bad drop-profile drop-hand drop-confirm
+
+# INSTANCE CURRENTS
+$(DROP_DIR)/timing.txt: $(OWN_SDC) scripts/drop_timing.tcl
+	$(drop_inputs)
+	@mkdir -p $(dir $@)
+	KINGPOST_MODE=func KINGPOST_PERIOD=$(POWER_PERIOD) DROP_LIBS="$(POWER_LIBS)" DROP_NETLIST=$(POWER_NETLIST) \
+	    DROP_SDC=$(OWN_SDC) DROP_SPEF=$(POWER_SPEF) DROP_OUT=$@.tmp sta -no_init -exit scripts/drop_timing.tcl \
+	    > $(DROP_DIR)/timing.log 2>&1 || (tail -5 $(DROP_DIR)/timing.log; false)
+	@grep -q "^drop timing: [0-9]* instances" $(DROP_DIR)/timing.log || (tail -5 $(DROP_DIR)/timing.log; false)
+	@mv $@.tmp $@
+
+# Each instance's charge in the worst window and the worst cycle, from the timer on their activity
+$(DROP_DIR)/charge.npz: scripts/drop_currents.py
+	$(drop_inputs)
+	@mkdir -p $(dir $@)
+	$(DROP_CURRENTS) charge --slice $(CHARGE_DIR)/slice --power $(CHARGE_DIR)/power.npz \
+	    --vcd $(CHARGE_DIR)/workload.vcd --netlist $(POWER_NETLIST) $(addprefix --liberty ,$(POWER_LIBS)) \
+	    --sdc $(OWN_SDC) --spef $(POWER_SPEF) --period $(POWER_PERIOD) --timer "$(CHARGE_TIMER)" \
+	    --tcl scripts/window_power.tcl --jobs $(DROP_JOBS) --work $(DROP_DIR)/work --out $@ \
+	    > $(DROP_DIR)/charge.log 2>&1 || (tail -5 $(DROP_DIR)/charge.log; false)
+	@cat $(DROP_DIR)/charge.log
+
+$(DROP_DIR)/currents.npz: $(DROP_DIR)/charge.npz $(DROP_DIR)/timing.txt
+	$(DROP_CURRENTS) shape --charge $< --timing $(DROP_DIR)/timing.txt --netlist $(POWER_NETLIST) \
+	    $(addprefix --liberty ,$(POWER_LIBS)) --out $@ | tee $(DROP_DIR)/shape.log
+
+$(DROP_DIR)/decap/decap.log: scripts/decap_capacitance.sh
+	scripts/decap_capacitance.sh $(DROP_DIR)/decap
+
+# DECK AND IDEAL SOURCES
+# The worst window's mean cycle, then the worst cycle
+$(DROP_DIR)/grid.sp: $(DROP_DIR)/currents.npz $(DROP_DIR)/decap/decap.log $(DROP_SOURCES) scripts/grid_deck.py
+	$(call drop_grid,$(DROP_DEF),$(TECH_LEF),$(DROP_SOURCES),$<) --plan 2:1:$(DROP_DIR)/currents_ideal.sp \
+	    --out $@ --map $(DROP_DIR)/grid_map.npz | tee $(DROP_DIR)/grid.log
+	@grep -q "^deck " $(DROP_DIR)/grid.log
+
+$(DROP_DIR)/ideal.sp: $(DROP_DIR)/grid.sp
+	$(call drop_run,$(DROP_DIR),currents_ideal.sp) --title "ideal sources at the feed points" --cycles 2 --skip 0 \
+	    --raw $(DROP_DIR)/ideal.raw --out $@
+
+$(DROP_DIR)/ideal.raw: $(DROP_DIR)/ideal.sp
+	$(DROP_REPORT) run --deck $< --log $(DROP_DIR)/ideal.log
+
+$(DROP_DIR)/drop.txt: $(DROP_DIR)/ideal.raw scripts/drop_report.py
+	$(DROP_REPORT) ideal --deck $(DROP_DIR)/ideal.sp --raw $< --map $(DROP_DIR)/grid_map.npz \
+	    --summary $(DROP_DIR)/grid.json --log $(DROP_DIR)/ideal.log --csv $(DROP_DIR)/instance_drop.csv \
+	    --picture $(DROP_DIR)/drop_map.png --out $@.tmp > $(DROP_DIR)/drop.log 2>&1 \
+	    || (tail -5 $(DROP_DIR)/drop.log; false)
+	@mv $@.tmp $@
+
+runs/drop_map.png: $(DROP_DIR)/drop.txt
+	cp $(DROP_DIR)/drop_map.png $@
+
+# TOP-LEVEL IMPEDANCE
+# Swept on the block's boundary: the ideal run's feed current beside the block's capacitance
+$(DROP_DIR)/sweep.txt: $(DROP_DIR)/drop.txt
+	$(DROP_REPORT) sweep --raw $(DROP_DIR)/ideal.raw --map $(DROP_DIR)/grid_map.npz --summary $(DROP_DIR)/grid.json \
+	    --chip-capacitance $(DROP_CHIP_NF)e-9 --time-constant $(DROP_TOP_NS) --cycles $(DROP_TOP_CYCLES) \
+	    --work $(DROP_DIR)/top --out $@.tmp > $(DROP_DIR)/sweep.log 2>&1 || (tail -5 $(DROP_DIR)/sweep.log; false)
+	@mv $@.tmp $@
+
+# Only the verdict line passes, so that a run that stops early fails too.
+drop: $(DROP_DIR)/drop.txt $(DROP_DIR)/sweep.txt runs/drop_map.png
+	@grep -v "^DROP " $(DROP_DIR)/drop.txt > $(DROP_DIR)/report.txt
+	@echo >> $(DROP_DIR)/report.txt
+	@cat $(DROP_DIR)/sweep.txt >> $(DROP_DIR)/report.txt
+	@echo >> $(DROP_DIR)/report.txt
+	@grep "^DROP " $(DROP_DIR)/drop.txt >> $(DROP_DIR)/report.txt
+	@cat $(DROP_DIR)/report.txt
+	@tail -n 1 $(DROP_DIR)/report.txt | grep -q "^DROP PASS"
+
+# The whole deck behind the impedance that the sweep found, as a check on its boundary model. Its five
+# cycles take about 20 minutes, so it stays out of make drop.
+DROP_CONFIRM := $(DROP_DIR)/confirm
+drop_found = $$(python3 -c 'import json; print(json.load(open("$(DROP_DIR)/sweep.json"))["resistance"])')
+drop-confirm: $(DROP_DIR)/sweep.txt
+	@mkdir -p $(DROP_CONFIRM)
+	$(call drop_grid,$(DROP_DEF),$(TECH_LEF),$(DROP_SOURCES),$(DROP_DIR)/currents.npz) \
+	    --plan 5:3:$(DROP_CONFIRM)/currents.sp --out $(DROP_CONFIRM)/grid.sp --map $(DROP_CONFIRM)/grid_map.npz
+	$(call drop_run,$(DROP_CONFIRM),currents.sp) --title "the top level at the sweep's impedance" \
+	    --resistance $(drop_found) --time-constant $(DROP_TOP_NS) --capacitance $(DROP_CHIP_NF)e-9 --cycles 5 \
+	    --skip 2 --raw $(DROP_CONFIRM)/top.raw --out $(DROP_CONFIRM)/top.sp
+	$(DROP_REPORT) confirm --run --deck $(DROP_CONFIRM)/top.sp --raw $(DROP_CONFIRM)/top.raw \
+	    --map $(DROP_CONFIRM)/grid_map.npz --log $(DROP_CONFIRM)/top.log --out $(DROP_CONFIRM)/confirm.txt \
+	    --title "$(drop_found) ohm and R x $(DROP_TOP_NS) ns a feed point, $(DROP_CHIP_NF) nF beside the block"
+	@grep "^the worst cycle reaches" $(DROP_DIR)/sweep.txt
+
+# HAND-OFF
+$(DROP_DIR)/feed_current.csv: $(DROP_DIR)/drop.txt
+	$(DROP_REPORT) profile --raw $(DROP_DIR)/ideal.raw --map $(DROP_DIR)/grid_map.npz --out $@
+
+drop-profile: $(DROP_DIR)/feed_current.csv
+
+# CHECKS OF THE DECK WRITER
+# A case worked by hand ($(DROP_CASES)/hand.txt), whose rails are cut every 25 um whatever the block's are
+DROP_HAND := $(DROP_DIR)/hand
+drop-hand: $(DROP_DIR)/decap/decap.log scripts/grid_deck.py scripts/drop_report.py
+	@mkdir -p $(DROP_HAND)
+	$(DROP_CURRENTS) table --table $(DROP_CASES)/hand_currents.tsv --period $(POWER_PERIOD) \
+	    --out $(DROP_HAND)/currents.npz
+	$(call drop_grid,$(DROP_CASES)/hand.def,$(TECH_LEF),$(DROP_CASES)/hand.toml,$(DROP_HAND)/currents.npz) \
+	    --rail-step 25 --plan 2:1:$(DROP_HAND)/currents.sp --out $(DROP_HAND)/grid.sp --map $(DROP_HAND)/grid_map.npz
+	$(call drop_run,$(DROP_HAND),currents.sp) --title "case worked by hand" --cycles 2 --skip 0 \
+	    --raw $(DROP_HAND)/hand.raw --out $(DROP_HAND)/hand.sp
+	$(DROP_REPORT) ideal --run --deck $(DROP_HAND)/hand.sp --raw $(DROP_HAND)/hand.raw --map $(DROP_HAND)/grid_map.npz \
+	    --summary $(DROP_HAND)/grid.json --log $(DROP_HAND)/hand.log --csv $(DROP_HAND)/instance_drop.csv \
+	    --picture $(DROP_HAND)/drop_map.png --out $(DROP_HAND)/drop.txt > $(DROP_HAND)/drop.log 2>&1 || true
+	$(DROP_REPORT) hand --expected $(DROP_CASES)/hand.txt --deck $(DROP_HAND)/grid.sp \
+	    --csv $(DROP_HAND)/instance_drop.csv
+
+# Bad inputs: a rail cut off from every feed point, a technology LEF without Metal1's sheet resistance, and
+# a hand table with one figure wrong. The hand case's own 42.6 mV must also fail the block's share.
+DROP_BAD := $(DROP_DIR)/bad
+drop-bad: drop-hand
+	@mkdir -p $(DROP_BAD)
+	$(call drop_grid,$(DROP_CASES)/cut.def,$(TECH_LEF),$(DROP_CASES)/hand.toml,$(DROP_HAND)/currents.npz) \
+	    --plan 2:1:$(DROP_BAD)/cut_currents.sp --out $(DROP_BAD)/cut.sp --map $(DROP_BAD)/cut_map.npz \
+	    > $(DROP_BAD)/cut.log || true
+	cat $(DROP_BAD)/cut.log
+	@grep -q "^error: [0-9]* grid nodes reach no feed point, such as VDD on Metal1 at" $(DROP_BAD)/cut.log
+	@grep -q "^DROP FAIL" $(DROP_BAD)/cut.log
+	@test ! -e $(DROP_BAD)/cut.sp
+	sed '/^LAYER Metal1$$/,/^END Metal1$$/{/RESISTANCE RPERSQ/d}' $(TECH_LEF) > $(DROP_BAD)/no_metal1.lef
+	$(call drop_grid,$(DROP_CASES)/hand.def,$(DROP_BAD)/no_metal1.lef,$(DROP_CASES)/hand.toml,$(DROP_HAND)/currents.npz) \
+	    --plan 2:1:$(DROP_BAD)/lef_currents.sp --out $(DROP_BAD)/lef.sp --map $(DROP_BAD)/lef_map.npz \
+	    > $(DROP_BAD)/lef.log || true
+	cat $(DROP_BAD)/lef.log
+	@grep -q "^error: layer Metal1 has no sheet resistance (RESISTANCE RPERSQ)" $(DROP_BAD)/lef.log
+	@grep -q "^DROP FAIL" $(DROP_BAD)/lef.log
+	sed 's/^drop load 21.305 /drop load 20.305 /' $(DROP_CASES)/hand.txt > $(DROP_BAD)/hand_wrong.txt
+	$(DROP_REPORT) hand --expected $(DROP_BAD)/hand_wrong.txt --deck $(DROP_HAND)/grid.sp \
+	    --csv $(DROP_HAND)/instance_drop.csv > $(DROP_BAD)/hand.log || true
+	cat $(DROP_BAD)/hand.log
+	@grep -q "^drop of load: deck \[21.305, 21.325, 42.631\], hand \[20.305, 21.325, 42.631\]" $(DROP_BAD)/hand.log
+	@grep -q "^HAND FAIL" $(DROP_BAD)/hand.log
+	tail -n 1 $(DROP_HAND)/drop.txt
+	@tail -n 1 $(DROP_HAND)/drop.txt | grep -q "^DROP FAIL: worst instance 42.63 mV"
+	@echo "drop-bad: every bad input fails, as expected"

@@ -1,0 +1,250 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import window_charge as charge  # noqa: E402
+from window_charge import Failure  # noqa: E402
+
+TOLERANCE = 0.001                 # per-instance sums against the charge tool's window and cycle
+QUIET_SHARE = 0.5                 # share of a quiet node's capacitance that couples the rails
+MIN_WIDTH_NS = 0.02               # narrowest current pulse
+
+
+# CHARGE OF THE WORST WINDOW AND CYCLE
+def worst_cycle(args):
+    meta, arrays = charge.load_slice(args.slice)
+    figures = np.load(charge.need_file(args.power, "power file"))
+    about = json.loads(charge.need_file(Path(args.power).with_suffix(".json"), "power file").read_text())
+    period_ps = charge.period_in_ps(args.period)
+    if period_ps != meta["period_ps"]:
+        raise Failure(f"{args.slice}: period {meta['period_ps']} ps, not {period_ps} ps")
+    window = about["worst"]
+    bounds = np.array(meta["bounds"], np.int64)
+    cycles_of = np.diff(bounds) // period_ps
+    first_cycle = int(np.concatenate(([0], np.cumsum(cycles_of)[:-1]))[window])
+    fine = figures["fine"]
+    cycle = int(fine.sum(axis=1).argmax())
+    if len(fine) != cycles_of[window] or int(figures["fine_bounds"][0]) != bounds[window]:
+        raise Failure(f"{args.power}: its cycles are not those of window {window}")
+
+    netlist, directions, sequential, voltage, nets = charge.load_netlist(args)
+    if nets != meta["nets"]:
+        raise Failure(f"{args.slice}: sliced on another netlist")
+    index = {name: number for number, name in enumerate(nets)}
+
+    # The worst window again, cycle by cycle, from the dump
+    variables, longest, _ = charge.read_header(args.vcd)
+    dump = charge.DumpMap(variables, longest, index)
+    fine_bounds = charge.boundaries(int(bounds[window]), int(cycles_of[window]), 1, period_ps)
+    state = np.array(arrays["coarse_starts"][window], np.int8)
+    piece = [(meta["offsets"][window], os.path.getsize(args.vcd))]
+    (cycles,), _, _, _ = charge.scan(args.vcd, piece, dump, [fine_bounds], state, [], True, 1)
+    for kind in ("toggles", "high", "unknown"):
+        if (getattr(cycles, kind).sum(axis=0) != np.asarray(arrays[f"coarse_{kind}"][window])).any():
+            raise Failure(f"the cycles of window {window} differ in {kind} from the window")
+
+    # Instance energies from the timer, the memories' clock edges apart
+    names = list(netlist["instances"])
+    rows = {name: number for number, name in enumerate(names)}
+    Path(args.work).mkdir(parents=True, exist_ok=True)
+    masters = {(netlist["instances"][name]["master"], pin) for name, pin in meta["memories"]}
+    liberty = charge.without_clock_energy(args.liberty, masters, args.work)
+    span = int(bounds[window + 1] - bounds[window])
+    charge.CONTEXT.update({
+        "work": str(Path(args.work)), "timer": args.timer.split(),
+        "tcl": str(charge.need_file(args.tcl, "timer script")),
+        "writer": charge.SaifWriter(netlist, index), "rows": rows, "weights": np.ones((len(names), 1)),
+        "environment": {"POWER_LIBS": " ".join(liberty), "POWER_NETLIST": args.netlist,
+                        "POWER_SDC": str(charge.need_file(args.sdc, "constraints")),
+                        "POWER_SPEF": str(charge.need_file(args.spef, "extraction")),
+                        "KINGPOST_MODE": "func", "KINGPOST_PERIOD": f"{args.period}"},
+        "sources": {"window": tuple(np.asarray(arrays[f"coarse_{kind}"][window])[None, :]
+                                    for kind in ("toggles", "high", "unknown")),
+                    "cycle": (cycles.toggles[cycle][None, :], cycles.high[cycle][None, :],
+                              cycles.unknown[cycle][None, :])}})
+    _, sums = charge.run_timer([("window", 0, span), ("cycle", 0, period_ps)], args.jobs)
+    edges = np.asarray(arrays["cycles_memory"])
+    window_energy, cycle_energy = sums["window"].copy(), sums["cycle"].copy()
+    for number, (name, _) in enumerate(meta["memories"]):
+        window_energy[rows[name]] += edges[first_cycle:first_cycle + cycles_of[window], number].sum()
+        cycle_energy[rows[name]] += edges[first_cycle + cycle, number]
+
+    # The sums must give the charge tool's own figures for the window and the cycle.
+    for what, found, expected in (("window", window_energy.sum(), figures["coarse"][window].sum()),
+                                  ("cycle", cycle_energy.sum(), fine[cycle].sum())):
+        if abs(found - expected) > TOLERANCE * expected:
+            raise Failure(f"the instances of the worst {what} sum to {found:.6g} J, the charge tool's {what} to "
+                          f"{expected:.6g} J")
+
+    np.savez(args.out, names=np.array(names), window_energy=window_energy, cycle_energy=cycle_energy,
+             window_cycles=int(cycles_of[window]), nets=np.array(nets),
+             window_toggles=np.asarray(arrays["coarse_toggles"][window]), cycle_toggles=cycles.toggles[cycle],
+             window=window, cycle=first_cycle + cycle, cycle_in_window=cycle,
+             cycle_start_ps=int(fine_bounds[cycle]), voltage=voltage, period_ps=period_ps)
+    scale = 1e12 / voltage
+    print(f"worst window {window}: {window_energy.sum() / cycles_of[window] * scale:.2f} pC a cycle; worst cycle "
+          f"{first_cycle + cycle} of the slot (cycle {cycle} of the window, from {fine_bounds[cycle] / 1000:.3f} ns): "
+          f"{cycle_energy.sum() * scale:.2f} pC; {len(names)} instances")
+    return 0
+
+
+# SWITCHING WINDOWS
+def read_timing(path):
+    clocks, outputs = {}, {}
+    for number, line in enumerate(charge.need_file(path, "timing file").read_text().splitlines(), 1):
+        words = line.split()
+        if words[:1] == ["clock"] and len(words) == 4:
+            if words[3] != "-":
+                clocks[words[1]] = min(clocks.get(words[1], np.inf), float(words[3]))
+        elif words[:1] == ["output"] and len(words) == 9:
+            arrivals = [np.nan if word == "-" else float(word) for word in words[3:7]]
+            outputs.setdefault(words[1], []).append((words[2], *arrivals, float(words[7]), float(words[8])))
+        else:
+            raise Failure(f"{path}:{number}: unparsed line {line!r}")
+    return clocks, outputs
+
+
+def pulses_of(clock, pins, period):
+    # One trapezoid from the clock edge, or the earliest output change, to the latest output change, ramped
+    # by the output transition. Outputs whose rises and falls lie apart (the clock tree) get one for each
+    # edge with half the charge.
+    slew = max([pin[5] for pin in pins], default=0.0)
+    rises = [value for pin in pins for value in pin[1:3] if np.isfinite(value)]
+    falls = [value for pin in pins for value in pin[3:5] if np.isfinite(value)]
+    if rises and falls and (min(falls) - max(rises) > 2 * slew + MIN_WIDTH_NS
+                            or min(rises) - max(falls) > 2 * slew + MIN_WIDTH_NS):
+        return [(min(edges) - slew / 2, max(edges) + slew / 2, slew / 2, 0.5) for edges in (rises, falls)], True
+    times = rises + falls
+    if not times:
+        if clock is None:
+            return [(0.0, period, 0.0, 1.0)], False
+        return [(clock, clock + MIN_WIDTH_NS + slew, slew / 2, 1.0)], True
+    start = clock if clock is not None else min(times) - slew / 2
+    return [(start, max(times) + slew / 2, slew / 2, 1.0)], True
+
+
+def shape(args):
+    figures = np.load(charge.need_file(args.charge, "charge file"))
+    names = [str(name) for name in figures["names"]]
+    clocks, outputs = read_timing(args.timing)
+    period = float(figures["period_ps"]) / 1000
+    voltage = float(figures["voltage"])
+    netlist, directions, _, _, nets = charge.load_netlist(args)
+    if list(nets) != [str(net) for net in figures["nets"]]:
+        raise Failure(f"{args.charge}: made on another netlist")
+    index = {name: number for number, name in enumerate(nets)}
+    cycles = int(figures["window_cycles"])
+    window_busy = np.minimum(1.0, figures["window_toggles"] / cycles)
+    cycle_busy = (figures["cycle_toggles"] > 0).astype(float)
+
+    missing = [name for name in names if name not in clocks and name not in outputs]
+    if len(missing) > args.untimed_limit * len(names):
+        raise Failure(f"{len(missing)} of {len(names)} instances have no pin in the timing file, such as {missing[0]}")
+
+    count = len(names)
+    starts, ends, ramps, shares = (np.zeros((count, 2)) for _ in range(4))
+    quiet_window, quiet_cycle = np.zeros(count), np.zeros(count)
+    timed = np.zeros(count, bool)
+    for row, name in enumerate(names):
+        pins = outputs.get(name, [])
+        pulses, timed[row] = pulses_of(clocks.get(name), pins, period)
+        for slot, (start, end, ramp, share) in enumerate(pulses):
+            end = max(end, start + MIN_WIDTH_NS)
+            starts[row, slot], ends[row, slot], shares[row, slot] = start, end, share
+            ramps[row, slot] = min(ramp, (end - start) / 2)
+        connections = netlist["instances"][name]["pins"]
+        for port, *_, load in pins:
+            net = connections.get(port)
+            if net in index:
+                quiet_window[row] += QUIET_SHARE * load * (1.0 - window_busy[index[net]])
+                quiet_cycle[row] += QUIET_SHARE * load * (1.0 - cycle_busy[index[net]])
+
+    charge_window = figures["window_energy"] / cycles / voltage
+    charge_cycle = figures["cycle_energy"] / voltage
+    np.savez(args.out, names=np.array(names), charge_window=charge_window, charge_cycle=charge_cycle,
+             starts=starts, ends=ends, ramps=ramps, shares=shares, quiet_window=quiet_window,
+             quiet_cycle=quiet_cycle, period_ns=period, voltage=voltage, window=int(figures["window"]),
+             cycle=int(figures["cycle"]), cycle_start_ps=int(figures["cycle_start_ps"]))
+    untimed = charge_cycle[~timed].sum() * 1e12
+    late = ends[timed].max()
+    print(f"{count} instances, {int(timed.sum())} with a switching window from the timer, the latest ending "
+          f"{late:.3f} ns after the clock edge; the others take the whole cycle and {untimed:.2f} pC of the worst cycle")
+    print(f"charge a cycle: worst window {charge_window.sum() * 1e12:.2f} pC, worst cycle "
+          f"{charge_cycle.sum() * 1e12:.2f} pC")
+    print(f"quiet nodes (half of the capacitance that holds its level): worst window "
+          f"{quiet_window.sum() * 1e12:.1f} pF, worst cycle {quiet_cycle.sum() * 1e12:.1f} pF")
+    return 0
+
+
+def table(args):
+    # Currents typed into a small table, for a case worked by hand.
+    rows = []
+    for number, line in enumerate(charge.need_file(args.table, "current table").read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 5:
+            raise Failure(f"{args.table}:{number}: unparsed line {line!r}")
+        rows.append((words[0], *(float(word) for word in words[1:])))
+    count = len(rows)
+    charges = np.array([row[1] for row in rows]) * 1e-12
+    starts, ends, ramps, shares = (np.zeros((count, 2)) for _ in range(4))
+    for column, array in zip((2, 3, 4), (starts, ends, ramps)):
+        array[:, 0] = [row[column] for row in rows]
+    shares[:, 0] = 1.0
+    np.savez(args.out, names=np.array([row[0] for row in rows]), charge_window=charges, charge_cycle=charges,
+             starts=starts, ends=ends, ramps=ramps, shares=shares, quiet_window=np.zeros(count),
+             quiet_cycle=np.zeros(count), period_ns=args.period, voltage=1.2, window=0, cycle=0, cycle_start_ps=0)
+    print(f"{count} instances from {args.table}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Per-instance charge and switching windows for the supply drop")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    cycle = commands.add_parser("charge")
+    cycle.add_argument("--slice", required=True)
+    cycle.add_argument("--power", required=True)
+    cycle.add_argument("--vcd", required=True)
+    cycle.add_argument("--netlist", required=True)
+    cycle.add_argument("--liberty", action="append", required=True)
+    cycle.add_argument("--sdc", required=True)
+    cycle.add_argument("--spef", required=True)
+    cycle.add_argument("--period", type=float, required=True)
+    cycle.add_argument("--timer", required=True)
+    cycle.add_argument("--tcl", required=True)
+    cycle.add_argument("--jobs", type=int, default=2)
+    cycle.add_argument("--work", required=True)
+    cycle.add_argument("--out", required=True)
+
+    window = commands.add_parser("shape")
+    window.add_argument("--charge", required=True)
+    window.add_argument("--timing", required=True)
+    window.add_argument("--netlist", required=True)
+    window.add_argument("--liberty", action="append", required=True)
+    window.add_argument("--untimed-limit", type=float, default=0.2)
+    window.add_argument("--out", required=True)
+
+    typed = commands.add_parser("table")
+    typed.add_argument("--table", required=True)
+    typed.add_argument("--period", type=float, required=True)
+    typed.add_argument("--out", required=True)
+
+    args = parser.parse_args()
+    try:
+        return {"charge": worst_cycle, "shape": shape, "table": table}[args.command](args)
+    except Failure as error:
+        print(f"error: {error}")
+        print("DROP FAIL")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

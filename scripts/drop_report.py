@@ -1,0 +1,521 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import json
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from decap_check import colour, png  # noqa: E402
+
+TILE_UM = 150.0
+SHARE_MV = 36.0                   # the block's own share of the busy-cycle droop, 3% of 1.20 V
+BUDGET_MV = 84.0                  # the whole droop budget, 7% of 1.20 V
+
+
+class Failure(Exception):
+    pass
+
+
+def need_file(path, what):
+    if not Path(path).is_file() or Path(path).stat().st_size == 0:
+        raise Failure(f"{path}: missing or empty {what}")
+    return Path(path)
+
+
+# NGSPICE OUTPUT
+def read_raw(path):
+    # ngspice's binary raw file: a text header, then every point's values as doubles.
+    data = need_file(path, "simulator output").read_bytes()
+    mark = data.find(b"Binary:\n")
+    if mark < 0:
+        raise Failure(f"{path}: no binary data")
+    header = data[:mark].decode(errors="replace").splitlines()
+    count = points = None
+    names, listing = [], False
+    for line in header:
+        if line.startswith("No. Variables:"):
+            count = int(line.split(":")[1])
+        elif line.startswith("No. Points:"):
+            points = int(line.split(":")[1])
+        elif line.startswith("Flags:") and "complex" in line:
+            raise Failure(f"{path}: complex data")
+        elif line.startswith("Variables:"):
+            listing = True
+        elif listing and line.strip():
+            name = line.split()[1].lower()
+            if name.startswith("v(") and name.endswith(")"):
+                name = name[2:-1]
+            elif name.startswith("i(") and name.endswith(")"):
+                name = name[2:-1] + "#branch"
+            names.append(name)
+    if count is None or points is None or len(names) != count:
+        raise Failure(f"{path}: unreadable header")
+    values = np.frombuffer(data, np.float64, count=count * points, offset=mark + len(b"Binary:\n"))
+    if len(values) != count * points:
+        raise Failure(f"{path}: {len(values)} values where the header gives {count * points}")
+    return names, values.reshape(points, count)
+
+
+def run_simulator(deck, log):
+    start = time.time()
+    with open(log, "w") as handle:
+        result = subprocess.run(["ngspice", "-b", str(Path(deck).resolve())], stdout=handle, stderr=subprocess.STDOUT,
+                                cwd=Path(deck).parent)
+    text = Path(log).read_text(errors="replace")
+    if result.returncode != 0 or "error" in text.lower().replace("errors: 0", ""):
+        lines = [line for line in text.splitlines() if "rror" in line][:3]
+        raise Failure(f"the simulator failed on {deck} (exit {result.returncode}): {' / '.join(lines)}")
+    return time.time() - start
+
+
+# DROP
+class Drop:
+    def __init__(self, raw, grid_map, vdd):
+        names, values = read_raw(raw)
+        column = {name: number for number, name in enumerate(names)}
+        if "time" not in column:
+            raise Failure(f"{raw}: no time")
+        self.time = values[:, column["time"]] * 1e9
+        node_names = [str(name) for name in grid_map["names"]]
+        self.saved = np.asarray(grid_map["saved"])
+        missing = [node_names[node] for node in self.saved if node_names[node] not in column]
+        if missing:
+            raise Failure(f"{raw}: no voltage of {len(missing)} grid nodes, such as {missing[0]}")
+        self.place = {node: number for number, node in enumerate(self.saved)}
+        picked = np.array([column[node_names[node]] for node in self.saved])
+        self.loss = values[:, picked].copy()
+        grounds = np.array([node_names[node].startswith("s") for node in self.saved])
+        self.loss[:, ~grounds] = vdd - self.loss[:, ~grounds]
+
+        # Current that each feed point delivers into the grid, positive on both nets
+        feeds = [str(name) for name in grid_map["feed_names"]]
+        missing = [name for name in feeds if f"vf_{name}#branch" not in column]
+        if missing:
+            raise Failure(f"{raw}: no current of {len(missing)} feed points, such as {missing[0]}")
+        self.feed = np.stack([values[:, column[f"vf_{name}#branch"]] for name in feeds], axis=1)
+        self.feed[:, np.array([str(net) == "VDD" for net in grid_map["feed_nets"]])] *= -1
+        self.slack = 0.5 * float(np.median(np.diff(self.time)))
+
+    def between(self, low, high):
+        return (self.time >= low - self.slack) & (self.time <= high + self.slack)
+
+
+    def columns(self, nodes):
+        return np.array([self.place[node] for node in nodes])
+
+    def worst(self, grid_map, low, high):
+        # Worst loss of each instance between two times: VDD drop, VSS rise and their sum at one time.
+        span = self.between(low, high)
+        if span.sum() < 2:
+            raise Failure(f"no simulated points between {low:.3f} and {high:.3f} ns")
+        loss = self.loss[span]
+        vdd = loss[:, self.columns(grid_map["cell_vdd"])]
+        vss = loss[:, self.columns(grid_map["cell_vss"])]
+        total = vdd + vss
+        rows = {"names": [str(name) for name in grid_map["cell_names"]], "x": list(grid_map["cell_x"]),
+                "y": list(grid_map["cell_y"]), "vdd": list(vdd.max(axis=0)), "vss": list(vss.max(axis=0)),
+                "total": list(total.max(axis=0)), "when": list(self.time[span][total.argmax(axis=0)])}
+        for name, (x, y, powers, grounds) in json.loads(str(grid_map["blocks"])).items():
+            up = loss[:, self.columns(powers)].max(axis=1)
+            down = loss[:, self.columns(grounds)].max(axis=1)
+            for key, value in (("names", name), ("x", x), ("y", y), ("vdd", up.max()), ("vss", down.max()),
+                               ("total", (up + down).max()), ("when", self.time[span][(up + down).argmax()])):
+                rows[key].append(value)
+        return {key: np.array(value) for key, value in rows.items()}
+
+
+def tiles(rows, key="total"):
+    table = {}
+    for x, y, value in zip(rows["x"], rows["y"], rows[key]):
+        tile = (int(x // TILE_UM), int(y // TILE_UM))
+        table[tile] = max(table.get(tile, 0.0), value)
+    return table
+
+
+def picture(path, maps, scale_mv):
+    # One panel a case, each 150 um tile coloured by its worst instance, white at 0 and dark red at the scale.
+    columns = max(tile[0] for table in maps for tile in table) + 1
+    rows = max(tile[1] for table in maps for tile in table) + 1
+    size, gap = 24, 12
+    width = len(maps) * columns * size + (len(maps) + 1) * gap
+    height = rows * size + 2 * gap
+    pixels = [[255] * (3 * width) for _ in range(height)]
+    for number, table in enumerate(maps):
+        left = gap + number * (columns * size + gap)
+        for column in range(columns):
+            for row in range(rows):
+                value = table.get((column, row))
+                shade = [225, 225, 225] if value is None else colour(value / scale_mv)
+                top = gap + (rows - 1 - row) * size
+                for line in range(top + 1, top + size):
+                    for pixel in range(left + column * size + 1, left + (column + 1) * size):
+                        pixels[line][3 * pixel:3 * pixel + 3] = shade
+    png(path, width, height, pixels)
+
+
+def solve(args):
+    seconds = run_simulator(args.deck, args.log)
+    print(f"{args.deck} solved in {seconds:.0f} s")
+    return 0
+
+
+def solve_time(log):
+    found = re.search(r"^Total elapsed time \(seconds\) = ([\d.]+)", Path(log).read_text(errors="replace"), re.M) \
+        if Path(log).is_file() else None
+    return float(found.group(1)) if found else None
+
+
+def ideal(args):
+    grid_map = np.load(need_file(args.map, "node map"))
+    summary = json.loads(need_file(args.summary, "deck summary").read_text())
+    period = float(grid_map["period_ns"])
+    cycles, worst_cycle = (int(value) for value in grid_map["plans"][0])
+    if args.run:
+        run_simulator(args.deck, args.log)
+    seconds = solve_time(args.log)
+    drop = Drop(args.raw, grid_map, args.vdd)
+
+    # The window's cycle before the worst one, and the worst cycle with what it leaves in the next
+    window = drop.worst(grid_map, (worst_cycle - 1) * period, worst_cycle * period)
+    cycle = drop.worst(grid_map, worst_cycle * period, cycles * period)
+    scale = 1000.0
+    with open(args.csv, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["instance", "x_um", "y_um", "vdd_drop_mv", "vss_rise_mv", "total_mv"])
+        for number in np.argsort(-cycle["total"], kind="stable"):
+            writer.writerow([cycle["names"][number], f"{cycle['x'][number]:.2f}", f"{cycle['y'][number]:.2f}",
+                             f"{cycle['vdd'][number] * scale:.3f}", f"{cycle['vss'][number] * scale:.3f}",
+                             f"{cycle['total'][number] * scale:.3f}"])
+
+    tile_window, tile_cycle = tiles(window), tiles(cycle)
+    picture(args.picture, [{key: value * scale for key, value in tile_window.items()},
+                           {key: value * scale for key, value in tile_cycle.items()}], SHARE_MV)
+
+    lines = [f"dynamic drop with ideal sources at the {summary['feeds']['VDD']} + {summary['feeds']['VSS']} "
+             f"feed points, {args.vdd:.2f} V",
+             f"deck: {summary['nodes']} nodes, {summary['resistors']} resistors, {summary['capacitors']} capacitors "
+             f"({summary['decap_pf']:.5g} pF decap, {summary['quiet_pf']:.5g} pF quiet nodes), "
+             f"{summary['cell_sources']} cell current sources, {summary['block_sources']} memories; rails cut every "
+             f"{summary['rail_step_um']:g} um",
+             f"sheet resistance (ohm/sq, {summary['layer_figures']}): "
+             + ", ".join(f"{layer} {value:g}" for layer, value in summary["sheet"].items()),
+             f"cut resistance (ohm, {summary['layer_figures']}): "
+             + ", ".join(f"{layer} {value:g}" for layer, value in sorted(summary["cut"].items())),
+             f"currents: worst window {summary['window']} ({summary['charge_window_pc']:.1f} pC a cycle), worst cycle "
+             f"{summary['cycle']} of the slot from {summary['cycle_start_ns']:.3f} ns "
+             f"({summary['charge_cycle_pc']:.1f} pC)",
+             f"simulated {cycles} cycles of {period:.3f} ns, worst cycle as cycle {worst_cycle}"
+             + (f", solved in {seconds:.0f} s" if seconds is not None else ""), ""]
+    for title, rows in (("worst window, mean cycle repeated", window), ("worst cycle", cycle)):
+        top = int(rows["total"].argmax())
+        lines.append(f"{title}: worst instance {rows['names'][top]} at ({rows['x'][top]:.1f}, {rows['y'][top]:.1f}) "
+                     f"um, {rows['total'][top] * scale:.2f} mV ({rows['total'][top] / args.vdd * 100:.2f}% of "
+                     f"{args.vdd:.2f} V) at {rows['when'][top]:.3f} ns")
+        powers, grounds = int(rows["vdd"].argmax()), int(rows["vss"].argmax())
+        lines.append(f"    VDD drop {rows['vdd'][powers] * scale:.2f} mV worst ({rows['names'][powers]}), "
+                     f"VSS rise {rows['vss'][grounds] * scale:.2f} mV worst ({rows['names'][grounds]})")
+    lines += ["", "worst instance by 150 um tile, mV (worst cycle; rows north to south, columns west to east)"]
+    columns = max(tile[0] for tile in tile_cycle) + 1
+    rows_count = max(tile[1] for tile in tile_cycle) + 1
+    lines.append("      " + "".join(f"{column * TILE_UM:>7.0f}" for column in range(columns)))
+    for row in reversed(range(rows_count)):
+        lines.append(f"{row * TILE_UM:>6.0f}" + "".join(
+            f"{tile_cycle[(column, row)] * scale:>7.1f}" if (column, row) in tile_cycle else f"{'-':>7}"
+            for column in range(columns)))
+
+    worst = cycle["total"].max() * scale
+    verdict = "PASS" if worst <= SHARE_MV else "FAIL"
+    lines += ["", f"DROP {verdict}: worst instance {worst:.2f} mV with ideal sources over the worst cycle, against the "
+              f"block's share of {SHARE_MV:.0f} mV (3% of 1.20 V)"]
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0
+
+
+# TOP-LEVEL IMPEDANCE
+def boundary_loss(args, feed, period, resistance, count, work):
+    # The block seen from its feed points: the current that it draws with ideal sources, its own capacitance
+    # beside it, the chip's decap at the boundary and the top level's R and L per feed point in parallel.
+    worst = args.cycles - 2
+    (window_times, window), (cycle_times, cycle) = feed
+    times = np.concatenate([window_times + number * period for number in range(worst)]
+                           + [cycle_times + worst * period, window_times + (worst + 1) * period,
+                              [args.cycles * period]])
+    current = np.concatenate([window] * worst + [cycle, window, window[:1]])
+    inductance = resistance * args.time_constant * 1e-9
+    deck = Path(work) / f"top_{resistance:.6g}.sp"
+    raw = deck.with_suffix(".raw")
+    step = float(np.median(np.diff(window_times))) * 1000
+    with open(deck, "w") as handle:
+        handle.write(f"* kingpost boundary behind {resistance:.6g} ohm per feed point\n")
+        handle.write(f"Vd topd 0 {args.vdd}\nVs tops 0 0\n")
+        handle.write(f"Rd topd rd {resistance / count:.6g}\nLd rd bd {inductance / count:.6g}\n")
+        handle.write(f"Rs tops rs {resistance / count:.6g}\nLs rs bs {inductance / count:.6g}\n")
+        handle.write(f"Cchip bd bs {args.chip_capacitance:.6g}\nCblock bd bs {args.block_capacitance:.6g}\n")
+        handle.write("Bblock bd bs I = pwl(TIME, " + ", ".join(f"{time:.7g}n, {value:.6g}" for time, value in
+                                                              zip(times, current)) + ")\n")
+        handle.write(f".tran {step:.6g}p {times[-1]:.7g}n 0 {step:.6g}p\n")
+        handle.write(f".control\nset filetype=binary\nrun\nwrite {raw.resolve()} v(bd) v(bs)\nquit\n.endc\n.end\n")
+    run_simulator(deck, deck.with_suffix(".log"))
+    names, values = read_raw(raw)
+    when = values[:, names.index("time")] * 1e9
+    loss = (args.vdd - values[:, names.index("bd")]) + values[:, names.index("bs")]
+    if when[-1] < args.cycles * period - 2 * step / 1000:
+        raise Failure(f"{raw}: ends at {when[-1]:.3f} ns, before {args.cycles} cycles")
+    at = lambda offsets: np.interp(offsets, when, loss)  # noqa: E731
+    peaks = [loss[(when >= number * period) & (when < (number + 1) * period)].max() for number in range(worst)]
+    return (at(window_times + (worst - 1) * period), at(cycle_times + worst * period),
+            at(window_times + (worst + 1) * period), peaks)
+
+
+def sweep(args):
+    grid_map = np.load(need_file(args.map, "node map"))
+    summary = json.loads(need_file(args.summary, "deck summary").read_text())
+    args.block_capacitance = (summary["decap_pf"] + summary["quiet_pf"]) * 1e-12
+    period = float(grid_map["period_ns"])
+    drop = Drop(args.raw, grid_map, args.vdd)
+    count = int((np.array([str(net) for net in grid_map["feed_nets"]]) == "VDD").sum())
+    first = drop.time < period - drop.slack
+    second = (drop.time >= period - drop.slack) & (drop.time < 2 * period - drop.slack)
+    if first.sum() < 10 or second.sum() < 10:
+        raise Failure(f"{args.raw}: the ideal run does not hold two cycles")
+    supply = drop.feed[:, np.array([str(net) == "VDD" for net in grid_map["feed_nets"]])].sum(axis=1)
+    feed = [(drop.time[first], supply[first]), (drop.time[second] - period, supply[second])]
+    args.charge = np.trapezoid(supply[second], drop.time[second]) * 1e-9
+
+    # Each instance's own loss in the two cycles of the ideal run, to which the boundary's adds
+    cells = [drop.loss[:, drop.columns(grid_map["cell_vdd"])] + drop.loss[:, drop.columns(grid_map["cell_vss"])]]
+    for _, _, powers, grounds in json.loads(str(grid_map["blocks"])).values():
+        cells.append((drop.loss[:, drop.columns(powers)].max(axis=1) +
+                      drop.loss[:, drop.columns(grounds)].max(axis=1))[:, None])
+    own = np.concatenate(cells, axis=1)
+    own_window, own_cycle = own[first], own[second]
+
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    results = {}
+
+    # The worst cycle counts with the cycle after it, in which the boundary is still low.
+    def worst(resistance):
+        before, during, after, peaks = boundary_loss(args, feed, period, resistance, count, work)
+        figures = ((own_window + before[:, None]).max(),
+                   max((own_cycle + during[:, None]).max(), (own_window + after[:, None]).max()),
+                   before.max(), max(during.max(), after.max()), peaks)
+        results[resistance] = figures
+        return figures
+
+    # Bisection on the resistance per feed point, between a bound that meets a limit and one that misses it
+    def limit(figure, millivolts):
+        low, high = 0.0, args.start
+        while worst(high)[figure] * 1000 < millivolts:
+            low, high = high, high * 2
+            if high > 1e6:
+                raise Failure(f"{millivolts:.0f} mV holds at any top-level resistance")
+        while high - low > args.resolution * high:
+            middle = (low + high) / 2
+            if worst(middle)[figure] * 1000 < millivolts:
+                low = middle
+            else:
+                high = middle
+        return low if low > 0 else high
+
+    found = limit(1, BUDGET_MV)
+    share = limit(3, BUDGET_MV - SHARE_MV)
+    scale = 1000.0
+    lines = [f"top level per feed point: R swept, L = R x {args.time_constant:g} ns; chip decap beside the block "
+             f"{args.chip_capacitance * 1e9:.2f} nF; block capacitance {args.block_capacitance * 1e9:.3f} nF; "
+             f"{count} feed points a net; {args.cycles} cycles, the worst cycle as cycle {args.cycles - 2}",
+             f"{'R per feed (ohm)':>17} {'per net (mohm)':>15} {'window (mV)':>12} {'worst cycle (mV)':>17} "
+             f"{'boundary, cycle (mV)':>21}"]
+    for resistance in sorted(results):
+        window, cycle, _, boundary, _ = results[resistance]
+        lines.append(f"{resistance:>17.4g} {resistance / count * 1000:>15.4g} {window * scale:>12.2f} "
+                     f"{cycle * scale:>17.2f} {boundary * scale:>21.2f}")
+    window, cycle, _, boundary, peaks = results[found] if found in results else worst(found)
+    henry = args.time_constant
+    whole = args.block_capacitance + args.chip_capacitance
+    lines += ["", f"the worst cycle reaches {BUDGET_MV:.0f} mV at {found:.4g} ohm and {found * henry:.4g} nH per feed "
+              f"point and net, {found / count * 1000:.4g} mohm and {found * henry / count * 1000:.4g} pH over the "
+              f"block's {count} feed points of a net: worst instance {cycle * scale:.2f} mV, window "
+              f"{window * scale:.2f} mV, boundary {boundary * scale:.2f} mV",
+              f"the boundary alone, the top level's own share, reaches {BUDGET_MV - SHARE_MV:.0f} mV in the worst "
+              f"cycle at {share:.4g} ohm and {share * henry:.4g} nH per feed point and net, "
+              f"{share / count * 1000:.4g} mohm over the block's feed points of a net",
+              f"lumped bound, the worst cycle's charge ({args.charge * 1e12:.1f} pC through the feed points) over the "
+              f"capacitance with no refill: {args.charge / args.block_capacitance * 1000:.0f} mV on the block's "
+              f"{args.block_capacitance * 1e9:.2f} nF, {args.charge / whole * 1000:.1f} mV with the chip's decap",
+              "peak boundary loss in the cycles ahead of the worst one (mV): " +
+              " ".join(f"{value * scale:.1f}" for value in peaks)]
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    Path(args.out).with_suffix(".json").write_text(json.dumps({"resistance": found, "share_resistance": share,
+                                                               "count": count, "time_constant_ns": args.time_constant}))
+    print("\n".join(lines))
+    return 0
+
+
+def confirm(args):
+    # The whole deck behind the top level's impedance, against the boundary model of the sweep.
+    grid_map = np.load(need_file(args.map, "node map"))
+    period = float(grid_map["period_ns"])
+    cycles, worst_cycle = (int(value) for value in grid_map["plans"][0])
+    if args.run:
+        run_simulator(args.deck, args.log)
+    seconds = solve_time(args.log)
+    drop = Drop(args.raw, grid_map, args.vdd)
+    window = drop.worst(grid_map, (worst_cycle - 1) * period, worst_cycle * period)
+    cycle = drop.worst(grid_map, worst_cycle * period, cycles * period)
+    scale = 1000.0
+    lines = [f"whole deck behind {args.title}: {cycles} cycles, the worst cycle as cycle {worst_cycle}"
+             + (f", solved in {seconds:.0f} s" if seconds is not None else "")]
+    for title, rows in (("window", window), ("worst cycle", cycle)):
+        top = int(rows["total"].argmax())
+        lines.append(f"{title}: worst instance {rows['names'][top]} at ({rows['x'][top]:.1f}, "
+                     f"{rows['y'][top]:.1f}) um, {rows['total'][top] * scale:.2f} mV (VDD "
+                     f"{rows['vdd'][top] * scale:.2f}, VSS {rows['vss'][top] * scale:.2f}), median instance "
+                     f"{np.median(rows['total']) * scale:.2f} mV")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0
+
+
+# HAND-OFF
+def profile(args):
+    grid_map = np.load(need_file(args.map, "node map"))
+    period = float(grid_map["period_ns"])
+    drop = Drop(args.raw, grid_map, args.vdd)
+    span = drop.between(period, 2 * period)
+    places = grid_map["feed_places"]
+    nets = [str(net) for net in grid_map["feed_nets"]]
+    with open(args.out, "w", newline="") as handle:
+        handle.write(f"# Current of each feed point (TopMetal2 onto TopMetal1) over the worst cycle, ideal sources at "
+                     f"{args.vdd:.2f} V, from the cycle's clock edge; written by scripts/drop_report.py profile\n")
+        handle.write(f"# VDD current flows into the block and VSS current out of it; {span.sum()} times every "
+                     f"{float(np.median(np.diff(drop.time))) * 1000:.0f} ps\n")
+        writer = csv.writer(handle)
+        writer.writerow(["net", "x_um", "y_um", "time_ns", "current_ma"])
+        for column, (net, (x, y)) in enumerate(zip(nets, places)):
+            for when, value in zip(drop.time[span] - period, drop.feed[span, column]):
+                writer.writerow([net, f"{x:.2f}", f"{y:.2f}", f"{round(when, 4) + 0.0:.4f}",
+                                 f"{round(value * 1000, 4) + 0.0:.4f}"])
+    total = drop.feed[span][:, np.array([net == "VDD" for net in nets])].sum(axis=1)
+    charge = np.trapezoid(total, drop.time[span]) * 1e-9 * 1e12
+    print(f"{args.out}: {len(nets)} feed points over {span.sum()} times; VDD peak {total.max() * 1000:.1f} mA, "
+          f"{charge:.1f} pC over the cycle")
+    return 0
+
+
+# HAND CHECK
+def hand(args):
+    # The deck's elements and the solved drop against a table worked by hand.
+    expected = {"R": {}, "C": {}, "drop": {}}
+    for number, line in enumerate(need_file(args.expected, "hand table").read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] in ("R", "C") and len(words) == 4:
+            expected[words[0]][frozenset(words[1:3])] = float(words[3])
+        elif words[0] == "drop" and len(words) == 5:
+            expected["drop"][words[1]] = [float(word) for word in words[2:]]
+        else:
+            raise Failure(f"{args.expected}:{number}: unparsed line {line!r}")
+    found = {"R": {}, "C": {}}
+    for line in need_file(args.deck, "grid deck").read_text().splitlines():
+        words = line.split()
+        if words and words[0][0] in "RC" and len(words) == 4:
+            key = frozenset(words[1:3])
+            found[words[0][0]][key] = found[words[0][0]].get(key, 0.0) + float(words[3])
+    misses = []
+    for kind in ("R", "C"):
+        for key in set(expected[kind]) | set(found[kind]):
+            want, have = expected[kind].get(key), found[kind].get(key)
+            if want is None or have is None or abs(have - want) > args.tolerance * abs(want):
+                misses.append(f"{kind} {' '.join(sorted(key))}: deck {have}, hand {want}")
+    rows = {}
+    with open(need_file(args.csv, "drop file")) as handle:
+        for row in csv.DictReader(handle):
+            rows[row["instance"]] = [float(row[key]) for key in ("vdd_drop_mv", "vss_rise_mv", "total_mv")]
+    for name, want in expected["drop"].items():
+        have = rows.get(name)
+        if have is None or any(abs(a - b) > args.tolerance * abs(b) for a, b in zip(have, want)):
+            misses.append(f"drop of {name}: deck {have}, hand {want}")
+    for line in misses:
+        print(line)
+    print(f"{len(expected['R'])} resistors, {len(expected['C'])} capacitors and {len(expected['drop'])} drops against "
+          f"the hand table, within {args.tolerance * 100:g}%: {len(misses)} differ")
+    print("HAND PASS" if not misses else "HAND FAIL")
+    return 0 if not misses else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Supply drop from the grid deck's transient")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    simulate = commands.add_parser("run")
+    simulate.add_argument("--deck", required=True)
+    simulate.add_argument("--log", required=True)
+
+    report = commands.add_parser("ideal")
+    report.add_argument("--deck", required=True)
+    report.add_argument("--raw", required=True)
+    report.add_argument("--map", required=True)
+    report.add_argument("--summary", required=True)
+    report.add_argument("--log", required=True)
+    report.add_argument("--run", action="store_true")
+    report.add_argument("--vdd", type=float, default=1.2)
+    report.add_argument("--csv", required=True)
+    report.add_argument("--picture", required=True)
+    report.add_argument("--out", required=True)
+
+    top = commands.add_parser("sweep")
+    top.add_argument("--raw", required=True)
+    top.add_argument("--map", required=True)
+    top.add_argument("--vdd", type=float, default=1.2)
+    top.add_argument("--chip-capacitance", type=float, required=True)
+    top.add_argument("--summary", required=True)
+    top.add_argument("--time-constant", type=float, default=0.5, help="L over R, ns")
+    top.add_argument("--cycles", type=int, default=24)
+    top.add_argument("--start", type=float, default=10.0, help="first resistance tried, ohm")
+    top.add_argument("--resolution", type=float, default=0.01)
+    top.add_argument("--work", required=True)
+    top.add_argument("--out", required=True)
+
+    handoff = commands.add_parser("profile")
+    handoff.add_argument("--raw", required=True)
+    handoff.add_argument("--map", required=True)
+    handoff.add_argument("--vdd", type=float, default=1.2)
+    handoff.add_argument("--out", required=True)
+
+    whole = commands.add_parser("confirm")
+    whole.add_argument("--deck", required=True)
+    whole.add_argument("--raw", required=True)
+    whole.add_argument("--map", required=True)
+    whole.add_argument("--log", required=True)
+    whole.add_argument("--run", action="store_true")
+    whole.add_argument("--title", required=True)
+    whole.add_argument("--vdd", type=float, default=1.2)
+    whole.add_argument("--out", required=True)
+
+    check = commands.add_parser("hand")
+    check.add_argument("--expected", required=True)
+    check.add_argument("--deck", required=True)
+    check.add_argument("--csv", required=True)
+    check.add_argument("--tolerance", type=float, default=0.001)
+
+    args = parser.parse_args()
+    try:
+        return {"run": solve, "ideal": ideal, "sweep": sweep, "confirm": confirm, "profile": profile,
+                "hand": hand}[args.command](args)
+    except Failure as error:
+        print(f"error: {error}")
+        print("DROP FAIL")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
