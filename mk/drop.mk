@@ -17,9 +17,14 @@ DROP_RAIL_STEP := 25
 # typical extraction rules (libs.tech/parasitics/itf/sg13g2_typ.itf) to take theirs instead.
 DROP_EXTRACTION ?=
 
-# The chip's decap beside the block: the worst cycle's charge (667.3 pC) over the top level's 48 mV share
-# asks for 13.9 nF at the boundary, of which the block holds 2.37 nF. L of the top level is R x 0.5 ns.
-DROP_CHIP_NF := 11.5
+# Glitch shares of the worst window, which raise each instance's charge by its groups' share
+DROP_GLITCH ?= $(GLITCH_DIR)/glitch_share.tsv
+
+# The top level's requirement is swept for each chip decap beside the block. The worst cycle's charge over
+# the top level's 48 mV asks for 13.9 nF at the boundary, of which the block holds 2.37 nF, hence the 11.5 nF
+# that the whole deck takes behind the boundary (drop-confirm). L of the top level is R x 0.5 ns.
+DROP_CHIP_NF := 0 2.5 5 11.5
+DROP_CONFIRM_NF := 11.5
 DROP_TOP_NS := 0.5
 DROP_TOP_CYCLES := 24
 
@@ -37,6 +42,8 @@ drop_grid = $(DROP_DECK) grid --def $(1) --tech-lef $(2) $(addprefix --lef ,$(DR
     --currents $(4) --decap sg13g2_decap_8=$(call drop_decap,8) --decap sg13g2_decap_4=$(call drop_decap,4) \
     --rail-step $(DROP_RAIL_STEP) $(if $(DROP_EXTRACTION),--extraction $(DROP_EXTRACTION))
 drop_run = $(DROP_DECK) case --grid $(1)/grid.sp --currents $(1)/$(2) --map $(1)/grid_map.npz
+drop_glitch = test -s $(1) || (echo "drop: glitch-share file $(1) is missing, run make glitch first"; \
+    echo "DROP FAIL"; false)
 
 .PHONY: drop drop-bad drop-profile drop-hand drop-confirm
 
@@ -61,43 +68,55 @@ $(DROP_DIR)/charge.npz: scripts/drop_currents.py
 	    > $(DROP_DIR)/charge.log 2>&1 || (tail -5 $(DROP_DIR)/charge.log; false)
 	@cat $(DROP_DIR)/charge.log
 
-$(DROP_DIR)/currents.npz: $(DROP_DIR)/charge.npz $(DROP_DIR)/timing.txt
-	$(DROP_CURRENTS) shape --charge $< --timing $(DROP_DIR)/timing.txt --netlist $(POWER_NETLIST) \
-	    $(addprefix --liberty ,$(POWER_LIBS)) --out $@ | tee $(DROP_DIR)/shape.log
+# The glitch file is no make prerequisite, so that its absence fails here with its name and not as a
+# missing rule.
+$(DROP_DIR)/currents.npz: $(DROP_DIR)/charge.npz $(DROP_DIR)/timing.txt $(wildcard $(DROP_GLITCH))
+	@$(call drop_glitch,$(DROP_GLITCH))
+	$(DROP_CURRENTS) shape --charge $< --timing $(DROP_DIR)/timing.txt --glitch $(DROP_GLITCH) \
+	    --netlist $(POWER_NETLIST) $(addprefix --liberty ,$(POWER_LIBS)) --out $@ | tee $(DROP_DIR)/shape.log
 
 $(DROP_DIR)/decap/decap.log: scripts/decap_capacitance.sh
 	scripts/decap_capacitance.sh $(DROP_DIR)/decap
 
 # DECK AND IDEAL SOURCES
-# The worst window's mean cycle, then the worst cycle
+# Two decks of two cycles each, solved side by side: the worst window's mean cycle and then the cycle before
+# the worst (lead), and that cycle again and then the worst cycle (ideal). Three cycles in one deck would take
+# the solver half as long again.
+drop_plans = --plan mean,previous:$(1)/currents_lead.sp --plan previous,worst:$(1)/currents_ideal.sp
+drop_cases = $(call drop_run,$(1),currents_lead.sp) --title "$(2), the mean cycle and the cycle before the worst" \
+	    --cycles 2 --skip 0 --raw $(1)/$(3)_lead.raw --out $(1)/$(3)_lead.sp && \
+	$(call drop_run,$(1),currents_ideal.sp) --title "$(2), the cycle before the worst and the worst" \
+	    --cycles 2 --skip 0 --raw $(1)/$(3).raw --out $(1)/$(3).sp
+drop_ideal = $(DROP_REPORT) ideal --deck $(1)/$(2).sp --raw $(1)/$(2).raw --log $(1)/$(2).log \
+    --lead-deck $(1)/$(2)_lead.sp --lead-raw $(1)/$(2)_lead.raw --lead-log $(1)/$(2)_lead.log \
+    --map $(1)/grid_map.npz --summary $(1)/grid.json --csv $(1)/instance_drop.csv --picture $(1)/drop_map.png
+
 $(DROP_DIR)/grid.sp: $(DROP_DIR)/currents.npz $(DROP_DIR)/decap/decap.log $(DROP_SOURCES) scripts/grid_deck.py
-	$(call drop_grid,$(DROP_DEF),$(TECH_LEF),$(DROP_SOURCES),$<) --plan 2:1:$(DROP_DIR)/currents_ideal.sp \
+	$(call drop_grid,$(DROP_DEF),$(TECH_LEF),$(DROP_SOURCES),$<) $(call drop_plans,$(DROP_DIR)) \
 	    --out $@ --map $(DROP_DIR)/grid_map.npz | tee $(DROP_DIR)/grid.log
 	@grep -q "^deck " $(DROP_DIR)/grid.log
 
 $(DROP_DIR)/ideal.sp: $(DROP_DIR)/grid.sp
-	$(call drop_run,$(DROP_DIR),currents_ideal.sp) --title "ideal sources at the feed points" --cycles 2 --skip 0 \
-	    --raw $(DROP_DIR)/ideal.raw --out $@
+	$(call drop_cases,$(DROP_DIR),ideal sources at the feed points,ideal)
 
 $(DROP_DIR)/ideal.raw: $(DROP_DIR)/ideal.sp
-	$(DROP_REPORT) run --deck $< --log $(DROP_DIR)/ideal.log
+	$(DROP_REPORT) run --deck $< --log $(DROP_DIR)/ideal.log --deck $(DROP_DIR)/ideal_lead.sp \
+	    --log $(DROP_DIR)/ideal_lead.log
 
 $(DROP_DIR)/drop.txt: $(DROP_DIR)/ideal.raw scripts/drop_report.py
-	$(DROP_REPORT) ideal --deck $(DROP_DIR)/ideal.sp --raw $< --map $(DROP_DIR)/grid_map.npz \
-	    --summary $(DROP_DIR)/grid.json --log $(DROP_DIR)/ideal.log --csv $(DROP_DIR)/instance_drop.csv \
-	    --picture $(DROP_DIR)/drop_map.png --out $@.tmp > $(DROP_DIR)/drop.log 2>&1 \
-	    || (tail -5 $(DROP_DIR)/drop.log; false)
+	$(call drop_ideal,$(DROP_DIR),ideal) --out $@.tmp > $(DROP_DIR)/drop.log 2>&1 || (tail -5 $(DROP_DIR)/drop.log; false)
 	@mv $@.tmp $@
 
 runs/drop_map.png: $(DROP_DIR)/drop.txt
 	cp $(DROP_DIR)/drop_map.png $@
 
 # TOP-LEVEL IMPEDANCE
-# Swept on the block's boundary: the ideal run's feed current beside the block's capacitance
+# Swept on the block's boundary: the ideal runs' feed current beside the block's capacitance
 $(DROP_DIR)/sweep.txt: $(DROP_DIR)/drop.txt
-	$(DROP_REPORT) sweep --raw $(DROP_DIR)/ideal.raw --map $(DROP_DIR)/grid_map.npz --summary $(DROP_DIR)/grid.json \
-	    --chip-capacitance $(DROP_CHIP_NF)e-9 --time-constant $(DROP_TOP_NS) --cycles $(DROP_TOP_CYCLES) \
-	    --work $(DROP_DIR)/top --out $@.tmp > $(DROP_DIR)/sweep.log 2>&1 || (tail -5 $(DROP_DIR)/sweep.log; false)
+	$(DROP_REPORT) sweep --raw $(DROP_DIR)/ideal.raw --lead-raw $(DROP_DIR)/ideal_lead.raw \
+	    --map $(DROP_DIR)/grid_map.npz --summary $(DROP_DIR)/grid.json --chip-nf $(DROP_CHIP_NF) \
+	    --time-constant $(DROP_TOP_NS) --cycles $(DROP_TOP_CYCLES) --work $(DROP_DIR)/top --out $@.tmp \
+	    > $(DROP_DIR)/sweep.log 2>&1 || (tail -5 $(DROP_DIR)/sweep.log; false)
 	@mv $@.tmp $@
 
 # Only the verdict line passes, so that a run that stops early fails too.
@@ -113,21 +132,22 @@ drop: $(DROP_DIR)/drop.txt $(DROP_DIR)/sweep.txt runs/drop_map.png
 # The whole deck behind the impedance that the sweep found, as a check on its boundary model. Its five
 # cycles take about 20 minutes, so it stays out of make drop.
 DROP_CONFIRM := $(DROP_DIR)/confirm
-drop_found = $$(python3 -c 'import json; print(json.load(open("$(DROP_DIR)/sweep.json"))["resistance"])')
+drop_found = $$(python3 -c 'import json; print(json.load(open("$(DROP_DIR)/sweep.json"))["by_chip_nf"]["$(DROP_CONFIRM_NF)"]["resistance"])')
 drop-confirm: $(DROP_DIR)/sweep.txt
 	@mkdir -p $(DROP_CONFIRM)
 	$(call drop_grid,$(DROP_DEF),$(TECH_LEF),$(DROP_SOURCES),$(DROP_DIR)/currents.npz) \
-	    --plan 5:3:$(DROP_CONFIRM)/currents.sp --out $(DROP_CONFIRM)/grid.sp --map $(DROP_CONFIRM)/grid_map.npz
+	    --plan mean,mean,previous,worst,mean:$(DROP_CONFIRM)/currents.sp --out $(DROP_CONFIRM)/grid.sp \
+	    --map $(DROP_CONFIRM)/grid_map.npz
 	$(call drop_run,$(DROP_CONFIRM),currents.sp) --title "the top level at the sweep's impedance" \
-	    --resistance $(drop_found) --time-constant $(DROP_TOP_NS) --capacitance $(DROP_CHIP_NF)e-9 --cycles 5 \
+	    --resistance $(drop_found) --time-constant $(DROP_TOP_NS) --capacitance $(DROP_CONFIRM_NF)e-9 --cycles 5 \
 	    --skip 2 --raw $(DROP_CONFIRM)/top.raw --out $(DROP_CONFIRM)/top.sp
 	$(DROP_REPORT) confirm --run --deck $(DROP_CONFIRM)/top.sp --raw $(DROP_CONFIRM)/top.raw \
 	    --map $(DROP_CONFIRM)/grid_map.npz --log $(DROP_CONFIRM)/top.log --out $(DROP_CONFIRM)/confirm.txt \
-	    --title "$(drop_found) ohm and R x $(DROP_TOP_NS) ns a feed point, $(DROP_CHIP_NF) nF beside the block"
-	@grep "^the worst cycle reaches" $(DROP_DIR)/sweep.txt
+	    --title "$(drop_found) ohm and R x $(DROP_TOP_NS) ns a feed point, $(DROP_CONFIRM_NF) nF beside the block"
+	@grep "^ *$(DROP_CONFIRM_NF) " $(DROP_DIR)/sweep.txt
 
 # HAND-OFF
-$(DROP_DIR)/feed_current.csv: $(DROP_DIR)/drop.txt
+$(DROP_DIR)/feed_current.csv: $(DROP_DIR)/drop.txt scripts/drop_report.py
 	$(DROP_REPORT) profile --raw $(DROP_DIR)/ideal.raw --map $(DROP_DIR)/grid_map.npz --out $@
 
 drop-profile: $(DROP_DIR)/feed_current.csv
@@ -140,22 +160,22 @@ drop-hand: $(DROP_DIR)/decap/decap.log scripts/grid_deck.py scripts/drop_report.
 	$(DROP_CURRENTS) table --table $(DROP_CASES)/hand_currents.tsv --period $(POWER_PERIOD) \
 	    --out $(DROP_HAND)/currents.npz
 	$(call drop_grid,$(DROP_CASES)/hand.def,$(TECH_LEF),$(DROP_CASES)/hand.toml,$(DROP_HAND)/currents.npz) \
-	    --rail-step 25 --plan 2:1:$(DROP_HAND)/currents.sp --out $(DROP_HAND)/grid.sp --map $(DROP_HAND)/grid_map.npz
-	$(call drop_run,$(DROP_HAND),currents.sp) --title "case worked by hand" --cycles 2 --skip 0 \
-	    --raw $(DROP_HAND)/hand.raw --out $(DROP_HAND)/hand.sp
-	$(DROP_REPORT) ideal --run --deck $(DROP_HAND)/hand.sp --raw $(DROP_HAND)/hand.raw --map $(DROP_HAND)/grid_map.npz \
-	    --summary $(DROP_HAND)/grid.json --log $(DROP_HAND)/hand.log --csv $(DROP_HAND)/instance_drop.csv \
-	    --picture $(DROP_HAND)/drop_map.png --out $(DROP_HAND)/drop.txt > $(DROP_HAND)/drop.log 2>&1 || true
+	    --rail-step 25 $(call drop_plans,$(DROP_HAND)) --out $(DROP_HAND)/grid.sp --map $(DROP_HAND)/grid_map.npz
+	$(call drop_cases,$(DROP_HAND),case worked by hand,hand)
+	$(call drop_ideal,$(DROP_HAND),hand) --run --out $(DROP_HAND)/drop.txt > $(DROP_HAND)/drop.log 2>&1 || true
 	$(DROP_REPORT) hand --expected $(DROP_CASES)/hand.txt --deck $(DROP_HAND)/grid.sp \
 	    --csv $(DROP_HAND)/instance_drop.csv
 
-# Bad inputs: a rail cut off from every feed point, a technology LEF without Metal1's sheet resistance, and
-# a hand table with one figure wrong. The hand case's own 42.6 mV must also fail the block's share.
+# Bad inputs: a rail cut off from every feed point, a technology LEF without Metal1's sheet resistance, a
+# hand table with one figure wrong, and a glitch-share file that is missing or whose lanes' share in the worst
+# window no longer matches its energies. The hand case's own 42.6 mV must also fail the block's share.
 DROP_BAD := $(DROP_DIR)/bad
+drop_shape_bad = $(DROP_CURRENTS) shape --charge $(DROP_DIR)/charge.npz --timing $(DROP_DIR)/timing.txt \
+    --glitch $(1) --netlist $(POWER_NETLIST) $(addprefix --liberty ,$(POWER_LIBS)) --out $(DROP_BAD)/currents.npz
 drop-bad: drop-hand
 	@mkdir -p $(DROP_BAD)
 	$(call drop_grid,$(DROP_CASES)/cut.def,$(TECH_LEF),$(DROP_CASES)/hand.toml,$(DROP_HAND)/currents.npz) \
-	    --plan 2:1:$(DROP_BAD)/cut_currents.sp --out $(DROP_BAD)/cut.sp --map $(DROP_BAD)/cut_map.npz \
+	    --plan previous,worst:$(DROP_BAD)/cut_currents.sp --out $(DROP_BAD)/cut.sp --map $(DROP_BAD)/cut_map.npz \
 	    > $(DROP_BAD)/cut.log || true
 	cat $(DROP_BAD)/cut.log
 	@grep -q "^error: [0-9]* grid nodes reach no feed point, such as VDD on Metal1 at" $(DROP_BAD)/cut.log
@@ -163,7 +183,7 @@ drop-bad: drop-hand
 	@test ! -e $(DROP_BAD)/cut.sp
 	sed '/^LAYER Metal1$$/,/^END Metal1$$/{/RESISTANCE RPERSQ/d}' $(TECH_LEF) > $(DROP_BAD)/no_metal1.lef
 	$(call drop_grid,$(DROP_CASES)/hand.def,$(DROP_BAD)/no_metal1.lef,$(DROP_CASES)/hand.toml,$(DROP_HAND)/currents.npz) \
-	    --plan 2:1:$(DROP_BAD)/lef_currents.sp --out $(DROP_BAD)/lef.sp --map $(DROP_BAD)/lef_map.npz \
+	    --plan previous,worst:$(DROP_BAD)/lef_currents.sp --out $(DROP_BAD)/lef.sp --map $(DROP_BAD)/lef_map.npz \
 	    > $(DROP_BAD)/lef.log || true
 	cat $(DROP_BAD)/lef.log
 	@grep -q "^error: layer Metal1 has no sheet resistance (RESISTANCE RPERSQ)" $(DROP_BAD)/lef.log
@@ -176,4 +196,19 @@ drop-bad: drop-hand
 	@grep -q "^HAND FAIL" $(DROP_BAD)/hand.log
 	tail -n 1 $(DROP_HAND)/drop.txt
 	@tail -n 1 $(DROP_HAND)/drop.txt | grep -q "^DROP FAIL: worst instance 42.63 mV"
+	$(call drop_glitch,$(DROP_BAD)/none.tsv) > $(DROP_BAD)/glitch_missing.log 2>&1 || true
+	$(call drop_shape_bad,$(DROP_BAD)/none.tsv) >> $(DROP_BAD)/glitch_missing.log 2>&1 || true
+	cat $(DROP_BAD)/glitch_missing.log
+	@grep -q "^drop: glitch-share file $(DROP_BAD)/none.tsv is missing, run make glitch first" \
+	    $(DROP_BAD)/glitch_missing.log
+	@grep -q "^error: $(DROP_BAD)/none.tsv: missing or empty glitch-share file" $(DROP_BAD)/glitch_missing.log
+	@test $$(grep -c "^DROP FAIL" $(DROP_BAD)/glitch_missing.log) -eq 2
+	awk 'BEGIN {FS = OFS = "\t"} $$1 == "worst" && $$2 == "lanes" {$$5 = sprintf("%.3f", $$5 / 10)} 1' $(DROP_GLITCH) \
+	    > $(DROP_BAD)/glitch_lanes.tsv
+	$(call drop_shape_bad,$(DROP_BAD)/glitch_lanes.tsv) > $(DROP_BAD)/glitch_lanes.log 2>&1 || true
+	cat $(DROP_BAD)/glitch_lanes.log
+	@grep -q "^error: $(DROP_BAD)/glitch_lanes.tsv: window worst, lanes: share [0-9.-]*% where its energies give [0-9.-]*%" \
+	    $(DROP_BAD)/glitch_lanes.log
+	@grep -q "^DROP FAIL" $(DROP_BAD)/glitch_lanes.log
+	@test ! -e $(DROP_BAD)/currents.npz
 	@echo "drop-bad: every bad input fails, as expected"

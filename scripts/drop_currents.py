@@ -14,6 +14,9 @@ from window_charge import Failure  # noqa: E402
 TOLERANCE = 0.001                 # per-instance sums against the charge tool's window and cycle
 QUIET_SHARE = 0.5                 # share of a quiet node's capacitance that couples the rails
 MIN_WIDTH_NS = 0.02               # narrowest current pulse
+GLITCH_WINDOWS = ("worst", "mean_busy")
+GLITCH_PJ = 2e-4                  # rounding of the glitch-share file's energies
+GLITCH_RELATIVE = 1e-4
 
 
 # CHARGE OF THE WORST WINDOW AND CYCLE
@@ -32,6 +35,9 @@ def worst_cycle(args):
     cycle = int(fine.sum(axis=1).argmax())
     if len(fine) != cycles_of[window] or int(figures["fine_bounds"][0]) != bounds[window]:
         raise Failure(f"{args.power}: its cycles are not those of window {window}")
+    if cycle == 0:
+        raise Failure(f"the worst cycle opens window {window}, so the cycle before it lies in a window that the "
+                      f"charge tool did not cut into cycles")
 
     netlist, directions, sequential, voltage, nets = charge.load_netlist(args)
     if nets != meta["nets"]:
@@ -67,31 +73,78 @@ def worst_cycle(args):
         "sources": {"window": tuple(np.asarray(arrays[f"coarse_{kind}"][window])[None, :]
                                     for kind in ("toggles", "high", "unknown")),
                     "cycle": (cycles.toggles[cycle][None, :], cycles.high[cycle][None, :],
-                              cycles.unknown[cycle][None, :])}})
-    _, sums = charge.run_timer([("window", 0, span), ("cycle", 0, period_ps)], args.jobs)
+                              cycles.unknown[cycle][None, :]),
+                    "previous": (cycles.toggles[cycle - 1][None, :], cycles.high[cycle - 1][None, :],
+                                 cycles.unknown[cycle - 1][None, :])}})
+    _, sums = charge.run_timer([("window", 0, span), ("cycle", 0, period_ps), ("previous", 0, period_ps)],
+                               args.jobs)
     edges = np.asarray(arrays["cycles_memory"])
     window_energy, cycle_energy = sums["window"].copy(), sums["cycle"].copy()
+    previous_energy = sums["previous"].copy()
     for number, (name, _) in enumerate(meta["memories"]):
         window_energy[rows[name]] += edges[first_cycle:first_cycle + cycles_of[window], number].sum()
         cycle_energy[rows[name]] += edges[first_cycle + cycle, number]
+        previous_energy[rows[name]] += edges[first_cycle + cycle - 1, number]
 
-    # The sums must give the charge tool's own figures for the window and the cycle.
+    # The sums must give the charge tool's own figures for the window and the cycles.
     for what, found, expected in (("window", window_energy.sum(), figures["coarse"][window].sum()),
-                                  ("cycle", cycle_energy.sum(), fine[cycle].sum())):
+                                  ("cycle", cycle_energy.sum(), fine[cycle].sum()),
+                                  ("previous cycle", previous_energy.sum(), fine[cycle - 1].sum())):
         if abs(found - expected) > TOLERANCE * expected:
             raise Failure(f"the instances of the worst {what} sum to {found:.6g} J, the charge tool's {what} to "
                           f"{expected:.6g} J")
 
     np.savez(args.out, names=np.array(names), window_energy=window_energy, cycle_energy=cycle_energy,
-             window_cycles=int(cycles_of[window]), nets=np.array(nets),
+             previous_energy=previous_energy, window_cycles=int(cycles_of[window]), nets=np.array(nets),
              window_toggles=np.asarray(arrays["coarse_toggles"][window]), cycle_toggles=cycles.toggles[cycle],
+             previous_toggles=cycles.toggles[cycle - 1],
              window=window, cycle=first_cycle + cycle, cycle_in_window=cycle,
              cycle_start_ps=int(fine_bounds[cycle]), voltage=voltage, period_ps=period_ps)
     scale = 1e12 / voltage
     print(f"worst window {window}: {window_energy.sum() / cycles_of[window] * scale:.2f} pC a cycle; worst cycle "
           f"{first_cycle + cycle} of the slot (cycle {cycle} of the window, from {fine_bounds[cycle] / 1000:.3f} ns): "
-          f"{cycle_energy.sum() * scale:.2f} pC; {len(names)} instances")
+          f"{cycle_energy.sum() * scale:.2f} pC; the cycle before {previous_energy.sum() * scale:.2f} pC; "
+          f"{len(names)} instances")
     return 0
+
+
+# GLITCH SHARES
+def read_glitch(path):
+    # The glitch-share file in full: both windows, every group and the total, each share agreeing with its
+    # energies, since a share typed or cut wrongly would scale the currents without a trace.
+    rows = [line.split("\t") for line in charge.need_file(path, "glitch-share file").read_text().splitlines()]
+    if rows[0] != ["window", "group", "zero_delay_pj", "timed_pj", "share_percent"]:
+        raise Failure(f"{path}: no glitch-share header, found {rows[0]}")
+    table = {}
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != 5:
+            raise Failure(f"{path}:{number}: {len(row)} fields, not 5")
+        window, group = row[:2]
+        if window not in GLITCH_WINDOWS or group not in charge.GROUPS + ("total",):
+            raise Failure(f"{path}:{number}: unknown window or group {window!r}, {group!r}")
+        if (window, group) in table:
+            raise Failure(f"{path}:{number}: window {window}, {group} given twice")
+        try:
+            zero, timed, share = (float(value) for value in row[2:])
+        except ValueError:
+            raise Failure(f"{path}:{number}: unparsed figures {row[2:]}") from None
+        if zero < 0 or timed < 0:
+            raise Failure(f"{path}:{number}: negative energy")
+        if abs(timed - zero * (1 + share / 100)) > GLITCH_PJ + GLITCH_RELATIVE * timed:
+            expected = 100 * (timed / zero - 1) if zero > 0 else float("nan")
+            raise Failure(f"{path}: window {window}, {group}: share {share:.3f}% where its energies give "
+                          f"{expected:.3f}%")
+        table[window, group] = (zero, timed, share / 100)
+    for window in GLITCH_WINDOWS:
+        missing = [group for group in charge.GROUPS + ("total",) if (window, group) not in table]
+        if missing:
+            raise Failure(f"{path}: window {window} has no row for {', '.join(missing)}")
+        for column, what in ((0, "zero-delay"), (1, "timed")):
+            parts = sum(table[window, group][column] for group in charge.GROUPS)
+            if abs(parts - table[window, "total"][column]) > GLITCH_PJ * len(charge.GROUPS):
+                raise Failure(f"{path}: window {window}: the groups' {what} energies sum to {parts:.4f} pJ, "
+                              f"the total is {table[window, 'total'][column]:.4f} pJ")
+    return {group: table["worst", group][2] for group in charge.GROUPS}
 
 
 # SWITCHING WINDOWS
@@ -130,18 +183,20 @@ def pulses_of(clock, pins, period):
 
 
 def shape(args):
+    glitch = read_glitch(args.glitch)
     figures = np.load(charge.need_file(args.charge, "charge file"))
     names = [str(name) for name in figures["names"]]
     clocks, outputs = read_timing(args.timing)
     period = float(figures["period_ps"]) / 1000
     voltage = float(figures["voltage"])
-    netlist, directions, _, _, nets = charge.load_netlist(args)
+    netlist, directions, sequential, _, nets = charge.load_netlist(args)
     if list(nets) != [str(net) for net in figures["nets"]]:
         raise Failure(f"{args.charge}: made on another netlist")
     index = {name: number for number, name in enumerate(nets)}
     cycles = int(figures["window_cycles"])
     window_busy = np.minimum(1.0, figures["window_toggles"] / cycles)
     cycle_busy = (figures["cycle_toggles"] > 0).astype(float)
+    previous_busy = (figures["previous_toggles"] > 0).astype(float)
 
     missing = [name for name in names if name not in clocks and name not in outputs]
     if len(missing) > args.untimed_limit * len(names):
@@ -149,7 +204,7 @@ def shape(args):
 
     count = len(names)
     starts, ends, ramps, shares = (np.zeros((count, 2)) for _ in range(4))
-    quiet_window, quiet_cycle = np.zeros(count), np.zeros(count)
+    quiet_window, quiet_cycle, quiet_previous = np.zeros(count), np.zeros(count), np.zeros(count)
     timed = np.zeros(count, bool)
     for row, name in enumerate(names):
         pins = outputs.get(name, [])
@@ -164,21 +219,38 @@ def shape(args):
             if net in index:
                 quiet_window[row] += QUIET_SHARE * load * (1.0 - window_busy[index[net]])
                 quiet_cycle[row] += QUIET_SHARE * load * (1.0 - cycle_busy[index[net]])
+                quiet_previous[row] += QUIET_SHARE * load * (1.0 - previous_busy[index[net]])
 
-    charge_window = figures["window_energy"] / cycles / voltage
-    charge_cycle = figures["cycle_energy"] / voltage
+    # Glitch shares of the worst window by group, weighted by each instance's own group shares
+    groups, _, _, unattributed = charge.attribute(netlist, directions, sequential)
+    if unattributed:
+        raise Failure(f"{len(unattributed)} instances in no group, such as {unattributed[0]}")
+    raised = np.array([1.0 + sum(part * glitch[group] for group, part in groups[name].items()) for name in names])
+
+    bare = {"window": figures["window_energy"] / cycles / voltage, "cycle": figures["cycle_energy"] / voltage,
+            "previous": figures["previous_energy"] / voltage}
+    charge_window, charge_cycle, charge_previous = (bare[kind] * raised for kind in ("window", "cycle", "previous"))
     np.savez(args.out, names=np.array(names), charge_window=charge_window, charge_cycle=charge_cycle,
-             starts=starts, ends=ends, ramps=ramps, shares=shares, quiet_window=quiet_window,
-             quiet_cycle=quiet_cycle, period_ns=period, voltage=voltage, window=int(figures["window"]),
-             cycle=int(figures["cycle"]), cycle_start_ps=int(figures["cycle_start_ps"]))
+             charge_previous=charge_previous, starts=starts, ends=ends, ramps=ramps, shares=shares,
+             quiet_window=quiet_window, quiet_cycle=quiet_cycle, quiet_previous=quiet_previous, period_ns=period,
+             voltage=voltage, window=int(figures["window"]), cycle=int(figures["cycle"]),
+             cycle_start_ps=int(figures["cycle_start_ps"]),
+             zero_delay_pc=np.array([bare[kind].sum() * 1e12 for kind in ("window", "previous", "cycle")]),
+             glitch_file=str(args.glitch))
     untimed = charge_cycle[~timed].sum() * 1e12
     late = ends[timed].max()
     print(f"{count} instances, {int(timed.sum())} with a switching window from the timer, the latest ending "
           f"{late:.3f} ns after the clock edge; the others take the whole cycle and {untimed:.2f} pC of the worst cycle")
-    print(f"charge a cycle: worst window {charge_window.sum() * 1e12:.2f} pC, worst cycle "
-          f"{charge_cycle.sum() * 1e12:.2f} pC")
+    print(f"glitch shares of the worst window from {args.glitch}: " +
+          ", ".join(f"{group} {100 * glitch[group]:+.1f}%" for group in charge.GROUPS))
+    for title, before, after in (("worst window, a cycle", bare["window"], charge_window),
+                                 ("cycle before the worst", bare["previous"], charge_previous),
+                                 ("worst cycle", bare["cycle"], charge_cycle)):
+        print(f"charge of the {title}: {before.sum() * 1e12:.2f} pC at zero delay, {after.sum() * 1e12:.2f} pC "
+              f"with glitches ({100 * (after.sum() / before.sum() - 1):+.1f}%)")
     print(f"quiet nodes (half of the capacitance that holds its level): worst window "
-          f"{quiet_window.sum() * 1e12:.1f} pF, worst cycle {quiet_cycle.sum() * 1e12:.1f} pF")
+          f"{quiet_window.sum() * 1e12:.1f} pF, worst cycle {quiet_cycle.sum() * 1e12:.1f} pF, the cycle before "
+          f"{quiet_previous.sum() * 1e12:.1f} pF")
     return 0
 
 
@@ -199,8 +271,10 @@ def table(args):
         array[:, 0] = [row[column] for row in rows]
     shares[:, 0] = 1.0
     np.savez(args.out, names=np.array([row[0] for row in rows]), charge_window=charges, charge_cycle=charges,
-             starts=starts, ends=ends, ramps=ramps, shares=shares, quiet_window=np.zeros(count),
-             quiet_cycle=np.zeros(count), period_ns=args.period, voltage=1.2, window=0, cycle=0, cycle_start_ps=0)
+             charge_previous=charges, starts=starts, ends=ends, ramps=ramps, shares=shares,
+             quiet_window=np.zeros(count), quiet_cycle=np.zeros(count), quiet_previous=np.zeros(count),
+             period_ns=args.period, voltage=1.2, window=0, cycle=0, cycle_start_ps=0,
+             zero_delay_pc=np.full(3, charges.sum() * 1e12), glitch_file="none")
     print(f"{count} instances from {args.table}")
     return 0
 
@@ -227,6 +301,7 @@ def main():
     window = commands.add_parser("shape")
     window.add_argument("--charge", required=True)
     window.add_argument("--timing", required=True)
+    window.add_argument("--glitch", required=True, help="glitch-share file, whose worst window raises the charge")
     window.add_argument("--netlist", required=True)
     window.add_argument("--liberty", action="append", required=True)
     window.add_argument("--untimed-limit", type=float, default=0.2)

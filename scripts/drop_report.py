@@ -6,6 +6,7 @@ import re
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import numpy as np
@@ -26,6 +27,15 @@ def need_file(path, what):
     if not Path(path).is_file() or Path(path).stat().st_size == 0:
         raise Failure(f"{path}: missing or empty {what}")
     return Path(path)
+
+
+def plan_of(grid_map, worst):
+    # The cycles of the deck that holds the worst cycle, or of the one that leads up to it.
+    for text in grid_map["plans"]:
+        kinds = str(text).split(",")
+        if ("worst" in kinds) == worst:
+            return kinds
+    raise Failure(f"the node map has no deck {'with' if worst else 'without'} the worst cycle")
 
 
 # NGSPICE OUTPUT
@@ -160,8 +170,12 @@ def picture(path, maps, scale_mv):
 
 
 def solve(args):
-    seconds = run_simulator(args.deck, args.log)
-    print(f"{args.deck} solved in {seconds:.0f} s")
+    if len(args.deck) != len(args.log):
+        raise Failure("one log a deck")
+    with ThreadPoolExecutor(max_workers=len(args.deck)) as pool:
+        seconds = list(pool.map(run_simulator, args.deck, args.log))
+    for deck, value in zip(args.deck, seconds):
+        print(f"{deck} solved in {value:.0f} s")
     return 0
 
 
@@ -175,27 +189,34 @@ def ideal(args):
     grid_map = np.load(need_file(args.map, "node map"))
     summary = json.loads(need_file(args.summary, "deck summary").read_text())
     period = float(grid_map["period_ns"])
-    cycles, worst_cycle = (int(value) for value in grid_map["plans"][0])
+    lead_kinds, kinds = plan_of(grid_map, False), plan_of(grid_map, True)
     if args.run:
-        run_simulator(args.deck, args.log)
-    seconds = solve_time(args.log)
+        with ThreadPoolExecutor(max_workers=2) as pool:
+            list(pool.map(run_simulator, (args.deck, args.lead_deck), (args.log, args.lead_log)))
+    seconds = [solve_time(log) for log in (args.lead_log, args.log)]
     drop = Drop(args.raw, grid_map, args.vdd)
+    lead = Drop(args.lead_raw, grid_map, args.vdd)
 
-    # The window's cycle before the worst one, and the worst cycle with what it leaves in the next
-    window = drop.worst(grid_map, (worst_cycle - 1) * period, worst_cycle * period)
-    cycle = drop.worst(grid_map, worst_cycle * period, cycles * period)
+    # The mean cycle and the cycle before the worst from the deck that leads up to it; the worst cycle, with
+    # what it leaves in the next, from the deck in which the cycle before it runs first.
+    mean, before, worst_cycle = lead_kinds.index("mean"), lead_kinds.index("previous"), kinds.index("worst")
+    if kinds[worst_cycle - 1:worst_cycle] != ["previous"]:
+        raise Failure(f"deck {','.join(kinds)}: the worst cycle does not follow the cycle before it")
+    window = lead.worst(grid_map, mean * period, (mean + 1) * period)
+    previous = lead.worst(grid_map, before * period, (before + 1) * period)
+    cycle = drop.worst(grid_map, worst_cycle * period, len(kinds) * period)
     scale = 1000.0
     with open(args.csv, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["instance", "x_um", "y_um", "vdd_drop_mv", "vss_rise_mv", "total_mv"])
+        writer.writerow(["instance", "x_um", "y_um", "vdd_drop_mv", "vss_rise_mv", "total_mv", "previous_mv"])
         for number in np.argsort(-cycle["total"], kind="stable"):
             writer.writerow([cycle["names"][number], f"{cycle['x'][number]:.2f}", f"{cycle['y'][number]:.2f}",
                              f"{cycle['vdd'][number] * scale:.3f}", f"{cycle['vss'][number] * scale:.3f}",
-                             f"{cycle['total'][number] * scale:.3f}"])
+                             f"{cycle['total'][number] * scale:.3f}", f"{previous['total'][number] * scale:.3f}"])
 
-    tile_window, tile_cycle = tiles(window), tiles(cycle)
-    picture(args.picture, [{key: value * scale for key, value in tile_window.items()},
-                           {key: value * scale for key, value in tile_cycle.items()}], SHARE_MV)
+    tile_cycle = tiles(cycle)
+    picture(args.picture, [{key: value * scale for key, value in tiles(rows).items()}
+                           for rows in (window, previous, cycle)], SHARE_MV)
 
     lines = [f"dynamic drop with ideal sources at the {summary['feeds']['VDD']} + {summary['feeds']['VSS']} "
              f"feed points, {args.vdd:.2f} V",
@@ -209,10 +230,17 @@ def ideal(args):
              + ", ".join(f"{layer} {value:g}" for layer, value in sorted(summary["cut"].items())),
              f"currents: worst window {summary['window']} ({summary['charge_window_pc']:.1f} pC a cycle), worst cycle "
              f"{summary['cycle']} of the slot from {summary['cycle_start_ns']:.3f} ns "
-             f"({summary['charge_cycle_pc']:.1f} pC)",
-             f"simulated {cycles} cycles of {period:.3f} ns, worst cycle as cycle {worst_cycle}"
-             + (f", solved in {seconds:.0f} s" if seconds is not None else ""), ""]
-    for title, rows in (("worst window, mean cycle repeated", window), ("worst cycle", cycle)):
+             f"({summary['charge_cycle_pc']:.1f} pC), the cycle before it ({summary['charge_previous_pc']:.1f} pC)",
+             f"glitch shares of the worst window ({summary['glitch_file']}) raise each instance's charge by its "
+             f"groups' share: worst cycle {summary['zero_delay_pc']['cycle']:.1f} to "
+             f"{summary['charge_cycle_pc']:.1f} pC, the cycle before {summary['zero_delay_pc']['previous']:.1f} to "
+             f"{summary['charge_previous_pc']:.1f} pC, worst window {summary['zero_delay_pc']['window']:.1f} to "
+             f"{summary['charge_window_pc']:.1f} pC a cycle",
+             f"simulated side by side: the mean cycle then the cycle before the worst, and the cycle before the worst "
+             f"then the worst, {period:.3f} ns each"
+             + (f", solved in {seconds[0]:.0f} and {seconds[1]:.0f} s" if None not in seconds else ""), ""]
+    for title, rows in (("worst window, mean cycle repeated", window), ("cycle before the worst", previous),
+                        ("worst cycle", cycle)):
         top = int(rows["total"].argmax())
         lines.append(f"{title}: worst instance {rows['names'][top]} at ({rows['x'][top]:.1f}, {rows['y'][top]:.1f}) "
                      f"um, {rows['total'][top] * scale:.2f} mV ({rows['total'][top] / args.vdd * 100:.2f}% of "
@@ -239,25 +267,27 @@ def ideal(args):
 
 
 # TOP-LEVEL IMPEDANCE
-def boundary_loss(args, feed, period, resistance, count, work):
+def boundary_loss(args, feed, period, resistance, chip, count, work):
     # The block seen from its feed points: the current that it draws with ideal sources, its own capacitance
     # beside it, the chip's decap at the boundary and the top level's R and L per feed point in parallel.
     worst = args.cycles - 2
-    (window_times, window), (cycle_times, cycle) = feed
-    times = np.concatenate([window_times + number * period for number in range(worst)]
-                           + [cycle_times + worst * period, window_times + (worst + 1) * period,
-                              [args.cycles * period]])
-    current = np.concatenate([window] * worst + [cycle, window, window[:1]])
+    (mean_times, mean), (previous_times, previous), (cycle_times, cycle) = feed
+    times = np.concatenate([mean_times + number * period for number in range(worst - 1)]
+                           + [previous_times + (worst - 1) * period, cycle_times + worst * period,
+                              mean_times + (worst + 1) * period, [args.cycles * period]])
+    current = np.concatenate([mean] * (worst - 1) + [previous, cycle, mean, mean[:1]])
     inductance = resistance * args.time_constant * 1e-9
-    deck = Path(work) / f"top_{resistance:.6g}.sp"
+    deck = Path(work) / f"top_{chip * 1e9:g}nF_{resistance:.6g}.sp"
     raw = deck.with_suffix(".raw")
-    step = float(np.median(np.diff(window_times))) * 1000
+    step = float(np.median(np.diff(mean_times))) * 1000
     with open(deck, "w") as handle:
-        handle.write(f"* kingpost boundary behind {resistance:.6g} ohm per feed point\n")
+        handle.write(f"* kingpost boundary behind {resistance:.6g} ohm per feed point, {chip * 1e9:g} nF chip decap\n")
         handle.write(f"Vd topd 0 {args.vdd}\nVs tops 0 0\n")
         handle.write(f"Rd topd rd {resistance / count:.6g}\nLd rd bd {inductance / count:.6g}\n")
         handle.write(f"Rs tops rs {resistance / count:.6g}\nLs rs bs {inductance / count:.6g}\n")
-        handle.write(f"Cchip bd bs {args.chip_capacitance:.6g}\nCblock bd bs {args.block_capacitance:.6g}\n")
+        if chip > 0:
+            handle.write(f"Cchip bd bs {chip:.6g}\n")
+        handle.write(f"Cblock bd bs {args.block_capacitance:.6g}\n")
         handle.write("Bblock bd bs I = pwl(TIME, " + ", ".join(f"{time:.7g}n, {value:.6g}" for time, value in
                                                               zip(times, current)) + ")\n")
         handle.write(f".tran {step:.6g}p {times[-1]:.7g}n 0 {step:.6g}p\n")
@@ -270,8 +300,21 @@ def boundary_loss(args, feed, period, resistance, count, work):
         raise Failure(f"{raw}: ends at {when[-1]:.3f} ns, before {args.cycles} cycles")
     at = lambda offsets: np.interp(offsets, when, loss)  # noqa: E731
     peaks = [loss[(when >= number * period) & (when < (number + 1) * period)].max() for number in range(worst)]
-    return (at(window_times + (worst - 1) * period), at(cycle_times + worst * period),
-            at(window_times + (worst + 1) * period), peaks)
+    return (at(mean_times + (worst - 2) * period), at(previous_times + (worst - 1) * period),
+            at(cycle_times + worst * period), at(mean_times + (worst + 1) * period), peaks)
+
+
+def cycle_feed(drop, grid_map, period, number):
+    span = (drop.time >= number * period - drop.slack) & (drop.time < (number + 1) * period - drop.slack)
+    if span.sum() < 10:
+        raise Failure(f"the ideal run does not hold cycle {number}")
+    supply = drop.feed[:, np.array([str(net) == "VDD" for net in grid_map["feed_nets"]])].sum(axis=1)
+    cells = [drop.loss[span][:, drop.columns(grid_map["cell_vdd"])] +
+             drop.loss[span][:, drop.columns(grid_map["cell_vss"])]]
+    for _, _, powers, grounds in json.loads(str(grid_map["blocks"])).values():
+        cells.append((drop.loss[span][:, drop.columns(powers)].max(axis=1) +
+                      drop.loss[span][:, drop.columns(grounds)].max(axis=1))[:, None])
+    return (drop.time[span] - number * period, supply[span]), np.concatenate(cells, axis=1)
 
 
 def sweep(args):
@@ -279,82 +322,89 @@ def sweep(args):
     summary = json.loads(need_file(args.summary, "deck summary").read_text())
     args.block_capacitance = (summary["decap_pf"] + summary["quiet_pf"]) * 1e-12
     period = float(grid_map["period_ns"])
-    drop = Drop(args.raw, grid_map, args.vdd)
+    lead_kinds, kinds = plan_of(grid_map, False), plan_of(grid_map, True)
+    drop, lead = Drop(args.raw, grid_map, args.vdd), Drop(args.lead_raw, grid_map, args.vdd)
     count = int((np.array([str(net) for net in grid_map["feed_nets"]]) == "VDD").sum())
-    first = drop.time < period - drop.slack
-    second = (drop.time >= period - drop.slack) & (drop.time < 2 * period - drop.slack)
-    if first.sum() < 10 or second.sum() < 10:
-        raise Failure(f"{args.raw}: the ideal run does not hold two cycles")
-    supply = drop.feed[:, np.array([str(net) == "VDD" for net in grid_map["feed_nets"]])].sum(axis=1)
-    feed = [(drop.time[first], supply[first]), (drop.time[second] - period, supply[second])]
-    args.charge = np.trapezoid(supply[second], drop.time[second]) * 1e-9
 
-    # Each instance's own loss in the two cycles of the ideal run, to which the boundary's adds
-    cells = [drop.loss[:, drop.columns(grid_map["cell_vdd"])] + drop.loss[:, drop.columns(grid_map["cell_vss"])]]
-    for _, _, powers, grounds in json.loads(str(grid_map["blocks"])).values():
-        cells.append((drop.loss[:, drop.columns(powers)].max(axis=1) +
-                      drop.loss[:, drop.columns(grounds)].max(axis=1))[:, None])
-    own = np.concatenate(cells, axis=1)
-    own_window, own_cycle = own[first], own[second]
+    # Feed current and each instance's own loss in the three cycles of the ideal runs, to which the boundary's adds
+    parts = [cycle_feed(lead, grid_map, period, lead_kinds.index("mean")),
+             cycle_feed(lead, grid_map, period, lead_kinds.index("previous")),
+             cycle_feed(drop, grid_map, period, kinds.index("worst"))]
+    feed = [part[0] for part in parts]
+    own_mean, own_previous, own_cycle = (part[1] for part in parts)
+    charge = np.trapezoid(feed[2][1], feed[2][0]) * 1e-9
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    results = {}
-
-    # The worst cycle counts with the cycle after it, in which the boundary is still low.
-    def worst(resistance):
-        before, during, after, peaks = boundary_loss(args, feed, period, resistance, count, work)
-        figures = ((own_window + before[:, None]).max(),
-                   max((own_cycle + during[:, None]).max(), (own_window + after[:, None]).max()),
-                   before.max(), max(during.max(), after.max()), peaks)
-        results[resistance] = figures
-        return figures
-
-    # Bisection on the resistance per feed point, between a bound that meets a limit and one that misses it
-    def limit(figure, millivolts):
-        low, high = 0.0, args.start
-        while worst(high)[figure] * 1000 < millivolts:
-            low, high = high, high * 2
-            if high > 1e6:
-                raise Failure(f"{millivolts:.0f} mV holds at any top-level resistance")
-        while high - low > args.resolution * high:
-            middle = (low + high) / 2
-            if worst(middle)[figure] * 1000 < millivolts:
-                low = middle
-            else:
-                high = middle
-        return low if low > 0 else high
-
-    found = limit(1, BUDGET_MV)
-    share = limit(3, BUDGET_MV - SHARE_MV)
-    scale = 1000.0
-    lines = [f"top level per feed point: R swept, L = R x {args.time_constant:g} ns; chip decap beside the block "
-             f"{args.chip_capacitance * 1e9:.2f} nF; block capacitance {args.block_capacitance * 1e9:.3f} nF; "
-             f"{count} feed points a net; {args.cycles} cycles, the worst cycle as cycle {args.cycles - 2}",
-             f"{'R per feed (ohm)':>17} {'per net (mohm)':>15} {'window (mV)':>12} {'worst cycle (mV)':>17} "
-             f"{'boundary, cycle (mV)':>21}"]
-    for resistance in sorted(results):
-        window, cycle, _, boundary, _ = results[resistance]
-        lines.append(f"{resistance:>17.4g} {resistance / count * 1000:>15.4g} {window * scale:>12.2f} "
-                     f"{cycle * scale:>17.2f} {boundary * scale:>21.2f}")
-    window, cycle, _, boundary, peaks = results[found] if found in results else worst(found)
     henry = args.time_constant
-    whole = args.block_capacitance + args.chip_capacitance
-    lines += ["", f"the worst cycle reaches {BUDGET_MV:.0f} mV at {found:.4g} ohm and {found * henry:.4g} nH per feed "
-              f"point and net, {found / count * 1000:.4g} mohm and {found * henry / count * 1000:.4g} pH over the "
-              f"block's {count} feed points of a net: worst instance {cycle * scale:.2f} mV, window "
-              f"{window * scale:.2f} mV, boundary {boundary * scale:.2f} mV",
-              f"the boundary alone, the top level's own share, reaches {BUDGET_MV - SHARE_MV:.0f} mV in the worst "
-              f"cycle at {share:.4g} ohm and {share * henry:.4g} nH per feed point and net, "
-              f"{share / count * 1000:.4g} mohm over the block's feed points of a net",
-              f"lumped bound, the worst cycle's charge ({args.charge * 1e12:.1f} pC through the feed points) over the "
-              f"capacitance with no refill: {args.charge / args.block_capacitance * 1000:.0f} mV on the block's "
-              f"{args.block_capacitance * 1e9:.2f} nF, {args.charge / whole * 1000:.1f} mV with the chip's decap",
-              "peak boundary loss in the cycles ahead of the worst one (mV): " +
-              " ".join(f"{value * scale:.1f}" for value in peaks)]
+    scale = 1000.0
+    found = {}
+    for nanofarad in args.chip_nf:
+        chip = nanofarad * 1e-9
+        results = {}
+
+        # The worst cycle counts with the cycle before it and the one after it, in which the boundary is still low.
+        def worst(resistance):
+            if resistance not in results:
+                before, previous, during, after, peaks = boundary_loss(args, feed, period, resistance, chip, count,
+                                                                       work)
+                results[resistance] = ((own_mean + before[:, None]).max(),
+                                       max((own_previous + previous[:, None]).max(),
+                                           (own_cycle + during[:, None]).max(), (own_mean + after[:, None]).max()),
+                                       before.max(), max(previous.max(), during.max(), after.max()), peaks)
+            return results[resistance]
+
+        # Bisection on the resistance per feed point, between a bound that meets a limit and one that misses it
+        def limit(figure, millivolts):
+            low, high = 0.0, args.start
+            while worst(high)[figure] * 1000 < millivolts:
+                low, high = high, high * 2
+                if high > 1e6:
+                    raise Failure(f"{millivolts:.0f} mV holds at any top-level resistance")
+            while high - low > args.resolution * high:
+                middle = (low + high) / 2
+                if worst(middle)[figure] * 1000 < millivolts:
+                    low = middle
+                else:
+                    high = middle
+            return low if low > 0 else high
+
+        share = limit(3, BUDGET_MV - SHARE_MV)
+        whole = limit(1, BUDGET_MV)
+        found[nanofarad] = (share, whole)
+        print(f"chip decap {nanofarad:g} nF; {'R per feed (ohm)':>17} {'per net (mohm)':>15} {'window (mV)':>12} "
+              f"{'worst instance (mV)':>20} {'boundary (mV)':>14}")
+        for resistance in sorted(results):
+            window, cycle, _, boundary, _ = results[resistance]
+            print(f"{resistance:>34.4g} {resistance / count * 1000:>15.4g} {window * scale:>12.2f} "
+                  f"{cycle * scale:>20.2f} {boundary * scale:>14.2f}")
+        print("peak boundary loss in the cycles ahead of the worst one at the 84 mV point (mV): " +
+              " ".join(f"{value * scale:.1f}" for value in worst(whole)[4]))
+
+    lines = [f"top level's requirement: R and L in series at each of the {count} feed points of a net (L = R x "
+             f"{henry:g} ns), and per net with the {count} in parallel; {args.cycles} cycles of the busy window, the "
+             f"cycle before the worst and the worst cycle as cycles {args.cycles - 3} and {args.cycles - 2}; block "
+             f"capacitance {args.block_capacitance * 1e9:.3f} nF",
+             "the chip's decap is one ideal capacitor across VDD and VSS at the feed points' common node, behind no "
+             "resistance or inductance of its own, so it answers at once and these figures are optimistic",
+             "",
+             f"{'chip decap':>10}  {'boundary alone at ' + f'{BUDGET_MV - SHARE_MV:.0f} mV':^42}  "
+             f"{'worst instance at ' + f'{BUDGET_MV:.0f} mV':^42}",
+             f"{'(nF)':>10}" + f"  {'R (ohm)':>9} {'L (nH)':>9} {'R/net (mohm)':>12} {'L/net (pH)':>10}" * 2]
+    for nanofarad, resistances in found.items():
+        lines.append(f"{nanofarad:>10g}" + "".join(
+            f"  {value:>9.4g} {value * henry:>9.4g} {value / count * 1000:>12.4g} {value * henry / count * 1000:>10.4g}"
+            for value in resistances))
+    lines += ["", f"lumped bound, the worst cycle's charge ({charge * 1e12:.1f} pC through the feed points) over the "
+              f"capacitance with no refill: {charge / args.block_capacitance * 1000:.0f} mV on the block's "
+              f"{args.block_capacitance * 1e9:.2f} nF; with the chip's decap " + ", ".join(
+                  f"{charge / (args.block_capacitance + nanofarad * 1e-9) * 1000:.1f} mV at {nanofarad:g} nF"
+                  for nanofarad in args.chip_nf)]
     Path(args.out).write_text("\n".join(lines) + "\n")
-    Path(args.out).with_suffix(".json").write_text(json.dumps({"resistance": found, "share_resistance": share,
-                                                               "count": count, "time_constant_ns": args.time_constant}))
+    Path(args.out).with_suffix(".json").write_text(json.dumps({
+        "by_chip_nf": {f"{nanofarad:g}": {"resistance": whole, "share_resistance": share}
+                       for nanofarad, (share, whole) in found.items()},
+        "count": count, "time_constant_ns": henry}))
     print("\n".join(lines))
     return 0
 
@@ -363,17 +413,21 @@ def confirm(args):
     # The whole deck behind the top level's impedance, against the boundary model of the sweep.
     grid_map = np.load(need_file(args.map, "node map"))
     period = float(grid_map["period_ns"])
-    cycles, worst_cycle = (int(value) for value in grid_map["plans"][0])
+    kinds = plan_of(grid_map, True)
+    cycles, worst_cycle = len(kinds), kinds.index("worst")
+    if kinds[worst_cycle - 2:worst_cycle] != ["mean", "previous"]:
+        raise Failure(f"deck {','.join(kinds)}: the worst cycle does not follow a mean cycle and the cycle before it")
     if args.run:
         run_simulator(args.deck, args.log)
     seconds = solve_time(args.log)
     drop = Drop(args.raw, grid_map, args.vdd)
-    window = drop.worst(grid_map, (worst_cycle - 1) * period, worst_cycle * period)
+    window = drop.worst(grid_map, (worst_cycle - 2) * period, (worst_cycle - 1) * period)
+    previous = drop.worst(grid_map, (worst_cycle - 1) * period, worst_cycle * period)
     cycle = drop.worst(grid_map, worst_cycle * period, cycles * period)
     scale = 1000.0
-    lines = [f"whole deck behind {args.title}: {cycles} cycles, the worst cycle as cycle {worst_cycle}"
+    lines = [f"whole deck behind {args.title}: {cycles} cycles ({','.join(kinds)})"
              + (f", solved in {seconds:.0f} s" if seconds is not None else "")]
-    for title, rows in (("window", window), ("worst cycle", cycle)):
+    for title, rows in (("window", window), ("cycle before the worst", previous), ("worst cycle", cycle)):
         top = int(rows["total"].argmax())
         lines.append(f"{title}: worst instance {rows['names'][top]} at ({rows['x'][top]:.1f}, "
                      f"{rows['y'][top]:.1f}) um, {rows['total'][top] * scale:.2f} mV (VDD "
@@ -389,7 +443,8 @@ def profile(args):
     grid_map = np.load(need_file(args.map, "node map"))
     period = float(grid_map["period_ns"])
     drop = Drop(args.raw, grid_map, args.vdd)
-    span = drop.between(period, 2 * period)
+    worst = plan_of(grid_map, True).index("worst")
+    span = drop.between(worst * period, (worst + 1) * period)
     places = grid_map["feed_places"]
     nets = [str(net) for net in grid_map["feed_nets"]]
     with open(args.out, "w", newline="") as handle:
@@ -400,7 +455,7 @@ def profile(args):
         writer = csv.writer(handle)
         writer.writerow(["net", "x_um", "y_um", "time_ns", "current_ma"])
         for column, (net, (x, y)) in enumerate(zip(nets, places)):
-            for when, value in zip(drop.time[span] - period, drop.feed[span, column]):
+            for when, value in zip(drop.time[span] - worst * period, drop.feed[span, column]):
                 writer.writerow([net, f"{x:.2f}", f"{y:.2f}", f"{round(when, 4) + 0.0:.4f}",
                                  f"{round(value * 1000, 4) + 0.0:.4f}"])
     total = drop.feed[span][:, np.array([net == "VDD" for net in nets])].sum(axis=1)
@@ -457,15 +512,18 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
 
     simulate = commands.add_parser("run")
-    simulate.add_argument("--deck", required=True)
-    simulate.add_argument("--log", required=True)
+    simulate.add_argument("--deck", action="append", required=True)
+    simulate.add_argument("--log", action="append", required=True)
 
     report = commands.add_parser("ideal")
     report.add_argument("--deck", required=True)
     report.add_argument("--raw", required=True)
+    report.add_argument("--log", required=True)
+    report.add_argument("--lead-deck", required=True, help="the deck of the mean cycle and the cycle before the worst")
+    report.add_argument("--lead-raw", required=True)
+    report.add_argument("--lead-log", required=True)
     report.add_argument("--map", required=True)
     report.add_argument("--summary", required=True)
-    report.add_argument("--log", required=True)
     report.add_argument("--run", action="store_true")
     report.add_argument("--vdd", type=float, default=1.2)
     report.add_argument("--csv", required=True)
@@ -474,9 +532,10 @@ def main():
 
     top = commands.add_parser("sweep")
     top.add_argument("--raw", required=True)
+    top.add_argument("--lead-raw", required=True)
     top.add_argument("--map", required=True)
     top.add_argument("--vdd", type=float, default=1.2)
-    top.add_argument("--chip-capacitance", type=float, required=True)
+    top.add_argument("--chip-nf", type=float, nargs="+", required=True, help="chip decap beside the block, nF")
     top.add_argument("--summary", required=True)
     top.add_argument("--time-constant", type=float, default=0.5, help="L over R, ns")
     top.add_argument("--cycles", type=int, default=24)

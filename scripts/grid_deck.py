@@ -14,6 +14,8 @@ RAIL_LAYER = "Metal1"
 TIME_STEP_PS = 25.0               # current waveforms are held on this grid
 CHUNK = 2000                      # current targets rastered at a time
 SKIPPED_SHAPES = ("DRCFILL",)     # short fill pieces beside the via stacks, which carry no current
+KINDS = ("mean", "previous", "worst")
+KIND_TITLES = {"mean": "worst window's mean cycle", "previous": "cycle before the worst", "worst": "worst cycle"}
 
 
 class Failure(Exception):
@@ -484,28 +486,39 @@ def pwl(points, share=1.0):
     return "I = pwl(TIME, " + ", ".join(f"{time:.6g}n, {value * share:.5g}" for time, value in zip(times, values)) + ")"
 
 
-def waveforms(charge_window, charge_cycle, starts, ends, ramps, shares, targets, count, period_ns, plans):
-    # The worst window's mean cycle, repeated, with the worst cycle in place of one of them. ngspice takes no
-    # repeat on a current source, so every cycle is written out.
+def waveforms(charges, starts, ends, ramps, shares, targets, count, period_ns, plans):
+    # The worst window's mean cycle, repeated, with the cycle before the worst and the worst cycle in place of
+    # some of them. ngspice takes no repeat on a current source, so every cycle is written out.
     steps = int(round(period_ns * 1000 / TIME_STEP_PS))
     step_ns = period_ns / steps
     length = 4 * steps
     lines = [[] for _ in plans]
+    used = sorted({kind for kinds in plans for kind in kinds} - {"mean"})
     for first in range(0, count, CHUNK):
         size = min(CHUNK, count - first)
         mine = (targets >= first) & (targets < first + size)
-        part = [array[mine] for array in (charge_window, charge_cycle, starts, ends, ramps, shares)]
+        shape = [array[mine] for array in (starts, ends, ramps, shares)]
         local = targets[mine] - first
-        window = raster(part[0], *part[2:], local, size, steps, step_ns, length)
-        extra = raster(part[1] - part[0], *part[2:], local, size, steps, step_ns, length)
+        window = raster(charges["mean"][mine], *shape, local, size, steps, step_ns, length)
+        extras = {kind: raster(charges[kind][mine] - charges["mean"][mine], *shape, local, size, steps, step_ns,
+                               length) for kind in used}
         periodic = window.reshape(size, 4, steps).sum(axis=1)
-        for number, (cycles, worst) in enumerate(plans):
+        for number, kinds in enumerate(plans):
+            cycles = len(kinds)
             full = np.concatenate([np.tile(periodic, (1, cycles)), periodic[:, :1]], axis=1)
-            offset = (worst - 1) * steps
-            span = min(length, full.shape[1] - offset)
-            if np.abs(extra[:, span:]).max(initial=0) > 1e-9 * np.abs(extra).max(initial=0):
-                raise Failure(f"the worst cycle at cycle {worst} runs beyond the {cycles} cycles simulated")
-            full[:, offset:offset + span] += extra[:, :span]
+            for position, kind in enumerate(kinds):
+                if kind == "mean":
+                    continue
+                extra = extras[kind]
+                limit = 1e-9 * np.abs(extra).max(initial=0)
+                offset = (position - 1) * steps
+                begin = max(0, -offset)
+                span = min(length, full.shape[1] - offset)
+                if np.abs(extra[:, :begin]).max(initial=0) > limit:
+                    raise Failure(f"the {kind} cycle at cycle {position} starts before the cycles simulated")
+                if np.abs(extra[:, span:]).max(initial=0) > limit:
+                    raise Failure(f"the {kind} cycle at cycle {position} runs beyond the {cycles} cycles simulated")
+                full[:, offset + begin:offset + span] += extra[:, begin:span]
             for target in range(size):
                 if np.abs(full[target]).max() > 0:
                     keep = corners(full[target])
@@ -550,7 +563,7 @@ def write(args):
     unplaced = [name for name in names if name not in attached and name not in blocks]
     if unplaced:
         raise Failure(f"{len(unplaced)} instances of the current file are not placed in the DEF, such as {unplaced[0]}")
-    quiet = np.minimum(currents["quiet_window"], currents["quiet_cycle"])
+    quiet = np.minimum.reduce([currents["quiet_window"], currents["quiet_cycle"], currents["quiet_previous"]])
     for name, (master, x, y, nodes, _) in attached.items():
         pair = (nodes["VDD"], nodes["VSS"])
         value = 0.0
@@ -568,7 +581,10 @@ def write(args):
 
     # Current of each cell pair and each block
     period = float(currents["period_ns"])
-    plans = [(int(cycles), int(worst), path) for cycles, worst, path in (item.split(":", 2) for item in args.plan)]
+    plans = [(kinds.split(","), path) for kinds, path in (item.split(":", 1) for item in args.plan)]
+    for kinds, _ in plans:
+        if set(kinds) - set(KINDS):
+            raise Failure(f"plan {','.join(kinds)}: cycles are {', '.join(KINDS)}")
     pair_list = sorted(pairs)
     targets = np.full(len(names), -1, np.int64)
     for number, pair in enumerate(pair_list):
@@ -580,9 +596,11 @@ def write(args):
         targets[rows[name]] = len(pair_list) + number
     if (targets < 0).any():
         raise Failure(f"{int((targets < 0).sum())} instances without a place in the grid")
-    lines, steps, step_ns = waveforms(currents["charge_window"], currents["charge_cycle"], currents["starts"],
-                                      currents["ends"], currents["ramps"], currents["shares"], targets,
-                                      len(pair_list) + len(block_list), period, [plan[:2] for plan in plans])
+    charges = {"mean": currents["charge_window"], "previous": currents["charge_previous"],
+               "worst": currents["charge_cycle"]}
+    lines, steps, step_ns = waveforms(charges, currents["starts"], currents["ends"], currents["ramps"],
+                                      currents["shares"], targets, len(pair_list) + len(block_list), period,
+                                      [kinds for kinds, _ in plans])
 
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
@@ -600,9 +618,9 @@ def write(args):
             deck.write(f"C{number} {node_name(grid, a)} {node_name(grid, b)} {value:.6g}\n")
 
 
-    for number, (cycles, worst, path) in enumerate(plans):
+    for number, (kinds, path) in enumerate(plans):
         with open(path, "w") as deck:
-            deck.write(f"* CURRENTS: worst window's mean cycle over {cycles} cycles, worst cycle as cycle {worst}\n")
+            deck.write(f"* CURRENTS: {', '.join(KIND_TITLES[kind] for kind in kinds)}\n")
             for pair, (a, b) in enumerate(pair_list):
                 if lines[number][pair]:
                     deck.write(f"B{pair} {node_name(grid, a)} {node_name(grid, b)} {pwl(lines[number][pair])}\n")
@@ -647,7 +665,7 @@ def write(args):
              feed_nets=np.array([net for _, net, _, _, _ in feed_names]),
              feed_nodes=np.array([node for *_, node in feed_names]),
              blocks=json.dumps(block_places), period_ns=period, step_ns=step_ns,
-             plans=np.array([plan[:2] for plan in plans]))
+             plans=np.array([",".join(kinds) for kinds, _ in plans]))
 
     summary = {
         "nodes": len(grid.where), "resistors": len(grid.resistors), "capacitors": len(capacitance),
@@ -660,6 +678,9 @@ def write(args):
         "cycle_start_ns": int(currents["cycle_start_ps"]) / 1000,
         "charge_window_pc": float(currents["charge_window"].sum() * 1e12),
         "charge_cycle_pc": float(currents["charge_cycle"].sum() * 1e12),
+        "charge_previous_pc": float(currents["charge_previous"].sum() * 1e12),
+        "zero_delay_pc": dict(zip(("window", "previous", "cycle"), currents["zero_delay_pc"].tolist())),
+        "glitch_file": str(currents["glitch_file"]),
         "layer_figures": "extraction rules" if args.extraction else "technology LEF",
         "cut": {cut: tech[cut]["cut"] for cut in via_counts}}
     Path(args.out).with_suffix(".json").write_text(json.dumps(summary, indent=1))
@@ -734,8 +755,8 @@ def main():
     grid.add_argument("--decap", action="append", default=[], help="MASTER=FARAD")
     grid.add_argument("--rail-step", type=float, default=25.0)
     grid.add_argument("--extraction", help="extraction rules whose layer figures replace the LEF's")
-    grid.add_argument("--plan", action="append", default=[], help="CYCLES:WORST:FILE, a current file of so many "
-                      "cycles with the worst cycle in place of one")
+    grid.add_argument("--plan", action="append", default=[], help="KIND,KIND,...:FILE, a current file of one "
+                      "cycle a kind (mean, previous, worst)")
     grid.add_argument("--out", required=True)
     grid.add_argument("--map", required=True)
 
