@@ -45,7 +45,7 @@ DROOP_UNIFORM_MV := 36
 DROOP_UNIFORM := $(DERATE_DIR)/uniform_$(DROOP_UNIFORM_MV)mV.csv
 DROOP := python3 scripts/droop_timing.py
 
-droop_timing = $(DROOP) run --drop $(1) --table $(DERATE_TABLE) --report $(DROOP_RUN)/report.json \
+droop_timing = $(DROOP) run --drop $(1) --table $(or $(3),$(DERATE_TABLE)) --report $(DROOP_RUN)/report.json \
     --netlist $(POWER_RESULTS)/6_final.v --sdc $(OWN_SDC) --slow-libs $(call signoff_libs,slow_1p08V_125C) \
     --fast-libs $(call signoff_libs,fast_1p32V_m40C) --slow-spef $(DROOP_PARASITICS)/slow_1p08V_125C.spef \
     --fast-spef $(DROOP_PARASITICS)/fast_1p32V_m40C.spef --script scripts/droop_timing.tcl \
@@ -63,8 +63,9 @@ $(DROOP_UNIFORM): scripts/droop_timing.py
 	@mkdir -p $(dir $@)
 	$(DROOP) uniform --def $(POWER_RESULTS)/6_final.def --drop-mv $(DROOP_UNIFORM_MV) --out $@
 
-# Three bad drop files, made from the stand-in: one without the normalizer's rows, one with a negative drop
-# and one with a drop beyond the derate table.
+# Four bad drop files, made from the stand-in: one without the normalizer's rows, one with a negative drop,
+# one with a drop beyond the derate table and one without the previous cycle's drop. Then a derate table
+# without its comparison with the cell views.
 droop-timing-bad: $(DROOP_UNIFORM) scripts/droop_timing.py scripts/droop_timing.tcl $(DERATE_TABLE)
 	@mkdir -p $(DERATE_DIR)/bad
 	grep -v '^u_norm\.' $(DROOP_UNIFORM) > $(DERATE_DIR)/bad/missing.csv
@@ -81,7 +82,18 @@ droop-timing-bad: $(DROOP_UNIFORM) scripts/droop_timing.py scripts/droop_timing.
 	    > $(DERATE_DIR)/bad/absurd.csv
 	$(call droop_timing,$(DERATE_DIR)/bad/absurd.csv,$(DERATE_DIR)/bad/timing) > $(DERATE_DIR)/bad_absurd.log 2>&1 || true
 	cat $(DERATE_DIR)/bad_absurd.log
-	@grep -q "^error: .*/absurd.csv: 1 bad rows, first line [0-9]* (g_lane.*): total 900 mV, beyond the .* mV that the derate table covers" \
+	@grep -q "^error: .*/absurd.csv: 1 bad rows, first line [0-9]* (g_lane.*): total 900 mV, previous .* mV, beyond the .* mV that the derate table covers" \
 	    $(DERATE_DIR)/bad_absurd.log
 	@grep -q "^DROOP TIMING FAIL" $(DERATE_DIR)/bad_absurd.log
-	@echo "droop-timing-bad: all three bad drop files fail, as expected"
+	cut -d, -f1-6 $(DROOP_UNIFORM) > $(DERATE_DIR)/bad/no_previous.csv
+	$(call droop_timing,$(DERATE_DIR)/bad/no_previous.csv,$(DERATE_DIR)/bad/timing) > $(DERATE_DIR)/bad_no_previous.log 2>&1 || true
+	cat $(DERATE_DIR)/bad_no_previous.log
+	@grep -q "^error: .*/no_previous.csv: no previous_mv column" $(DERATE_DIR)/bad_no_previous.log
+	@grep -q "^DROOP TIMING FAIL" $(DERATE_DIR)/bad_no_previous.log
+	awk -F'\t' '$$2 != "views"' $(DERATE_TABLE) > $(DERATE_DIR)/bad/no_views.tsv
+	$(call droop_timing,$(DROOP_UNIFORM),$(DERATE_DIR)/bad/timing,$(DERATE_DIR)/bad/no_views.tsv) \
+	    > $(DERATE_DIR)/bad_no_views.log 2>&1 || true
+	cat $(DERATE_DIR)/bad_no_views.log
+	@grep -q "^error: .*/no_views.tsv: no comparison with the cell views for the slow corner" $(DERATE_DIR)/bad_no_views.log
+	@grep -q "^DROOP TIMING FAIL" $(DERATE_DIR)/bad_no_views.log
+	@echo "droop-timing-bad: all four bad drop files and the table without views fail, as expected"

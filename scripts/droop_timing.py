@@ -10,7 +10,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-DROP_HEADER = ["instance", "x_um", "y_um", "vdd_drop_mv", "vss_rise_mv", "total_mv"]
+DROP_HEADER = ["instance", "x_um", "y_um", "vdd_drop_mv", "vss_rise_mv", "total_mv", "previous_mv"]
 TOLERANCE_NS = 0.005              # the underated session against the sign-off's figures
 SETUP_FLOOR_NS = 0.0
 HOLD_FLOOR_NS = 0.04              # hold kept for integration
@@ -26,19 +26,24 @@ def plain(name):
 
 # INPUTS
 def derate_curve(table, corner):
-    curve = []
+    # The larger at each drop of the runs' slowest cell and of the same with the views' steeper ratio.
+    curves = {"largest": {}, "views": {}}
     lines = [line for line in Path(table).read_text().splitlines() if line and not line.startswith("#")]
     header = lines[0].split("\t") if lines else []
     if "derate" not in header:
         raise Failure(f"{table}: no derate column")
     for line in lines[1:]:
         row = dict(zip(header, line.split("\t")))
-        if row["corner"] == corner and row["cell"] == "largest":
-            curve.append((float(row["drop_mv"]), float(row["derate"])))
-    curve.sort()
-    if len(curve) < 2 or curve[0] != (0.0, 1.0):
+        if row["corner"] == corner and row["cell"] in curves:
+            curves[row["cell"]][float(row["drop_mv"])] = float(row["derate"])
+    runs, views = curves["largest"], curves["views"]
+    if len(runs) < 2 or runs.get(0.0) != 1.0:
         raise Failure(f"{table}: no curve for the {corner} corner starting at 1.0000 for 0 mV")
-    return curve
+    if sorted(views) != sorted(runs):
+        raise Failure(f"{table}: no comparison with the cell views for the {corner} corner at the drops of its curve")
+    curve = [(drop, max(runs[drop], views[drop])) for drop in sorted(runs)]
+    binding = {drop: "views" if views[drop] > runs[drop] else "ngspice" for drop in runs if drop > 0}
+    return curve, binding, runs, views
 
 
 def interpolate(curve, drop):
@@ -61,6 +66,9 @@ def read_drops(path, limit_mv):
     with open(path, newline="") as stream:
         reader = csv.reader(stream)
         header = next(reader, None)
+        if header == DROP_HEADER[:-1]:
+            raise Failure(f"{path}: no previous_mv column, so the capture clock's drop in the cycle after the worst "
+                          f"one is not known")
         if header != DROP_HEADER:
             raise Failure(f"{path}: header {header}, not {','.join(DROP_HEADER)}")
         problems = []
@@ -76,26 +84,29 @@ def read_drops(path, limit_mv):
                 problems.append(f"line {number} ({name}): a value is not finite")
             elif min(values) < 0:
                 problems.append(f"line {number} ({name}): negative drop {min(values):g} mV")
-            elif values[2] > limit_mv:
-                problems.append(f"line {number} ({name}): total {values[2]:g} mV, beyond the {limit_mv:g} mV "
-                                f"that the derate table covers")
+            elif max(values[2], values[3]) > limit_mv:
+                problems.append(f"line {number} ({name}): total {values[2]:g} mV, previous {values[3]:g} mV, "
+                                f"beyond the {limit_mv:g} mV that the derate table covers")
             elif values[2] > values[0] + values[1] + 0.01:
                 problems.append(f"line {number} ({name}): total {values[2]:g} mV exceeds the VDD drop and VSS "
                                 f"rise together")
             if name in drops:
                 problems.append(f"line {number}: {name} appears twice")
-            drops[name] = values[2]
+            drops[name] = (values[2], values[3])
         if problems:
             raise Failure(f"{path}: {len(problems)} bad rows, first " + "; ".join(problems[:3]))
     return drops
 
 
 # DERATES
-def write_bins(path, instances, drops, curve, share_mv, bin_mv):
-    # Every drop is rounded up to the bin, so that no instance is derated less than its own drop asks.
+def write_bins(path, instances, drops, curve, bin_mv, credit=False):
+    # A late drop is rounded up to the bin and a credited one down, so that neither side gains from the bin.
     bins = {}
     for name in instances:
-        drop = math.ceil((drops[name] + share_mv) / bin_mv - 1e-9) * bin_mv
+        if credit:
+            drop = math.floor(drops[name] / bin_mv + 1e-9) * bin_mv
+        else:
+            drop = math.ceil(drops[name] / bin_mv - 1e-9) * bin_mv
         bins.setdefault(drop, []).append(name)
     with open(path, "w") as stream:
         for drop in sorted(bins):
@@ -119,16 +130,16 @@ def uniform(args):
         writer.writerow(DROP_HEADER)
         for name, x, y in rows:
             writer.writerow([name, f"{x:.3f}", f"{y:.3f}", f"{args.drop_mv / 2:g}", f"{args.drop_mv / 2:g}",
-                             f"{args.drop_mv:g}"])
+                             f"{args.drop_mv:g}", f"{args.drop_mv:g}"])
     print(f"{args.out}: {len(rows)} components at {args.drop_mv:g} mV")
 
 
 # TIMING
-def session(label, corner, check, libraries, spef, bins, args):
+def session(label, check, libraries, spef, late_bins, early_bins, args):
     log = Path(args.out) / f"{label}.log"
     environment = dict(os.environ, KINGPOST_MODE="func", DROOP_LIBS=" ".join(libraries), DROOP_NETLIST=args.netlist,
-                       DROOP_SDC=args.sdc, DROOP_SPEF=spef, DROOP_CHECK=check, DROOP_BINS=bins,
-                       DROOP_PATHS=str(args.paths))
+                       DROOP_SDC=args.sdc, DROOP_SPEF=spef, DROOP_CHECK=check, DROOP_LATE_BINS=str(late_bins),
+                       DROOP_EARLY_BINS=str(early_bins), DROOP_PATHS=str(args.paths))
     with open(log, "w") as output:
         subprocess.run(["sta", "-no_init", "-exit", "-threads", "1", args.script], env=environment,
                        stdout=output, stderr=subprocess.STDOUT, check=False)
@@ -142,15 +153,100 @@ def session(label, corner, check, libraries, spef, bins, args):
         figures[key] = float(found.group(1))
     paths = re.findall(r"^path ([-+\d.]+) ns (.*)$", text, re.M)
     figures["paths"] = sorted((float(slack), path) for slack, path in paths)[:args.paths]
+    if check == "max":
+        figures["composition"] = composition(label, log, text, figures["underated"])
     return figures
+
+
+# WORST PATH
+def report_parts(report):
+    # One path of report_checks with clocks expanded and input pins shown. A pin line whose instance is that of
+    # the line before it is a cell's arc and any other a net's, and the edges' times are kept apart.
+    parts = dict.fromkeys(("launch clock", "start", "data cells", "data nets", "capture clock",
+                           "setup and margins"), 0.0)
+    cells = dict.fromkeys(parts, 0)
+    start = re.search(r"^Startpoint: (\S+)", report, re.M)
+    start = start.group(1) if start else None
+    pattern = re.compile(r"^\s*(-?\d+\.\d+)\s+-?\d+\.\d+\s+(?:[\^v]\s+(\S+)\s+\((\S+)\)|(\S.*))$")
+    section, previous, start_cell, edges, slack = "launch", None, None, 0.0, None
+    for line in report.splitlines():
+        found = re.match(r"^\s*(-?\d+\.\d+)\s+slack", line)
+        if found:
+            slack = float(found.group(1))
+        if line.strip().endswith("data arrival time"):
+            section, previous = "capture", None
+        found = pattern.match(line)
+        if not found:
+            continue
+        delay, pin, cell, label = float(found.group(1)), found.group(2), found.group(3), found.group(4)
+        if label is not None:
+            if re.match(r"clock \S+ \((rise|fall) edge\)|max_delay|min_delay", label):
+                edges += delay if section == "capture" else -delay
+            elif section == "launch" and "external delay" in label:
+                parts["start"] += delay
+                start_cell, section = (start, "input port"), "data"
+            elif section == "capture" and "source latency" not in label:
+                parts["setup and margins"] += delay
+            else:
+                parts["capture clock" if section == "capture" else "launch clock"] += delay
+            continue
+        instance = pin.rsplit("/", 1)[0] if "/" in pin else None
+        arc = instance is not None and instance == previous
+        previous = instance
+        if section == "launch" and arc and instance == start:
+            part, start_cell, section = "start", (instance, cell), "data"
+        elif section == "launch":
+            part = "launch clock"
+        elif section == "data":
+            part = "data cells" if arc else "data nets"
+        else:
+            part = "capture clock"
+        parts[part] += delay
+        cells[part] += arc
+    return {"parts": parts, "cells": cells, "start": start_cell, "edges": edges, "slack": slack}
+
+
+def composition(label, log, text, underated):
+    reports = {}
+    for key in ("derated", "underated"):
+        found = re.search(rf"^composition {key} begin$(.*?)^composition {key} end$", text, re.M | re.S)
+        if not found:
+            raise Failure(f"{label}: no {key} report of the worst path in {log}")
+        reports[key] = report_parts(found.group(1))
+    found = re.search(r"^restored max (-?[\d.]+)$", text, re.M)
+    if not found or abs(float(found.group(1)) - underated) > 0.0005:
+        raise Failure(f"{label}: with the supply derates taken off again the worst setup is "
+                      f"{found.group(1) if found else 'missing'} ns, not the underated {underated:+.4f} ns")
+    for key, report in reports.items():
+        if report["start"] is None or report["slack"] is None:
+            raise Failure(f"{label}: the {key} report of the worst path in {log} has no start arc or no slack")
+
+        # The parts must add up to the slack, or a line was misread.
+        parts = report["parts"]
+        total = report["edges"] + parts["capture clock"] + parts["setup and margins"] - parts["launch clock"] \
+            - parts["start"] - parts["data cells"] - parts["data nets"]
+        if abs(total - report["slack"]) > 0.002:
+            raise Failure(f"{label}: the {key} worst path's parts in {log} add up to {total:+.4f} ns, not its "
+                          f"slack {report['slack']:+.4f} ns")
+    return reports
+
+
+def print_binding(corner, binding, runs, views):
+    counts = {source: sum(1 for value in binding.values() if value == source) for source in ("ngspice", "views")}
+    top = max(runs)
+    ratio = (views[top] - 1) / (runs[top] - 1)
+    print(f"{corner} derate: the views' comparison binds at {counts['views']} and ngspice at {counts['ngspice']} of "
+          f"{len(binding)} drops (excess x {ratio:.3f}; at {top:g} mV {views[top]:.4f} against {runs[top]:.4f})")
 
 
 def run(args):
     report = json.loads(Path(args.report).read_text())["figures"]
     signed = {"setup": report["setup_slack_func_slow_1p08V_125C_ns"],
               "hold": report["hold_slack_func_fast_1p32V_m40C_ns"]}
-    slow_curve = derate_curve(args.table, "slow")
-    fast_curve = derate_curve(args.table, "fast")
+    slow_curve, slow_binding, *slow_sources = derate_curve(args.table, "slow")
+    fast_curve, fast_binding, *fast_sources = derate_curve(args.table, "fast")
+    print_binding("slow", slow_binding, *slow_sources)
+    print_binding("fast", fast_binding, *fast_sources)
     limit = min(slow_curve[-1][0] - args.share_mv, fast_curve[-1][0])
     instances = netlist_instances(args.netlist)
     drops = read_drops(args.drop, limit)
@@ -158,27 +254,36 @@ def run(args):
     if missing:
         raise Failure(f"{args.drop}: {len(missing)} of the netlist's {len(instances)} instances have no row, "
                       f"first {', '.join(missing[:3])}")
-    own = [drops[name] for name in instances]
+    own = [drops[name][0] for name in instances]
+    previous = [drops[name][1] for name in instances]
     print(f"drop file {args.drop}: {len(drops)} rows, {len(instances)} netlist instances; own drop "
-          f"{min(own):.1f} to {max(own):.1f} mV, mean {sum(own) / len(own):.1f} mV")
+          f"{min(own):.1f} to {max(own):.1f} mV, mean {sum(own) / len(own):.1f} mV; previous cycle "
+          f"{min(previous):.1f} to {max(previous):.1f} mV, mean {sum(previous) / len(previous):.1f} mV")
 
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
-    setup_bins = folder / "setup_bins.tsv"
+    late = {name: total + args.share_mv for name, (total, _) in drops.items()}
+    early = {name: min(total, before) + args.share_mv for name, (total, before) in drops.items()}
+    own = {name: total for name, (total, _) in drops.items()}
+    setup_late = folder / "setup_late_bins.tsv"
+    setup_early = folder / "setup_early_bins.tsv"
     hold_bins = folder / "hold_bins.tsv"
-    count, top = write_bins(setup_bins, instances, drops, slow_curve, args.share_mv, args.bin_mv)
-    print(f"setup at slow: own drop + {args.share_mv:g} mV in {count} bins of {args.bin_mv:g} mV, up to {top:g} mV, "
-          f"largest derate {interpolate(slow_curve, top):.4f}")
-    count, top = write_bins(hold_bins, instances, drops, fast_curve, 0.0, args.bin_mv)
+    count, top = write_bins(setup_late, instances, late, slow_curve, args.bin_mv)
+    print(f"setup at slow, late: own drop + {args.share_mv:g} mV in {count} bins of {args.bin_mv:g} mV, up to "
+          f"{top:g} mV, largest derate {interpolate(slow_curve, top):.4f}")
+    count, top = write_bins(setup_early, instances, early, slow_curve, args.bin_mv, credit=True)
+    print(f"setup at slow, capture clock early: previous cycle's drop + {args.share_mv:g} mV, at most the late one, "
+          f"in {count} bins, up to {top:g} mV, largest derate {interpolate(slow_curve, top):.4f}")
+    count, top = write_bins(hold_bins, instances, own, fast_curve, args.bin_mv)
     print(f"hold at fast: own drop on the clock tree in {count} bins, up to {top:g} mV, "
           f"largest derate {interpolate(fast_curve, top):.4f}")
 
     sessions = {
-        "setup": ("setup_slow", "slow", "max", args.slow_libs, args.slow_spef, setup_bins),
-        "hold": ("hold_fast", "fast", "min", args.fast_libs, args.fast_spef, hold_bins),
+        "setup": ("setup_slow", "max", args.slow_libs, args.slow_spef, setup_late, setup_early),
+        "hold": ("hold_fast", "min", args.fast_libs, args.fast_spef, hold_bins, hold_bins),
     }
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        futures = {key: pool.submit(session, *values[:5], str(values[5]), args) for key, values in sessions.items()}
+        futures = {key: pool.submit(session, *values, args) for key, values in sessions.items()}
         results = {key: future.result() for key, future in futures.items()}
 
     problems = []
@@ -190,12 +295,37 @@ def run(args):
               f"derated {figures['derated']:+.3f} ns (floor {floors[key]:+.3f} ns)")
         for slack, path in figures["paths"]:
             print(f"  {slack:+.3f} ns {path}")
+        if key == "setup":
+            print_composition(figures["composition"], drops, late)
         if abs(figures["underated"] - signed[key]) > TOLERANCE_NS:
             problems.append(f"the underated {names[key]} is {figures['underated']:+.4f} ns against sign-off's "
                             f"{signed[key]:+.4f} ns, more than {1000 * TOLERANCE_NS:.0f} ps apart")
         if figures["derated"] < floors[key]:
             problems.append(f"the derated {names[key]} is {figures['derated']:+.3f} ns, under {floors[key]:+.3f} ns")
     return problems
+
+
+def print_composition(reports, drops, late):
+    derated, underated = reports["derated"], reports["underated"]
+    instance, cell = derated["start"]
+    if cell == "input port":
+        kind = f"the input port {instance}"
+    else:
+        kind = (f"{'a memory' if cell.startswith('RM_IHP') else 'a ' + cell}'s clock-to-output ({instance}, "
+                f"own drop {drops[plain(instance)][0]:.1f} mV, derated for {late[plain(instance)]:.1f} mV)")
+    print(f"worst derated setup path: starts at {kind}; slack {derated['slack']:+.3f} ns, "
+          f"{underated['slack']:+.3f} ns underated")
+    print(f"  {'part':32s} {'derated':>9s} {'underated':>10s} {'slack lost':>11s}")
+    names = {"launch clock": "launch clock ({} cells)", "data cells": "data cells ({})",
+             "data nets": "data nets", "capture clock": "capture clock ({} cells)",
+             "setup and margins": "setup, uncertainty, pessimism",
+             "start": "input delay" if cell == "input port" else "clock-to-output"}
+    for part, value in derated["parts"].items():
+        before = underated["parts"][part]
+        lost = before - value if part in ("capture clock", "setup and margins") else value - before
+        name = names[part].format(derated["cells"][part])
+        print(f"  {name:32s} {value:9.4f} {before:10.4f} {lost:+11.4f}")
+    print(f"  {'total':32s} {'':9s} {'':10s} {underated['slack'] - derated['slack']:+11.4f}")
 
 
 def main():

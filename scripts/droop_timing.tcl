@@ -43,37 +43,59 @@ set late [dict get $ocv late]
 puts "ocv cell derates: early $early, late $late"
 
 # SUPPLY DERATES
-# Setup: every cell late, and the capture clock's cells early, by the same factor, because the droop of a
-# busy cycle repeats in the next one and does not spare the capturing edge. Hold: only clock cells, on
-# both branches, and the data path keeps its plain factors.
-set channel [open $::env(DROOP_BINS)]
-set derated 0
-while {[gets $channel line] >= 0} {
-    lassign [split $line \t] drop factor names
-    set cells [get_cells -quiet $names]
-    if {[llength $cells] != [llength $names]} {
-        error "bin $drop mV: [llength $names] names but [llength $cells] cells found"
+# Setup: every cell late by the factor of its own drop, and the capture clock's cells early by that of their
+# drop in the following cycle, which the load's alternation makes lighter. Hold: only clock cells, on both
+# branches, by their own drop, and the data path keeps its plain factors.
+set all_cells [get_cells *]
+set total [llength $all_cells]
+foreach {edge variable} {late DROOP_LATE_BINS early DROOP_EARLY_BINS} {
+    set channel [open $::env($variable)]
+    set derated 0
+    while {[gets $channel line] >= 0} {
+        lassign [split $line \t] drop factor names
+        set cells [get_cells -quiet $names]
+        if {[llength $cells] != [llength $names]} {
+            error "$edge bin $drop mV: [llength $names] names but [llength $cells] cells found"
+        }
+        set value [expr {[dict get $ocv $edge] * $factor}]
+        if {$check eq "max" && $edge eq "late"} {
+            set_timing_derate -cell_delay -late $value $cells
+        } else {
+            set_timing_derate -cell_delay -$edge -clock $value $cells
+        }
+        incr derated [llength $cells]
     }
-    if {$check eq "max"} {
-        set_timing_derate -cell_delay -late [expr {$late * $factor}] $cells
-        set_timing_derate -cell_delay -early -clock [expr {$early * $factor}] $cells
-    } else {
-        set_timing_derate -cell_delay -early -clock [expr {$early * $factor}] $cells
-        set_timing_derate -cell_delay -late -clock [expr {$late * $factor}] $cells
+    close $channel
+    if {$derated != $total} {
+        error "$derated of the design's $total instances derated $edge"
     }
-    incr derated [llength $cells]
 }
-close $channel
-set total [llength [get_cells *]]
-if {$derated != $total} {
-    error "$derated of the design's $total instances derated"
-}
-puts "derated instances $derated"
+puts "derated instances $total"
 puts "derated $check [format %.4f [expr {[sta::worst_slack_cmd $check] * 1e9}]]"
 
 # WORST PATHS
+set worst ""
 foreach path [find_timing_paths -path_delay $check -sort_by_slack -group_path_count $::env(DROOP_PATHS) \
                   -endpoint_path_count 1] {
+    if {$worst eq ""} {
+        set worst $path
+    }
     puts "path [format %+.3f [get_property $path slack]] ns [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
 }
 report_checks -path_delay $check -digits 4 -format full_clock_expanded
+
+# WORST SETUP PATH, DERATED AND NOT
+# The same start and end are timed again with every instance back at the global factors.
+if {$check eq "max"} {
+    set from [get_property $worst startpoint]
+    set to [get_property $worst endpoint]
+    puts "composition derated begin"
+    report_checks -path_delay max -from $from -to $to -digits 4 -format full_clock_expanded -fields {input_pin}
+    puts "composition derated end"
+    set_timing_derate -cell_delay -late $late $all_cells
+    set_timing_derate -cell_delay -early -clock $early $all_cells
+    puts "restored max [format %.4f [expr {[sta::worst_slack_cmd max] * 1e9}]]"
+    puts "composition underated begin"
+    report_checks -path_delay max -from $from -to $to -digits 4 -format full_clock_expanded -fields {input_pin}
+    puts "composition underated end"
+}
