@@ -13,9 +13,10 @@ DROP_JOBS := 2
 # between stacks, where a rail's own drop peaks.
 DROP_RAIL_STEP := 25
 
-# Layer figures come from the technology LEF, as the static analysis takes them. Set this to the kit's
-# typical extraction rules (libs.tech/parasitics/itf/sg13g2_typ.itf) to take theirs instead.
-DROP_EXTRACTION ?=
+# Layer figures come from the kit's typical extraction rules, since the currents are the typical corner's. The
+# technology LEF gives 2.2 times their cut resistance (20 against 9 ohm), which the static analysis takes; set
+# DROP_EXTRACTION empty to take the LEF's figures instead.
+DROP_EXTRACTION ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/parasitics/itf/sg13g2_typ.itf
 
 # Glitch shares of the worst window, which raise each instance's charge by its groups' share
 DROP_GLITCH ?= $(GLITCH_DIR)/glitch_share.tsv
@@ -170,6 +171,9 @@ drop-hand: $(DROP_DIR)/decap/decap.log scripts/grid_deck.py scripts/drop_report.
 # hand table with one figure wrong, and a glitch-share file that is missing or whose lanes' share in the worst
 # window no longer matches its energies. The hand case's own 42.6 mV must also fail the block's share.
 DROP_BAD := $(DROP_DIR)/bad
+
+# The case worked by hand and the bad grids take the LEF's figures; a missing extraction file fails on its own.
+drop-hand drop-bad: DROP_EXTRACTION :=
 drop_shape_bad = $(DROP_CURRENTS) shape --charge $(DROP_DIR)/charge.npz --timing $(DROP_DIR)/timing.txt \
     --glitch $(1) --netlist $(POWER_NETLIST) $(addprefix --liberty ,$(POWER_LIBS)) --out $(DROP_BAD)/currents.npz
 drop-bad: drop-hand
@@ -211,4 +215,10 @@ drop-bad: drop-hand
 	    $(DROP_BAD)/glitch_lanes.log
 	@grep -q "^DROP FAIL" $(DROP_BAD)/glitch_lanes.log
 	@test ! -e $(DROP_BAD)/currents.npz
+	$(call drop_grid,$(DROP_CASES)/hand.def,$(TECH_LEF),$(DROP_CASES)/hand.toml,$(DROP_HAND)/currents.npz) \
+	    --extraction $(DROP_BAD)/none.itf --plan previous,worst:$(DROP_BAD)/itf_currents.sp --out $(DROP_BAD)/itf.sp \
+	    --map $(DROP_BAD)/itf_map.npz > $(DROP_BAD)/itf.log 2>&1 || true
+	cat $(DROP_BAD)/itf.log
+	@grep -q "^error: .*none.itf" $(DROP_BAD)/itf.log
+	@grep -q "^DROP FAIL" $(DROP_BAD)/itf.log
 	@echo "drop-bad: every bad input fails, as expected"
