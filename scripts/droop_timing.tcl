@@ -74,11 +74,14 @@ puts "derated instances $total"
 puts "derated $check [format %.4f [expr {[sta::worst_slack_cmd $check] * 1e9}]]"
 
 # WORST PATHS
+# A path object does not outlive the next report, so the worst one's ends are kept as pins.
 set worst ""
 foreach path [find_timing_paths -path_delay $check -sort_by_slack -group_path_count $::env(DROOP_PATHS) \
                   -endpoint_path_count 1] {
     if {$worst eq ""} {
         set worst $path
+        set from [get_property $path startpoint]
+        set to [get_property $path endpoint]
     }
     puts "path [format %+.3f [get_property $path slack]] ns [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
 }
@@ -87,8 +90,6 @@ report_checks -path_delay $check -digits 4 -format full_clock_expanded
 # WORST SETUP PATH, DERATED AND NOT
 # The same start and end are timed again with every instance back at the global factors.
 if {$check eq "max"} {
-    set from [get_property $worst startpoint]
-    set to [get_property $worst endpoint]
     puts "composition derated begin"
     report_checks -path_delay max -from $from -to $to -digits 4 -format full_clock_expanded -fields {input_pin}
     puts "composition derated end"
