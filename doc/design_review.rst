@@ -492,3 +492,101 @@ requirements, the 140 MHz limits and the plan. The findings R3-1 to R3-12 are be
        gates', the tree trial quoted for a 1,034-cell tree.
      - Corrected (2,134 pF placed, 1.652 to 1.936 ns, 529 gate pins named).
      - None needed.
+
+Release 2.2: power, glitches, dynamic drop and droop timing
+-----------------------------------------------------------
+
+The plan's Power and Decoupling sections, rewritten for release 2.2 from the counted memory power, the glitch runs,
+the dynamic drop analysis and the derate characterization, were reviewed by one reader who had no part in them, with
+the requirements, the plan and the runs' reports. The review came after the flow change that closes the layout with
+the droop (trial t22c) and before the release run's figures. The findings R4-1 to R4-11 are below. The release run is
+``runs/2026-12-25-release-2.2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R4-1
+     - high
+     - The top level's requirement rested on 11.5 nF of chip decap placed at the feed points behind no resistance.
+       At a decap cell's 2.80 fF/um2 that is 4.1 mm2, 1.4 times the block, and without it 84 mV is reached at 11.3
+       ohm a feed point, not 52.5. The integration notes gave no requirement.
+     - The drop analysis sweeps the chip decap (0, 2.5, 5 and 11.5 nF) and gives, for each, the R and L a feed point and
+       a net at which the top level's 48 mV is reached, states that the model's chip decap is ideal and at the feed
+       points, and gives the area each amount takes. The integration notes carry the table and the current profile.
+     - ``make drop`` on the release layout: the boundary's 48 mV binds first at every amount (4.6 ohm a feed point
+       with none, 80 ohm with 11.5 nF).
+   * - R4-2
+     - medium
+     - The drop deck took the zero-delay charge: the worst cycle is 760 pC with glitches against 667 pC, and the
+       boundary's part of the drop grows with it.
+     - Each instance's charge takes its group's glitch share of the worst window (worst cycle 674 to 769 pC on the
+       release layout); a missing or inconsistent share file stops the analysis.
+     - ``make drop`` and ``make drop-bad`` on the release layout.
+   * - R4-3
+     - medium
+     - With 25 mV of own drop on every instance and the top level's 48 mV, trial t22c's 256x32 reads missed setup by
+       0.190 ns: their 5.2 ns clock-to-output takes the derate, and the deck spreads a macro's current over its supply
+       stripes, so its internal grid is not modelled. The memories take the standard cells' curve.
+     - The memories' timing views are characterized at their pins, so the drop inside a macro is in its views, and the
+       deck's drop at the pins (under 1 mV) plus 48 mV is what the timing adds. Their sensitivity to supply was not
+       measured and the standard cells' curve stands in; listed as open in the plan.
+     - ``make droop-timing`` on the release layout (worst path and its start printed).
+   * - R4-4
+     - medium
+     - The drop check passes 36 mV of own drop while the flow closes with 25 mV; at 36 + 48 mV on every instance
+       release 2.1 missed by 0.763 ns.
+     - The plan says that the 36 mV share is the grid's bar and that the timing with each instance's own drop is the
+       timing bar; the flow's 25 mV is a closure margin taken from the drop distribution (99.9% of instances under
+       22 mV).
+     - ``make droop-timing`` in every ``make signoff``.
+   * - R4-5
+     - medium
+     - Setup credited the capture clock with the worst cycle's own drop, as if it repeated, while the load alternates
+       between about 600 and 300 pC a cycle.
+     - The cycle before the worst one is simulated with its own currents, and the capture clock takes its drop there
+       (never more than the launch side's). The timer's reconvergence credit gives part of the difference back on
+       the common trunk, so the same timing with no credit at all is given as the bound.
+     - ``make droop-timing`` on the release layout; the bound by hand with the credit off.
+   * - R4-6
+     - low
+     - The 7% was said to fill the margin to the slow corner's 1.08 V while the timing derates below it, and the
+       dynamic share (across a cell) was called the same bar as the static one (per rail).
+     - The plan now takes the slow corner as the supply's own tolerance, the droop on top of it, and the droop timing
+       as the bar; it says which figures are per rail and which across a cell.
+     - None needed.
+   * - R4-7
+     - low
+     - The glitch share comes from one correlation window (371 pC), which stands for neither phase, and is applied to
+       the waiting cycles too.
+     - The plan gives the bound with the worst window's shares (+29.9% on full load's standard cells, idle ratio still
+       12.5%) and says that the figure errs high. Convolution windows were not measured.
+     - ``make glitch``.
+   * - R4-8
+     - low
+     - The memory and capacitance figures disagreed (8.80 against 8.48 mW, 8.5 mW, a power report said to keep the
+       timer's figure, 2.40 against 2.37 nF).
+     - Each figure given once with its base; the charge tool's lumped 2.40 nF and the deck's 2.37 nF named apart.
+     - None needed.
+   * - R4-9
+     - low
+     - The tap memory's read count in the plan gave 128 a slot where the counts and the script give 256.
+     - Worded as the script counts it: 16 for every convolution but one from zero taps, and 16 an active cell.
+     - ``make power`` (exact counts).
+   * - R4-10
+     - low
+     - The rail-end rule's reason was wrong (a cell between two stacks can lie 25 um from the nearer one), the hot
+       buffer's factor was overstated, and no drop existed for the layout after the move.
+     - Reason and factors corrected (1.4 and 2 times); the release's drop run measures the layout after the move.
+     - ``make drop`` on the release layout.
+   * - R4-11
+     - low
+     - The MIM study still judged MIM by the lumped bound on release 2.0's charge, which the drop analysis replaced.
+     - The plan now judges it by the analysis: the memories' own drop is under 1 mV, so MIM over them counts only as
+       decap beside the top level's impedance (0.45 nF).
+     - None needed.

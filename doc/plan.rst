@@ -401,129 +401,232 @@ Power is measured at the typical corner on the final netlist with extracted para
 three runs: full load (four cells, three stages, slots at the air rate), partial load (two cells, two stages) and idle
 (configured, no slot). The through-bus instances are left out of every figure. The bench plays a slot every 77,622
 cycles, the air rate at 115 MHz, and a slot at 140 MHz lasts 94,511 cycles, so full and partial load take the idle
-run's power for the other 17.9% of each slot.
+run's power for the other 17.9% of each slot. Two parts of the power are not the timer's own figure: the memories'
+accesses, which are counted, and the glitches, which the runs at zero delay leave out.
+
+Memory accesses
+~~~~~~~~~~~~~~~
+
+The timer weighs a memory's read or write energy at its clock pin by the product of its enables' times at 1, as if
+they were independent. They are not: a replica memory reads in every other cycle of a correlation phase with A_MEN and
+A_REN high together, and idles for whole phases. On release 2.1 the timer gave the memories 1.74 mW at the bench's full
+load where their accesses alone draw 8.48 mW. ``make power`` therefore counts them.
+
+* A counter bound into the testbench (``tb/kp_memory_count.sv``) samples each memory's A_MEN, A_WEN and A_REN at every
+  rising clock edge in the power window and counts reads, writes and disabled edges. Both gate-level runs of a load
+  point must print the same counts.
+* The timer runs on copies of the memories' Liberty without their clock-pin energy, and each access adds the typical
+  view's energy for its state: 68.9 pJ a read and 80.0 pJ a write for the 512x64, 26.0 and 33.4 pJ for the 256x32.
+  The rest of each memory (its other pins and leakage) stays the timer's.
+* The counts must equal the schedule's exactly. With C cells, S stages and P = 2 passes per item (16 taps over 8
+  lanes), a slot reads each active replica memory S C P 432 times and writes it S 432 times, reads the slot buffer in
+  use S C P 432 times and writes the other 432 times, writes the tap memory 16 times a correlation and 16 times a
+  loaded cell and reads it 16 times for every convolution but one that starts from zero taps and 16 times an active
+  cell for its tap packet, and writes the decision memory 44 C times and reads it 704 C S (1 + P) times. ``make power-bad`` shows a memory with no access, missing counts
+  and two reads too many.
+
+Glitches
+~~~~~~~~
+
+The gate-level runs have no delays, so a node that glitches before it settles counts one toggle or none.
+``make glitch`` plays the full-load test again on the final netlist with the layout's typical delays (an SDF that the
+timer writes from the final netlist and extraction, 99.92% of its arcs annotated; timing checks only report) from
+reset to the end of two windows of 64 cycles: the worst window of the busy-cycle charge, and the busy window whose
+charge is nearest the busy mean. A run at zero delay over the same stretch gives the reference, and both go through
+the timer as the charge tool's windows do. The register, memory and clock nets toggle alike in both runs, and the
+zero-delay energy equals the charge tool's window within 0.01%. On release 2.1:
+
+=================  ============  =========
+Group              Worst window  Busy mean
+=================  ============  =========
+Lanes              +65.5%        +36.4%
+Replica sum        +52.9%        +56.6%
+Chip generator     +86.0%        +91.6%
+Normalizer         +53.2%        +43.2%
+Flops              +20.2%        +15.7%
+Clock tree, gates  0.0%          0.0%
+Whole block        +17.9%        +12.1%
+=================  ============  =========
+
+The multipliers and adders glitch as expected, and the flops' share is the energy of glitches that reach their data
+pins. The memories and the clock tree do not change. A pulse narrower than a cell's delay is filtered by the
+simulator and one that passes counts as a full swing, so the share errs high for partial swings. The power report
+raises the standard cells of full and partial load by the busy window's share of their own groups (+20.3%), and the
+idle run by that of the clock tree, gates and flops (+10.4%), which hold its power. The charge figures and the drop
+analysis take each group's share of the worst window. The busy window is a correlation phase's (371 pC a cycle): the
+busy windows fall in two kinds, correlation at about 422 pC and convolution at about 268 pC, and none lies near their
+mean. With the worst window's shares the standard cells of full load would rise by 29.9% instead, which still leaves
+the idle ratio at 12.5%; the convolution phases were not measured, and the share is applied to the waiting cycles of a
+slot too, so the figure errs high.
+
+On release 2.1's layout, at the air rate:
+
+===============  =============  ============  ==============  ====================
+Load point       Std cells mW   Memories mW   Total mW        Total with glitches
+===============  =============  ============  ==============  ====================
+Full load        18.32          7.23 (1.43)   25.55 (19.75)   29.23
+Partial load     7.64           1.74 (0.20)   9.39            10.90
+Idle             2.28           0.003         2.29            2.52
+===============  =============  ============  ==============  ====================
+
+The figures in parentheses are the timer's own. The ratios are 12.5% idle against full standard cells, and 36.7%
+total and 41.7% standard cells for partial load (11.5%, 37.3% and 41.6% with glitches), against 15% and 45%.
 
 Where a busy cycle's charge goes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At full load the standard cells and memories draw 19.75 mW at the air rate, through bus aside, by the power report on
-release 2.1's trial layout (``make power``). The timer undercounts the memories' reads and writes (Busy-cycle charge):
-counted edge by edge they draw 8.5 mW at the bench's full load where the report gives 1.74 mW, which takes full load
-at the air rate to about 25.3 mW. The standard-cell ratios do not change, and by the memories' access counts in the
-three runs the total partial-load ratio comes to about 37%. Within a slot the cycles fall in two kinds: busy cycles of
-a convolution or correlation phase, and cycles in which the sequencer waits while the next slot's samples and
-decisions arrive. The charge per cycle of the whole block, memories and through bus included, over one bench slot of
-the full-load run (77,622 cycles) on release 2.0's layout (Busy-cycle charge), by group:
+Within a slot the cycles fall in two kinds: busy cycles of a convolution or correlation phase, and cycles in which the
+sequencer waits while the next slot's samples and decisions arrive. The charge per cycle of the whole block, memories
+and through bus included, over one bench slot of the full-load run (77,622 cycles) on release 2.1's layout
+(Busy-cycle charge), by group, at zero delay:
 
 =================  ============  ==========  ==========  ==========
 Group              Worst window  Busy mean   Waiting     Worst cycle
                    (pC)          (pC)        mean (pC)   (pC)
 =================  ============  ==========  ==========  ==========
 Memories           170.4         98.4        0.6         337.1
-Flops              125.0         112.0       11.3        150.6
-Lanes              55.3          55.4        0.1         58.5
-Clock tree         47.8          42.9        11.7        53.3
-Replica sum        15.8          7.4         0.0         18.9
-Clock gates        10.7          9.2         3.5         12.5
-Through bus        7.4           7.1         7.1         12.5
-Normalizer         7.2           7.8         0.1         12.1
-Chip generator     6.4           5.0         0.0         6.7
-Sequencer          0.8           0.6         0.0         0.5
-Stream front ends  0.6           0.3         0.1         0.6
+Flops              125.4         112.3       11.3        151.2
+Lanes              56.7          56.7        0.1         59.9
+Clock tree         48.1          42.8        11.3        53.6
+Replica sum        16.0          7.5         0.0         19.0
+Clock gates        10.8          9.3         3.5         12.6
+Through bus        7.7           7.3         7.3         12.7
+Normalizer         7.4           7.9         0.0         12.2
+Chip generator     6.5           5.1         0.0         6.9
+Sequencer          0.7           0.6         0.0         0.4
+Stream front ends  0.5           0.3         0.1         0.5
 Tap writer         0.2           0.0         0.0         1.2
-Whole block        447.7         346.0       34.6        664.5
+Whole block        450.4         348.3       34.4        667.3
+With glitches      530.9         398.9                   759.7
 =================  ============  ==========  ==========  ==========
 
 In a busy cycle the flops take about a third of the charge, the memories more than a quarter, the lanes a sixth and
 the clock tree with its gates a seventh. In the worst window, a correlation phase, the memories take the most.
 The waiting cycles are not the idle run of the power ratios, which has no slot at all: in them the sample writer and
-the parser take the next slot's traffic, and the idle run draws 13.6 pC a cycle in its standard cells (2.29 mW).
+the parser take the next slot's traffic.
 
 Most of it is fixed by the function. A busy cycle clocks every lane register and every replica-sum stage, and a
 flop's clock pin takes most of its energy whether its data changes or not. The clock-gate count already puts 99% of
-the flops behind a gate, and the lanes' and units' gates close whenever their unit is idle, so in the idle run the
-tree behind the gates draws almost nothing. What the layout can change is small:
-
-* The clock tree's cells. A tree of 1,077 cells in place of 1,623 draws within 2% of the same power, since nearly all
-  of the tree's charge goes into its wires and the clock pins (Clock tree).
-* Cell sizes. The router's power recovery on a placed tree with 0.3 ns of setup to spare gave back 0.12 ns for 0.5%
-  of power, and we did not take it.
-* Glitches. The gate-level runs have no delays, so glitches in the multipliers and adders do not count in these
-  figures. The logic of the lanes, replica sum, normalizer and chip generator draws 85 pC of the worst window, and
-  every tenth of it that glitches would add about 8.5 pC. The through bus is taken at the bench's traffic.
-
-The rest would take the RTL: a copy of the operand registers in every lane, a delay line of chips that shifts every
-cycle, and the through bus, which follows the detector's traffic. The RTL is frozen for this release, so these stay.
+the flops behind a gate, and the lanes' and units' gates close whenever their unit is idle. What the layout can change
+is small: a tree of 1,077 cells in place of 1,623 drew within 2% of the same power, since nearly all of the tree's
+charge goes into its wires and the clock pins, and the router's power recovery gave 0.5% for 0.12 ns of setup. The
+glitches of the lanes would take a change of the multipliers' structure, and the rest would take the RTL (a copy of
+the operand registers in every lane, a delay line of chips that shifts every cycle, and the through bus). The RTL is
+frozen for this release, so these stay.
 
 Decoupling
 ~~~~~~~~~~
 
-The specification bounds only the static drop, so we hold the dynamic droop of a busy cycle to 7% of VDD, 84 mV,
-which keeps static and dynamic drop together within 10%. We take the cautious view that the block's own capacitance
-between the rails delivers a cycle's charge and the top level refills it between edges, so the droop of a cycle is
-its charge over that capacitance. A shorter cycle also gives the supply network less time to
-refill between edges, so the top level's grid must recharge the block's capacitance within 7.1 ns instead of 8.7 ns,
-which the integration notes say.
+The specification bounds only the static drop, 3% on each rail. The slow corner's 1.08 V is the supply's own
+tolerance, so a busy cycle's droop comes on top of it. We hold that droop to 7% of VDD, 84 mV, across a cell (the
+loss of VDD and the rise of VSS together), and we time the block with it (Droop in the timing), which is the bar that
+counts. The block's grid and the top level's drop add, so the 7% is split between them:
 
-We measure the charge per cycle in windows over a whole slot of the full-load run (Busy-cycle charge, below). On
-release 2.0's layout the worst window of 64 cycles draws 448 pC a cycle and the mean busy window 346 pC, against
-250 pC that release 2.0 estimated from the runs' mean power. Their share by group is in Power. Within a window the
-cycles alternate, since the slot buffer and the four replica memories are read together every other cycle, and the
-worst single cycle draws 664 pC, of which the memories take 337 pC. We size the decap from the worst window, as if
-the block's grid and the top level's shared a cycle's peak with its neighbour, and give the worst cycle's droop
-beside it, which is what the block's own capacitance alone would see.
+* The block's own share is 3%, 36 mV: the drop across the worst instance over the worst cycle with ideal sources at
+  the feed points, as the static analysis takes them.
+* The top level's share is the rest, 4% or 48 mV: the loss between its supply and our feed points over the same
+  cycle, which its impedance and its own decap set.
 
-The block's capacitance between the rails has two parts.
+The timing takes the block's drop of each instance plus the top level's whole 48 mV (below). The 36 mV share is
+the grid's bar. The timing judges each instance by its own drop, so a layout whose slow paths drew near 36 mV would
+fail there first; the flow's closure margin (below) counts 25 mV of our own, since 99.9% of release 2.1's instances
+stayed under 22 mV.
 
-* Decap cells. A ``sg13g2_decap_8`` holds 35.5 fF on 12.70 um2 (2.80 fF/um2) and a ``sg13g2_decap_4`` 17.9 fF on
-  7.26 um2, at the typical corner and 1.2 V (``scripts/decap_capacitance.sh`` on the kit's device models).
-* Nodes that hold their level in a busy cycle. The routed wires carry 390 pF at the typical corner and the cell
-  inputs 324 pF. In the worst window about 170 pF switch each cycle (twice the switching power of the logic, flops and
-  tree over V^2 f). A node that stays high couples the rails through its pull-up, and one that stays low adds little,
-  so we count half of the rest, about 270 pF.
+We measure the drop in time on the block's own grid (``make drop``). ``scripts/grid_deck.py`` writes both rails of
+the final DEF as an ngspice deck: the Metal1 rails cut every 25 um, half a net's strap pitch, which puts a node at
+every via stack and one midway between stacks, where a rail's own drop peaks; the TopMetal1 straps at every crossing;
+the memories' Metal4 stripes and Metal5 straps; and every via array. The layer figures are the kit's typical
+extraction rules, since the currents are the typical corner's: Metal1 0.110 ohm/sq, TopMetal1 0.018 ohm/sq, 9 ohm a
+cut from Via1 to Via4 and 2.2 ohm for TopVia1, so a stack from a rail to a strap (ten cuts a level, four on TopVia1)
+is 4.15 ohm. The technology LEF, which the static analysis takes, gives 20 ohm a cut and a 9 ohm stack, and we give
+the drop with its figures beside. Each decap cell (35.5 fF or 17.9 fF) and half the capacitance of the output nets
+that hold their level stand at the rail node of their cell. Every instance draws its own charge, from the timer on
+that cycle's activity (the memories' by their edge count) raised by its group's glitch share, shaped in time as a
+trapezoid from its typical clock arrival to its output's arrival and transition; the clock tree's cells draw at both
+edges. Two decks of two cycles each are solved side by side: the worst window's mean cycle and the cycle before the
+worst one, then that cycle and the worst one. A deck has 63,194 nodes and solves in about 9 minutes. A case of two
+rails worked by hand (``tests/cases/drop``) checks the deck writer within 0.1%, and a grid cut off from its feed
+points, a layer without a sheet resistance, a missing rules file and a glitch file that does not add up stop it.
 
-Holding the worst window to 84 mV would take 5.33 nF. The free row space is 870,000 um2 before decap. We keep a
-tenth of every tile's free sites as plain fill for the ECO stage and later base-layer changes. That is at least
-87,000 um2, spread through every gap next to the logic, against 3,540 um2 that release 2.0's ECO stage took for its
-339 hold and setup cells. The spares stand at release 1.1's density (Spare cells) and are placed ahead of the decap.
-The rest of the rows takes 2,174 pF, and the flow asks for 2,150 pF of it, of which whole cells place 2,134 pF. With
-the nodes that hold their level the block then has about 2.40 nF, so the worst window droops by about 187 mV (15.5%
-of VDD), the mean busy window by 144 mV (12.0%) and the worst cycle by 277 mV (23%). Release 2.1 misses our target
-by 2.93 nF on the worst window and by 5.5 nF on the worst cycle.
+On release 2.1's layout, with the LEF's figures and without glitches, the worst instance dropped 53.2 mV over the
+worst cycle. Only that instance passed 36 mV: the next was at 26.2 mV and 99.9% of the instances were under 21.9 mV.
+It was a ``sg13g2_buf_16`` of the clock tree on a row whose rails end at a memory's halo, 17 and 25 um beyond the
+last via stacks of VDD and VSS, so its current came from one side only, over 1.4 and 2 times the rail resistance of a
+cell midway between two stacks, and its peak lasts about 50 ps. Tiles of 150 um in the compute core and the spine
+reached 15 to 25 mV, and those at the edges under 12 mV.
 
-The slow corner at 1.08 V is 10% below the supply, which the static drop and our 7% together fill. The droop above
-7% is not in the timing, so at the worst window a busy path sees about 5% less supply than sign-off assumes for a
-cycle. We have not timed the block with a derate for it, and the integration notes give it as a risk. The static drop
-that sign-off measures comes from the full-load run's mean current. A busy phase lasts 1,728 cycles, long enough to
-count as steady for the grid, and draws about 1.7 times the slot's mean (346 against 202 pC a cycle), so its static
-drop is about 1.7 times the measured one, still below a tenth of the 3%. The rest of the 3% is the top level's.
+So the worst drop was not in the tiles with the most charge, and decap would not have mended it: to hold a 50 ps
+spike of a few pC to 36 mV, decap must stand within a few um of the driver, where the rows hold at most a few decap
+cells. The flow now moves every clock driver of size 8 or 16 whose cell lies more than 12.5 um beyond its rail's last
+via stack back within that reach after the tree is built (``flow/clock_rail_ends.tcl``), and legalizes. Fed from
+one side, a cell 12.5 um beyond a stack sees the rail resistance of a cell midway between two stacks 50 um apart. On
+release 2.2 it moved seven drivers. The decap stays where the charge map puts it: the compute core's tiles are within
+the share, and moving decap into them would take room from the cells that set the slow paths.
 
-What would close it, and what it gives:
+Release 2.2's worst instance drops 27.7 mV (2.31% of VDD) with the extraction rules, in the worst cycle, the cycle
+before it and the worst window alike. It is the ``sg13g2_buf_16`` at the root of the replica sum's gated tree, in the
+middle of a row, whose current is the same in every busy cycle, and most of its drop is the via stack's. The next
+instances are a leaf driver of the free tree at 25.8 mV and the replica sum's registers at 17.8 mV; tiles reach 10 to
+18 mV in the compute core. With the LEF's figures the same buffer drops 41.3 mV, over the share, and the busiest tiles
+reach about 31 mV (``runs/drop_map.png``). We judge the share on the extraction rules, which describe the typical wafer that the
+currents assume, and give the LEF's figure as the bound; the timing takes the drops of both (below).
 
-* MIM capacitors over the memories (below) add at most 0.450 nF, or 0.264 nF within the kit's recommended total for
-  a chip, which takes the worst window to 157 mV. They need a hard macro over the memories and the memory
-  grid cut back, which this release does not take.
-* Less charge. The tree and cell sizes give little (Power). The memories' charge comes in their read cycles, since
-  the slot buffer and all four replica memories are read in the same cycle and are idle in the next, so reading the
-  replica memories on alternate cycles would about halve the memories' worst cycle. It changes the read path and its
-  depth, which are frozen for this release.
-* The top level's own decoupling next to the block, which the integration notes ask for.
+Then the top level's impedance goes in: a series R and L at every feed point of each net (L = R x 0.5 ns) with the
+chip's decap beside the block, as one ideal capacitor at the feed points, which makes the figures optimistic.
+``make drop`` sweeps R on a model of the boundary (the ideal run's feed current, the block's capacitance, the chip's
+decap and the R-L) over 24 cycles of the busy window with the cycle before the worst and the worst cycle last, and adds
+each instance's own drop. A whole deck behind the boundary agreed with the model within 1 mV on release 2.1
+(``make drop-confirm``, 32 minutes, outside ``make signoff``). On release 2.2, for the top level's own 48 mV and for
+84 mV at the worst instance:
 
-The target stays open, with its best figure, in ``signoff/pending``.
+===============  ==============================  ==============================
+Chip decap (nF)  48 mV at the boundary           84 mV at the worst instance
+                 (R and L a feed point; a net)   (R and L a feed point; a net)
+===============  ==============================  ==============================
+0                4.6 ohm, 2.3 nH; 12.8 mohm      8.4 ohm, 4.2 nH; 23.2 mohm
+2.5              11.9 ohm, 5.9 nH; 33.0 mohm     71.9 ohm, 35.9 nH; 200 mohm
+5                36.3 ohm, 18.1 nH; 101 mohm     81.3 ohm, 40.6 nH; 226 mohm
+11.5             80.6 ohm, 40.3 nH; 224 mohm     108.8 ohm, 54.4 nH; 302 mohm
+===============  ==============================  ==============================
 
-The decap goes by a map of the charge that each 150 um tile of the core draws (``flow/decap_map.tsv``, written by
-``scripts/decap_map.py`` from release 2.0's layout and the timer's instance power over the measured slot, in which the
-memories have the timer's figure; a memory's charge goes to the logic beyond its pin edge). Each tile gets its share
-of the target up to what its rows take with the reserve kept, and what a full tile cannot take goes to the tiles with
-room, in proportion to their charge. At 2,150 pF every tile is full, so the map decides only the order; the
-charge-heavy tiles of the spine and the compute core hold the least decap because their rows are the fullest. ``make
-decap-check`` draws the map beside the decap placed (``runs/decap_map.png``) and fails a layout whose decap falls
-short of the target.
+The top level's share binds first in every row, so it is the requirement. Decap cells hold 2.80 fF/um2, so 2.5 nF is
+about 0.9 mm2 and 11.5 nF about 4.1 mm2, 1.4 times the block: the top level chooses the pair that its grid and floor
+can give. The integration notes give the table and the worst cycle's current at every feed point.
 
-The decap cells are placed before detailed routing, because the kit's deck finds M1.b faults when they are dropped
-in as fill after routing. The ECO stage then holds them: the router's incremental edits take out every filler that is
-neither fixed nor dont_touch, and decap cells are fillers by their LEF class. Releases 1.1 to 2.0 lost all of their
-decap that way. Their leakage at the typical corner is about 50 uW.
+Beside the analysis we keep the lumped bound, a cycle's charge over the capacitance with no refill: 325 mV for
+release 2.2's worst cycle with glitches (764.5 pC) on the block's 2.35 nF, and 55 mV with 11.5 nF of chip decap beside
+it. The block's grid refills its capacitance from the feed points within the cycle, which is why its own drop is a
+tenth of the bound.
+
+Droop in the timing
+^^^^^^^^^^^^^^^^^^^
+
+The slow corner at 1.08 V does not hold the droop, so we time the block with it. ``make derate`` simulates 17 cells
+of the worst paths and the clock tree in ngspice on the kit's models (slow at 125 C from 1.08 V, fast at -40 C from
+1.32 V, in 10 and 20 mV steps to 200 mV below), each driven by a buffer on the same supply at the median load and slew
+of its place on those paths (``flow/supply_derate.tsv``). The timing takes the slowest cell's ratio at each drop,
+with its excess over 1 scaled by the largest that the kit's Liberty at two other supplies shows against ngspice
+(x1.108 at slow, from ``sg13g2_mux2_2``, and x1.030 at fast). That gives 1.138 at 48 mV and 1.263 at 84 mV at slow.
+The Liberty's supplies lie above the corner's, so that scale is an extrapolation. The memories take the same curve:
+their timing views are characterized at their pins, so the drop inside a macro is in its views, but their
+sensitivity to supply was not measured.
+
+``make droop-timing`` times the final layout with the sign-off's extraction and views, and every instance derated on
+its own. At slow, for setup, each cell is late by the derate of its own drop in the worst cycle plus 48 mV, and the
+capture clock's cells are early by the derate of their drop in the cycle after, taken as the one before the worst
+since the load alternates, plus 48 mV, and never by more than the launch side. The timer's reconvergence credit gives
+back part of the difference on the common trunk, which the same run with no credit at all bounds. At fast, for hold,
+the clock tree's cells take their own drop on both branches, and the data path is timed as sign-off times it. Setup
+must stay at or above 0 and hold at 0.04 ns.
+
+Release 2.1 missed: with the top level's 48 mV alone setup fell to -0.097 ns at slow, in a lane's multiplier, and only
+about 40 mV of droop fitted in its slack. The cause was that the layout closed with no margin for it. The flow now
+closes its data paths with a further late derate of 1.20, the slowest cell at about 73 mV (the top level's 48 mV and
+25 mV of our own) (``KINGPOST_DROOP_DERATE``, in the flow's own mode of the constraints only). On release 2.2 setup
+at slow comes to +0.135 ns with the extraction rules' drops and +0.139 ns with the LEF's, and +0.062 ns with no
+reconvergence credit; hold at fast stays at +0.063 ns. The worst path is a 256x32 read, whose clock-to-output of 5.5 ns
+at slow the derate stretches by 0.77 ns and the flow cannot shorten; the memory's own drop is 0.5 mV, so its derate is
+the top level's 48 mV.
 
 Busy-cycle charge
 ^^^^^^^^^^^^^^^^^
@@ -554,10 +657,9 @@ reads every other cycle with A_MEN and A_REN high in the same cycles, so over 64
 read energy and over the whole slot a fifth. The script therefore counts that energy edge by edge, from the values of
 A_MEN, A_WEN and A_REN just before each clock edge of each memory and the Liberty's energy for that state, and the
 timer reads a copy of the memory Liberty without it. Over the slot the count comes to 60.6 pJ a cycle, as the
-schedule's reads and writes do. Note that the power report keeps the timer's figure over its whole window, which gives
-the memories 1.74 mW at the bench's full load where this count gives 8.5 mW. The same independence moves the flops'
+schedule's reads and writes do. The power report counts the same way (Memory accesses). The same independence moves the flops'
 and clock gates' clock-pin power by up to 2% between a window of 64 cycles and the whole slot, which we leave to the
-timer. The gate-level runs have no delays, so glitches do not count.
+timer. The gate-level runs have no delays, so glitches are measured apart (Glitches) and added to the groups.
 
 A window is busy when the sequencer is in RUN_CONV or RUN_CORR in every one of its cycles and idle when it is IDLE in
 every one, as the dump shows: 633 windows are busy, 559 idle and 21 neither.
@@ -615,8 +717,10 @@ Whole block        447.7         346.0      34.6       664.5
 =================  ============  =========  =========  ===========
 
 Busy windows of a correlation phase average 422 pC and those of a convolution phase 268 pC, and the slot averages
-201.5 pC. Over the about 2.40 nF of release 2.1 (Decoupling) the worst cycle droops by 277 mV, the worst window by
-187 mV and the mean busy window by 144 mV, against our 84 mV. Release 2.1's own layout gives nearly the same charge
+201.5 pC. As a lumped bound with no refill, over about 2.40 nF (2,134 pF of decap and the plan's 270 pF of quiet
+nodes; the drop analysis counts 236 pF of them from the netlist), the worst cycle would droop by 277 mV, the worst
+window by 187 mV and the mean busy window by 144 mV. The grid refills the block within the cycle, and the drop analysis
+(Decoupling) gives what a cell sees. Release 2.1's own layout gives nearly the same charge
 (``runs/2026-12-25-release-2.1.rst``).
 
 From an empty folder ``make -j2 charge`` took 25 minutes at eight threads on a machine that other work loaded to 17
@@ -687,9 +791,9 @@ Integration                        a hard macro over the memories, with the     
                                    memory grid cut back (below)
 =================================  ===============================================  ================================
 
-Spread over the die, 0.450 nF is 0.154 fF/um2. With all 177 tiles the block would hold about 2.85 nF and the worst
-window of a busy slot (448 pC a cycle) would droop by 157 mV (13.1% of VDD), and within MIM.gR by 168 mV (14.0%), so
-MIM over the memories cannot reach our 7% alone. The density rules were left out of the tile's DRC because a lone tile
+Spread over the die, 0.450 nF is 0.154 fF/um2. The drop analysis (Decoupling) puts the memories' own drop under
+1 mV, so MIM over them would not lower the block's worst instance. It would count only as decap beside the top level's
+impedance, 0.45 nF of the chip decap that the top level's share asks for (Decoupling), which is a small part of it. The density rules were left out of the tile's DRC because a lone tile
 cannot meet the chip's global and 800 um window densities, which only the chip's fill can set.
 
 Putting tiles into the block and keeping sign-off clean would take the following.
