@@ -9,15 +9,74 @@ Kingpost-PIC is the parallel-interference-cancellation channel tracker of the TD
 the joint detector. It takes the received slot on the sample stream from the west, and decisions and configuration from
 the north, and it returns refined channel taps to the north. It also carries the detector's 128-bit soft-bit bus from
 its north edge to its south edge, on to the channel decoder. The block is a flat hard macro named ``kingpost`` in IHP
-SG13G2, with one clock ``clk`` at 140 MHz (releases 2.0 and 2.1; 115 MHz in release 1.x), one reset ``rst_n`` and
+SG13G2, with one clock ``clk`` at 140 MHz (releases 2.0 to 2.2; 115 MHz in release 1.x), one reset ``rst_n`` and
 eight SRAM macros inside.
 
 These notes give what the top level needs to place, supply, clock, constrain and test the block. What is seen at the
 ports is specified in *Kingpost-PIC interface*, and the reasons for the sizes below are in *Kingpost-PIC
-implementation plan*. Releases 2.1 and 2.0 have sections of their own, with figures from their release runs
-(``runs/2026-12-25-release-2.1.rst``, ``runs/2026-12-25-release-2.0.rst``). Unless they say otherwise, the other sections give release 1.0's figures, from
+implementation plan*. Releases 2.2, 2.1 and 2.0 have sections of their own, with figures from their release runs
+(``runs/2026-12-25-release-2.2.rst``, ``runs/2026-12-25-release-2.1.rst``, ``runs/2026-12-25-release-2.0.rst``). Unless they say otherwise, the other sections give release 1.0's figures, from
 the release run at commit aeffa8e, which rebuilt the layout from a clean checkout with ``make signoff`` and ended in
 SIGNOFF PASS; the outline, pins, supply pins and port budgets they give hold for release 2.0 too.
+
+Release 2.2
+-----------
+
+Release 2.2 has release 2.1's RTL, function, outline, pins, supply pins and port budgets, so it drops into the same
+place. Its layout is new: the flow closes the data paths with a margin for the busy-cycle droop, and strong clock
+drivers keep away from the ends of rails. Its power and supply noise are measured afresh, and the same layout is
+signed off against the 115 MHz limits too. What changes for the top level:
+
+- **Power.** 29.81 mW at full load at the air rate, through bus aside, with every memory access counted and the
+  glitches that a timed run measures (26.20 mW at zero delay). Release 2.1's 19.75 mW was the timer's, which
+  undercounted the memories' reads and writes fivefold. ``power.rst`` gives all three load points with and without
+  glitches, and the memories' access counts.
+- **Supply impedance.** The block's own grid drops by at most 27.7 mV (2.31% of VDD) across its worst instance over
+  the worst cycle of a busy slot, with ideal sources at the feed points (41.3 mV with the technology LEF's via
+  resistance). Of our 7% droop budget (84 mV across a cell) the top level's share is 48 mV (4%): the loss between its
+  supply and our feed points. The table gives the series R and L at each of the 360 feed points of a net that keep
+  that share, for four amounts of the chip's decap beside the block, and per net with the 360 in parallel. The model
+  takes the chip's decap as one ideal capacitor at the feed points, so a real decap must sit close to the block.
+- **Current profile.** ``kingpost_current.csv`` gives the current of each feed point every 25 ps over the worst
+  cycle of the full-load test (ideal sources, typical corner, glitches counted), for the top level's own dynamic
+  analysis. The VDD current peaks at 779 mA and carries 764.5 pC in the cycle.
+- **Timing with the droop.** Setup at the slow corner with every instance derated for its own drop and the top
+  level's 48 mV is +0.135 ns; hold at fast with the clock tree's own drop is +0.063 ns. A top level whose loss
+  exceeds 48 mV takes that margin at about 20 ps a mV on the 256x32 reads, so about 7 mV more would use it up.
+- **Clock arrival.** The tree holds 1,260 cells (1,077 in release 2.1) and the mean arrival at the port registers is
+  later by 0.19 ns at slow, 0.10 ns typical and 0.06 ns fast (table). The top level balances the block's clock pin to
+  the mean, as before; port skew is 0.222 ns at slow.
+- **115 MHz grade.** The same layout is signed off against the 115 MHz limits by the sign-off command
+  (``signoff/kingpost.toml``, SIGNOFF PASS), with setup +1.966 ns at slow.
+
+===============  ==============================  ==============================
+Chip decap (nF)  48 mV at the boundary           84 mV at the worst instance
+                 (R and L a feed point; a net)   (R and L a feed point; a net)
+===============  ==============================  ==============================
+0                4.6 ohm, 2.3 nH; 12.8 mohm      8.4 ohm, 4.2 nH; 23.2 mohm
+2.5              11.9 ohm, 5.9 nH; 33.0 mohm     71.9 ohm, 35.9 nH; 200 mohm
+5                36.3 ohm, 18.1 nH; 101 mohm     81.3 ohm, 40.6 nH; 226 mohm
+11.5             80.6 ohm, 40.3 nH; 224 mohm     108.8 ohm, 54.4 nH; 302 mohm
+===============  ==============================  ==============================
+
+The left column is the requirement. L is taken as R x 0.5 ns; with a slower supply (R x 2 ns) release 2.1's figures
+fell by about an eighth. The block's own capacitance between the rails is 2.35 nF (2,132 pF of decap cells).
+
+==========================================  ===========================  ===========================
+Figure                                      Release 2.1                  Release 2.2
+==========================================  ===========================  ===========================
+Setup, slow / typ / fast (ns)               +0.477 / +1.083 / +1.411     +0.413 / +1.055 / +1.398
+Setup at slow with the kit's views (ns)     +0.363                       +0.310
+Setup at slow with the droop (ns)           -0.097 (48 mV alone)         +0.135
+Hold, slow / typ / fast (ns)                +0.202 / +0.113 / +0.046     +0.243 / +0.131 / +0.063
+Mean clock arrival, slow / typ / fast (ns)  1.808 / 1.131 / 0.753        1.996 / 1.236 / 0.811
+Power, full load, air rate (mW)             19.75 by the timer           26.20 counted, 29.81 with
+                                                                         glitches
+Busy-cycle charge, worst cycle (pC)         667 at zero delay            674 (765 with glitches)
+Own dynamic drop, worst instance            53.2 mV (LEF figures)        27.7 mV (41.3 mV with the LEF's)
+Static drop, worst rail                     0.107%                       0.077%
+Decap in the final layout                   2,134 pF                     2,134 pF
+==========================================  ===========================  ===========================
 
 Release 2.1
 -----------

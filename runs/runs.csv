@@ -43,3 +43,7 @@ trial-21-F,42533a9 with the kit's views at slow in the flow and a 0.25 ns skew l
 trial-21-K,F with the memory clocks' wider search,6_final (sign-off --only slack electrical clocks pass; own clock slew 0.151 ns fails),0.356,0.000,0.047,not read,not run,not read,2026-12-25-release-2.1-trials.rst
 trial-21-P,the release 2.1 settings (tree wires 300 um; 2150 pF of decap by the charge map),6_final (sign-off --only slack electrical clocks drc lvs pass; kit views +0.363 ns; own clock slew 0.136 ns),0.477,0.000,0.046,not read,0 sign-off,not read,2026-12-25-release-2.1-trials.rst
 release-2.1-1f046df,1f046df (release 2.0's RTL; new layout),6_final (make signoff from a clean clone: SIGNOFF PASS and every own and hand-off check passes; kit views +0.363 ns; 115 MHz setup +2.031 ns; droop 188 mV open),0.477,0.000,0.046,11 tracks at global route,0 router; 0 sign-off,1676119,2026-12-25-release-2.1.rst
+trial-22-a,ebd8dbe's RTL with the flow's droop derate at 1.18 on data cells,6_final (sign-off --only slack electrical clocks pass; droop timing with 48 mV on every instance +0.232 ns),0.412,0.000,0.073,not read,not run,1688029,2026-12-25-release-2.2.rst
+trial-22-b,flow droop derate 1.24,3_place (stopped: the 256x32 reads at -0.504 ns in placement repair),-0.504,-82.1,not read,not read,not run,not read,2026-12-25-release-2.2.rst
+trial-22-c,flow droop derate 1.20 and clock drivers kept off rail ends (the release settings),6_final (sign-off --only slack electrical clocks pass; kit views +0.310 ns; droop timing +0.135 ns),0.413,0.000,0.063,100 tracks at global route,not run,1685808,2026-12-25-release-2.2.rst
+release-2.2-ebd8dbe,ebd8dbe (release 2.0's RTL; new layout equal to trial-22-c),6_final (make signoff from a clean clone: SIGNOFF PASS at 140 and 115 MHz; every own and hand-off check passes but the drop check with the LEF's figures at 41.2 mV; rerun at d6d5afd 27.7 mV and droop timing +0.135 ns pass),0.413,0.000,0.063,100 tracks at global route,0 router; 0 sign-off,1685808,2026-12-25-release-2.2.rst

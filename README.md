@@ -7,77 +7,82 @@ macros, and it carries the detector's 128-bit soft-bit bus through two register 
 
 ![Routed layout](runs/routed.png)
 
-This is **release 2.1**, the 140 MHz grade (7.142 ns) of the block with release 2.0's RTL, testbench, outline and pins,
-and a new layout: it is timed with the kit's own cell views at the slow corner, its clock tree is rebuilt, and its
-decap is sized from the measured busy-cycle charge and kept through the ECO stage, which had removed it in releases
-1.1 to 2.0 (`doc/plan.rst`). A clean-checkout `make signoff` at commit 1f046df built the block to GDS and ran the
-whole sign-off of `signoff/kingpost_140.toml` (SIGNOFF PASS), the own checks and the hand-off views with their checks,
-all of which passed, and `signoff run signoff/kingpost_140.toml --release` then passed (SIGNOFF PASS)
-(`runs/2026-12-25-release-2.1.rst`). The busy-cycle charge (`make charge`, added after 1f046df) was measured on that
-layout from a clean clone of 32ae58a.
-
-Our own droop target of 7% of VDD is not met and stands in `signoff/pending` (What is open). The specification bounds
-only the static drop, which is 0.107%.
-
-Since every bar of the 140 MHz limits is at least as tight as at 115 MHz, the same layout also serves the 115 MHz
-grade: timed at 8.695 ns, its setup slack at the slow corner is +2.031 ns. `signoff/kingpost.toml`, the 115 MHz
-configuration of release 1.x, is retired on main; it stands in release 1.x's commits.
+This is **release 2.2**, the 140 MHz grade (7.142 ns) of the block with release 2.0's RTL, testbench, outline and pins,
+and release 2.1's decap. Its power and supply noise are signed off: the power report counts every memory access and
+the glitches that a timed simulation measures, the supply drop is solved in time on the block's own grid, the top
+level is given the impedance it must keep at the block's feed points, and the layout is timed and closed with the
+droop (`doc/plan.rst`, Power and Decoupling). A clean-checkout `make signoff` at commit ebd8dbe built the block to GDS
+and ran the whole sign-off of both grades, `signoff/kingpost_140.toml` and `signoff/kingpost.toml` (115 MHz), each
+with SIGNOFF PASS, and every own and hand-off check, all of which passed but the dynamic drop: at that commit the drop
+analysis took the technology LEF's via resistance and no glitches. The review's fixes to the drop analysis and the
+droop timing then ran again on that build at d6d5afd and passed, and `signoff run signoff/kingpost_140.toml --release`
+passed there (`runs/2026-12-25-release-2.2.rst`).
 
 Earlier releases are rebuilt from their own commits: release 1.0 at aeffa8e, release 1.1 at 14dacf8, release 1.2
-(the saturation flag as a metal-only ECO on release 1.1) at 0e8d189 and release 2.0 at 42533a9.
+(the saturation flag as a metal-only ECO on release 1.1) at 0e8d189, release 2.0 at 42533a9 and release 2.1 at 1f046df.
 
 ## Targets and results
 
-Figures are from the release 2.1 run at 1f046df (`runs/2026-12-25-release-2.1.rst`): the whole sign-off run, the
-bench runs inside it, `make signoff-own` for the targets that the command does not measure, and `make charge` on the
-same layout. `runs/signoff.csv` holds the recorded sign-off figures.
+Figures are from the release 2.2 run at ebd8dbe (`runs/2026-12-25-release-2.2.rst`): the whole sign-off runs of both
+grades, the bench runs inside them, `make signoff-own` for the targets that the command does not measure, and the
+drop analysis and droop timing run again on that build at d6d5afd. `runs/signoff.csv` holds the recorded sign-off
+figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, functional mode (specification, 140 MHz grade) | 7.142 ns | setup WNS +0.477 ns slow, +1.083 typical, +1.411 fast; TNS 0 | whole sign-off, `slack` |
-| The same, with the kit's cell views (0.1.4) | >= 0 | +0.363 ns at slow (sign-off reads the platform's 0.1.3) | `make kit-view-setup` |
-| The same layout at 115 MHz | 8.695 ns | setup WNS +2.031 ns slow | `make path-classes PATHS_PERIOD=8.695` |
-| Hold, every corner, 5% OCV | >= 0 (0.04 ns kept for integration) | +0.202 ns slow, +0.113 typical, +0.046 fast | whole sign-off, `slack`, `goals` |
-| 512x64 read, two cycles | 14.284 ns | +7.149 ns of setup slack at slow | `make path-classes` |
-| Scan shift mode | 40 ns (25 MHz) | setup +17.57 ns, hold as in functional mode | whole sign-off, `slack` |
-| Full scan | every flop on a chain | 5,094 stages on 8 chains, shifted with 0 wrong bits | `make signoff-own` (scan shift) |
-| Port budgets and skew at port registers | as locked | pass; port skew 0.157 ns at slow (limit 0.5 ns) | whole sign-off, `sdc`, `clocks` |
+| Clock, functional mode (specification, 140 MHz grade) | 7.142 ns | setup WNS +0.413 ns slow, +1.055 typical, +1.398 fast; TNS 0 | whole sign-off, `slack` |
+| The same, with the kit's cell views (0.1.4) | >= 0 | +0.310 ns at slow (sign-off reads the platform's 0.1.3) | `make kit-view-setup` |
+| The same with the busy-cycle droop (our own target) | >= 0 at slow, each instance derated for its own drop and the top level's 48 mV | +0.135 ns (+0.062 ns with no reconvergence credit); hold at fast with the tree's own drop +0.063 ns | `make droop-timing` |
+| The specification's 115 MHz grade, same layout | 8.695 ns, the 115 MHz limits | SIGNOFF PASS; setup WNS +1.966 ns slow, +2.608 typical, +2.951 fast | whole sign-off of `signoff/kingpost.toml` |
+| Hold, every corner, 5% OCV | >= 0 (0.04 ns kept for integration) | +0.243 ns slow, +0.131 typical, +0.063 fast | whole sign-off, `slack`, `goals` |
+| Scan shift mode | 40 ns (25 MHz) | setup +17.34 ns, hold as in functional mode | whole sign-off, `slack` |
+| Port budgets and skew at port registers | as locked | pass; port skew 0.222 ns at slow (limit 0.5 ns) | whole sign-off, `sdc`, `clocks` |
 | Slot time, full load | <= 77,600 cycles | 62,199 cycles | bench `workload`, `FIGURE slot_cycles` |
 | Cells | about 31,000 (the specification's estimate) | 28,584 (27,111 without buffers and ties) after synthesis | whole sign-off, `size` |
-| Static IR drop, each rail | <= 3% | 0.107% (1.28 mV) | whole sign-off, `ir` |
-| Idle standard-cell power | <= 15% of full load | 12.5% | `make signoff-own` (power) |
-| Partial load, total / standard cells | <= 45% of full load | 39.7% / 41.7% (total about 37% with the memories counted edge by edge) | `make signoff-own` (power), `make charge` |
+| Static IR drop, each rail | <= 3% | 0.077% (0.93 mV) | whole sign-off, `ir` |
+| Idle standard-cell power | <= 15% of full load | 13.8% (12.7% with glitches) | `make power` |
+| Partial load, total / standard cells | <= 45% of full load | 37.5% / 42.6% (38.1% / 42.5% with glitches) | `make power` |
 | Flops behind clock gates | >= 90% | 5,048 of 5,094 flops (99.10%) | `make flops` |
-| Starting utilization, outline | 54%, 1.4:1, release 1.1's outline and pins | 54.22% at the floorplan, 58.27% at the end; every pin equal to release 1.1's map | `make utilization`, floorplan and hand-off LEF checks, `goals` |
-| Full-load power at the air rate (own figure) | none | 19.75 mW by the timer; about 25.3 mW with the memories counted edge by edge | `make power`, `make charge` |
-| Busy-cycle charge (own figure) | none | worst 64-cycle window 450 pC a cycle, mean busy window 348 pC, worst cycle 667 pC | `make charge` |
-| Busy-cycle droop (our own target) | <= 7% of VDD (84 mV) | 188 mV (15.6%) in the worst window, 278 mV in the worst cycle, over about 2.40 nF: **open** | `make charge`, `signoff/pending` |
+| Full-load power at the air rate (own figure) | none | 29.81 mW with glitches, 26.20 mW at zero delay, memories' accesses counted (the timer alone gave the memories 1.43 mW where the count gives 7.23 mW) | `make power` |
+| Glitch share (own figure) | none | +17.3% of the worst window's charge, +11.5% of the busy window's; standard cells of full load +19.3% | `make glitch` |
+| Busy-cycle charge (own figure) | none | worst 64-cycle window 535 pC a cycle, worst cycle 765 pC, with glitches (456 and 674 pC at zero delay) | `make charge`, `make glitch` |
+| Dynamic drop, the block's own share (our own target) | <= 3% of VDD (36 mV) across the worst instance, ideal feed points | 27.7 mV (2.31%), a clock-tree `sg13g2_buf_16`; 41.3 mV with the technology LEF's via resistance | `make drop` |
+| Lumped bound (own figure) | none | 325 mV for the worst cycle over the block's 2.35 nF with no refill | `make drop` |
+| Top level's share (requirement handed off) | <= 4% of VDD (48 mV) at the feed points | kept up to 4.6 ohm and 2.3 nH at each of the 360 feed points of a net (12.8 mohm a net) with no chip decap beside the block, up to 80.6 ohm (224 mohm) with 11.5 nF | `make drop`, `doc/integration.rst` |
 | Decap | the rows' capacity with a tenth of each tile kept | 2,134 pF (target 2,150 pF), placed by the charge map | `make decap-check` |
-| Flop clock spread (own figure) | <= 0.5 ns | 0.296 ns at slow, 0.191 typical, 0.125 fast; 1,077 tree cells | `make clock-tree` |
-| Clock-path slew (our own target) | <= 0.15 ns | 0.136 ns at slow (worst tree pin), 0.086 typical, 0.066 fast | `make clock-slew` |
+| Starting utilization, outline | 54%, 1.4:1, release 1.1's outline and pins | 54.22% at the floorplan, 58.61% at the end; every pin equal to release 1.1's map | `make utilization`, floorplan and hand-off LEF checks, `goals` |
+| Flop clock spread (own figure) | <= 0.5 ns | 0.320 ns at slow, 0.203 typical, 0.135 fast; 1,260 tree cells | `make clock-tree` |
+| Clock-path slew (our own target) | <= 0.15 ns | 0.142 ns at slow (worst tree pin) | `make clock-slew` |
 | Routing layers | Metal1 to TopMetal1 | 0 um on TopMetal2 | whole sign-off, `routing` |
 | DRC, LVS, antennas | none | 0 DRC markers, LVS clean, 0 antenna faults | whole sign-off, `drc`, `lvs`, `antenna` |
 | Coverage | >= 90% lines and branches | 99.81% lines, 99.38% branches | whole sign-off, `coverage` |
 | Mutants | 85% all, 70% control | 86.7% all, 80.0% control | whole sign-off, `mutants` |
 
 The power figures are at the typical corner on the final netlist and its extraction, on the bench's activity at
-140 MHz. The locked bench plays a slot every 77,622 cycles, the air rate at 115 MHz; a slot at 140 MHz lasts 94,511
-cycles, so full and partial load take the idle run's power for the other 17.9% of each slot
-(`scripts/power_ratios.py`). The through bus is left out of every power figure and counted in the charge. The drop is
-measured with the top level's TopMetal2 straps every 150 um for each net.
+140 MHz, with every memory access counted at its clock edge and the standard cells raised by the glitch share that a
+timed run of the final layout measures (`doc/plan.rst`, Memory accesses and Glitches). The locked bench plays a slot
+every 77,622 cycles, the air rate at 115 MHz; a slot at 140 MHz lasts 94,511 cycles, so full and partial load take
+the idle run's power for the other 17.9% of each slot (`scripts/power_ratios.py`). The through bus is left out of
+every power figure and counted in the charge. The sign-off's own `power` check reads the timer alone at zero delay
+(23.79 mW with the through bus), as its note says. The static and dynamic drops are measured with the top level's
+TopMetal2 straps every 150 um for each net as ideal feed points.
 
-![Charge map and decap](runs/decap_map.png)
+![Dynamic drop](runs/drop_map.png)
 
-The charge that each 150 um tile draws over a slot (left) beside the decap placed in it (right), darker for more. At
-the rows' capacity every tile is full, so the tiles of the spine and the compute core, which draw the most, hold the
-least decap because their rows are the fullest.
+The dynamic drop across the worst instance of each 150 um tile, with ideal feed points and the glitches counted, in
+the worst window's mean cycle, the cycle before the worst and the worst cycle (left to right), from white at 0 to dark
+red at the block's share of 36 mV; grey tiles hold memories. The two darkest tiles are the replica sum's gated-tree
+root (27.7 mV) and a leaf driver of the free tree (25.8 mV).
 
 Sign-off verdicts of the release run:
 
 ```
-make signoff (1f046df):          SIGNOFF PASS kingpost_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-signoff run --release (1f046df): SIGNOFF PASS kingpost_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+make signoff, 140 MHz (ebd8dbe):  SIGNOFF PASS kingpost_140: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+make signoff, 115 MHz (ebd8dbe):  SIGNOFF PASS kingpost: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+signoff run --release (d6d5afd):  SIGNOFF PASS kingpost_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
 ```
+
+The lock is compared in the release run, whose clone lies beside the locked limits; the build clone did not.
 
 ## Hand-off views
 
@@ -85,7 +90,7 @@ signoff run --release (1f046df): SIGNOFF PASS kingpost_140: 30 passed; not appli
 manifest (`MANIFEST.rst`) that gives each file's corner or mode and the commit that built it. `make handoff-check`
 checks each view against the layout and the sign-off run, and `make handoff-check-bad` shows that each check fails on
 a bad input. `make signoff` runs all three. `doc/integration.rst` tells chip integration how to use them and what
-changed for the top level in releases 2.0 and 2.1.
+changed for the top level in releases 2.0 to 2.2.
 
 | View | File | Checked by |
 |---|---|---|
@@ -95,28 +100,31 @@ changed for the top level in releases 2.0 and 2.1.
 | Netlist | `kingpost.v`, with the antenna diodes | instances and diodes against the DEF |
 | SPEF | `kingpost_CORNER.spef`, the sign-off's own extraction | read back with the SDC |
 | SDC | `kingpost_func.sdc`, `kingpost_shift.sdc` | worst setup and hold in each mode and corner against the sign-off's |
-| Power | `power.rst`: full load, partial load and idle at 140 MHz | formatted from `make power` |
+| Power | `power.rst`: full load, partial load and idle at 140 MHz, memories counted, with and without glitches | formatted from `make power` |
+| Current profile | `kingpost_current.csv`: the worst cycle's current at each feed point every 25 ps | written by `make drop-profile` |
 
 ## What is open
 
-- **Busy-cycle droop** (`signoff/pending`, row `droop`). The worst 64-cycle window of a full-load slot draws 450 pC a
-  cycle and the worst cycle 667 pC. Over about 2.40 nF (2,134 pF of decap, the rows' capacity with a tenth of every
-  tile kept for ECOs, and the quiet nodes) that is 188 mV (15.6% of VDD) and 278 mV (23%), against our own 7%. Three
-  attempts missed: decap to the rows' capacity, a tree of 1,077 cells in place of 1,623 (the tree's power sits in its
-  wires and pins), and the router's power recovery (0.5%). MIM capacitors over the memories would add at most
-  0.450 nF (`make mim-tile`, plan, Decoupling); reading the replica memories on alternate cycles would halve the
-  memories' peak but changes the read path. The droop above 7% is not in the timing.
-- **Memory power.** The timer weighs a memory's read and write energy by independent enables, so `make power` and the
-  sign-off's `power` give the memories 1.74 mW at the bench's full load where `make charge`, edge by edge, gives
-  8.5 mW. The standard-cell ratios do not change; by access counts the total partial ratio is about 37% and full load
-  about 25.3 mW at the air rate, which are estimates. Glitches are counted nowhere.
+- **Supply impedance at the top level.** The block meets its own share of the droop (27.7 mV against 36 mV), and the
+  top level must keep its 48 mV: up to 4.6 ohm and 2.3 nH at each feed point with no chip decap beside the block, or
+  80.6 ohm with 11.5 nF (`doc/integration.rst`, Release 2.2). The model places the chip's decap ideally at the feed
+  points, so those figures are optimistic. With the technology LEF's via resistance (20 ohm a cut against the
+  extraction rules' 9) the block's own drop is 41.3 mV, over its share; we judge on the extraction rules, at the
+  typical corner of the currents (`doc/plan.rst`, Decoupling).
+- **Droop timing.** Setup with the droop is +0.135 ns at slow, and about 7 mV more at the top level would use it up
+  on the 256x32 reads. The memories take the standard cells' supply sensitivity, which was not measured for them, and
+  the derate's Liberty scaling is extrapolated below 1.08 V. The timer's reconvergence credit gives back part of the
+  capture clock's smaller drop; with no credit at all setup is +0.062 ns.
+- **Glitch share.** Measured on two correlation windows; convolution windows were not measured, and the busy share is
+  applied to a slot's waiting cycles too, so the power with glitches errs high. The simulator charges every pulse
+  that passes as a full swing.
+- **Sign-off's own power figure** (23.79 mW with the through bus) is the timer's at zero delay, with the memories'
+  reads and writes undercounted; the project's figures above count them.
+- The clock tree grew from 1,077 to 1,260 cells and its mean arrival at slow from 1.81 to 2.00 ns, and idle power
+  rose from 12.5% to 13.8% of full load. The cause (the flow's closure derate or the moved drivers) was not traced.
 - Eight mutants survive the locked bench. Two change only power and the clock-gating check catches them; three are
-  proved harmless (`make formal`) and two rest on an argument. Mutant 32 (the long-slot compare) is now caught by the
-  read path's own testbench (`make readpath`), which the sign-off's mutant run does not use.
-- The read path's directed tests stand in a testbench of their own beside the locked one (`make readpath`, in
-  `make ci`). Two are weaker than their names: the tap-file hazard shows only inside the block, and no port stall
-  reaches the read pipeline, so the stall test fails only on broken copies that break something else too
-  (`doc/verification.rst`).
+  proved harmless (`make formal`) and two rest on an argument. Mutant 32 (the long-slot compare) is caught by the read
+  path's own testbench (`make readpath`), which the sign-off's mutant run does not use.
 - A spare flop cannot take the synchronized reset without breaking the reset tree's fanout or depth rule, since its
   leaves hold 7 or 8 clears (review R3-7).
 - The ready outputs are one gate of the synchronized reset and a register each, at the pin, rather than a register
@@ -125,7 +133,7 @@ changed for the top level in releases 2.0 and 2.1.
   leaves out, `smp_tready` reads a negative slack at slow through a clear that cannot change the port
   (`doc/design_review.rst`, R2-12).
 - The sign-off's equivalence passes, but 431 of its 17,465 compare points (lane products) rest on 20,000 random
-  cycles rather than a proof (428 in release 2.0); the project's own proof in CI covers the placed netlist.
+  cycles rather than a proof; the project's own proof in CI covers the placed netlist.
 - An ECO configuration names the one spare flop that an ECO takes; an ECO that takes none or several needs its
   `[frozen]` list changed (`mk/eco.mk`).
 
@@ -136,7 +144,7 @@ changed for the top level in releases 2.0 and 2.1.
 | `doc/plan.rst` | The implementation plan: processing, slot budget, memories and the two-cycle read, read path, clocks and the tree, ports, transitions, floorplan, power, decoupling, ECO margins |
 | `doc/interface.rst` | Everything seen at the ports: packets, registers, arithmetic, reset, where requests meet |
 | `doc/integration.rst` | Notes for chip integration: outline, pins, supply, clock, reset, scan, budgets, the hand-off views |
-| `doc/design_review.rst` | The review findings, their fixes and the test or run that covers each, releases 2.0 and 2.1 included |
+| `doc/design_review.rst` | The review findings, their fixes and the test or run that covers each, releases 2.0 to 2.2 included |
 | `doc/verification.rst` | The testbench runs, the read path's assertions and proof, the surviving mutants and the project's own checks |
 | `doc/eco.rst` | Release 1.2's saturation flag ECO, whose scripts stay as the metal-ECO flow |
 | `runs/` | The table of runs (`runs/runs.csv`) and a record of each run that decided something |
@@ -154,17 +162,21 @@ build writes.
 | `make ci` | The test command: model tests, vectors, the sign-off function checks (lock, design, bench, coverage, mutants), the flow at 140 MHz through global placement with its checks (early sign-off, floorplan and pin map, spares, gated flops) and the equivalence proof, the own simulation and clock-gating checks, and the read path's directed tests with their broken copies |
 | `make place` | Synthesis, floorplan and placement |
 | `make gds` | The whole flow: routing, the ECO stage, the final views and the GDS |
-| `make signoff` | Builds release 2.1 to GDS and runs its whole sign-off, own checks (the busy-cycle charge included) and hand-off views with their checks |
+| `make signoff` | Builds release 2.2 to GDS and runs the whole sign-off of both grades (140 and 115 MHz), the own checks (charge, glitches, power, dynamic drop, droop timing among them) and the hand-off views with their checks |
 | `make path-classes` | Setup and hold by class of path at every corner and mode on the final layout (`PATHS_PERIOD=8.695` for the 115 MHz grade) |
 | `make kit-view-setup` | The worst setup at slow with the kit's own cell views (revision 0.1.4), against the sign-off's; fails below 0 ns |
 | `make charge` | The charge per cycle of one full-load slot in windows of 64 cycles and in the worst window's cycles, by group (about 20 minutes on 8 threads) |
+| `make power` | Power at the three load points with every memory access counted, and the ratios (`POWER_GLITCH=FILE` adds the glitch shares) |
+| `make glitch` | Timed and zero-delay runs of the worst and a busy window, and the glitch share by group (about 20 minutes) |
+| `make drop` | The dynamic drop on the block's own grid in ngspice, the tile map and the top level's impedance table (about 12 minutes; `drop-profile` writes the current profile) |
+| `make derate`, `make droop-timing` | Cell delay against supply on the kit's models, and setup and hold with every instance derated for its drop |
 | `make decap-check` | The final layout's decap against the flow's target, and the charge map beside it |
 | `make readpath` | The read path's directed tests in their own testbench (also `readpath-bad`, the broken copies) |
 | `make mim-tile` | Draws a MIM decoupling tile and runs the kit's DRC and LVS on it (a study for the plan) |
 | `make handoff` | The hand-off views alone, from a layout that the last whole sign-off read |
 | `make pin-map PIN_MAP_LEF=FILE` | Writes `flow/pins_release_1.1.tsv`, release 1.1's outline and pins, from that release's hand-off LEF |
 | `make clock-slew` | The slew at every pin of the clock tree on the final layout, at each corner and mode |
-| `make formal` | The property proofs: the read spacing of the sequencer and at each 512x64 macro on the whole block, and the readings behind surviving mutants (outside CI and `make signoff`) |
+| `make formal` | The property proofs: the read spacing of the sequencer and at each 512x64 macro, the read pipeline against port stalls, and the readings behind surviving mutants (outside CI and `make signoff`) |
 | `make eco-gds` | A metal-only ECO from patches in `eco/` (none now), on the spare cells |
 | `make cases` | Regenerates the test vectors in `tests/cases/` from the model |
 
