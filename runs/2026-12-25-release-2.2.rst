@@ -119,6 +119,12 @@ What failed
   ran on it; the layout was put back from release 2.1's build before the figures were taken.
 - The first t22 trial at a 1.24 flow derate could not close the 256x32 reads in placement (-0.504 ns) and was stopped.
 
+Formal
+------
+
+``make formal SPACING_JOBS=3`` ran as a whole in the same build at d6d5afd, beside the release run, and exited 0 in
+8 min 56 s: every proof passed and every failing run failed on its own property (``formal/README.rst``, Whole run).
+
 Not checked
 -----------
 
