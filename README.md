@@ -34,8 +34,10 @@ figures.
 | The same, with the kit's cell views (0.1.4) | >= 0 | +0.310 ns at slow (sign-off reads the platform's 0.1.3) | `make kit-view-setup` |
 | The same with the busy-cycle droop (our own target) | >= 0 at slow, each instance derated for its own drop and the top level's 48 mV | +0.135 ns (+0.062 ns with no reconvergence credit); hold at fast with the tree's own drop +0.063 ns | `make droop-timing` |
 | The specification's 115 MHz grade, same layout | 8.695 ns, the 115 MHz limits | SIGNOFF PASS; setup WNS +1.966 ns slow, +2.608 typical, +2.951 fast | whole sign-off of `signoff/kingpost.toml` |
+| 512x64 read, two cycles | 14.284 ns | +7.205 ns of setup slack at slow (256x32 reads, one cycle: +0.923 ns) | `make path-classes` |
 | Hold, every corner, 5% OCV | >= 0 (0.04 ns kept for integration) | +0.243 ns slow, +0.131 typical, +0.063 fast | whole sign-off, `slack`, `goals` |
 | Scan shift mode | 40 ns (25 MHz) | setup +17.34 ns, hold as in functional mode | whole sign-off, `slack` |
+| Full scan | every flop on a chain | 5,094 stages on 8 chains, shifted with 0 wrong bits | `make signoff-own` (scan shift) |
 | Port budgets and skew at port registers | as locked | pass; port skew 0.222 ns at slow (limit 0.5 ns) | whole sign-off, `sdc`, `clocks` |
 | Slot time, full load | <= 77,600 cycles | 62,199 cycles | bench `workload`, `FIGURE slot_cycles` |
 | Cells | about 31,000 (the specification's estimate) | 28,584 (27,111 without buffers and ties) after synthesis | whole sign-off, `size` |
