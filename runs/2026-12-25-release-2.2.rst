@@ -119,6 +119,12 @@ What failed
   ran on it; the layout was put back from release 2.1's build before the figures were taken.
 - The first t22 trial at a 1.24 flow derate could not close the 256x32 reads in placement (-0.504 ns) and was stopped.
 
+Path classes
+------------
+
+``make path-classes`` on the release build at d6d5afd, slow corner, functional mode: the 512x64 reads over two cycles
++7.205 ns of setup slack, the 256x32 reads in one +0.923 ns, and hold at least +0.063 ns at fast in every class.
+
 Formal
 ------
 
