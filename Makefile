@@ -131,6 +131,7 @@ route: $(RESULTS)/5_route.odb
 # Repairs the last hold and setup misses on the extracted routed block, and writes the database that
 # the final views come from.
 $(STAMPS)/eco.in: $(RESULTS)/5_route.odb $(SDC) flow/config.mk flow/eco.tcl flow/coupling_factor.tcl \
+                 flow/noise_eco.tcl flow/noise_nets.tsv \
                  tools/eco_repair.tcl tools/eco_clock_slew.tcl flow/clock_slew_lib.tcl FORCE
 	$(stamp)
 
@@ -165,16 +166,35 @@ gds: $(RESULTS)/6_final.gds
 
 # SIGN-OFF
 # One whole run at a time, on the final DEF and GDS; the timing run is the quick look between layouts.
-# The project's own checks and the hand-off views run even when the command fails, and make fails if
-# any of them did.
+# The project's own checks and the hand-off views run even when the command fails. Each step appends its
+# result to OWN_STATUS, and scripts/own_gate.py gives the verdict over them: a step that failed passes only
+# where signoff/pending holds a row with its name, a bar left open with its reason. The sign-off command's own
+# verdict is never gated: make fails unless it exits 0.
 # The 115 MHz grade's sign-off of the same layout goes beside the own checks, which are no sign-off.
-signoff: $(RESULTS)/6_final.gds
-	status=0; signoff run signoff/kingpost_140.toml --out build/signoff/full $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) -k -j2 signoff-115 signoff-own-all || status=1; \
-	$(MAKE) -k handoff handoff-check handoff-check-bad || status=1; exit $$status
+OWN_STATUS := build/signoff/own_status.tsv
+OWN_STEPS := signoff-115 flops sim-checks charge charge-bad glitch glitch-bad drop drop-bad drop-profile em em-bad \
+             derate derate-bad droop-timing droop-timing-bad droop-crosstalk own-checks own-checks-bad \
+             port-buffers-check crosstalk crosstalk-bad noise noise-bad handoff handoff-check handoff-check-bad
+# $(1) step, $(2) make arguments: runs them and records the step's result
+own_step = mkdir -p $(dir $(OWN_STATUS)); if $(MAKE) -k $(2); then result=PASS; else result=FAIL; status=1; fi; \
+    printf '%s\t%s\n' $(1) $$result >> $(OWN_STATUS)
 
-.PHONY: signoff-115 signoff-own-all signoff-crosstalk grade-design-check grade-design-check-bad
-signoff-115: grade-design-check grade-design-check-bad
+signoff: $(RESULTS)/6_final.gds
+	rm -f $(OWN_STATUS); mkdir -p $(dir $(OWN_STATUS)); \
+	status=0; signoff run signoff/kingpost_140.toml --out build/signoff/full $(SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) -k -j2 signoff-115 signoff-own-all || true; \
+	$(call own_step,handoff,handoff); $(call own_step,handoff-check,handoff-check); \
+	$(call own_step,handoff-check-bad,handoff-check-bad); \
+	$(MAKE) own-gate-bad || status=1; \
+	python3 scripts/own_gate.py --status $(OWN_STATUS) --pending signoff/pending --expect $(OWN_STEPS) \
+	    | tee build/signoff/own_gate.txt || status=1; \
+	exit $$status
+
+.PHONY: signoff-115 signoff-115-run signoff-own-all signoff-crosstalk grade-design-check grade-design-check-bad own-gate-bad
+signoff-115:
+	status=0; $(call own_step,signoff-115,grade-design-check grade-design-check-bad signoff-115-run); exit $$status
+
+signoff-115-run:
 	signoff run signoff/kingpost.toml --out build/signoff/full115 $(SIGNOFF_ARGS)
 
 signoff-own-all:
@@ -196,28 +216,51 @@ grade-design-check-bad:
 	@grep -q "^GRADE DESIGN FAIL" build/checks/design_115_bad.log
 
 # The power report takes the glitch shares that the charge's timed runs measure, the drop analysis takes
-# the charge's instance energies, and the droop timing takes the drop. Every check runs, and the target
+# the charge's instance energies, and the droop timing takes the drop. Every step runs, and the target
 # fails if any did.
 signoff-own:
 	status=0; \
-	$(MAKE) flops || status=1; \
-	$(MAKE) sim-checks xprop-view CHECKS_STAGE=6_final || status=1; \
-	$(MAKE) charge charge-bad || status=1; \
-	$(MAKE) -k glitch glitch-bad || status=1; \
-	$(MAKE) -k drop drop-bad drop-profile || status=1; \
-	$(MAKE) -k em em-bad || status=1; \
-	$(MAKE) -k derate derate-bad droop-timing droop-timing-bad droop-crosstalk || status=1; \
-	$(MAKE) -k own-checks own-checks-bad POWER_GLITCH=$(GLITCH_DIR)/glitch_share.tsv || status=1; \
-	$(MAKE) port-buffers-check || status=1; \
+	$(call own_step,flops,flops); \
+	$(call own_step,sim-checks,sim-checks xprop-view CHECKS_STAGE=6_final); \
+	$(call own_step,charge,charge); $(call own_step,charge-bad,charge-bad); \
+	$(call own_step,glitch,glitch); $(call own_step,glitch-bad,glitch-bad); \
+	$(call own_step,drop,drop); $(call own_step,drop-bad,drop-bad); $(call own_step,drop-profile,drop-profile); \
+	$(call own_step,em,em); $(call own_step,em-bad,em-bad); \
+	$(call own_step,derate,derate); $(call own_step,derate-bad,derate-bad); \
+	$(call own_step,droop-timing,droop-timing); $(call own_step,droop-timing-bad,droop-timing-bad); \
+	$(call own_step,droop-crosstalk,droop-crosstalk); \
+	$(call own_step,own-checks,own-checks POWER_GLITCH=$(GLITCH_DIR)/glitch_share.tsv); \
+	$(call own_step,own-checks-bad,own-checks-bad POWER_GLITCH=$(GLITCH_DIR)/glitch_share.tsv); \
+	$(call own_step,port-buffers-check,port-buffers-check); \
 	exit $$status
 
 # Crosstalk delay and noise need only the layout and the sign-off's extraction, so they run beside the power
 # chain above.
 signoff-crosstalk:
 	status=0; \
-	$(MAKE) -k crosstalk crosstalk-bad || status=1; \
-	$(MAKE) -k noise noise-bad || status=1; \
+	$(call own_step,crosstalk,crosstalk); $(call own_step,crosstalk-bad,crosstalk-bad); \
+	$(call own_step,noise,noise); $(call own_step,noise-bad,noise-bad); \
 	exit $$status
+
+# The gate fails on a step that failed without a pending row, on a step that did not report, and on an unread
+# line; it passes a failed step that has one.
+OWN_GATE_BAD := build/checks/own_gate_bad
+own-gate-bad:
+	@mkdir -p $(OWN_GATE_BAD)
+	printf 'a\tPASS\nb\tFAIL\n' > $(OWN_GATE_BAD)/unlisted.tsv
+	printf 'a\tPASS\n' > $(OWN_GATE_BAD)/missing.tsv
+	printf 'a\tPASS\nb\tpassed\n' > $(OWN_GATE_BAD)/unread.tsv
+	printf 'c some reason\n' > $(OWN_GATE_BAD)/pending
+	printf 'a\tPASS\nb\tFAIL\n' > $(OWN_GATE_BAD)/listed.tsv
+	printf 'b the bar stays open\n' > $(OWN_GATE_BAD)/pending_b
+	for case in unlisted missing unread; do \
+	    if python3 scripts/own_gate.py --status $(OWN_GATE_BAD)/$$case.tsv --pending $(OWN_GATE_BAD)/pending \
+	        --expect a b > $(OWN_GATE_BAD)/$$case.txt; then echo "own gate passed $$case"; exit 1; fi; \
+	    grep "^error" $(OWN_GATE_BAD)/$$case.txt; done
+	python3 scripts/own_gate.py --status $(OWN_GATE_BAD)/listed.tsv --pending $(OWN_GATE_BAD)/pending_b --expect a b \
+	    | tee $(OWN_GATE_BAD)/listed.txt
+	@grep -q "^OPEN  b: the bar stays open" $(OWN_GATE_BAD)/listed.txt
+	@echo "own-gate-bad: an unlisted failure, a missing step and an unread line fail; a listed one stands open"
 
 signoff-timing: $(RESULTS)/6_final.gds
 	signoff run signoff/kingpost_140.toml --only slack,electrical,clocks --out build/signoff/timing
@@ -381,6 +424,7 @@ ci:
 
 ci-checks:
 	$(MAKE) grade-design-check grade-design-check-bad
+	$(MAKE) own-gate-bad
 	$(MAKE) sim-checks
 	$(MAKE) gating-check gating-check-bad
 	$(MAKE) -j4 readpath

@@ -112,6 +112,9 @@ export POST_DENSITY_FILL_TCL = $(KP_ROOT)/flow/eco.tcl
 export ECO_BOUND_HOLD_MARGIN = 0.05
 export ECO_BOUND_COUPLING_FF = 0.01
 export ECO_BOUND_ROUNDS = 2
+# Nets that came near a receiver's noise margin, routed again at twice the spacing with a larger driver in the
+# first round (flow/noise_eco.tcl).
+export ECO_NOISE_NETS = $(KP_ROOT)/flow/noise_nets.tsv
 export ECO_SETUP_MARGIN = 0.1
 # The transition limit over the sign-off's 1.12 on the extracted capacitance at the slow corner.
 export ECO_TRANSITION_LIMIT = 0.634

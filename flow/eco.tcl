@@ -48,6 +48,9 @@ puts "ECO holds [llength $decap_cells] decap cells"
 # timing repair, so that the repair sees the final tree.
 source $::env(ECO_CLOCK_TCL)
 
+# NOISE VICTIMS
+source $::env(KP_ROOT)/flow/noise_eco.tcl
+
 # HOLD AT THE CROSSTALK BOUND
 # The routed repair grounds every coupling capacitance at factor 1, which credits hold with the delay
 # that a neighbour switching the same way takes away. Hold is padded at the fast corner as the crosstalk
@@ -78,6 +81,12 @@ for {set round 1} {$round <= $::env(ECO_BOUND_ROUNDS)} {incr round} {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     global_route -start_incremental
+    # Noise victims are edited in the first round, so that the hold pass times their new drivers and the
+    # round routes them again with its own changes.
+    set noise_nets {}
+    if {$round == 1} {
+        set noise_nets [noise_eco_edits $::env(ECO_NOISE_NETS)]
+    }
     # On candidate c2 the repair swapped a buffer beside its driver, an o21ai_1, for a wider delay cell and
     # found room for it 306 um away, so the o21ai_1 drove that wire at 0.83 ns at slow. Existing cells keep
     # their footprint and place; hold is padded with new cells.
@@ -118,6 +127,9 @@ for {set round 1} {$round <= $::env(ECO_BOUND_ROUNDS)} {incr round} {
                 dict set changed_nets [$net getName] $net
             }
         }
+    }
+    foreach net $noise_nets {
+        dict set changed_nets [$net getName] $net
     }
     dict for {name net} $changed_nets {
         set wire [$net getWire]

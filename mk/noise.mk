@@ -7,7 +7,8 @@ NOISE_PARASITICS ?= $(SLEW_PARASITICS)
 NOISE_NETLIST ?= $(POWER_RESULTS)/6_final.v
 NOISE_DEF ?= $(NOISE_NETLIST:.v=.def)
 NOISE_EXTRACTION_LOG ?= $(NOISE_PARASITICS)/slow_1p08V_125C.log
-NOISE_JOBS := 2
+# Simulations run side by side; 4 keeps a whole sign-off within the machine's 15 cores.
+NOISE_JOBS := 4
 
 # Runs: devices and views, extraction, wire resistance factor. The back end varies apart from the devices, so
 # fast devices are also paired with the largest capacitance (fast_cmax). The extraction's resistance is the
@@ -72,11 +73,12 @@ noise: $(NOISE_MARGINS) $(foreach run,$(NOISE_RUNS),$(NOISE_DIR)/$(run)_slews.ts
 # - missing: no extraction;
 # - dropped: the extraction without one net of the netlist;
 # - stale: a final DEF written after the extraction;
-# - foreign: another layout's netlist against this extraction, by default the current layout against
-#   release 2.2's sign-off extraction.
+# - foreign: a netlist that the extraction does not belong to, by default the same layout's synthesis netlist
+#   (the one that the floorplan read), against this extraction and final DEF. An earlier default, another
+#   build's final netlist, is the same layout in a clean build.
 NOISE_BAD := $(NOISE_DIR)/bad
-NOISE_FOREIGN_NETLIST ?= build/flow/results/ihp-sg13g2/kingpost/base/6_final.v
-NOISE_FOREIGN_PARASITICS ?= build/signoff/full/parasitics
+NOISE_FOREIGN_NETLIST ?= $(dir $(NOISE_NETLIST))1_2_yosys.v
+NOISE_FOREIGN_PARASITICS ?= $(NOISE_PARASITICS)
 NOISE_GOOD_SPEF := $(NOISE_PARASITICS)/$(noise_spef_fast).spef
 
 # $(1) case, $(2) expected error line
@@ -107,7 +109,18 @@ noise-bad: $(NOISE_MARGINS) $(NOISE_DIR)/fast_slews.tsv scripts/crosstalk_noise.
 	$(call noise_check,fast,$(NOISE_GOOD_SPEF),$(NOISE_BAD)/stale,,$(NOISE_BAD)/stale.def) > $(NOISE_BAD)/stale/fast.txt 2>&1 || true
 	@$(call noise_bad_verdict,stale,^error: link: .* is older than the final DEF .*stale.def)
 
-	$(call noise_check,fast,$(NOISE_FOREIGN_PARASITICS)/$(noise_spef_fast).spef,$(NOISE_BAD)/foreign,$(NOISE_FOREIGN_NETLIST),$(NOISE_FOREIGN_NETLIST:.v=.def)) \
+	$(call noise_check,fast,$(NOISE_FOREIGN_PARASITICS)/$(noise_spef_fast).spef,$(NOISE_BAD)/foreign,$(NOISE_FOREIGN_NETLIST),$(NOISE_DEF)) \
 	    > $(NOISE_BAD)/foreign/fast.txt 2>&1 || true
 	@$(call noise_bad_verdict,foreign,^error: link: .* does not match .*: [1-9][0-9]* of its [0-9]* routed nets are missing)
 	@echo "noise-bad: the coupled and folded register nets, the missing, dropped, stale and foreign extractions fail, as expected"
+
+# The ECO's table of noise victims (flow/noise_nets.tsv, read by flow/noise_eco.tcl), written from this
+# build's noise runs: every net whose simulated peak reached NOISE_ECO_SHARE of a receiver's margin. The table
+# names nets and drivers of one layout; a new one changes the layout, so it is committed with the run that it
+# came from.
+NOISE_ECO_SHARE ?= 0.90
+NOISE_ECO_SOURCE ?= the noise runs in $(NOISE_DIR)
+.PHONY: noise-eco-list
+noise-eco-list:
+	python3 scripts/noise_eco_list.py --simulated $(foreach run,$(NOISE_RUNS),$(NOISE_DIR)/$(run)_simulated.tsv) \
+	    --share $(NOISE_ECO_SHARE) --lef $(STD_LEF) --source "$(NOISE_ECO_SOURCE)" --out flow/noise_nets.tsv

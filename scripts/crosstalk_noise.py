@@ -18,7 +18,7 @@ from noise_margin import read_subcircuits  # noqa: E402
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
 SUPPLY = {"fast": 1.32, "slow": 1.08}
 THRESHOLD = 0.5        # share of a receiver's margin above which a net is listed
-SIMULATED = 1500       # most nets simulated at one corner
+SIMULATED = 3000       # most nets simulated at one corner (c8: up to 1,580 over their margin by the bound)
 COMPARED = 20          # nets under their margin simulated beside them
 LISTED = 15
 START_NS = 2.5         # aggressors switch after a register driver has taken its state
