@@ -182,7 +182,8 @@ own_step = mkdir -p $(dir $(OWN_STATUS)); if $(MAKE) -k $(2); then result=PASS; 
 signoff: $(RESULTS)/6_final.gds
 	rm -f $(OWN_STATUS); mkdir -p $(dir $(OWN_STATUS)); \
 	status=0; signoff run signoff/kingpost_140.toml --out build/signoff/full $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) -k -j2 signoff-115 signoff-own-all || true; \
+	$(MAKE) -k -j2 signoff-own signoff-115-crosstalk || true; \
+	$(call own_step,droop-crosstalk,droop-crosstalk); $(call own_step,droop-timing-bad,droop-timing-bad); \
 	$(call own_step,handoff,handoff); $(call own_step,handoff-check,handoff-check); \
 	$(call own_step,handoff-check-bad,handoff-check-bad); \
 	$(MAKE) own-gate-bad || status=1; \
@@ -190,15 +191,17 @@ signoff: $(RESULTS)/6_final.gds
 	    | tee build/signoff/own_gate.txt || status=1; \
 	exit $$status
 
-.PHONY: signoff-115 signoff-115-run signoff-own-all signoff-crosstalk grade-design-check grade-design-check-bad own-gate-bad
+.PHONY: signoff-115 signoff-115-run signoff-115-crosstalk signoff-crosstalk grade-design-check grade-design-check-bad own-gate-bad
 signoff-115:
 	status=0; $(call own_step,signoff-115,grade-design-check grade-design-check-bad signoff-115-run); exit $$status
 
 signoff-115-run:
 	signoff run signoff/kingpost.toml --out build/signoff/full115 $(SIGNOFF_ARGS)
 
-signoff-own-all:
-	$(MAKE) -k -j4 signoff-own signoff-crosstalk
+# The crosstalk delay check compares its factor-1 replay with both grades' sign-off runs, so it follows the
+# 115 MHz run; the droop with the crosstalk bound follows both chains.
+signoff-115-crosstalk:
+	status=0; $(MAKE) signoff-115 || status=1; $(MAKE) signoff-crosstalk || status=1; exit $$status
 
 # The 115 MHz grade's design file is the design's with the grade's clock.
 GRADE_PERIOD := 8.695
@@ -227,15 +230,15 @@ signoff-own:
 	$(call own_step,drop,drop); $(call own_step,drop-bad,drop-bad); $(call own_step,drop-profile,drop-profile); \
 	$(call own_step,em,em); $(call own_step,em-bad,em-bad); \
 	$(call own_step,derate,derate); $(call own_step,derate-bad,derate-bad); \
-	$(call own_step,droop-timing,droop-timing); $(call own_step,droop-timing-bad,droop-timing-bad); \
-	$(call own_step,droop-crosstalk,droop-crosstalk); \
+	$(call own_step,droop-timing,droop-timing); \
 	$(call own_step,own-checks,own-checks POWER_GLITCH=$(GLITCH_DIR)/glitch_share.tsv); \
 	$(call own_step,own-checks-bad,own-checks-bad POWER_GLITCH=$(GLITCH_DIR)/glitch_share.tsv); \
 	$(call own_step,port-buffers-check,port-buffers-check); \
 	exit $$status
 
-# Crosstalk delay and noise need only the layout and the sign-off's extraction, so they run beside the power
-# chain above.
+# Crosstalk delay and noise need only the layout, the sign-off's extraction and both grades' runs, so they run
+# beside the power chain above. The droop with the crosstalk bound, and the droop check's bad inputs, which
+# take make crosstalk's split reading, come after both.
 signoff-crosstalk:
 	status=0; \
 	$(call own_step,crosstalk,crosstalk); $(call own_step,crosstalk-bad,crosstalk-bad); \

@@ -18,6 +18,8 @@ CYCLES = {"total_mv": "the worst cycle", "previous_mv": "the cycle before the wo
 LABELS = {"total_mv": "worst", "previous_mv": "previous", "mean_mv": "mean"}
 TOLERANCE_NS = 0.005              # the underated session against the sign-off's figures
 CROSSTALK_NS = 0.002              # the underated split reading against make crosstalk's
+CREDIT_SPAN_NS = 0.25            # paths timed for their reconvergence credit: within this of the worst
+CREDIT_PATHS = 4                 # paths to each endpoint timed for it
 OVERSHOOT_MV = 2.0                # a least drop down to this far below 0, where the decap overshoots
 SETUP_FLOOR_NS = 0.0
 HOLD_FLOOR_NS = 0.04              # hold kept for integration
@@ -214,6 +216,7 @@ def session(label, check, libraries, spef, late_bins, early_bins, factors, probe
     environment = dict(os.environ, KINGPOST_MODE="func", DROOP_LIBS=" ".join(libraries), DROOP_NETLIST=args.netlist,
                        DROOP_SDC=args.sdc, DROOP_SPEF=spef, DROOP_CHECK=check, DROOP_LATE_BINS=str(late_bins),
                        DROOP_EARLY_BINS=str(early_bins), DROOP_PATHS=str(args.paths),
+                       DROOP_CREDIT_SPAN=str(CREDIT_SPAN_NS), DROOP_CREDIT_PATHS=str(CREDIT_PATHS),
                        DROOP_COUPLING_LATE=f"{factors[0]:g}", DROOP_COUPLING_EARLY=f"{factors[1]:g}",
                        DROOP_PROBE=probe["name"], DROOP_PROBE_GROUND=f"{probe['ground']:.6f}",
                        DROOP_PROBE_COUPLING=f"{probe['coupling']:.6f}")
@@ -248,6 +251,14 @@ def session(label, check, libraries, spef, late_bins, early_bins, factors, probe
             tail = [line for line in text.splitlines() if not line.startswith("Warning")][-4:]
             raise Failure(f"{label}: no {key} slack in {log} (exit {result.returncode}): " + " | ".join(tail))
         figures[key] = float(found.group(1))
+    found = re.search(rf"^bare {check} (-?[\d.]+)$", text, re.M)
+    credited = re.search(rf"^credited {check} (-?[\d.]+) over (\d+) paths$", text, re.M)
+    if not found or not credited:
+        raise Failure(f"{label}: no slack with the OCV factors' reconvergence credit alone in {log}")
+    figures["bare"] = float(found.group(1))
+    figures["credited"] = float(credited.group(1))
+    figures["credited_count"] = int(credited.group(2))
+    figures["credited_paths"] = re.findall(r"^credited path ([-+\d.]+ ns .*)$", text, re.M)
     paths = re.findall(r"^path ([-+\d.]+) ns (.*)$", text, re.M)
     figures["paths"] = sorted((float(slack), path) for slack, path in paths)[:args.paths]
     if check == "max":
@@ -428,7 +439,7 @@ def run(args):
         underated = [figures["underated"] for figures in mine.values()]
         if max(underated) - min(underated) > 0.0005:
             problems.append(f"the underated {names[check]} differs between the cycles' sessions: {underated}")
-        judged_key = min(mine, key=lambda key: mine[key]["derated"])
+        judged_key = min(mine, key=lambda key: mine[key]["credited"])
         judged = mine[judged_key]
         if factors == (1, 1):
             against = f"sign-off {signed[check]:+.4f} ns"
@@ -445,16 +456,21 @@ def run(args):
             against = "not compared"
         print(f"{names[check]}, {reading}: underated {judged['underated']:+.4f} ns ({against})")
         for key, figures in mine.items():
-            print(f"  derated, {'launch in ' if check == 'setup' else ''}{CYCLES[key]}: {figures['derated']:+.4f} ns")
-        print(f"{names[check]}, judged: {judged['derated']:+.4f} ns in {CYCLES[judged_key]} (floor "
+            print(f"  derated, {'launch in ' if check == 'setup' else ''}{CYCLES[key]}: {figures['credited']:+.4f} ns "
+                  f"with the OCV factors' reconvergence credit ({figures['credited_count']} paths), "
+                  f"{figures['derated']:+.4f} ns with the timer's, {figures['bare']:+.4f} ns with none")
+        print(f"{names[check]}, judged: {judged['credited']:+.4f} ns in {CYCLES[judged_key]} (floor "
               f"{floors[check]:+.3f} ns)")
+        for path in judged["credited_paths"]:
+            print(f"  {path}")
+        print(f"  with the timer's credit, which takes back the droop on the shared clock path:")
         for slack, path in judged["paths"]:
             print(f"  {slack:+.3f} ns {path}")
         if check == "setup":
             late = {name: slow[name][judged_key] + args.share_mv for name in instances}
             print_composition(judged["composition"], slow, late, judged_key)
-        if judged["derated"] < floors[check]:
-            problems.append(f"the derated {names[check]} is {judged['derated']:+.3f} ns in {CYCLES[judged_key]}, "
+        if judged["credited"] < floors[check]:
+            problems.append(f"the derated {names[check]} is {judged['credited']:+.3f} ns in {CYCLES[judged_key]}, "
                             f"under {floors[check]:+.3f} ns")
     return problems
 
@@ -479,7 +495,7 @@ def print_composition(reports, drops, late, key):
     else:
         kind = (f"{'a memory' if cell.startswith('RM_IHP') else 'a ' + cell}'s clock-to-output ({instance}, "
                 f"own drop {drops[plain(instance)][key]:.1f} mV, derated for {late[plain(instance)]:.1f} mV)")
-    print(f"worst derated setup path: starts at {kind}; slack {derated['slack']:+.3f} ns, "
+    print(f"worst derated setup path with the timer's credit: starts at {kind}; slack {derated['slack']:+.3f} ns, "
           f"{underated['slack']:+.3f} ns underated")
     print(f"  {'part':32s} {'derated':>9s} {'underated':>10s} {'slack lost':>11s}")
     names = {"launch clock": "launch clock ({} cells)", "data cells": "data cells ({})",

@@ -86,28 +86,31 @@ puts "ocv cell derates: early $early, late $late"
 # branches, by their own drop, and the data path keeps its plain factors.
 set all_cells [get_cells *]
 set total [llength $all_cells]
-foreach {edge variable} {late DROOP_LATE_BINS early DROOP_EARLY_BINS} {
-    set channel [open $::env($variable)]
-    set derated 0
-    while {[gets $channel line] >= 0} {
-        lassign [split $line \t] drop factor names
-        set cells [get_cells -quiet $names]
-        if {[llength $cells] != [llength $names]} {
-            error "$edge bin $drop mV: [llength $names] names but [llength $cells] cells found"
+proc apply_droop_derates {check ocv total} {
+    foreach {edge variable} {late DROOP_LATE_BINS early DROOP_EARLY_BINS} {
+        set channel [open $::env($variable)]
+        set derated 0
+        while {[gets $channel line] >= 0} {
+            lassign [split $line \t] drop factor names
+            set cells [get_cells -quiet $names]
+            if {[llength $cells] != [llength $names]} {
+                error "$edge bin $drop mV: [llength $names] names but [llength $cells] cells found"
+            }
+            set value [expr {[dict get $ocv $edge] * $factor}]
+            if {$check eq "max" && $edge eq "late"} {
+                set_timing_derate -cell_delay -late $value $cells
+            } else {
+                set_timing_derate -cell_delay -$edge -clock $value $cells
+            }
+            incr derated [llength $cells]
         }
-        set value [expr {[dict get $ocv $edge] * $factor}]
-        if {$check eq "max" && $edge eq "late"} {
-            set_timing_derate -cell_delay -late $value $cells
-        } else {
-            set_timing_derate -cell_delay -$edge -clock $value $cells
+        close $channel
+        if {$derated != $total} {
+            error "$derated of the design's $total instances derated $edge"
         }
-        incr derated [llength $cells]
-    }
-    close $channel
-    if {$derated != $total} {
-        error "$derated of the design's $total instances derated $edge"
     }
 }
+apply_droop_derates $check $ocv $total
 puts "derated instances $total"
 puts "derated $check [format %.4f [expr {[sta::worst_slack_cmd $check] * 1e9}]]"
 
@@ -137,4 +140,48 @@ if {$check eq "max"} {
     puts "composition underated begin"
     report_checks -path_delay max -from $from -to $to -digits 4 -format full_clock_expanded -fields {input_pin}
     puts "composition underated end"
+}
+
+# RECONVERGENCE CREDIT
+# The timer credits a path with the gap between the late and the early arrival at the last clock pin that
+# launch and capture share. Derated, that gap also holds the droop of the launch side, which need not last to
+# the capture edge, so only the OCV factors' share may be credited. Every path within DROOP_CREDIT_SPAN of the
+# worst is timed with no credit, and gets back the credit that the OCV factors alone give it.
+apply_droop_derates $check $ocv $total
+set ::sta_crpr_enabled 0
+set bare [expr {[sta::worst_slack_cmd $check] * 1e9}]
+puts "bare $check [format %.4f $bare]"
+set pairs {}
+foreach path [find_timing_paths -path_delay $check -sort_by_slack -slack_max [expr {$bare + $::env(DROOP_CREDIT_SPAN)}] \
+                  -group_path_count 100000 -endpoint_path_count $::env(DROOP_CREDIT_PATHS) -unique_paths_to_endpoint] {
+    lappend pairs [list [get_property $path startpoint] [get_property $path endpoint] [get_property $path slack]]
+}
+set ::sta_crpr_enabled 1
+set_timing_derate -cell_delay -late $late $all_cells
+if {$check eq "max"} {
+    set_timing_derate -cell_delay -early -clock $early $all_cells
+} else {
+    set_timing_derate -cell_delay -early $early $all_cells
+}
+set credited {}
+foreach pair $pairs {
+    lassign $pair from to slack
+    sta::redirect_string_begin
+    report_checks -path_delay $check -from $from -to $to -digits 4 -format full_clock_expanded
+    set text [sta::redirect_string_end]
+    if {![regexp {slack \((?:MET|VIOLATED)\)} $text]} {
+        error "no path from [get_full_name $from] to [get_full_name $to] with the OCV factors alone"
+    }
+    set credit 0.0
+    regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit
+    lappend credited [list [expr {$slack + abs($credit)}] $slack [expr {abs($credit)}] [get_full_name $from] [get_full_name $to]]
+}
+if {![llength $credited]} {
+    error "no path within $::env(DROOP_CREDIT_SPAN) ns of the worst with no credit"
+}
+set credited [lsort -real -index 0 $credited]
+puts "credited $check [format %.4f [lindex $credited 0 0]] over [llength $credited] paths"
+foreach row [lrange $credited 0 [expr {$::env(DROOP_PATHS) - 1}]] {
+    lassign $row judged slack credit from to
+    puts "credited path [format %+.3f $judged] ns $from to $to (no credit [format %+.3f $slack], OCV credit [format %.3f $credit])"
 }
