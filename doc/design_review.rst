@@ -702,3 +702,47 @@ flow's ECO pass at the crosstalk bound and the grid's long via stacks, and befor
        check needs exactly the netlist's routed nets in the SPEF and a SPEF no older than the final DEF.
      - ``make droop-timing-bad`` (a renamed net); ``make noise-bad`` (a dropped net, a stale SPEF, release 2.2's
        SPEF against t23f's netlist).
+
+Found while running release 2.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These came from the first release run and from reading the droop check's results again; no reader reviewed them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - L-1
+     - high
+     - The droop check took the timer's clock reconvergence credit, which with the launch side derated for the droop
+       credits the droop of the shared clock cells, as if it lasted to the capture edge. Candidate c8 read -0.073 ns
+       on ``smp_tvalid``; the 256x32 read into ``u_tap_out`` is -0.090 ns with the OCV factors' credit alone.
+     - Paths within 0.25 ns of the worst are timed with no credit and given the OCV factors' credit from the
+       underated session; that figure is judged, and the timer's and the bare one are printed.
+     - ``make droop-timing`` on c8; no bad input of its own yet (listed as open).
+   * - L-2
+     - high
+     - ``make signoff`` ran the crosstalk check beside the 115 MHz sign-off whose report it reads, so the first
+       release run at 0555d4a failed ``crosstalk`` and ``crosstalk-bad`` (no ``full115/report.json``).
+     - Crosstalk and noise follow the 115 MHz run in one chain; the droop with the crosstalk bound and the droop
+       check's bad inputs come after both chains.
+     - The release run.
+   * - L-3
+     - medium
+     - ``noise-bad``'s foreign case took another build's final netlist, which in a clean build is the same layout,
+       so it would have passed and failed the bad-input target.
+     - The foreign case takes the layout's synthesis netlist against its extraction (1,998 of 29,186 nets missing
+       on trial r6).
+     - ``make noise-bad``.
+   * - L-4
+     - medium
+     - The noise ECO's table names nets and drivers of one layout, so a change before the ECO leaves it stale.
+     - The ECO stops on a row whose net or driver does not match (seen on trial d1: ``rebuffer10618`` was buf_1,
+       not inv_2); a new layout needs a noise run and ``make noise-eco-list``. Choosing the victims inside the
+       flow from its own extraction is not done.
+     - Trial d1.

@@ -673,6 +673,35 @@ tree's cells take their largest drop in each cycle on the late branch and their 
 path is timed as sign-off times it. The worst cycle is judged: setup must stay at or above 0 and hold at 0.04 ns.
 ``make droop-crosstalk`` adds the crosstalk bound (Crosstalk), read split as ``make crosstalk`` reads it.
 
+The timer credits each path with the gap between the late and the early arrival at the last clock pin that launch
+and capture share (clock reconvergence pessimism removal). Once the launch side is derated for the droop, that gap
+holds the droop of the shared clock cells too, and crediting it assumes that the droop still stands at the capture
+edge, which the previous paragraph does not. So every path within 0.25 ns of the worst is timed again with no credit,
+and gets back only the credit that the OCV factors alone give it, read from the same path with the underated
+factors. The judged figure is that one; the report gives the timer's own and the bare figure beside it. On
+candidate c8 the change moves the worst setup path from the ``smp_tvalid`` input (-0.073 ns with the timer's credit)
+to a 256x32 read, ``u_taps.u_mem/A_DOUT[20]`` into ``u_tap_out.fifo_data[2][20]``, at -0.090 ns (0.195 ns under
+with no credit, 0.105 ns of it the OCV factors' share); hold moves from +0.086 ns to +0.083 ns.
+
+The setup bar has been tried in the flow four ways, each on a full layout with the sign-off's timing at slow and the
+droop check on candidate c8's drops (cells that c8 lacks at its largest drop):
+
+=====================================================  ===========  ==========================  ==========================
+Attempt                                                Sign-off     Droop, timer's credit       Droop, OCV credit only
+=====================================================  ===========  ==========================  ==========================
+Candidate c8, late data derate of 1.20 in the flow     +0.373 ns    -0.073 ns, ``smp_tvalid``   -0.090 ns, 256x32 read
+Trial d1: 0.25 ns more setup uncertainty in the flow   +0.299 ns    -0.174 ns, ``smp_tvalid``   -0.199 ns, ``u_repsum``
+Trial d2: 0.35 ns more input budget in the flow        +0.482 ns    +0.018 ns, ``smp_tvalid``   -0.076 ns, 256x32 read
+Trial d3: d2 with a 0.45 ns memory capture lead        equal to d2  equal to d2                 equal to d2
+=====================================================  ===========  ==========================  ==========================
+
+The blanket margin of d1 spread the repair over every path and closed fewer. The input budget of d2 answers the
+``smp_tvalid`` path, whose launch clock stands for an outside sender with our tree's latency (1.97 ns, stretched 0.28
+ns by the droop), but not the reads, whose memory clock-to-output of about 5.5 ns the top level's 48 mV stretches
+by 0.77 ns. In d3 the memory clock search found no earlier tap within its reach, so the layout did not change.
+The reads need either the memory's own, smaller supply curve (``make sram-supply``, not yet trusted) or the top
+level's droop between two edges 7.1 ns apart.
+
 Release 2.2's method gave the capture clock the top level's 48 mV and its own drop in the cycle before; with it
 release 2.2 met setup at +0.138 ns. Without that credit release 2.2 misses by 0.102 ns, on the ``smp_tvalid`` input
 (whose budget counts from our own tree, so its launch clock takes our grid's drop that an outside sender would not
@@ -1029,6 +1058,28 @@ The register nets carry three to five times their ground capacitance in coupling
 (sdfrbpq_2) or spacing from the neighbouring bits. The buf_1 nets need a stronger driver, and the long inv_8 nets
 need spacing or a repeater near their receivers.
 
+These nets are mended in the ECO stage (ECO stage and hold margin). ``make noise-eco-list`` writes every net
+whose simulated peak reached 90% of a receiver's margin in any run to ``flow/noise_nets.tsv`` with its driver, and
+the ECO's first round routes each of them again at twice the spacing on Metal1 to Metal5 and gives its driver the
+next larger drive where the kit has one. From candidate c8 that is 19 nets, 12 of whose drivers grow (buf_2 to
+buf_4, inv_2 to inv_4, inv_4 to inv_8, buf_1 to buf_2); the three inv_16 and four register drivers have no larger
+cell and take the spacing alone. The table names nets and cells of one layout, so the stage stops on a row that does
+not match, and any other change of the layout before the ECO needs a new table from a noise run of that layout
+(the droop trials below stopped there until given an empty one). Trial r6, the same flow and thread count as c8,
+rebuilt c8's routed database byte for byte, and with the edits passed all three runs:
+
+=============  =========  =====================  =====================  ====================
+Run            Simulated  Worst logic pin        Worst register pin     Worst memory input
+=============  =========  =====================  =====================  ====================
+fast           1,288      475 mV / 550 mV        505 mV / 580 mV        305 mV / 560 mV
+fast_cmax      1,555      505 mV / 570 mV        518 mV / 580 mV        336 mV / 560 mV
+slow           1,542      405 mV / 470 mV        404 mV / 480 mV        244 mV / 470 mV
+=============  =========  =====================  =====================  ====================
+
+None of the 19 nets reaches its margin by the bound any more, so none is simulated. The worst simulated peak is
+89% of its margin, on the through bus's ``u_thru.soft_out_data[103]`` data pin. Up to 3,000 net sides are simulated
+in a run; c8 had 1,580 over the margin by the bound, which the earlier cap of 1,500 left undecided.
+
 The check leaves out the supply droop under the glitch and the noise that one stage passes on to the next. It takes
 every aggressor at once and in the same direction. The wire resistance is the typical extraction's, so a
 high-resistance wafer is not covered.
@@ -1100,6 +1151,10 @@ corner in sign-off at the crosstalk bound (``make crosstalk``), and so at factor
 the couplings that the sign-off's folds into ground, and the sign-off's fast corner takes 0.88 times the extracted
 capacitance, so at the bound the ECO reads hold worse than the sign-off. On the ten ends of trial t23f that missed
 0.04 ns at factor 0 it read 3 to 54 ps worse, and no allowance is kept for a better reading.
+
+The first round also takes the crosstalk noise victims of ``flow/noise_nets.tsv`` (Crosstalk): each is routed again
+at twice the spacing and its driver takes the next larger drive, before the hold pass, so that the pass times the new
+drivers.
 
 Setup keeps the sign-off's own margins (0.26 ns of uncertainty and the 5% derate). The sign-off's slow corner scales
 the extracted capacitance by 1.12, which the ECO's nominal extraction does not. In the first 140 MHz trial to GDS the
@@ -1176,3 +1231,12 @@ Sign-off
 
 The block is flat, so there is one level, and flat timing is the sign-off command's own timing of that level. Sign-off
 is configured in ``signoff/kingpost.toml``, which includes the locked limits, with modes ``func`` and ``shift``.
+
+``make signoff`` builds the block from a clean checkout, runs the sign-off command at 140 MHz, then two chains side by
+side: the power chain (charge, glitches, power, drop, electromigration, droop timing and the other own checks) and the
+115 MHz grade's sign-off followed by crosstalk delay and noise, since the crosstalk check compares its replay with
+both grades' reports. The droop with the crosstalk bound, the droop check's bad inputs and the hand-off views come
+after both. Each step records PASS or FAIL, and ``scripts/own_gate.py`` gives the verdict: a failed step passes only
+where ``signoff/pending`` holds a row with its name, which states the bar left open, its best figure and what was
+tried. A step that did not report, reported twice or wrote an unreadable line fails, and the sign-off command's own
+exit status is never gated. ``make own-gate-bad`` shows those failures.
