@@ -66,9 +66,18 @@ set_max_transition -clock_path 0.15 [get_clocks clk]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The outside sender's clock has our tree's latency, about 1.9 ns at slow, which the top level's droop
+# stretches while our capture edge may come after the droop has passed. The layout closes the inputs with
+# that much more of their budget (KINGPOST_DROOP_INPUT_MARGIN, set by the flow's configuration).
+set ::kingpost_input_margin 0.0
+if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built
+    && [info exists ::env(KINGPOST_DROOP_INPUT_MARGIN)]} {
+    set ::kingpost_input_margin $::env(KINGPOST_DROOP_INPUT_MARGIN)
+}
+
 proc budget {outside direction max ports} {
     if {$direction eq "in"} {
-        set_input_delay {*}$outside -max $max $ports
+        set_input_delay {*}$outside -max [expr {$max + $::kingpost_input_margin}] $ports
         set_input_delay {*}$outside -min 0.0 $ports
     } else {
         set_output_delay {*}$outside -max $max $ports

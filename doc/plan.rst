@@ -693,14 +693,23 @@ Candidate c8, late data derate of 1.20 in the flow     +0.373 ns    -0.073 ns, `
 Trial d1: 0.25 ns more setup uncertainty in the flow   +0.299 ns    -0.174 ns, ``smp_tvalid``   -0.199 ns, ``u_repsum``
 Trial d2: 0.35 ns more input budget in the flow        +0.482 ns    +0.018 ns, ``smp_tvalid``   -0.076 ns, 256x32 read
 Trial d3: d2 with a 0.45 ns memory capture lead        equal to d2  equal to d2                 equal to d2
+Trial d4: d3 with the tap search out to 1,600 um       +0.598 ns    +0.048 ns, lane to norm.   -0.030 ns, lane to
+                                                                                                normalizer
 =====================================================  ===========  ==========================  ==========================
 
 The blanket margin of d1 spread the repair over every path and closed fewer. The input budget of d2 answers the
 ``smp_tvalid`` path, whose launch clock stands for an outside sender with our tree's latency (1.97 ns, stretched 0.28
 ns by the droop), but not the reads, whose memory clock-to-output of about 5.5 ns the top level's 48 mV stretches
-by 0.77 ns. In d3 the memory clock search found no earlier tap within its reach, so the layout did not change.
-The reads need either the memory's own, smaller supply curve (``make sram-supply``, not yet trusted) or the top
-level's droop between two edges 7.1 ns apart.
+by 0.77 ns. In d3 the memory clock search found no earlier tap within its reach, so the layout did not change. In d4 the search
+goes out to 1,600 um and tries 12 taps, and ``u_taps.u_mem`` leads its capture registers by 0.364 ns instead of
+0.226 ns. The reads then pass, and the worst path is a lane's sum into the normalizer's tree (-0.030 ns with the OCV
+factors' credit, 0.086 ns under with none), whose launch clock the flow does not derate. With the crosstalk bound as
+well d4 reads -0.331 ns on a lane's multiplier. Trial d4 is not the release layout: its noise victims differ from
+c8's, so it needs its own noise ECO table. With that table (11 nets, 10 drivers made larger) the layout, trial d5,
+passes all three noise runs (worst 538 mV against 580 mV at fast_cmax, on ``net9063``), the crosstalk delay check,
+sign-off timing at slow with setup +0.598 ns and hold +0.091 ns at fast, and keeps d4's droop figures (-0.030 ns alone,
+-0.331 ns with the crosstalk bound, hold +0.079 and +0.057 ns). The flow after release 2.3 is d5's; release 2.3 keeps
+c8's flow with its noise table.
 
 Release 2.2's method gave the capture clock the top level's 48 mV and its own drop in the cycle before; with it
 release 2.2 met setup at +0.138 ns. Without that credit release 2.2 misses by 0.102 ns, on the ``smp_tvalid`` input

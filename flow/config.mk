@@ -9,6 +9,10 @@ export KINGPOST_MODE = flow
 # 73 mV under 1.08 V, which is the top level's 48 mV and 25 mV of the block's own (plan, Decoupling).
 # The constraints apply it once the clock tree stands.
 export KINGPOST_DROOP_DERATE = 1.20
+# The inputs' launch clock stands for an outside sender with our tree's latency, 1.97 ns at slow, which the top
+# level's 48 mV stretches by 0.28 ns while our capture edge may come after the droop; the rest covers part of the
+# crosstalk bound's 0.13 ns on the same paths (plan, Droop in the timing).
+export KINGPOST_DROOP_INPUT_MARGIN = 0.35
 
 # MACROS
 export KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -1,9 +1,9 @@
 set block [ord::get_db_block]
 set input_lead 0.5                        ;# 512x64 clock ahead of its input registers, ns
-set capture_lead 0.3                      ;# 256x32 clock ahead of its capture registers, ns
-set reaches {400.0 800.0}                 ;# farthest tap from the clock pin, um, nearer first
+set capture_lead 0.45                     ;# 256x32 clock ahead of its capture registers, ns
+set reaches {400.0 800.0 1600.0}          ;# farthest tap from the clock pin, um, nearer first
 set close_enough 0.15                     ;# error from the target that ends the search, ns
-set trials 6                              ;# taps tried for each memory
+set trials 12                             ;# taps tried for each memory
 
 # Output pin of an instance.
 proc memory_clock_output {inst} {
@@ -120,7 +120,7 @@ foreach memory [$block getInsts] {
     # NEAREST TAPS IN TIME
     # The estimate leaves out the new wire, so the best few taps are tried on the placed wires
     # and the one that lands nearest the target is kept, the branch as built included. A tree with
-    # few levels may have no early enough tap near a corner memory, so the search widens once.
+    # few levels may have no early enough tap near a corner memory, so the search widens twice.
     set units [$block getDbUnitsPerMicron]
     set best_net $from_net
     set best_error [expr {abs($old_arrival - $target)}]
