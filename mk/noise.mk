@@ -69,7 +69,8 @@ noise: $(NOISE_MARGINS) $(foreach run,$(NOISE_RUNS),$(NOISE_DIR)/$(run)_slews.ts
 
 # Bad inputs at the fast corner, each of which must fail on its own line:
 # - coupled: one register data net takes 80 fF of coupling to a clock net of a buf_16;
-# - folded: 100 couplings written as 0 onto a register data net, which the extraction had put in its ground;
+# - folded: couplings written as 0 onto the register data net whose driver has the slowest edge, all of its
+#   ground at the threshold each (at least 100), which the extraction had put in its ground;
 # - missing: no extraction;
 # - dropped: the extraction without one net of the netlist;
 # - stale: a final DEF written after the extraction;

@@ -922,9 +922,10 @@ def inject(args):
 
 def inject_folded(args):
     # A bad extraction: couplings written as 0 onto a register data net, each of which the extraction would
-    # have added to the net's ground. The victim is a register data net with the fewest pins and then the least
-    # ground that can give up the threshold for every entry, the aggressor the net whose driver has the fastest
-    # edges.
+    # have added to the net's ground. The victim is the register data net whose driver has the slowest edge, the
+    # weakest holder for its load, among those whose ground can give up the threshold for at least the entries
+    # asked for, then the one with the fewest pins; the aggressor is the net whose driver has the fastest edges. Taking the fewest
+    # pins first chose a data net of a hold buffer on the release 2.3 layout, which held it under its margin.
     limit = extraction_threshold(args.extraction_log) / 1000.0
     names, nets, _ = read_spef(args.spef)
     lines = Path(args.spef).read_text().splitlines()
@@ -938,19 +939,28 @@ def inject_folded(args):
         edges = slews.get(readable(names, found[0])) if len(found) == 1 else None
         if edges and min(edges.values()) > 0 and max(edges.values()) < best:
             aggressor, aggressor_node, best = net, found[0], max(edges.values())
-    victim = None
-    for net in sorted(nets, key=lambda net: (len(net.connections), sum(net.ground.values()))):
+    def driver_edge(net):
+        found = [node for node, direction, master in net.connections
+                 if direction == "O" and master and master not in TIE_CELLS]
+        edges = slews.get(readable(names, found[0])) if len(found) == 1 else None
+        return max(edges.values()) if edges else 0.0
+
+    victim, victim_room = None, None
+    for net in sorted(nets, key=lambda net: (-driver_edge(net), len(net.connections), sum(net.ground.values()))):
         data = [node for node, direction, master in net.connections
                 if direction == "I" and master and master.startswith("sg13g2_sdfrbpq") and node.endswith(":D")]
         room = {node: int(value / scale / limit + 1e-6) for node, value in net.ground.items()}
-        if data and net is not aggressor and sum(room.values()) >= args.zeros:
-            victim = net
+        if data and net is not aggressor and driver_edge(net) > 0 and sum(room.values()) >= args.zeros:
+            victim, victim_room = net, room
             break
+    room = victim_room or {}
     if victim is None or aggressor is None:
         raise Failure(f"{args.spef}: no register data net with the ground for {args.zeros} couplings")
+    # Every threshold's worth of the victim's ground goes into the entries, at least the number asked for, so that
+    # the victim's ground is nearly all coupling once the check takes them back.
     placed = []
     for node, count in sorted(room.items(), key=lambda item: -item[1]):
-        placed += [node] * min(count, args.zeros - len(placed))
+        placed += [node] * count
     output, current = [], None
     for line in lines:
         if line.startswith("*D_NET"):
@@ -963,7 +973,7 @@ def inject_folded(args):
         output.append(line)
     Path(args.out).write_text("\n".join(output) + "\n")
     print(f"wrote {len(placed)} couplings at 0 on {len(set(placed))} nodes of {readable(names, victim.name)} "
-          f"({1000 * sum(victim.ground.values()):.2f} fF to ground) to {readable(names, aggressor_node)} "
+          f"({1000 * sum(victim.ground.values()):.2f} fF to ground, driver edge {1000 * driver_edge(victim):.1f} ps) to {readable(names, aggressor_node)} "
           f"on {readable(names, aggressor.name)} ({1000 * best:.1f} ps edges)")
 
 
