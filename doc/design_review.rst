@@ -706,7 +706,7 @@ flow's ECO pass at the crosstalk bound and the grid's long via stacks, and befor
 Found while running release 2.3
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-These came from the first release run and from reading the droop check's results again; no reader reviewed them.
+These came from the release runs and from reading the droop check's results again; no reader reviewed them.
 
 .. list-table::
    :header-rows: 1
@@ -746,3 +746,12 @@ These came from the first release run and from reading the droop check's results
        not inv_2); a new layout needs a noise run and ``make noise-eco-list``. Choosing the victims inside the
        flow from its own extraction is not done.
      - Trial d1.
+   * - L-5
+     - medium
+     - ``noise-bad``'s folded case took the register data net with the fewest pins, which on the release layout is a
+       hold buffer's, and 100 folded entries (10 fF out of 8.95 fF of ground) stayed under its margin, so the bad
+       extraction passed, in the release run and unnoticed on trial r6.
+     - The case takes the register data net whose driver has the slowest edge and moves all of its ground into folded
+       entries (f7abf65).
+     - ``make noise-bad`` on the release build: 425 entries on ``g_lane[4].u_lane.sum_i[9]``, a data pin at 686 mV
+       against 580 mV; the whole target passes.

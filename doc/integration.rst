@@ -19,34 +19,40 @@ implementation plan*. Releases 2.2, 2.1 and 2.0 have sections of their own, with
 the release run at commit aeffa8e, which rebuilt the layout from a clean checkout with ``make signoff`` and ended in
 SIGNOFF PASS; the outline, pins, supply pins and port budgets they give hold for release 2.0 too.
 
-Release 2.3, in preparation
----------------------------
+Release 2.3
+-----------
 
-Release 2.3 is not released: no release run of it has been made, and its checks do not all pass yet (README, What is
-open). It keeps release 2.2's RTL, function, outline, pins, supply pins and port budgets. The figures below come from
-candidate c8 (``runs/2026-12-25-release-2.3-candidate.rst``), a layout of the flow at commit 44b83b4 timed by the
-sign-off command's timing and layout checks alone, and they will change with the release layout. What changes for
-the top level:
+Release 2.3 keeps release 2.2's RTL, function, outline, pins, supply pins and port budgets, so it drops into the same
+place. Its layout is new, with the clock tree's routing rule, longer via stacks in the grid and the crosstalk ECO,
+and it is checked for crosstalk, electromigration and the drop at the corners that use it. It is not signed off in
+full: the droop timing misses (README, What is open). Figures are from the release run at commit 8ab1992
+(``runs/2026-12-26-release-2.3.rst``). What changes for the top level:
 
 - **Clock routing rule.** Every clock net above the leaves, those that feed a tree buffer, inverter or clock gate, is
-  routed at twice the least spacing on Metal1 to Metal5 (970 nets on c8). The block's pins and the ``clk`` pin's
-  load are unchanged, and the mean arrival at the port registers is 1.879 ns at slow, 1.165 ns typical and 0.766 ns
-  fast (release 2.2: 1.996, 1.236 and 0.811 ns), with a port skew of 0.142 ns at slow.
+  routed at twice the least spacing on Metal1 to Metal5 (970 nets). The ``clk`` pin and its load are
+  unchanged. The mean arrival at the port registers is 1.880 ns at slow, 1.166 ns typical and 0.766 ns fast
+  (release 2.2: 1.996, 1.236 and 0.811 ns), with a port skew of 0.141 ns at slow, so the top level balances the
+  block's clock pin about 0.1 ns later than before.
 - **Supply pins.** The grid's rail-to-strap via stacks are longer (Via1 to Via4 1 x 29 over 12 um of rail), inside
   the block only. The supply pins, TopMetal1 straps 4 um wide, carry at most 0.44 mA on average over the worst busy
-  window (3.8 mA at the worst cycle's peak), against 60 mA that the technology LEF allows on such a strap (15 mA/um,
-  rated by the process specification for 11 years at 105 C); the kit gives no RMS or peak limit. A TopVia2 cut of
-  the top level's straps onto ours is rated at 10 mA on average, and the worst cycle's current at each feed point is
-  given by ``kingpost_current.csv``.
-- **Noise at the ports.** Inside the block an input port's net is held by the constraints' driving cell, and on c8
-  its own coupling bounds the noise on it at 257 mV at the fast corner (``smp_tdata[23]``, into a hold buffer whose
-  margin is 0.60 V), which leaves the top level about 0.34 V for the noise that its own wires couple onto that pin;
-  half of the input nets bound under 60 mV and nine in ten under 146 mV. Outputs are driven by the block's port
-  buffers, whose holding resistance is in the Liberty view. The block's own noise check does not pass yet (README,
-  What is open).
-- **Crosstalk.** Setup and hold are met with every coupling at Miller factor 2 on the late side and 0 on the early side
-  (setup +0.100 ns at slow, hold +0.043 ns at fast on c8), so the block's timing views carry no crosstalk credit
-  that the top level would have to give back.
+  window (7.1 mA at the worst cycle's instantaneous peak), against 60 mA that the technology LEF allows on such a
+  strap (15 mA/um, rated by the process specification for 11 years at 105 C); the kit gives no RMS or peak limit. A
+  TopVia2 cut of the top level's straps onto ours is rated at 10 mA on average, and the worst cycle's current at each
+  feed point is given by ``kingpost_current.csv``.
+- **Noise at the ports.** The block's noise check passes with every input port's net held by the constraints'
+  driving cell (``sg13g2_buf_2``). Its own coupling bounds the noise on an input net at 257 mV at the fast corner
+  (``smp_tdata[23]``, into a hold buffer whose margin is 0.60 V), which leaves the top level about 0.34 V for the
+  noise that its own wires couple onto that pin; half of the 202 input nets bound under 67 mV and nine in ten under
+  173 mV. Outputs are driven by the block's port buffers, whose holding resistance is in the Liberty view.
+- **Crosstalk.** Setup and hold are met with every coupling at Miller factor 2 on the late side and 0 on the early side,
+  the couplings that the extraction folds into ground taken at its 0.1 fF threshold: setup +0.076 ns at slow and
+  hold +0.042 ns at fast at 140 MHz, setup +1.629 ns at 115 MHz. The block's timing views carry no crosstalk credit
+  that the top level would have to give back, but they do not carry the crosstalk bound either.
+- **Droop.** The top level's 48 mV share stands. With it and the block's own drops, and no credit for a droop that
+  has passed by the capture edge, setup at slow misses by 0.090 ns on a 256x32 read and by 0.082 ns on the
+  ``smp_tvalid`` input (0.440 ns with the crosstalk bound as well). Until a later release closes it, the 140 MHz grade
+  holds only where the top level's droop stays under its share on the launch edge or changes little within one
+  cycle; the 115 MHz grade keeps 1.9 ns of setup slack.
 
 Release 2.2
 -----------

@@ -693,8 +693,7 @@ Candidate c8, late data derate of 1.20 in the flow     +0.373 ns    -0.073 ns, `
 Trial d1: 0.25 ns more setup uncertainty in the flow   +0.299 ns    -0.174 ns, ``smp_tvalid``   -0.199 ns, ``u_repsum``
 Trial d2: 0.35 ns more input budget in the flow        +0.482 ns    +0.018 ns, ``smp_tvalid``   -0.076 ns, 256x32 read
 Trial d3: d2 with a 0.45 ns memory capture lead        equal to d2  equal to d2                 equal to d2
-Trial d4: d3 with the tap search out to 1,600 um       +0.598 ns    +0.048 ns, lane to norm.   -0.030 ns, lane to
-                                                                                                normalizer
+Trial d4: d3 with the tap search out to 1,600 um       +0.598 ns    +0.048 ns, lane to norm.    -0.030 ns, lane to norm.
 =====================================================  ===========  ==========================  ==========================
 
 The blanket margin of d1 spread the repair over every path and closed fewer. The input budget of d2 answers the

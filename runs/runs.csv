@@ -63,3 +63,9 @@ trial-23-grid-d,t23f with each stack 1 x 19 over 8 um between the straps,6_final
 trial-23-c2,623b3bf (ECO bound pass split and twice; no grid change),"6_final (sign-off --only timing: electrical fails, 6 pins over 0.71 ns at slow; crosstalk bound setup +0.1370 hold +0.0549)",0.370,0.000,0.090,31 tracks at global route (29 left),0 router,1696885,2026-12-25-release-2.3-candidate.rst
 trial-23-c6,569cc1c less the slew aim (existing cells keep footprint and place),"6_final (sign-off --only timing: electrical fails, 2 pins 1 ps over 0.71 ns at slow)",0.368,0.000,0.087,31 tracks at global route (29 left),0 router,1697308,2026-12-25-release-2.3-candidate.rst
 trial-23-c8,44b83b4 (c6 with the slew aim and the grid's long via stacks),"6_final (sign-off --only timing 8 of 8 and grid, ir, routing, antenna pass; crosstalk bound setup +0.0995 hold +0.0430)",0.373,0.000,0.092,434 tracks at global route (310 left),0 router,1698874,2026-12-25-release-2.3-candidate.rst
+trial-23-r6,0555d4a (c8's flow with the noise ECO; THREADS=6),"6_final (5_route.odb equal to c8's; sign-off --only timing 8 of 8; noise passes fast, fast_cmax and slow)",0.372,0.000,0.093,as c8 (same routed database),0 router,1698979,2026-12-26-release-2.3.rst
+release-2.3-first,0555d4a,"make signoff stopped after its 140 MHz sign-off passed (29 checks): crosstalk ran before the 115 MHz report existed",0.372,0.000,0.093,as c8,0,1698979,2026-12-26-release-2.3.rst
+release-2.3,8ab1992,"make signoff: both grades SIGNOFF PASS, --release SIGNOFF PASS (30); own steps: droop-timing and droop-crosstalk open, noise-bad failed to fail",0.372,0.000,0.093,as c8,0,1698979,2026-12-26-release-2.3.rst
+trial-23-d1,8ab1992 flow with 0.25 ns more setup uncertainty in the flow,"6_final (sign-off --only timing; droop -0.199 ns with OCV credit)",0.299,0.000,0.069,not read,0 router,1700804,2026-12-26-release-2.3.rst
+trial-23-d2,8ab1992 flow with 0.35 ns more input budget in the flow,"6_final (sign-off --only timing; droop -0.076 ns with OCV credit; noise fails without its own table)",0.482,0.000,0.073,not read,0 router,1694510,2026-12-26-release-2.3.rst
+trial-23-d5,1366017 (d2 with the wider memory clock search and d4's noise table),"6_final (sign-off --only timing; noise and crosstalk pass; droop -0.030 ns, -0.331 ns with crosstalk)",0.598,0.000,0.091,not read,0 router,1698672,2026-12-26-release-2.3.rst
