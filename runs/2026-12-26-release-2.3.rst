@@ -138,7 +138,8 @@ after the release (1366017); no whole run has checked it.
 CI
 --
 
-A CI dry run (clean clone, empty HOME, ``.ci/run``) at 8ab1992 exited 0 in 12 min 49 s while the release run went.
+A CI dry run (clean clone, empty HOME, ``.ci/run``) at 8ab1992 exited 0 in 12 min 49 s while the release run went,
+and one at 855da08, which records this run, exited 0 in 9 min 16 s.
 
 What failed
 -----------
