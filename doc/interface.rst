@@ -162,8 +162,14 @@ Processing
 
 A slot starts when its decision packet ends. At that moment the block takes the active-cell mask A, the stage count S,
 the weights, every cell's configuration, the load flags and the decisions as they stand, and nothing that arrives later
-changes the slot. An inactive cell takes no part in the slot. A slot with no active cell has no phases: it ends as soon
-as it starts, which frees its buffer and ends the lock, and its one-word packet follows the previous packet.
+changes the slot. An inactive cell takes no part in the slot. A slot with no active cell has no phases; its end frees
+its buffer and ends the lock, and its one-word packet follows the previous packet.
+
+The end of a slot's last phase is one clock edge, after which ``dec_tready`` is high, the slot's buffer is free and its
+tap header is offered. A slot with no active cell ends at the second edge after the last word of its decision packet
+moved, and its header is offered a cycle later, once the previous packet has left. While the packet of an empty slot
+waits behind a stalled packet, the next slot waits too, with the lock and its buffer held, until the stalled packet has
+left.
 
 Chips
 ~~~~~
@@ -310,6 +316,8 @@ Memory read and write in one cycle                    Never on one address: the 
                                                       writer and reader of a memory apart in time, except reads of the tap
                                                       memory by the tap stream and by the next slot, whose order is free
                                                       and has no visible effect
+Decision header accepted at the edge at which a       The slot is complete only from the next edge, so the packet pairs
+slot's last sample moves                              with an older waiting slot or is discarded
 Reset during a packet or a slot                       See `Reset`_
 ====================================================  =====================================================================
 
@@ -324,3 +332,6 @@ At full load, four active cells and three stages, with a slot's decision packet 
 sample and no back pressure on the tap stream, the last word of a slot's tap packet leaves at most 77,600 cycles after
 the slot's last sample moved. Slots arrive at the air rate of 864 chips in 675 us, one sample every 89.84 cycles on
 average.
+
+These figures are for 8 lanes. With L lanes the bound is 900 P x 2AS + 400 cycles, with P = ceil(16 / L), and with
+fewer than 8 lanes only two stages fit the 77,600 cycles at full load.
