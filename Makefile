@@ -174,7 +174,7 @@ gds: $(RESULTS)/6_final.gds
 OWN_STATUS := build/signoff/own_status.tsv
 OWN_STEPS := signoff-115 flops sim-checks charge charge-bad glitch glitch-bad drop drop-bad drop-profile em em-bad \
              derate derate-bad droop-timing droop-timing-bad droop-crosstalk own-checks own-checks-bad \
-             port-buffers-check crosstalk crosstalk-bad noise noise-bad handoff handoff-check handoff-check-bad
+             port-buffers-check crosstalk crosstalk-bad reset-clear reset-clear-bad noise noise-bad handoff handoff-check handoff-check-bad
 # $(1) step, $(2) make arguments: runs them and records the step's result
 own_step = mkdir -p $(dir $(OWN_STATUS)); if $(MAKE) -k $(2); then result=PASS; else result=FAIL; status=1; fi; \
     printf '%s\t%s\n' $(1) $$result >> $(OWN_STATUS)
@@ -237,11 +237,12 @@ signoff-own:
 	exit $$status
 
 # Crosstalk delay and noise need only the layout, the sign-off's extraction and both grades' runs, so they run
-# beside the power chain above. The droop with the crosstalk bound, and the droop check's bad inputs, which
+# beside the power chain above. The reset-clear timing takes the crosstalk check's threshold copies. The droop with the crosstalk bound, and the droop check's bad inputs, which
 # take make crosstalk's split reading, come after both.
 signoff-crosstalk:
 	status=0; \
 	$(call own_step,crosstalk,crosstalk); $(call own_step,crosstalk-bad,crosstalk-bad); \
+	$(call own_step,reset-clear,reset-clear); $(call own_step,reset-clear-bad,reset-clear-bad); \
 	$(call own_step,noise,noise); $(call own_step,noise-bad,noise-bad); \
 	exit $$status
 
@@ -405,6 +406,7 @@ include mk/eco.mk
 include mk/paths.mk
 include mk/crosstalk.mk
 include mk/noise.mk
+include mk/reset_clear.mk
 include mk/sram.mk
 include mk/decap.mk
 include mk/clock_rule.mk
