@@ -232,14 +232,16 @@ def run(args):
                     for port in ports:
                         entry = found["ports"].get((reading, side, port))
                         if entry is None:
-                            if matches(port, RESET_PORTS):
+                            if matches(port, RESET_PORTS) and not any(fnmatch.fnmatchcase(port, pattern)
+                                                                      for pattern in args.gate_ports):
                                 problems.append(f"{r['name']} {corner} {reading} {word}: no path from the reset's "
                                                 f"source through a clear to {port}")
                             continue
                         row = {"run": r["name"], "corner": corner, "reading": reading, "check": word, "port": port,
                                **entry}
                         table.append(row)
-                        (excepted if port in args.gate_ports else judged).append(row)
+                        gated = any(fnmatch.fnmatchcase(port, pattern) for pattern in args.gate_ports)
+                        (excepted if gated else judged).append(row)
                         key = (r["name"], reading, word, port)
                         if key not in worst or row["slack"] < worst[key]["slack"]:
                             worst[key] = row
@@ -257,36 +259,49 @@ def run(args):
                     if len(misses) > args.list:
                         problems.append(f"{r['name']} {corner} {reading}: {word} misses at {len(misses) - args.list} "
                                         f"more ports")
-                    for row in excepted:
+                    for row in sorted(excepted, key=lambda row: row["slack"])[:4]:
                         print(f"    excepted {row['port']}: {word} through {row['clear']} {row['slack']:+.4f} ns "
                               f"(judged by its gate below)")
-                for port in args.gate_ports:
-                    gate = found["gates"].get((reading, port))
-                    if gate is None:
-                        problems.append(f"{r['name']} {corner} {reading}: no gate proof for {port}")
+                for pattern in args.gate_ports:
+                    gated = [port for port in ports if fnmatch.fnmatchcase(port, pattern)]
+                    if not gated:
+                        problems.append(f"{r['name']} {corner} {reading}: no output matches the gated ports {pattern}")
                         continue
-                    if "direct_inputs" in gate:
-                        problems.append(f"{r['name']} {corner} {reading}: {port}: the reset reaches "
-                                        f"{gate['direct_inputs']} inputs of {gate['gate']} directly, not one")
+                    margins, directs = [], []
+                    for port in gated:
+                        gate = found["gates"].get((reading, port))
+                        if gate is None:
+                            problems.append(f"{r['name']} {corner} {reading}: no gate proof for {port}")
+                            continue
+                        if "direct_inputs" in gate:
+                            problems.append(f"{r['name']} {corner} {reading}: {port}: the reset reaches "
+                                            f"{gate['direct_inputs']} inputs of {gate['gate']} directly, not one")
+                            continue
+                        if gate["constant"] not in ("0", "1"):
+                            problems.append(f"{r['name']} {corner} {reading}: {port}: the asserted reset does not "
+                                            f"hold {gate['gate']} ({gate['cell']}) constant, so the exception does "
+                                            f"not stand")
+                        for pin, value in gate["others"]:
+                            if value == "none":
+                                continue
+                            margins.append((float(value) - gate["reset_arrival"], port, pin))
+                            if float(value) < gate["reset_arrival"]:
+                                problems.append(f"{r['name']} {corner} {reading}: {port}: a clear reaches {pin} at "
+                                                f"{value} ns, before the reset reaches {gate['reset_pin']} at "
+                                                f"{gate['reset_arrival']:.4f} ns")
+                        directs.append((gate["direct_slack"], port, gate))
+                        if gate["direct_slack"] < SETUP_FLOOR_NS:
+                            problems.append(f"{r['name']} {corner} {reading}: {port}: the reset's own path through "
+                                            f"{gate['reset_pin']} is {gate['direct_slack']:+.4f} ns")
+                    if not directs:
                         continue
-                    if gate["constant"] not in ("0", "1"):
-                        problems.append(f"{r['name']} {corner} {reading}: {port}: the asserted reset does not hold "
-                                        f"{gate['gate']} ({gate['cell']}) constant, so the exception does not stand")
-                    late = [(pin, value) for pin, value in gate["others"] if value != "none" and
-                            float(value) < gate["reset_arrival"]]
-                    for pin, value in late:
-                        problems.append(f"{r['name']} {corner} {reading}: {port}: a clear reaches {pin} at {value} ns, "
-                                        f"before the reset reaches {gate['reset_pin']} at {gate['reset_arrival']:.4f} ns")
-                    if gate["direct_slack"] < SETUP_FLOOR_NS:
-                        problems.append(f"{r['name']} {corner} {reading}: {port}: the reset's own path through "
-                                        f"{gate['reset_pin']} is {gate['direct_slack']:+.4f} ns")
-                    earliest = min((float(v) for _, v in gate["others"] if v != "none"), default=None)
-                    print(f"    gate of {port}: {gate['gate']} ({gate['cell']}) held at {gate['constant']}; from the reset's "
-                          f"launch, reset at {gate['reset_pin']} by {gate['reset_arrival']:.4f} ns, earliest clear "
-                          f"change at the other "
-                          f"input{'s' if len(gate['others']) > 1 else ''} "
-                          f"{'none' if earliest is None else f'{earliest:.4f} ns'}; reset path "
-                          f"{gate['direct_slack']:+.4f} ns")
+                    slack, port, gate = min(directs, key=lambda item: item[0])
+                    margin = min(margins, default=None, key=lambda item: item[0])
+                    print(f"    gate of {pattern} ({len(gated)} port{'s' if len(gated) > 1 else ''}): the reset's own "
+                          f"path {slack:+.4f} ns at worst ({port}, {gate['gate']} {gate['cell']} held at "
+                          f"{gate['constant']}); from the reset's launch, the earliest clear change comes "
+                          + ("at no other input" if margin is None else
+                             f"{margin[0]:.4f} ns after the reset at {margin[2]}"))
             print(f"  {corner}: {found['clears']} clear and preset pins, source {found.get('source')}, "
                   f"{found['seconds']:.0f} s")
 

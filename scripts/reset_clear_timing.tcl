@@ -104,7 +104,20 @@ if {![sta::preset_clr_arcs_enabled]} {
 # Port objects, since names with brackets would be read as patterns.
 set output_ports [get_ports * -filter "direction == output"]
 set outputs [lsort [lmap port $output_ports {get_full_name $port}]]
-set gate_ports $::env(RC_GATE_PORTS)
+# Outputs judged by their gate, by name patterns (no brackets, which the timer reads as patterns of its own).
+set port_objects {}
+set gate_port_objects {}
+foreach port $output_ports {
+    set port_name [get_full_name $port]
+    dict set port_objects $port_name $port
+    foreach pattern $::env(RC_GATE_PORTS) {
+        if {[string match $pattern $port_name]} {
+            lappend gate_port_objects $port
+            break
+        }
+    }
+}
+puts "gate ports [llength $gate_port_objects]"
 
 proc point_arrival {path pin} {
     set name [get_full_name $pin]
@@ -187,22 +200,39 @@ proc reading {name} {
     }
     close $channel
 
-    # A ready output behind a gate that takes the internal reset beside the tree: the reset alone must hold
-    # the port constant, and no change through a clear may reach the gate's other inputs before the reset
-    # has reached the gate (latest reset against earliest clear change, each timed from the reset's launch).
-    foreach port $::gate_ports {
-        lassign [port_gate [get_ports $port]] gate inputs
-        set_case_analysis 0 $::root
-        set constant [sta::pin_sim_logic_value [get_pins -of_objects $gate -filter "direction == output"]]
-        unset_case_analysis $::root
-        sta::set_preset_clr_arcs_enabled 0
+    # An output behind a gate that takes the internal reset beside the tree: the reset alone must hold the
+    # gate's output constant, and no change through a clear may reach the gate's other inputs before the
+    # reset has reached the gate (latest reset against earliest clear change, each timed from the reset's
+    # launch). The case analysis and the arcs are switched once for all the gates, since each switch times
+    # the block again.
+    set gates {}
+    foreach port $::gate_port_objects {
+        dict set gates [get_full_name $port] [port_gate $port]
+    }
+    set_case_analysis 0 $::root
+    set constants {}
+    dict for {port found} $gates {
+        lassign $found gate inputs
+        dict set constants $port [sta::pin_sim_logic_value [get_pins -of_objects $gate -filter "direction == output"]]
+    }
+    unset_case_analysis $::root
+    sta::set_preset_clr_arcs_enabled 0
+    set directs {}
+    dict for {port found} $gates {
+        lassign $found gate inputs
         set direct {}
         foreach pin $inputs {
-            foreach path [find_timing_paths -from $::source -through $pin -to [get_ports $port] -path_delay max] {
+            foreach path [find_timing_paths -from $::source -through $pin -to [dict get $::port_objects $port] \
+                              -path_delay max] {
                 lappend direct $pin [from_launch $path $pin] [get_property $path slack]
             }
         }
-        sta::set_preset_clr_arcs_enabled 1
+        dict set directs $port $direct
+    }
+    sta::set_preset_clr_arcs_enabled 1
+    dict for {port found} $gates {
+        lassign $found gate inputs
+        set direct [dict get $directs $port]
         if {[llength $direct] != 3} {
             puts "gate $name $port [get_full_name $gate] direct [expr {[llength $direct] / 3}] inputs"
             continue
@@ -214,14 +244,14 @@ proc reading {name} {
                 continue
             }
             set earliest ""
-            foreach path [find_timing_paths -from $::source -through $::clears -through $pin -to [get_ports $port] \
-                              -path_delay min] {
+            foreach path [find_timing_paths -from $::source -through $::clears -through $pin \
+                              -to [dict get $::port_objects $port] -path_delay min] {
                 set earliest [ns [from_launch $path $pin]]
             }
             lappend others [get_full_name $pin] [expr {$earliest eq "" ? "none" : $earliest}]
         }
-        puts "gate $name $port [get_full_name $gate] [get_property $gate ref_name] constant $constant reset\
-              [get_full_name $reset_pin] [ns $reset_arrival] direct_slack [format %.4f $direct_slack] others $others"
+        puts "gate $name $port [get_full_name $gate] [get_property $gate ref_name] constant [dict get $constants $port]\
+              reset [get_full_name $reset_pin] [ns $reset_arrival] direct_slack [format %.4f $direct_slack] others $others"
     }
 }
 
