@@ -36,27 +36,28 @@ crosstalk: scripts/crosstalk_timing.py scripts/crosstalk_timing.tcl $(OWN_SDC)
 	@grep -q "^CROSSTALK TIMING PASS" $(CROSSTALK_DIR)/crosstalk.txt
 
 # Four bad slow-corner parasitics, each timed at 140 MHz only: the nets of the worst setup path that the
-# last good run found, the most coupled of them given 200 fF more coupling; the capture clock's nets below
-# the point it shares with the launch clock, their ground written as coupling, which the sign-off reads as
-# before and a reading with every coupling at 2 credits; a copy with every coupling folded into ground, as
+# last good run found, the most coupled of them given 1 pF more coupling, several nanoseconds of delay on the
+# path; every clock net, its ground written as coupling, which the sign-off reads as before and a reading with
+# every coupling at 2 credits, while the judged reading takes the capture clock at 0; a copy with every coupling folded into ground, as
 # an extraction without coupling writes it; and a file that is not there.
 CROSSTALK_BAD := $(CROSSTALK_DIR)/bad
 CROSSTALK_WORST := $(CROSSTALK_DIR)/worst_setup_nets.txt
-CROSSTALK_CAPTURE := $(CROSSTALK_DIR)/worst_setup_capture_nets.txt
+CROSSTALK_CLOCK_NETS := $(CROSSTALK_DIR)/clock_nets.tsv
 CROSSTALK_JUDGED_SETUP := setup at slow, launch and data at 2, capture clock at 0, folded couplings at $(CROSSTALK_THRESHOLD_FF) fF
 
 crosstalk-bad: scripts/crosstalk_timing.py scripts/crosstalk_timing.tcl $(OWN_SDC) coupling-probe-bad
 	@test -s $(CROSSTALK_WORST) || (echo "$(CROSSTALK_WORST) is missing: run make crosstalk first"; false)
-	@test -s $(CROSSTALK_CAPTURE) || (echo "$(CROSSTALK_CAPTURE) is missing: run make crosstalk first"; false)
+	@test -s $(CROSSTALK_CLOCK_NETS) || (echo "$(CROSSTALK_CLOCK_NETS) is missing: run make crosstalk first"; false)
 	@mkdir -p $(CROSSTALK_BAD)
 	$(CROSSTALK) bad-spef --spef $(CROSSTALK_PARASITICS)/slow_1p08V_125C.spef --nets $(CROSSTALK_WORST) \
-	    --extra-ff 200 --out $(CROSSTALK_BAD)/coupled.spef
+	    --extra-ff 1000 --out $(CROSSTALK_BAD)/coupled.spef
 	$(call crosstalk_timing,$(CROSSTALK_BAD)/coupled.spef,$(CROSSTALK_BAD)/coupled,--runs func_140) \
 	    > $(CROSSTALK_BAD)/coupled.log 2>&1 || true
 	cat $(CROSSTALK_BAD)/coupled.log
 	@grep -q "^error: func_140: $(CROSSTALK_JUDGED_SETUP) is -[0-9.]* ns, under +0.000 ns" $(CROSSTALK_BAD)/coupled.log
 	@grep -q "^CROSSTALK TIMING FAIL" $(CROSSTALK_BAD)/coupled.log
-	$(CROSSTALK) bad-spef --capture --spef $(CROSSTALK_PARASITICS)/slow_1p08V_125C.spef --nets $(CROSSTALK_CAPTURE) \
+	tail -n +2 $(CROSSTALK_CLOCK_NETS) | cut -f1 > $(CROSSTALK_BAD)/clock_nets.txt
+	$(CROSSTALK) bad-spef --capture --spef $(CROSSTALK_PARASITICS)/slow_1p08V_125C.spef --nets $(CROSSTALK_BAD)/clock_nets.txt \
 	    --out $(CROSSTALK_BAD)/capture.spef
 	$(call crosstalk_timing,$(CROSSTALK_BAD)/capture.spef,$(CROSSTALK_BAD)/capture,--runs func_140) \
 	    > $(CROSSTALK_BAD)/capture.log 2>&1 || true
@@ -77,7 +78,7 @@ crosstalk-bad: scripts/crosstalk_timing.py scripts/crosstalk_timing.tcl $(OWN_SD
 	cat $(CROSSTALK_BAD)/missing.log
 	@grep -q "^error: .*/missing.spef: no such SPEF" $(CROSSTALK_BAD)/missing.log
 	@grep -q "^CROSSTALK TIMING FAIL" $(CROSSTALK_BAD)/missing.log
-	@echo "crosstalk-bad: the added coupling, the capture clock's coupling, the folded coupling and the missing file fail, as expected"
+	@echo "crosstalk-bad: the added coupling, the clock nets' coupling, the folded coupling and the missing file fail, as expected"
 
 # COUPLING PROBE
 # Two buffers' nets with 4 fF to ground and 8 fF of coupling each. A copy scaled by 2 in full passes the
