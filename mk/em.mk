@@ -81,12 +81,15 @@ em_unbuilt_tree = awk 'FNR == NR { \
     /^    - clk \( PIN clk \)/ { sub(/ \+ USE CLOCK/, moved " + USE CLOCK") } { print }' $(1) $(1)
 
 # The same net with every via an array of eight cuts, which carries its current: only its wires fail then, so the
-# via's failure above comes from its single cut.
-em_enough_cuts = awk '/^VIAS [0-9]+ ;/ { print "VIAS " $$2 + 4 " ;"; for (level = 1; level <= 4; level++) \
+# via's failure above comes from its single cut. TopVia1 takes the kit's generated rule with its own cut and spacing.
+em_enough_cuts = awk '/^VIAS [0-9]+ ;/ { print "VIAS " $$2 + 5 " ;"; for (level = 1; level <= 4; level++) \
     printf "    - em_via%d_8 + VIARULE via%dArray + CUTSIZE 190 190 + LAYERS Metal%d Via%d Metal%d \
-    + CUTSPACING 220 220 + ENCLOSURE 50 50 50 50 + ROWCOL 2 4 ;\n", level, level, level, level, level + 1; next } \
+    + CUTSPACING 220 220 + ENCLOSURE 50 50 50 50 + ROWCOL 2 4 ;\n", level, level, level, level, level + 1; \
+    print "    - em_via5_8 + VIARULE viagen56 + CUTSIZE 420 420 + LAYERS Metal5 TopVia1 TopMetal1 \
+    + CUTSPACING 420 420 + ENCLOSURE 100 100 530 420 + ROWCOL 2 4 ;"; next } \
     /^    - / { clock = ($$0 ~ /^    - clk \( PIN clk \)/) } \
-    clock { for (level = 1; level <= 4; level++) gsub("Via" level "_[A-Za-z]+", "em_via" level "_8") } { print }' $(1)
+    clock { for (level = 1; level <= 4; level++) gsub("Via" level "_[A-Za-z]+", "em_via" level "_8"); \
+    gsub("TopVia1[A-Z]+", "em_via5_8") } { print }' $(1)
 
 em-bad: $(EM_DIR)/grid.txt $(EM_DIR)/branches.tsv
 	@mkdir -p $(EM_BAD)
