@@ -116,9 +116,10 @@ in CI, which passed on the release commit.
        ``tap_tvalid`` at any time, inside the neighbours' setup window, and timing sign-off does not see it.
      - Both assertion and release go through the two-flop synchronizer. The paths from its output through the clear
        pins to the ports are timed.
-     - Bench run ``reset`` checks the two-cycle assertion, and since release 1.0 also a reset in mid-phase; the whole
-       sign-off's slack check (setup, hold, recovery, removal) covers the paths from the synchronizer through the
-       clears to the ports.
+     - Bench run ``reset`` checks the two-cycle assertion, and since release 1.0 also a reset in mid-phase. The
+       sign-off's slack check covers recovery and removal at the clears and the ready gates' reset paths; it times
+       without the clear arcs, so ``make reset-clear`` (in ``make signoff``) times the paths from the synchronizer
+       through the clears to the ports (R2-12).
 
 Saturation flag ECO
 -------------------
@@ -326,12 +327,17 @@ trials of ``runs/2026-12-25-140mhz-trials.rst``, and the release run is ``runs/2
    * - R2-12
      - medium
      - Paths through a register's clear pin to a port are timed only if the timer enables those arcs.
-     - The ready gates take the reset beside the tree. The release layout was timed with the clear arcs enabled: tap
-       outputs +0.938 ns, ``soft_out_valid`` +0.264 ns and ``dec_tready`` +0.825 ns at slow. ``smp_tready`` reads
-       -0.465 ns through the clears of the sample writer's registers, a path that cannot change the port: a clear acts
-       only while the synchronized reset already holds the ready gate's other input low (+0.929 ns), and its release
-       changes no register. The sign-off times without these arcs, as the timer does by default.
-     - Release run record.
+     - The sign-off times without these arcs, as the timer does by default, so ``make reset-clear`` times every path
+       from the synchronizer through a clear or preset pin to an output port with the arcs on, at every corner and
+       mode and with the crosstalk bound, against the port's budget. The ready gates take the reset beside the tree,
+       and the check judges the ready outputs by their gates: the asserted reset holds each gate constant, its own
+       path meets the budget, and a clear's change reaches the gate's other input only after the reset (at slow 0.89
+       to 1.22 ns after it on the layout of e893204), so ``smp_tready``'s negative slack through the sample writer's
+       clears (-0.568 ns at slow) is a path that cannot change the port. The tap stream's outputs meet their budget
+       through the clears (+0.586 ns at slow). The through bus's outputs, registers that the tree clears, miss the
+       3.9 ns budget at 140 MHz and slow by up to 0.949 ns, 1.501 ns with the crosstalk bound (0.256 and 0.667 ns on
+       release 2.3's layout); that miss stands in ``signoff/pending``.
+     - ``make reset-clear`` in ``make signoff``; run record *Reset clear paths*.
    * - R2-13
      - medium
      - The tree-variation allowance took 5% of 0.3 ns where the plan's own range reaches 0.45 ns.

@@ -408,6 +408,29 @@ low and releases at the second rising edge at which it was sampled high, so ever
 edge. The minimum reset length is 4 cycles of ``clk`` with the clock running (*Kingpost-PIC interface*, Reset). While
 the reset is asserted, every ``*_tready`` output, ``tap_tvalid`` and ``soft_out_valid`` are low.
 
+When the internal reset asserts, the ready outputs fall through one gate of the synchronized reset at their pins, a
+clocked path that the hand-off Liberty's ``clk`` arcs include. The tap stream's and the through bus's outputs are
+registers that the reset tree clears, and they fall through the register's clear pin. The timer leaves those clear
+arcs off, so the hand-off Liberty's ``clk`` arcs to these ports do not include these paths. Their latest arrival
+after the rising edge at ``clk``, at slow, for each port group (the worst bit of a bus), from ``make reset-clear``,
+with the sign-off's extraction and with the crosstalk bound:
+
+====================  ===============================  ===============================
+Ports                 Release 2.3 (8ab1992), ns        Main branch, whole run e893204, ns
+====================  ===============================  ===============================
+``tap_tvalid``        4.488 (4.760 with the bound)     4.721 (4.996 with the bound)
+``tap_tlast``         4.413 (4.674)                    4.534 (4.795)
+``tap_tdata``         4.615 (4.976)                    4.795 (5.114)
+``soft_out_valid``    5.088 (5.587)                    5.552 (6.071)
+``soft_out_data``     5.211 (5.734)                    5.930 (6.572)
+====================  ===============================  ===============================
+
+At 140 MHz the tap stream meets its 3.5 ns budget on these paths and the through bus misses its 3.9 ns: a receiver of
+``soft_out_valid`` that samples at the edge after the reset asserts can see it still high, and take the last soft-bit
+word a second time (``signoff/pending``, ``reset-clear``). At 115 MHz every one of these paths meets its budget. The
+release 2.3 figures come from its layout rebuilt from 8ab1992 (DEF equal to the release run's) with the sign-off's
+timing groups at both grades, timed by ``make reset-clear`` at e893204.
+
 In test mode (``test_mode`` = 1) a multiplexer bypasses the synchronizer, and ``rst_n`` reaches every register's clear
 directly, so that the tester controls the reset. ``test_mode`` must therefore be 0 whenever the block works as a
 tracker.

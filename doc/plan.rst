@@ -173,7 +173,11 @@ every corner, with 5% OCV. In ``shift``, ``scan_en`` is free, so its buffer tree
 pin is timed at 40 ns, and capture paths are timed too.
 
 ``rst_n`` is sampled by a two-flop synchronizer for both assertion and release, so every handshake output changes on a
-clock edge and the paths from the synchronizer through the flops' clear pins to the ports are timed like any other.
+clock edge. The ready outputs are gates of the synchronized reset at their pins (Ports and budgets); the tap stream's
+and the through bus's outputs are registers that the reset tree clears. The sign-off times without the registers'
+clear arcs, so ``make reset-clear`` times every path from the synchronizer through a clear or preset pin to an output
+port against the port's budget, at every corner and in each mode, also with the crosstalk bound (Sign-off). The
+through bus's outputs miss at 140 MHz (Ports and budgets).
 The 115 MHz grade's timing is the same layout timed at 8.695 ns. The
 clock runs during reset, so synchronizing the assertion costs only two cycles. The minimum reset length of 4 cycles
 covers the two synchronizer stages with margin, and a single cycle of internal reset clears every register, since every
@@ -311,6 +315,17 @@ interface's 2.08 ns holds the synchronizer's clock-to-output, one wire across th
 
 The through bus's stages sit in the spine between its pins. Its middle segment, stage 1 to stage 2, has a whole period
 for about a third of the die height.
+
+The through bus's outputs are its second stage's registers, which the reset tree clears. When the reset asserts they
+fall by the path from the synchronizer's clock through its clock-to-output, the bypass multiplexer, the tree's five
+levels and the register's clear-to-output, and then the same port path as the clock-to-output (on the layout of
+e893204 at slow: 1.96 ns of clock, 0.67 ns, 1.31 ns, 0.51 ns and 1.48 ns, a hold delay cell and two buffers). That is
+about 2 ns more than the clock-to-output for which the 3.9 ns budget was met, so at 140 MHz and slow they miss it, by
+up to 0.949 ns and 1.501 ns with the crosstalk bound (``make reset-clear``); at 115 MHz they meet it. The miss stands in
+``signoff/pending``. The fix at its cause is to gate the outputs as the ready outputs are, with the second stage
+cleared on the clock, so that they fall by a clocked path; trials r7 to r11 built it (run record *Reset clear
+paths*), and the layout did not close within this round. The tap stream's outputs meet the same paths' budget, by
+0.586 ns and 0.357 ns with the bound.
 
 Each stream's front end stands beside its pins. The floorplan script traces the port nets of the sample, decision
 and tap streams through combinational cells to the first registers (for the tap stream, back from the output pins to
@@ -709,6 +724,12 @@ passes all three noise runs (worst 538 mV against 580 mV at fast_cmax, on ``net9
 sign-off timing at slow with setup +0.598 ns and hold +0.091 ns at fast, and keeps d4's droop figures (-0.030 ns alone,
 -0.331 ns with the crosstalk bound, hold +0.079 and +0.057 ns). The flow after release 2.3 is d5's; release 2.3 keeps
 c8's flow with its noise table.
+
+The first whole run of d5's flow (e893204, run record *Reset clear paths*) timed the droop on its own drops: setup
++0.102 ns at slow with the OCV factors' credit (-0.005 ns with none) on a 256x32 read, hold +0.079 ns, so the droop
+alone passes; with the crosstalk bound it misses by 0.189 ns on a lane's multiplier. The same run found the flow's
+drop at fast at 40.22 mV, over the 36 mV share (release 2.3: 34.43 mV), and one of the through bus's port buffers
+76.1 um from its pin, over 75 um; neither is traced.
 
 Release 2.2's method gave the capture clock the top level's 48 mV and its own drop in the cycle before; with it
 release 2.2 met setup at +0.138 ns. Without that credit release 2.2 misses by 0.102 ns, on the ``smp_tvalid`` input
@@ -1242,9 +1263,24 @@ is configured in ``signoff/kingpost.toml``, which includes the locked limits, wi
 
 ``make signoff`` builds the block from a clean checkout, runs the sign-off command at 140 MHz, then two chains side by
 side: the power chain (charge, glitches, power, drop, electromigration, droop timing and the other own checks) and the
-115 MHz grade's sign-off followed by crosstalk delay and noise, since the crosstalk check compares its replay with
-both grades' reports. The droop with the crosstalk bound, the droop check's bad inputs and the hand-off views come
+115 MHz grade's sign-off followed by crosstalk delay, the reset-clear timing and noise, since the crosstalk check
+compares its replay with both grades' reports and the reset-clear timing reads the crosstalk check's copies of the
+extraction. The droop with the crosstalk bound, the droop check's bad inputs and the hand-off views come
 after both. Each step records PASS or FAIL, and ``scripts/own_gate.py`` gives the verdict: a failed step passes only
 where ``signoff/pending`` holds a row with its name, which states the bar left open, its best figure and what was
 tried. A step that did not report, reported twice or wrote an unreadable line fails, and the sign-off command's own
 exit status is never gated. ``make own-gate-bad`` shows those failures.
+
+The timer leaves the registers' clear and preset arcs off, and the sign-off command does not turn them on, so no path
+through a register's clear to a port has a check of the sign-off's. ``make reset-clear`` reads the final netlist with
+the sign-off's extraction of each corner, in ``func`` at 140 and 115 MHz and in ``shift``, replays the sign-off's
+setup and hold without the arcs (within 2 ps), then turns them on and times every path from the synchronizer's second
+stage (in ``shift`` from ``rst_n``, which the bypass passes) through a clear or preset pin to each output port against
+the port's budget: setup at least 0 and hold at least 0.04 ns, with the sign-off's extraction and, at slow and fast,
+with the crosstalk check's judged bound. Every output that the interface says the reset sets must be reached. The
+ready outputs are judged by their gates, by name with the written reason in ``scripts/reset_clear_timing.py``: under
+case analysis of the asserted reset the gate's output must be constant, the reset's own path through the gate must
+meet the budget, and, timed from the reset's launch, the earliest change through a clear at the gate's other input
+must come after the latest reset at the gate. ``make reset-clear-bad`` loads the net to the tap stream valid
+register's clear with 2 pF, takes ``tap_tvalid`` as a gated output, and removes the extraction; each must fail
+(``doc/verification.rst``, Reset-clear timing).

@@ -667,6 +667,66 @@ sign-off. ``reset-tree-bad`` runs the slow corner in ``func`` with three ``sg13g
 lane register's clear pin (``tests/cases/reset_tree_bad.tcl``). That sink then lies behind 8 buffers, the others
 behind 5, the spread rises to 0.370 ns and the check fails.
 
+Reset-clear timing
+~~~~~~~~~~~~~~~~~~
+
+``scripts/reset_clear_timing.py`` drives one timer session (``scripts/reset_clear_timing.tcl``) for each mode and corner:
+``func`` at 140 MHz and at the 115 MHz grade's 8.695 ns, and ``shift``, at slow, typical and fast, nine sessions. Each
+reads the final netlist, the whole sign-off run's extraction of its corner and the constraints with the sign-off's
+timer settings, and replays the sign-off's worst setup and hold without the clear arcs; a replay more than 2 ps from
+the sign-off run's report fails. It then finds every register input with a clear or preset arc (5,173 on the layout
+of e893204), turns the clear and preset arcs on, and times the worst path from the reset's
+source through any of them to each output port, for setup and for hold: with the sign-off's extraction at every
+corner, and at slow and fast also with the crosstalk check's judged bound, read from the threshold copies that
+``make crosstalk`` writes (every coupling at factor 2 late and 0 early), whose factor the net with the most coupling
+must show. Setup must be at least 0 and hold at least 0.04 ns. An output that the interface's Reset section names
+with no path from the reset through a clear fails, as do a session that stops, an unparsed gate line and a port
+that no session reports.
+
+``smp_tready`` and ``dec_tready`` are judged by their gates instead (``GATE_PORTS`` in the script, with the written
+reason). The session traces each port back through buffers and inverters to its first cell with two inputs; under
+case analysis of the asserted reset at the bypass multiplexer's output that cell's output must be constant, exactly
+one of its inputs must have a path from the reset's source with the clear arcs off, that path must meet the budget,
+and, timed from the reset's launch, the earliest change through a clear at the gate's other input must come after the
+latest reset at the gate.
+
+Whole run at e893204 (``runs/2026-12-26-reset-clear.rst``), setup of the clear paths, worst port of each group, in
+ns (latest arrival after the rising edge at ``clk`` / slack); ``x`` marks the crosstalk bound:
+
+====================  ====================  ====================  ====================  ====================
+Outputs, 140 MHz      slow                  slow x                typical               fast x
+====================  ====================  ====================  ====================  ====================
+``tap_tvalid``        4.721 / +0.660        4.996 / +0.475        3.007 / +1.614        2.124 / +2.095
+``tap_tlast``         4.534 / +0.847        4.795 / +0.677        2.886 / +1.734        2.039 / +2.180
+``tap_tdata``         4.795 / +0.586        5.114 / +0.357        3.044 / +1.577        2.160 / +2.060
+``soft_out_valid``    5.552 / **-0.572**    6.071 / **-1.000**    3.445 / +0.775        2.449 / +1.370
+``soft_out_data``     5.930 / **-0.949**    6.572 / **-1.501**    3.677 / +0.544        2.654 / +1.166
+====================  ====================  ====================  ====================  ====================
+
+So the check fails: 93 of the through bus's 129 outputs miss at slow with the sign-off's extraction, all 129 with
+the crosstalk bound, and the miss stands in ``signoff/pending``. At 115 MHz the same paths meet, +0.604 ns and
++0.052 ns with the bound, and in ``shift`` +15.36 ns; every hold is at least +0.87 ns. The ready gates' proofs hold
+in every session: their own paths at slow +0.876 ns (``smp_tready``) and +1.797 ns (``dec_tready``), and the earliest
+clear change 0.89 to 1.22 ns after the reset at slow, 0.46 to 0.59 ns at fast. Through the clears alone
+``smp_tready`` reads -0.568 ns at slow. ``scan_out`` meets its 25% budget by +1.74 ns or more. The same scripts on
+release 2.3's layout, rebuilt from 8ab1992 (DEF checksum b7aed75d, equal to the release run's) and timed by the
+sign-off's timing groups at both grades, read ``soft_out_data`` -0.256 ns and ``soft_out_valid`` -0.133 ns at slow,
+-0.667 and -0.520 ns with the bound, and the tap stream +0.741 ns.
+
+``reset-clear-bad`` runs ``func`` at 140 MHz and slow alone on three bad inputs, and each must fail with its message:
+
+=========================================================  =======================================================
+Input                                                      Result
+=========================================================  =======================================================
+The net to ``u_tap_out.tap_tvalid``'s clear with 2 pF      Fails: ``tap_tvalid`` through its clear at -2.039 ns
+more to ground (``reset_clear_timing.py bad-spef``)
+``tap_tvalid`` taken as a gated port                       Fails: no written reason, and the reset reaches 0 inputs
+                                                           of the register directly
+No extraction                                              Fails: no such SPEF
+=========================================================  =======================================================
+
+The nine sessions, three side by side, took 7 minutes in the whole run.
+
 Clock slew
 ~~~~~~~~~~
 

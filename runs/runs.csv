@@ -69,3 +69,9 @@ release-2.3,8ab1992,"make signoff: both grades SIGNOFF PASS, --release SIGNOFF P
 trial-23-d1,8ab1992 flow with 0.25 ns more setup uncertainty in the flow,"6_final (sign-off --only timing; droop -0.199 ns with OCV credit)",0.299,0.000,0.069,not read,0 router,1700804,2026-12-26-release-2.3.rst
 trial-23-d2,8ab1992 flow with 0.35 ns more input budget in the flow,"6_final (sign-off --only timing; droop -0.076 ns with OCV credit; noise fails without its own table)",0.482,0.000,0.073,not read,0 router,1694510,2026-12-26-release-2.3.rst
 trial-23-d5,1366017 (d2 with the wider memory clock search and d4's noise table),"6_final (sign-off --only timing; noise and crosstalk pass; droop -0.030 ns, -0.331 ns with crosstalk)",0.598,0.000,0.091,not read,0 router,1698672,2026-12-26-release-2.3.rst
+main-e893204,e893204 (release 2.0's RTL; the flow of trial d5),"6_final (make signoff from a clean clone: SIGNOFF PASS at 140 and 115 MHz, --release SIGNOFF PASS (30); own steps: drop 40.22 mV, port-buffers-check, crosstalk-bad and em-bad failed; droop-crosstalk and reset-clear open)",0.598,0.000,0.091,not read,0 router; 0 sign-off,1698672,2026-12-26-reset-clear.rst
+release-2.3-rebuilt,8ab1992 rebuilt (DEF equal to the release run's),"6_final (sign-off --only slack electrical clocks at both grades; make reset-clear at e893204: soft_out_data -0.256 ns, -0.667 ns with the crosstalk bound)",0.372,0.000,0.093,not read,0 router,1698979,2026-12-26-reset-clear.rst
+trial-rc-r8,e893204 with the through bus gated at its pins and r7's noise table,"6_final (sign-off --only timing: electrical fails, 7 pins over 0.71 ns at slow)",0.507,0.000,0.059,not read,0 router,not kept,2026-12-26-reset-clear.rst
+trial-rc-r9,r8 with slew mended on the extracted wires in each ECO round,"6_final (sign-off --only timing passes; noise passes; reset-clear: the gates pass; crosstalk hold at the bound -0.015 ns)",0.504,0.000,0.062,not read,0 router,1697909,2026-12-26-reset-clear.rst
+trial-rc-r12,r9 with a last ECO round padding register inputs under the hold margin,"6_final (sign-off --only timing: electrical fails, 1 pin at 0.712 ns)",0.502,0.000,0.052,not read,0 router,not kept,2026-12-26-reset-clear.rst
+trial-rc-r13,r12 with slew mended on the padding cells' wires,"6_final (sign-off --only timing passes at both grades; crosstalk hold at the bound +0.0045 ns on memory inputs)",0.498,0.000,0.066,not read,0 router,not kept,2026-12-26-reset-clear.rst

@@ -18,8 +18,17 @@ bad-input test, `noise-bad`, did not fail where it must, so the run's verdict ov
 make exited 2 after 3 h 57 min (`runs/2026-12-26-release-2.3.rst`). That test is mended on the main branch (f7abf65) and passes
 on the release build, but no whole run has passed it yet.
 
-The main branch after the release holds a new candidate flow (1366017, trial d5 in `doc/plan.rst`, Droop in the
-timing), which no whole run has checked.
+The main branch after the release holds the flow of trial d5 (1366017, `doc/plan.rst`, Droop in the timing) and a
+new own check, `make reset-clear`, which times the paths from the reset synchronizer through the registers' clear
+pins to the output ports; the sign-off times without those arcs. One `make signoff` from a clean clone of e893204
+ran everything on that flow's layout (`runs/2026-12-26-reset-clear.rst`). Both grades' whole sign-off passed
+(SIGNOFF PASS, 29 and 29 checks) and `--release` passed (30), with setup +0.598 ns at slow (+2.151 ns at 115 MHz) and
+hold +0.091 ns at fast. Of the 29 own steps 23 passed, 2 stand open in `signoff/pending` (the droop with the
+crosstalk bound and the reset clear paths, below) and 4 failed without a pending row, so make exited 2 after 2 h
+19 min: `drop` (40.22 mV at fast against the 36 mV share), `port-buffers-check` (a through-bus port buffer 76.1 um
+from its pin, over 75 um), and `crosstalk-bad` and `em-bad`, whose bad inputs passed the check on this layout where
+they must fail; those two are mended (3a585d7, 480eadb) and passed run alone on that run's build. The droop timing
+alone passes on this layout (+0.102 ns). Release 2.3 stays the release, and the table below gives its figures.
 
 Earlier releases are rebuilt from their own commits: release 1.0 at aeffa8e, release 1.1 at 14dacf8, release 1.2
 (the saturation flag as a metal-only ECO on release 1.1) at 0e8d189, release 2.0 at 42533a9, release 2.1 at 1f046df
@@ -41,6 +50,7 @@ figures.
 | Crosstalk noise (our own target) | no simulated peak at a receiver's DC margin | pass at fast, fast with 1.12 capacitance and slow; worst 518 mV against 580 mV at a register's data pin | `make noise` |
 | Droop timing (our own target) | setup >= 0 at slow with each instance derated for its drop and the top level's 48 mV; hold >= 0.04 ns | **misses**: setup -0.090 ns at slow on a 256x32 read, -0.082 ns on the `smp_tvalid` input; hold +0.083 ns passes | `make droop-timing` |
 | Droop and crosstalk together (our own target) | the same | **misses**: setup -0.440 ns on a lane's multiplier; hold +0.067 ns passes | `make droop-crosstalk` |
+| Reset clear paths to the outputs (our own target) | every output's path from the synchronizer through a register's clear within its budget, every corner and mode, also with the crosstalk bound | **misses** at 140 MHz and slow on the through bus: `soft_out_data` -0.256 ns, `soft_out_valid` -0.133 ns, -0.667 and -0.520 ns with the bound (release 2.3's layout rebuilt; -0.949 and -0.572 ns, -1.501 and -1.000 ns on the main branch's at e893204); the tap stream +0.741 ns, 115 MHz and `shift` pass | `make reset-clear` |
 | Scan shift mode | 40 ns (25 MHz) | setup +16.96 ns, hold as in functional mode | whole sign-off, `slack` |
 | Full scan | every flop on a chain | 5,094 stages on 8 chains, shifted with 0 wrong bits | `make signoff-own` (scan shift) |
 | Port budgets and skew at port registers | as locked | pass; port skew 0.141 ns at slow (limit 0.5 ns) | whole sign-off, `sdc`, `clocks` |
@@ -52,8 +62,7 @@ figures.
 | Flops behind clock gates | >= 90% | 5,048 of 5,094 flops (99.10%) | `make flops` |
 | Full-load power at the air rate (own figure) | none | 29.83 mW with glitches, 26.18 mW at zero delay, memories' accesses counted | `make power` |
 | Dynamic drop at the corner that uses it (our own target) | <= 3% of VDD (36 mV) across the worst instance, ideal feed points | fast (-40 C, for hold) 34.43 mV, slow (125 C, for setup) 18.54 mV, typical 15.93 mV | `make drop` |
-| Electromigration (our own target) | the technology LEF's average current limits | pass: grid 18.70% at worst (a Metal1 rail), supply straps 0.44 mA of 60 mA; signal and clock nets 7.40% at worst | `make noise-eco-list` | Writes the ECO's table of noise victims (`flow/noise_nets.tsv`) from this build's noise runs; a new table changes the layout |
-| `make em` |
+| Electromigration (our own target) | the technology LEF's average current limits | pass: grid 18.70% at worst (a Metal1 rail), supply straps 0.44 mA of 60 mA; signal and clock nets 7.40% at worst | `make em` |
 | Top level's share (requirement handed off) | <= 4% of VDD (48 mV) at the feed points | the impedance table of release 2.2 (`doc/integration.rst`) | `make drop` |
 | Decap | the rows' capacity with a tenth of each tile kept | 2,127.2 pF (target 2,150 pF), placed by the charge map | `make decap-check` |
 | Starting utilization, outline | 54%, 1.4:1, release 1.1's outline and pins | 54.22% at the floorplan, 59.06% at the end; every pin equal to release 1.1's map | `make utilization`, floorplan and hand-off LEF checks, `goals` |
@@ -88,6 +97,16 @@ own steps (8ab1992):              OWN STEPS FAIL: noise-bad failed with no pendi
                                   droop-timing and droop-crosstalk OPEN; the other 24 steps passed
 ```
 
+And of the main branch's whole run at e893204 (`runs/2026-12-26-reset-clear.rst`):
+
+```
+make signoff, 140 MHz (e893204):  SIGNOFF PASS kingpost_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+make signoff, 115 MHz (e893204):  SIGNOFF PASS kingpost: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+signoff run --release (e893204):  SIGNOFF PASS kingpost_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+own steps (e893204):              OWN STEPS FAIL: drop, em-bad, port-buffers-check and crosstalk-bad failed with no
+                                  pending row; droop-crosstalk and reset-clear OPEN; the other 23 steps passed
+```
+
 ## Hand-off views
 
 `make handoff` writes every view of the layout that the last whole sign-off read into `build/handoff/`, with a
@@ -109,19 +128,36 @@ changed for the top level in releases 2.0 to 2.3.
 
 ## What is open
 
+- **Reset clear paths of the through bus.** `soft_out_valid` and `soft_out_data` are second-stage registers that the
+  reset tree clears, and their fall when the reset asserts runs from the synchronizer's clock through the tree and
+  the register's clear to the pin, about 2 ns more than their clock-to-output. At 140 MHz and slow they miss the
+  3.9 ns budget: -0.256 ns on release 2.3's layout (-0.667 ns with the crosstalk bound) and -0.949 ns on the main
+  branch's (-1.501 ns); at 115 MHz and in `shift` they meet it. It stands in `signoff/pending`, and the integration
+  notes give the top level the arrivals. The fix at its cause, the outputs gated by the synchronized reset as the
+  ready outputs are and the stage cleared on the clock, was built in trials r7 to r13
+  (`runs/2026-12-26-reset-clear.rst`, `runs/2026-12-26-reset-clear-trial-r13.patch`): the locked bench passes, the
+  check passes, and the sign-off's timing groups pass, but the ECO's hold pass leaves memory inputs at +0.005 ns at
+  the crosstalk bound against the 0.04 ns bar, so it is not on the main branch and has had no whole run.
+- **The main branch's flow in its first whole run** (e893204, the flow of trial d5): both grades' sign-off pass, but
+  the drop at fast is 40.22 mV against the 36 mV share (release 2.3: 34.43 mV; worst at `rebuffer29811`,
+  606.5, 342.1 um), and `hold34017`, a buffer on `soft_out_data[94]`, stands 76.1 um from its pin, over the 75 um
+  rule. Neither is traced, and a release from this flow needs both mended. Crosstalk delay passes (setup +0.350 ns,
+  hold +0.0402 ns), noise passes (worst 511 mV against 580 mV), the droop alone passes (+0.102 ns) and with the
+  crosstalk bound misses by 0.189 ns.
 - **Droop timing.** With each instance derated for its own drop and the top level's 48 mV on the launch side, the
   capture clock given only its own least drop, and reconvergence credit for the OCV factors alone, setup misses at
   slow: -0.090 ns on the 256x32 read `u_taps.u_mem/A_DOUT[20]` into `u_tap_out.fifo_data[2][20]` (0.105 ns of OCV
   credit, -0.194 ns with none) and -0.082 ns on the `smp_tvalid` input. With the crosstalk bound as well it misses by
   0.440 ns on a lane's multiplier (`g_lane[4]`, `op_a[13]` to `prod_q[17]`). Four flow changes were tried
   (`doc/plan.rst`, Droop in the timing); the best, trial d5, reaches -0.030 ns alone and -0.331 ns with the
-  crosstalk bound, and is the main branch's flow after the release. Left: the memories' own supply curve (the
+  crosstalk bound, and is the main branch's flow after the release; its first whole run (e893204), with its own
+  drops, passes the droop alone at +0.102 ns and misses by 0.189 ns with the crosstalk bound. Left: the memories' own supply curve (the
   simulated 256x32 read did not agree with its Liberty, `make sram-supply`), how far the top level's droop changes
   between two edges, and a flow that derates the launch clock.
 - **`noise-bad` in the release run.** Its folded case chose a data net of a hold buffer, which held the injected
   coupling under its margin, so the bad input passed and the step failed (review L-3, L-4 and the record). The case
-  now takes the register data net with the slowest driver edge (f7abf65) and fails as it must on the release build;
-  a whole run has not yet passed it.
+  now takes the register data net with the slowest driver edge (f7abf65) and fails as it must on the release build
+  and in the whole run at e893204.
 - **The noise ECO's table** names nets of one layout and is written from a noise run of that layout
   (`make noise-eco-list`); any change before the ECO needs a new table. The flow does not choose the victims itself.
 - **Extraction of coupling.** The sign-off's extraction folds 489,574 small couplings into ground, which the checks
@@ -178,7 +214,7 @@ build writes.
 | `make ci` | The test command: model tests, vectors, the sign-off function checks (lock, design, bench, coverage, mutants), the flow at 140 MHz through global placement with its checks (early sign-off, floorplan and pin map, spares, gated flops) and the equivalence proof, the own simulation and clock-gating checks, and the read path's directed tests with their broken copies |
 | `make place` | Synthesis, floorplan and placement |
 | `make gds` | The whole flow: routing, the ECO stage, the final views and the GDS |
-| `make signoff` | Builds the block to GDS and runs the whole sign-off of both grades (140 and 115 MHz), the own checks (charge, glitches, power, the drop at three corners, electromigration, droop timing, crosstalk delay and noise, the clock rule among them) and the hand-off views with their checks |
+| `make signoff` | Builds the block to GDS and runs the whole sign-off of both grades (140 and 115 MHz), the own checks (charge, glitches, power, the drop at three corners, electromigration, droop timing, crosstalk delay and noise, the reset-clear timing, the clock rule among them) and the hand-off views with their checks |
 | `make path-classes` | Setup and hold by class of path at every corner and mode on the final layout (`PATHS_PERIOD=8.695` for the 115 MHz grade) |
 | `make kit-view-setup` | The worst setup at slow with the kit's own cell views (revision 0.1.4), against the sign-off's; fails below 0 ns |
 | `make charge` | The charge per cycle of one full-load slot in windows of 64 cycles and in the worst window's cycles, by group (about 20 minutes on 8 threads) |
@@ -188,6 +224,8 @@ build writes.
 | `make derate`, `make droop-timing` | Cell delay against supply on the kit's models, and setup and hold with every instance derated for its drop in each simulated cycle (`droop-crosstalk` adds the crosstalk bound) |
 | `make crosstalk` | Setup and hold with the coupling capacitance at Miller factor 2 on the late side and 0 on the early side, in both grades and in shift mode (`crosstalk-bad`) |
 | `make noise` | The peak coupled noise of every signal and clock net against its receivers' noise margins at fast and slow, with the nets near a margin simulated in ngspice (`noise-bad`) |
+| `make noise-eco-list` | Writes the ECO's table of noise victims (`flow/noise_nets.tsv`) from this build's noise runs; a new table changes the layout |
+| `make reset-clear` | Every path from the reset synchronizer through a register's clear or preset pin to an output port, with the clear arcs on, against the port's budget at every corner and mode and with the crosstalk bound; the ready outputs judged by their gates (`reset-clear-bad`) |
 | `make em` | Average current density of every grid branch, memory supply pin, signal wire and via against the technology LEF's limits (`em-bad`) |
 | `make clock-rule` | Every clock net above the leaves carries the tree's routing rule at twice the least spacing (`clock-rule-bad`) |
 | `make sram-supply` | The 256x32 macro's clock-to-output against supply at slow in ngspice, trusted only within -15% to +5% of its Liberty (outside `make signoff`) |
