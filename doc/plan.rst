@@ -323,8 +323,9 @@ e893204 at slow: 1.96 ns of clock, 0.67 ns, 1.31 ns, 0.51 ns and 1.48 ns, a hold
 about 2 ns more than the clock-to-output for which the 3.9 ns budget was met, so at 140 MHz and slow they miss it, by
 up to 0.949 ns and 1.501 ns with the crosstalk bound (``make reset-clear``); at 115 MHz they meet it. The miss stands in
 ``signoff/pending``. The fix at its cause is to gate the outputs as the ready outputs are, with the second stage
-cleared on the clock, so that they fall by a clocked path; trials r7 to r11 built it (run record *Reset clear
-paths*), and the layout did not close within this round. The tap stream's outputs meet the same paths' budget, by
+cleared on the clock, so that they fall by a clocked path; trials r7 to r14 built it (run record *Reset clear
+paths*). Its best layout, r13, passes the sign-off's timing groups, but the ECO's hold pass leaves memory inputs under
+the crosstalk bound's hold bar, so the fix is not in the flow. The tap stream's outputs meet the same paths' budget, by
 0.586 ns and 0.357 ns with the bound.
 
 Each stream's front end stands beside its pins. The floorplan script traces the port nets of the sample, decision

@@ -134,7 +134,7 @@ changed for the top level in releases 2.0 to 2.3.
   3.9 ns budget: -0.256 ns on release 2.3's layout (-0.667 ns with the crosstalk bound) and -0.949 ns on the main
   branch's (-1.501 ns); at 115 MHz and in `shift` they meet it. It stands in `signoff/pending`, and the integration
   notes give the top level the arrivals. The fix at its cause, the outputs gated by the synchronized reset as the
-  ready outputs are and the stage cleared on the clock, was built in trials r7 to r13
+  ready outputs are and the stage cleared on the clock, was built in trials r7 to r14
   (`runs/2026-12-26-reset-clear.rst`, `runs/2026-12-26-reset-clear-trial-r13.patch`): the locked bench passes, the
   check passes, and the sign-off's timing groups pass, but the ECO's hold pass leaves memory inputs at +0.005 ns at
   the crosstalk bound against the 0.04 ns bar, so it is not on the main branch and has had no whole run.
