@@ -15,8 +15,8 @@ whole sign-off, `signoff/kingpost_140.toml` and `signoff/kingpost.toml` (115 MHz
 own and hand-off check; `signoff run signoff/kingpost_140.toml --release` then passed at the same commit. Two own
 checks miss their bars and stand in `signoff/pending` (the droop timing, alone and with the crosstalk bound), and one
 bad-input test, `noise-bad`, did not fail where it must, so the run's verdict over its own steps was a failure and
-make exited 2 after 3 h 57 min (`runs/2026-12-26-release-2.3.rst`). That test is mended on the main branch (f7abf65) and passes
-on the release build, but no whole run has passed it yet.
+make exited 2 after 3 h 57 min (`runs/2026-12-26-release-2.3.rst`). That test is mended on the main branch (f7abf65) and
+passed in the whole run at e893204 below.
 
 The main branch after the release holds the flow of trial d5 (1366017, `doc/plan.rst`, Droop in the timing) and a
 new own check, `make reset-clear`, which times the paths from the reset synchronizer through the registers' clear
@@ -136,8 +136,9 @@ changed for the top level in releases 2.0 to 2.3.
   notes give the top level the arrivals. The fix at its cause, the outputs gated by the synchronized reset as the
   ready outputs are and the stage cleared on the clock, was built in trials r7 to r14
   (`runs/2026-12-26-reset-clear.rst`, `runs/2026-12-26-reset-clear-trial-r13.patch`): the locked bench passes, the
-  check passes, and the sign-off's timing groups pass, but the ECO's hold pass leaves memory inputs at +0.005 ns at
-  the crosstalk bound against the 0.04 ns bar, so it is not on the main branch and has had no whole run.
+  gated outputs meet their budget by +0.69 ns or more at slow (r9) and the sign-off's timing groups pass (r13), but
+  the ECO's hold pass leaves memory inputs at +0.005 ns at the crosstalk bound against the 0.04 ns bar, so it is not
+  on the main branch and has had no whole run.
 - **The main branch's flow in its first whole run** (e893204, the flow of trial d5): both grades' sign-off pass, but
   the drop at fast is 40.22 mV against the 36 mV share (release 2.3: 34.43 mV; worst at `rebuffer29811`,
   606.5, 342.1 um), and `hold34017`, a buffer on `soft_out_data[94]`, stands 76.1 um from its pin, over the 75 um
