@@ -149,6 +149,9 @@ What failed
 - ``port-buffers-check`` in the whole run: ``hold34017``, a ``sg13g2_buf_2`` on ``soft_out_data[94]``, stands 76.1 um
   from the pin, over the 75 um rule. Not traced.
 
+A CI dry run (clean clone, empty HOME, ``.ci/run``) at f2d9b86, which holds every change of this round but two
+README edits, exited 0 in 6 min 38 s.
+
 Not checked
 -----------
 
