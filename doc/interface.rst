@@ -168,8 +168,9 @@ its buffer and ends the lock, and its one-word packet follows the previous packe
 The end of a slot's last phase is one clock edge, after which ``dec_tready`` is high, the slot's buffer is free and its
 tap header is offered. A slot with no active cell ends at the second edge after the last word of its decision packet
 moved, and its header is offered a cycle later, once the previous packet has left. While the packet of an empty slot
-waits behind a stalled packet, the next slot waits too, with the lock and its buffer held, until the stalled packet has
-left.
+waits behind another packet, up to and including the edge at which that packet's last word moves, the next slot waits
+too, with the lock and its buffer held, and then goes on as if its decision packet had ended at the edge after that
+one.
 
 Chips
 ~~~~~
@@ -298,28 +299,38 @@ shifted at up to 25 MHz. In functional mode both inputs must be 0, and ``scan_ou
 Where requests meet
 -------------------
 
-====================================================  =====================================================================
-Case                                                  Outcome
-====================================================  =====================================================================
-Configuration or initial taps sent while a slot runs  Wait under the lock and apply to the next slot
-Decisions for the next slot while a slot runs         Wait under the lock
-Decision packet with no complete slot waiting         Consumed and discarded
-Decision packet with two complete slots waiting       Paired with the older slot
-Slot completes while the other buffer is busy         ``smp_tready`` low until that buffer is free; no sample is lost
-Tap stream stalled when the next slot's last stage    That stage waits for the last word of the previous packet
-is due
-Tap header waiting while the next slot's first        The header keeps the SAT of its own slot, whatever the next slot's
-phases run                                            earlier stages clip
-Malformed packet (wrong length or unknown type)       Consumed up to ``dec_tlast``; see each packet type
-Initial taps for a cell that is inactive              Stored; they seed the cell's next active slot
-Memory read and write in one cycle                    Never on one address: the schedule and the lock keep every
-                                                      writer and reader of a memory apart in time, except reads of the tap
-                                                      memory by the tap stream and by the next slot, whose order is free
-                                                      and has no visible effect
-Decision header accepted at the edge at which a       The slot is complete only from the next edge, so the packet pairs
-slot's last sample moves                              with an older waiting slot or is discarded
-Reset during a packet or a slot                       See `Reset`_
-====================================================  =====================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Configuration or initial taps sent while a slot runs
+     - Wait under the lock and apply to the next slot
+   * - Decisions for the next slot while a slot runs
+     - Wait under the lock
+   * - Decision packet with no complete slot waiting
+     - Consumed and discarded
+   * - Decision packet with two complete slots waiting
+     - Paired with the older slot
+   * - Slot completes while the other buffer is busy
+     - ``smp_tready`` low until that buffer is free; no sample is lost
+   * - Tap stream stalled when the next slot's last stage is due
+     - That stage waits for the last word of the previous packet
+   * - Tap header waiting while the next slot's first phases run
+     - The header keeps the SAT of its own slot, whatever the next slot's earlier stages clip
+   * - Malformed packet (wrong length or unknown type)
+     - Consumed up to ``dec_tlast``; see each packet type
+   * - Initial taps for a cell that is inactive
+     - Stored; they seed the cell's next active slot
+   * - Memory read and write in one cycle
+     - Never on one address: the schedule and the lock keep every writer and reader of a memory apart in time,
+       except reads of the tap memory by the tap stream and by the next slot, whose order is free and has no visible
+       effect
+   * - Decision header accepted at the edge at which a slot's last sample moves
+     - The slot is complete only from the next edge, so the packet pairs with an older waiting slot or is discarded
+   * - Reset during a packet or a slot
+     - See `Reset`_
 
 Throughput
 ----------
